@@ -291,7 +291,7 @@ The slave decodes ``ahb_haddr[11:2]``. Every access is a 32-bit access to one wo
      - ``STATUS``
      - RO
      - fabric
-     - 1
+     - 0
      - [0] core reset seen (the synchronized core-reset flag)
    * - 0x008
      - ``ERROR``
@@ -324,7 +324,7 @@ Unused bits read as zero. Other offsets read as zero and ignore writes. Writes t
 
 Fabric-domain registers are read with no wait state. ``ahb_hrdata`` is a register: it changes only at the edge that starts the data phase in which a read completes, and holds until the next read completes. A read in the cycle after a write to the same register returns the written data. A write takes effect at the end of its data phase.
 
-A read of a core-domain register holds ``ahb_hreadyout`` low while the slave fetches the value from the core domain by a four-phase request and acknowledge handshake. The value is that of one core cycle between the read's address phase and the end of its data phase. A read takes about 3 to 6 fabric cycles. The slave raises a request only while its synchronized acknowledge is low, so a read never completes on the acknowledge of an earlier one.
+A read of a core-domain register holds ``ahb_hreadyout`` low while the slave fetches the value from the core domain by a four-phase request and acknowledge handshake. The value is that of one core cycle between the read's address phase and the end of its data phase. Its data phase lasts at most 8 fabric cycles. The slave raises a request only while its synchronized acknowledge is low, so a read never completes on the acknowledge of an earlier one.
 
 ``ISSUE_DISABLE[t]`` reaches tile ``t`` through a two-flop synchronizer. A write that ends at a fabric edge stops or restarts picks from the second to the fourth core edge after it.
 
@@ -346,14 +346,14 @@ Resets
      - ``ISSUE_DISABLE``, ``ahb_hrdata``
    * - ``fabric_rst_n``
      - 4 ``fabric_clk`` cycles, with ``fabric_clk`` running
-     - ``ISSUE_DISABLE`` (the tiles see it low within four core edges), ``ahb_hrdata``, the fabric side of the handshake, and any read in progress; ``ahb_hreadyout`` is high while ``fabric_rst_n`` is low
+     - ``ISSUE_DISABLE`` (the tiles see it low within four core edges), ``ahb_hrdata``, the fabric side of the handshake, the core-reset flag, and any read in progress; ``ahb_hreadyout`` is high from the first fabric edge at which ``fabric_rst_n`` is sampled low
      - all core-domain state and traffic
 
-A core reset alone is seen by the fabric side through a two-flop synchronizer of ``core_rst_n``, which sets the core-reset flag (``STATUS[0]``) at the second or third fabric edge after ``core_rst_n`` falls. While the flag is set, a read of a core-domain register completes at once with zero data, and a read that is waiting for the core domain ends with zero data. The flag clears at the second or third fabric edge after ``core_rst_n`` rises. Fabric reset sets the flag, which then follows ``core_rst_n`` in the same way.
+A core reset alone is seen by the fabric side through a two-flop synchronizer of ``core_rst_n``, which sets the core-reset flag (``STATUS[0]``) at the second or third fabric edge after ``core_rst_n`` falls. While the flag is set, a read of a core-domain register completes at once with zero data, and a read that is waiting for the core domain ends with zero data. The flag clears at the second or third fabric edge after ``core_rst_n`` rises. Fabric reset clears the flag, which then follows ``core_rst_n`` in the same way. A core-domain read that starts in the first two fabric cycles after a fabric reset, while the core is still in reset, waits until the flag is set and then ends with zero data.
 
 A fabric reset alone leaves a core-side acknowledge that may still be high. The slave waits for it to fall before it raises a new request, so the next read returns fresh data.
 
-The AHB slave takes a transfer in the first fabric cycle after ``fabric_rst_n`` rises. Rename may send operations from the first cycle in which it holds a credit. The result ports are sampled from the cycle after E0.
+The AHB slave takes a transfer in the first fabric cycle after ``fabric_rst_n`` rises. Rename may send operations from the first cycle in which it holds a credit. The result ports are sampled at every edge from E0 on.
 
 When requests meet
 ------------------
@@ -393,7 +393,7 @@ When requests meet
 Test mode
 ---------
 
-``test_mode`` and ``scan_en`` are low in functional operation. The tester changes them only while ``core_clk`` and ``fabric_clk`` are held low. With ``test_mode`` high, a two-bit counter on ``core_clk`` runs and each of the four shift phases is one ``core_clk`` pulse in every four, phase ``p`` rising ``p`` core cycles after phase 0. Tiles 0, 2, 4 and 6 shift on phases 0 and 2, tiles 1, 3, 5 and 7 on phases 1 and 3, and the top's own flops are dealt out over the four phases. ``scan_in[4t+k]`` and ``scan_out[4t+k]`` are the ends of the chain that runs through a segment of top flops and then chain ``k`` of tile ``t``. Scan chains are inserted in the layout; the RTL ties ``scan_out`` low.
+``test_mode`` and ``scan_en`` are low in functional operation. The tester changes them only while ``core_clk`` and ``fabric_clk`` are held low. With ``test_mode`` high, a two-bit counter on ``core_clk`` runs and each of the four shift phases is one ``core_clk`` pulse in every four, phase ``p`` rising ``p`` core cycles after phase 0. Tiles 0, 2, 4 and 6 shift on phases 0 and 2, tiles 1, 3, 5 and 7 on phases 1 and 3, and the top's own flops are dealt out over the four phases. ``scan_in[4t+k]`` and ``scan_out[4t+k]`` are the ends of the chain that runs through a segment of top flops and then chain ``k`` of tile ``t``. Scan chains are inserted in the layout. In the RTL, ``scan_in`` and ``scan_out`` are wired to the tiles, which tie their ``scan_out`` low until then.
 
 Tile ports
 ----------

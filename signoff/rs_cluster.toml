@@ -1,0 +1,2 @@
+include = "signoff/rs_cluster.limits.toml"
+design = "design.json"

@@ -1,0 +1,2 @@
+include = "signoff/rs_tile.limits.toml"
+design = "designs/rs_tile.json"
