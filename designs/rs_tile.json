@@ -37,7 +37,8 @@
   "flow": {
     "config": "flow/tile/config.mk",
     "sdc": [
-      "constraints/rs_tile_func.sdc"
+      "constraints/rs_tile_func.sdc",
+      "constraints/rs_tile_scan.sdc"
     ]
   },
   "goal": null,

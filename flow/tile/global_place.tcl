@@ -1,0 +1,51 @@
+source flow/tile/load.tcl
+load_stage $::env(TILE_BUILD)/taps.odb
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# PORT BUFFERS
+# A buffer at every port, so that each pin of the abstract sees one cell
+buffer_ports
+
+# GRANT LOOP REGION
+# The tile's part of the grant loop (the valid, ready, opcode and destination tag flops, the age
+# matrix, the pick and the grant mux) is held in a region under the grant pins, so its wires stay
+# short. Its cells are found as the fan-in of the grant pins.
+set block [ord::get_db_block]
+set pins_low [[$block getDieArea] xMax]
+set pins_high 0
+foreach port {grant_valid grant_tag} {
+  foreach bterm [$block getBTerms] {
+    if {![string match $port* [$bterm getName]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pins_low [expr {min($pins_low, [$box xMin])}]
+    set pins_high [expr {max($pins_high, [$box xMax])}]
+  }
+}
+
+# 40 um wide and 40 rows high, its sides on the site grid
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set core [$block getCoreArea]
+set centre [expr {(($pins_low + $pins_high) / 2 - [$core xMin]) / $site_width * $site_width + [$core xMin]}]
+set half_width [expr {round([ord::microns_to_dbu 20.0] / double($site_width)) * $site_width}]
+set region [odb::dbRegion_create $block grant_loop]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {$centre - $half_width}] [expr {[$core yMax] - 40 * [$site getHeight]}] \
+  [expr {$centre + $half_width}] [$core yMax]
+set group [odb::dbGroup_create $region grant_loop]
+set members 0
+foreach cell [get_fanin -to [get_ports {grant_valid grant_tag*}] -flat -only_cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL"} continue
+  $group addInst $inst
+  incr members
+}
+puts "Grant loop region: $members cells"
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $::env(TILE_BUILD)/global_place.odb

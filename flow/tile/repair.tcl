@@ -1,0 +1,18 @@
+source flow/tile/load.tcl
+load_stage $::env(TILE_BUILD)/stitch.odb
+
+# Scan flops may be resized and moved between thresholds from here on, since no flop is left to
+# be mapped to them
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* ICG*}
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR
+repair_design
+
+# SETUP REPAIR
+# Setup at the slow corner with ideal clocks. Hold waits for the clock tree.
+repair_timing -setup -repair_tns 100
+report_worst_slack -max
+report_tns
+
+write_db $::env(TILE_BUILD)/repair.odb
