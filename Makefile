@@ -71,9 +71,10 @@ TILE_ABSTRACT := $(TILE)/abstract
 $(STAMPS)/abstract.stamp: $(STAMPS)/$(TILE_ABSTRACT_FROM).stamp FORCE
 	@$(STAGE) $@ -i $< -i flow/tile/abstract_lef.tcl -i flow/tile/abstract_lib.tcl $(TILE_COMMON) \
 	  -s TILE_ABSTRACT_FROM=$(TILE_ABSTRACT_FROM) \
-	  -o $(TILE_ABSTRACT)/rs_tile.lef -o $(TILE_ABSTRACT)/rs_tile_SS.lib -o $(TILE_ABSTRACT)/rs_tile_FF.lib \
+	  -o $(TILE_ABSTRACT)/rs_tile.lef -o $(TILE_ABSTRACT)/rs_tile_SS.lib -o $(TILE_ABSTRACT)/rs_tile_TT.lib -o $(TILE_ABSTRACT)/rs_tile_FF.lib \
 	  -- sh -c "$(OPENROAD) flow/tile/abstract_lef.tcl && \
 	            TILE_CORNER=SS $(OPENROAD) flow/tile/abstract_lib.tcl && \
+	            TILE_CORNER=TT $(OPENROAD) flow/tile/abstract_lib.tcl && \
 	            TILE_CORNER=FF $(OPENROAD) flow/tile/abstract_lib.tcl"
 
 .PHONY: tile-abstract tile-abstract-early

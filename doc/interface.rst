@@ -5,7 +5,7 @@ The cluster is the integer scheduler of one core. Rename sends it up to six oper
 
 This document is the reference for the testbench and the reference model. Cycle numbers count rising edges of ``core_clk``. "Cycle k" is the clock period that ends at edge k, and a signal "in cycle k" is the value that a register samples at edge k. Every port is synchronous to the clock given in its table and changes only after a rising edge of that clock.
 
-Each tile has ``ENTRIES`` = 12 entries.
+Each tile has ``ENTRIES`` = 13 entries.
 
 Operation format
 ----------------
@@ -253,7 +253,7 @@ The issue register loads each operand as follows:
 
 A chain of dependent single-cycle operations therefore issues back to back, in any tiles: a producer picked in cycle ``g`` wakes its consumer at edge ``g``, and the consumer can be picked in cycle ``g+1``.
 
-When ``issue_valid[t]`` is low, the other fields of issue port ``t`` hold the values of the last operation issued on that port (zero after core reset).
+When ``issue_valid[t]`` is low, the other fields of issue port ``t`` hold the values of the last operation issued on that port. They are zero after core reset. A tile can still pick in the first cycle of its reset, so in the two cycles after the second edge at which ``core_rst_n`` is sampled low these fields may show that operation, with ``issue_valid`` low. From the fourth such edge on they are zero.
 
 Execution's obligations
 -----------------------

@@ -1,2 +1,37 @@
-include = "signoff/rs_cluster.limits.toml"
+include = ["signoff/rs_cluster.limits.toml", "flow/cluster/bump_sources.toml"]
 design = "design.json"
+
+[files]
+synth = "build/rs_cluster/1_synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rs_cluster_func.sdc", "constraints/rs_cluster_scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rs_cluster_shift.sdc", "constraints/rs_cluster_scan.sdc"]
+
+[[macro]]
+name = "rs_tile"
+lef = "build/rs_tile/abstract/rs_tile.lef"
+lib = { slow = "build/rs_tile/abstract/rs_tile_SS.lib", typical = "build/rs_tile/abstract/rs_tile_TT.lib", fast = "build/rs_tile/abstract/rs_tile_FF.lib" }
+
+[[timing.clock]]
+name = "fabric_clk"
+uncertainty_ns = [0.010, 0.030]
+
+# Ports that the specification leaves to us: disp_credit and core_rst_n at 500 ps,
+# fabric_rst_n as an AHB input, scan ports, and every port in shift mode
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "top scan segments are stitched in the layout"

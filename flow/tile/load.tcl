@@ -22,4 +22,7 @@ proc load_stage {odb {mode func}} {
   read_sdc constraints/rs_tile_$mode.sdc
   read_sdc constraints/rs_tile_scan.sdc
   source $::platform/setRC.tcl
+
+  # M6 is the tile's top layer, and the top keeps a third of its tracks
+  set_routing_layers -signal M2-M6 -clock M4-M6
 }

@@ -1,6 +1,6 @@
 // Dispatch register of the tile, with result and grant capture on both sides and the entry write.
 module rs_dispatch_stage #(
-  parameter int ENTRIES = 12
+  parameter int ENTRIES = 13
 ) (
   // CLOCKS AND RESET
   input  logic               clk_a,

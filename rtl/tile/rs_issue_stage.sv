@@ -1,6 +1,6 @@
 // Issue register loaded with the picked entry, taking results of the pick cycle.
 module rs_issue_stage #(
-  parameter int ENTRIES = 12
+  parameter int ENTRIES = 13
 ) (
   // CLOCKS AND RESET
   input  logic                     clk_a,

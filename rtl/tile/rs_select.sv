@@ -1,6 +1,6 @@
 // Age-ordered pick of the oldest entry with both operands ready.
 module rs_select #(
-  parameter int ENTRIES = 12
+  parameter int ENTRIES = 13
 ) (
   input  logic               clk_a,
   input  logic               clk_b,

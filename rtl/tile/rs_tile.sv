@@ -1,6 +1,6 @@
 // Scheduler tile: entry array, wakeup, age-ordered select and issue register.
 module rs_tile #(
-  parameter int ENTRIES = 12
+  parameter int ENTRIES = 13
 ) (
   // CLOCKS AND RESET
   input  logic        clk_a,

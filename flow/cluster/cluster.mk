@@ -1,0 +1,123 @@
+# CLUSTER BUILD
+CLUSTER := build/rs_cluster
+CLUSTER_STAMPS := $(CLUSTER)/stamps
+CLUSTER_STAGE := scripts/stage.sh
+CLUSTER_OPENROAD := openroad -no_init -exit -threads 4
+export CLUSTER_BUILD := $(CLUSTER)
+
+# Tile views from the tile's own build
+CLUSTER_TILE_VIEWS ?= build/rs_tile/abstract
+export CLUSTER_TILE_LEF := $(CURDIR)/$(CLUSTER_TILE_VIEWS)/rs_tile.lef
+export CLUSTER_TILE_LIB := $(CURDIR)/$(CLUSTER_TILE_VIEWS)/rs_tile_SS.lib
+export CLUSTER_TILE_LIB_FF := $(CURDIR)/$(CLUSTER_TILE_VIEWS)/rs_tile_FF.lib
+CLUSTER_TILE_INPUTS := -i $(CLUSTER_TILE_LEF) -i $(CLUSTER_TILE_LIB) -i $(CLUSTER_TILE_LIB_FF)
+
+# SYNTHESIS
+# The platform's list is repeated, because a list on the command line replaces it. DFFHQx4 has no
+# scan twin, so flops map to DFFHQN, whose twins are SDFH. SLVT is left to timing repair: ABC took
+# it for 31% of the top's cells, and without it gave the same cell count and area.
+CLUSTER_ORFS_WORK := $(CURDIR)/$(CLUSTER)/orfs
+CLUSTER_ORFS_RESULTS := $(CLUSTER_ORFS_WORK)/results/asap7/rs_cluster/base
+CLUSTER_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
+CLUSTER_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/cluster/config.mk \
+                WORK_HOME=$(CLUSTER_ORFS_WORK) DONT_USE_CELLS='$(CLUSTER_DONT_USE)'
+CLUSTER_RTL := $(sort $(wildcard rtl/top/*.sv rtl/lib/*.sv))
+
+$(CLUSTER_STAMPS)/synth.stamp: FORCE
+	@$(CLUSTER_STAGE) $@ $(addprefix -i ,$(CLUSTER_RTL) flow/cluster/config.mk constraints/rs_cluster_func.sdc) \
+	  $(CLUSTER_TILE_INPUTS) -s "CLUSTER_DONT_USE=$(CLUSTER_DONT_USE)" -o $(CLUSTER)/1_synth.v \
+	  -- sh -c "$(CLUSTER_ORFS) clean_synth && $(CLUSTER_ORFS) synth && \
+	            cp $(CLUSTER_ORFS_RESULTS)/1_2_yosys.v $(CLUSTER)/1_synth.v"
+
+.PHONY: cluster-synth
+cluster-synth: $(CLUSTER_STAMPS)/synth.stamp
+	@grep -E "cells$$|Chip area" $(CLUSTER_ORFS_WORK)/reports/asap7/rs_cluster/base/synth_stat.txt | tail -n 2
+
+# PLACEMENT STAGES
+# Each stage reads the database of the stage before it and writes its own.
+CLUSTER_COMMON := -i flow/cluster/load.tcl -i constraints/rs_cluster_func.sdc -i constraints/rs_cluster_scan.sdc \
+                  $(CLUSTER_TILE_INPUTS)
+
+define cluster_stage
+$(CLUSTER_STAMPS)/$(1).stamp: $(CLUSTER_STAMPS)/$(2).stamp FORCE
+	@$(CLUSTER_STAGE) $$@ -i $(CLUSTER_STAMPS)/$(2).stamp -i flow/cluster/$(1).tcl $(CLUSTER_COMMON) $(3) \
+	  -o $(CLUSTER)/$(1).odb -- $(CLUSTER_OPENROAD) flow/cluster/$(1).tcl
+endef
+
+$(eval $(call cluster_stage,floorplan,synth,-i $(CLUSTER)/1_synth.v))
+$(eval $(call cluster_stage,pins,floorplan))
+$(eval $(call cluster_stage,grid,pins))
+$(eval $(call cluster_stage,global_place,grid))
+$(eval $(call cluster_stage,repair,global_place))
+$(eval $(call cluster_stage,detail_place,repair))
+
+$(CLUSTER_STAMPS)/report.stamp: $(CLUSTER_STAMPS)/detail_place.stamp FORCE
+	@$(CLUSTER_STAGE) $@ -i $< -i flow/cluster/report.tcl $(CLUSTER_COMMON) \
+	  -o $(CLUSTER)/reports/summary.txt -o $(CLUSTER)/reports/rs_cluster.png \
+	  -- $(CLUSTER_OPENROAD) flow/cluster/report.tcl
+
+.PHONY: cluster-place
+cluster-place: $(CLUSTER_STAMPS)/report.stamp
+	@cat $(CLUSTER)/reports/summary.txt
+
+# BUMPS
+# The sign-off supply sources are generated from the grid and committed with their generator
+.PHONY: cluster-bumps
+cluster-bumps: $(CLUSTER_STAMPS)/grid.stamp
+	$(CLUSTER_OPENROAD) scripts/cluster_bumps.tcl
+
+# FLAT TIMING
+# Both levels' placed netlists, eight tile copies, estimated wire parasitics
+$(CLUSTER_STAMPS)/flat_timing.stamp: $(CLUSTER_STAMPS)/detail_place.stamp FORCE
+	@$(CLUSTER_STAGE) $@ -i $< -i flow/cluster/flat_views.tcl -i flow/cluster/flat_timing.tcl \
+	  -i build/rs_tile/detail_place.odb $(CLUSTER_COMMON) -o $(CLUSTER)/reports/flat_timing.rpt \
+	  -- sh -c "FLAT_LEVEL=rs_tile $(CLUSTER_OPENROAD) flow/cluster/flat_views.tcl && \
+	            FLAT_LEVEL=rs_cluster $(CLUSTER_OPENROAD) flow/cluster/flat_views.tcl && \
+	            mkdir -p $(CLUSTER)/reports && sta -no_init -exit -threads 4 flow/cluster/flat_timing.tcl < /dev/null"
+
+.PHONY: cluster-flat-timing
+cluster-flat-timing: $(CLUSTER_STAMPS)/flat_timing.stamp
+	@grep -E "^(grant|issue)" $(CLUSTER)/reports/flat_timing.rpt
+
+# CI
+# Synthesis and the flow through global placement, then the setup checks
+$(CLUSTER_STAMPS)/ci_checks.stamp: $(CLUSTER_STAMPS)/global_place.stamp FORCE
+	@$(CLUSTER_STAGE) $@ -i $< -i flow/cluster/ci_checks.tcl -i constraints/rs_cluster_shift.sdc $(CLUSTER_COMMON) \
+	  -o $(CLUSTER)/reports/ci_checks_func.rpt -o $(CLUSTER)/reports/ci_checks_shift.rpt \
+	  -- sh -c "CLUSTER_MODE=func $(CLUSTER_OPENROAD) flow/cluster/ci_checks.tcl && \
+	            CLUSTER_MODE=shift $(CLUSTER_OPENROAD) flow/cluster/ci_checks.tcl"
+
+.PHONY: ci-cluster
+ci-cluster: $(CLUSTER_STAMPS)/ci_checks.stamp
+	@cat $(CLUSTER)/reports/ci_checks_func.rpt $(CLUSTER)/reports/ci_checks_shift.rpt
+
+# FLOORPLAN TARGETS
+# Both levels' placed databases and flow settings against the plan's floorplan and scan targets
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: $(CLUSTER_STAMPS)/detail_place.stamp
+	@CHECK_LEVEL=rs_tile CHECK_DB=build/rs_tile/detail_place.odb $(CLUSTER_OPENROAD) scripts/check_floorplan.tcl \
+	  > $(CLUSTER)/check_floorplan_tile.log 2>&1; tile=$$?; \
+	  CHECK_LEVEL=rs_cluster CHECK_DB=$(CLUSTER)/detail_place.odb $(CLUSTER_OPENROAD) scripts/check_floorplan.tcl \
+	  > $(CLUSTER)/check_floorplan_cluster.log 2>&1; cluster=$$?; \
+	  grep -h "check_floorplan\|Error" $(CLUSTER)/check_floorplan_tile.log $(CLUSTER)/check_floorplan_cluster.log; \
+	  test $$tile -eq 0 && test $$cluster -eq 0
+
+# A cluster floorplan with the south row mirrored, a tile moved off its row and a dispatch pin on
+# the south edge. The check must fail on it, so this target passes only when the check fails.
+check-floorplan-bad:
+	@CHECK_LEVEL=rs_cluster CHECK_DB=tests/cases/floorplan_bad/rs_cluster.def \
+	  $(CLUSTER_OPENROAD) scripts/check_floorplan.tcl > $(CLUSTER)/check_floorplan_bad.log 2>&1; \
+	  status=$$?; grep "check_floorplan" $(CLUSTER)/check_floorplan_bad.log; \
+	  test $$status -ne 0 && grep -q "u_tile_4 is MX, planned R0" $(CLUSTER)/check_floorplan_bad.log && \
+	  grep -q "u_tile_5 is not in the south row" $(CLUSTER)/check_floorplan_bad.log && \
+	  grep -q "disp_valid\[0\] is on south M7" $(CLUSTER)/check_floorplan_bad.log
+
+# The CI checks on a broken copy of the placed design: each of the four kinds of failure must show
+.PHONY: ci-cluster-bad
+ci-cluster-bad: $(CLUSTER_STAMPS)/global_place.stamp
+	@CLUSTER_MODE=func CLUSTER_CI_CASE=tests/cases/ci_cluster_bad.tcl $(CLUSTER_OPENROAD) flow/cluster/ci_checks.tcl \
+	  > $(CLUSTER)/ci_checks_bad.log 2>&1; status=$$?; cat $(CLUSTER)/reports/ci_checks_func_case.rpt; \
+	  test $$status -ne 0 && grep -q "matches nothing" $(CLUSTER)/reports/ci_checks_func_case.rpt && \
+	  grep -q "issue_valid\\[0\\] has no output delay" $(CLUSTER)/reports/ci_checks_func_case.rpt && \
+	  grep -q "u_tile_5 is off the site grid" $(CLUSTER)/reports/ci_checks_func_case.rpt && \
+	  grep -q "VSS is not connected" $(CLUSTER)/reports/ci_checks_func_case.rpt

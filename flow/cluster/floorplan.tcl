@@ -1,0 +1,112 @@
+source flow/cluster/load.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $::env(CLUSTER_TILE_LEF)
+read_verilog $::env(CLUSTER_BUILD)/1_synth.v
+link_design rs_cluster
+read_sdc constraints/rs_cluster_func.sdc
+read_sdc constraints/rs_cluster_scan.sdc
+set block [ord::get_db_block]
+
+# TILE OUTLINE
+# Every tile is one master, so the grid follows from the first one found
+set tiles [lsort -dictionary [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  $inst getName
+}]]
+if {$tiles ne {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7}} {
+  error "Expected the tiles u_tile_0 to u_tile_7, found: $tiles"
+}
+set tile_master [[$block findInst u_tile_0] getMaster]
+set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
+set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
+
+# DIE
+# A tile column starts on a multiple of 0.432 um, which is on the sites (0.054) and on the M3 and
+# M5 tracks (0.036 and 0.048), so the mirrored tiles' pins stay on track. Channels are at most 10 um.
+set column_step 0.432
+set row_height 0.27
+set channel_limit 10.0
+set tile_pitch [expr {floor(($tile_width + $channel_limit) / $column_step) * $column_step}]
+set channel [expr {$tile_pitch - $tile_width}]
+set spine_rows [expr {int(floor(40.0 / $row_height))}]
+set spine [expr {$spine_rows * $row_height}]
+set die_width [expr {3 * $tile_pitch + $tile_width}]
+set die_height [expr {2 * $tile_height + $spine}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $platform/openRoad/make_tracks.tcl
+
+# The rows at the die's lower and upper edges would put half a rail outside the die, where its vias
+# are dropped and the channel cells in them would lose their supply
+set top_edge [ord::microns_to_dbu $die_height]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == 0 || [$box yMax] == $top_edge} {
+    odb::dbRow_destroy $row
+  }
+}
+puts [format "Die %.3f x %.3f um, aspect %.2f, channels %.3f um, spine %.3f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $channel $spine]
+
+# TILES
+# North row mirrored, so that its pins face south into the spine. South row upright, pins north.
+set north_y [expr {$tile_height + $spine}]
+for {set column 0} {$column < 4} {incr column} {
+  set x [expr {$column * $tile_pitch}]
+  place_macro -macro_name u_tile_$column -location [list $x $north_y] -orientation MX -exact
+  place_macro -macro_name u_tile_[expr {$column + 4}] -location [list $x 0] -orientation R0 -exact
+}
+foreach name $tiles {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# KEEP-OUTS
+# Rows stop a halo short of every tile, and a hard blockage over each tile and its halo keeps
+# repeaters in the spine and the channels.
+set halo 1.08
+foreach name $tiles {
+  set box [[$block findInst $name] getBBox]
+  set margin [ord::microns_to_dbu $halo]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}
+
+# TAPS
+# Rows in the channels are short. Any row that the stock pass leaves without a tap gets one at its
+# middle, which is within 5 um of every cell in a channel row.
+set tap_master TAPCELL_ASAP7_75t_L
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $halo -halo_width_y $halo
+set tap_db_master [[ord::get_db] findMaster $tap_master]
+set site_width [[$tap_db_master getSite] getWidth]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $tap_db_master} continue
+  set tap [$inst getBBox]
+  dict lappend taps_by_row [$tap yMin] [list [$tap xMin] [$tap xMax]]
+}
+set row_taps 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set tapped 0
+  foreach span [expr {[dict exists $taps_by_row [$box yMin]] ? [dict get $taps_by_row [$box yMin]] : {}}] {
+    lassign $span from to
+    if {$from >= [$box xMin] && $to <= [$box xMax]} { set tapped 1 }
+  }
+  if {$tapped} continue
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set x [expr {[$box xMin] + (($middle - [$box xMin]) / $site_width) * $site_width}]
+  set inst [odb::dbInst_create $block $tap_db_master CHANNEL_TAP_$row_taps]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [$box yMin]
+  $inst setPlacementStatus FIXED
+  incr row_taps
+}
+puts "Channel taps: $row_taps"
+
+write_db $::env(CLUSTER_BUILD)/floorplan.odb
