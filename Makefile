@@ -1,8 +1,12 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all
-all: tile-place tile-abstract ci-tile
+.PHONY: all ci
+all: tile-place tile-abstract cluster-place cluster-flat-timing check-floorplan
+
+# The CI run, which .ci/run calls
+ci:
+	scripts/ci.sh
 
 -include flow/cluster/cluster.mk
 
@@ -54,6 +58,7 @@ $(eval $(call tile_stage,global_place,taps))
 $(eval $(call tile_stage,stitch,global_place))
 $(eval $(call tile_stage,repair,stitch))
 $(eval $(call tile_stage,detail_place,repair))
+-include flow/tile/route.mk
 
 $(STAMPS)/report.stamp: $(STAMPS)/detail_place.stamp FORCE
 	@$(STAGE) $@ -i $< -i flow/tile/report.tcl -i flow/tile/image.py $(TILE_COMMON) \

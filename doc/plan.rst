@@ -51,7 +51,7 @@ Cycle c is the cycle in which an operation is valid on the dispatch port. An ope
      - issue register
      - The operation is on the issue port.
 
-Dispatch is sustained at six operations a cycle. Issue reaches eight a cycle only while the tiles hold ready work, because every issued operation was dispatched first. With six dispatches refilling eight issues, full tiles drain by two entries a cycle, so eight a cycle lasts at most 8 × ``ENTRIES`` / 2 cycles, which is 48 cycles at 12 entries. The testbench therefore measures the issue rate over a release window. The tiles are filled with issue disabled and then released together.
+Dispatch is sustained at six operations a cycle. Issue reaches eight a cycle only while the tiles hold ready work, because every issued operation was dispatched first. With six dispatches refilling eight issues, full tiles drain by two entries a cycle, so eight a cycle lasts at most 8 × ``ENTRIES`` / 2 cycles, which is 52 cycles at 13 entries. The testbench therefore measures the issue rate over a release window. The tiles are filled with issue disabled and then released together.
 
 Grant-to-wakeup loop
 --------------------
@@ -170,7 +170,7 @@ Hold in shift mode is timed between each tile chain and its head segment in the 
 Scan chains
 -----------
 
-- Each tile has four chains of equal length, two on ``clk_a`` and two on ``clk_b``. At 2,450 flops that is about 612 flops a chain.
+- Each tile has four chains of equal length, two on ``clk_a`` and two on ``clk_b``. At 2,605 flops (13 entries, run T4) that is about 651 flops a chain.
 - The cluster has 32 chains. Chain 4t+k is a head segment of top flops on the same phase, followed by chain k of tile t.
 - The top's flops are dealt out over the 32 head segments, about 62 each. Every chain is then about 675 flops long and within a few flops of the others, well inside the limit of 10%.
 - No chain changes phase, so no lockup latch is needed.
@@ -331,18 +331,25 @@ The tile's port budgets follow this table and are revised from flat timing. They
 Tile size
 ---------
 
-``ENTRIES`` sets the tile's size. It is 12 in the plan and in the Interface specification, and any value from 8 to 16 is acceptable. At the first synthesis we choose the value that brings the tile nearest to 26,000 placed instances, set it as the module's default, and set the tile outline from that value's cell area. The Interface specification changes with it.
-
-The first synthesis count is recorded here, with the run that made it, once synthesis has run. The row below is a placeholder and holds no figure yet.
+``ENTRIES`` sets the tile's size, and any value from 8 to 16 is acceptable. We chose it from the first placed counts as the value that brings the tile nearest to 26,000 placed instances, counting the clock tree and hold buffers that routing adds, and set the tile outline from that value's placed area. Runs T3 and T4 are recorded in the runs folder (``tile_entries.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - ``ENTRIES``
-     - Tile instances
-     - Tile cell area
+     - Synthesized cells
+     - Placed instances
+     - Placed cell area (um\ :sup:`2`)
      - Run
-   * - not yet chosen
-     - not yet counted
-     - not yet counted
-     - first synthesis, not yet run
+   * - 12
+     - 24,715
+     - 24,251
+     - 3,503.7
+     - T3
+   * - 13
+     - not kept
+     - 25,001
+     - 3,680.8
+     - T4
+
+One entry adds about 750 instances. With the clock tree and hold buffers (about 1,000 to 1,500 instances) 13 entries come to about 26,000 to 26,500, and 14 to about 27,000. ``ENTRIES`` is 13. The tile outline from run T4 is 107.568 x 65.610 um, larger than the plan's 98 x 58.5 um, because the cell area is 3,681 um\ :sup:`2` against the 3,000 um\ :sup:`2` estimate. The cluster die is then 460.080 x 171.180 um (2.69:1, run C2).

@@ -30,15 +30,18 @@ step "signoff rs_tile lock,design,bench,mutants" \
 # TILE FLOW THROUGH GLOBAL PLACEMENT
 step "tile flow through global placement" make ci-tile
 step "signoff rs_tile early" \
-  signoff run signoff/rs_tile.toml --early build/rs_tile/3_3_place_gp.odb --out build/ci/rs_tile.early
+  signoff run signoff/rs_tile.toml --early build/rs_tile/global_place.odb --out build/ci/rs_tile.early
 
-# CLUSTER SYNTHESIS AND CONSTRAINTS
-step "cluster synthesis" make cluster-synth
+# CLUSTER FLOW THROUGH GLOBAL PLACEMENT
+# The tile's abstract comes from its global placement here, to keep CI short
+step "cluster flow through global placement" make ci-cluster TILE_ABSTRACT_FROM=global_place
 step "signoff rs_cluster early" \
-  signoff run signoff/rs_cluster.toml --early build/rs_cluster/1_synth.v --out build/ci/rs_cluster.early
+  signoff run signoff/rs_cluster.toml --early build/rs_cluster/global_place.odb --out build/ci/rs_cluster.early
 
 # FLOORPLAN AND SCAN TARGETS
-step "floorplan targets" make check-floorplan
+step "floorplan targets" make check-floorplan CHECK_STAGE=global_place TILE_ABSTRACT_FROM=global_place
+step "floorplan check fails on its bad case" make check-floorplan-bad TILE_ABSTRACT_FROM=global_place
+step "cluster CI checks fail on their bad case" make ci-cluster-bad TILE_ABSTRACT_FROM=global_place
 
 echo "ci: ${failures[*]:-}"
 echo "$passed passed, $failed failed"

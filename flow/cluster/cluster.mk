@@ -23,7 +23,8 @@ CLUSTER_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CUR
                 WORK_HOME=$(CLUSTER_ORFS_WORK) DONT_USE_CELLS='$(CLUSTER_DONT_USE)'
 CLUSTER_RTL := $(sort $(wildcard rtl/top/*.sv rtl/lib/*.sv))
 
-$(CLUSTER_STAMPS)/synth.stamp: FORCE
+# The tile's abstract is built first, from the stage that TILE_ABSTRACT_FROM names
+$(CLUSTER_STAMPS)/synth.stamp: build/rs_tile/stamps/abstract.stamp FORCE
 	@$(CLUSTER_STAGE) $@ $(addprefix -i ,$(CLUSTER_RTL) flow/cluster/config.mk constraints/rs_cluster_func.sdc) \
 	  $(CLUSTER_TILE_INPUTS) -s "CLUSTER_DONT_USE=$(CLUSTER_DONT_USE)" -o $(CLUSTER)/1_synth.v \
 	  -- sh -c "$(CLUSTER_ORFS) clean_synth && $(CLUSTER_ORFS) synth && \
@@ -94,10 +95,12 @@ ci-cluster: $(CLUSTER_STAMPS)/ci_checks.stamp
 # FLOORPLAN TARGETS
 # Both levels' placed databases and flow settings against the plan's floorplan and scan targets
 .PHONY: check-floorplan check-floorplan-bad
-check-floorplan: $(CLUSTER_STAMPS)/detail_place.stamp
-	@CHECK_LEVEL=rs_tile CHECK_DB=build/rs_tile/detail_place.odb $(CLUSTER_OPENROAD) scripts/check_floorplan.tcl \
+CHECK_STAGE ?= detail_place
+
+check-floorplan: $(CLUSTER_STAMPS)/$(CHECK_STAGE).stamp
+	@CHECK_LEVEL=rs_tile CHECK_DB=build/rs_tile/$(CHECK_STAGE).odb $(CLUSTER_OPENROAD) scripts/check_floorplan.tcl \
 	  > $(CLUSTER)/check_floorplan_tile.log 2>&1; tile=$$?; \
-	  CHECK_LEVEL=rs_cluster CHECK_DB=$(CLUSTER)/detail_place.odb $(CLUSTER_OPENROAD) scripts/check_floorplan.tcl \
+	  CHECK_LEVEL=rs_cluster CHECK_DB=$(CLUSTER)/$(CHECK_STAGE).odb $(CLUSTER_OPENROAD) scripts/check_floorplan.tcl \
 	  > $(CLUSTER)/check_floorplan_cluster.log 2>&1; cluster=$$?; \
 	  grep -h "check_floorplan\|Error" $(CLUSTER)/check_floorplan_tile.log $(CLUSTER)/check_floorplan_cluster.log; \
 	  test $$tile -eq 0 && test $$cluster -eq 0

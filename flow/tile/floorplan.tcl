@@ -42,6 +42,7 @@ puts [format "Die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" $widt
 
 # TRACKS
 source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M6 -clock M4-M6
 
 # TIE CELLS
 # One tie cell for each load, placed beside it

@@ -23,6 +23,9 @@ proc load_stage {odb {mode func}} {
   read_sdc constraints/rs_tile_scan.sdc
   source $::platform/setRC.tcl
 
-  # M6 is the tile's top layer, and the top keeps a third of its tracks
-  set_routing_layers -signal M2-M6 -clock M4-M6
+  # M6 is the tile's top layer, and the top keeps a third of its tracks. The floorplan stage
+  # reads the netlist before any track exists, and sets the layers itself once it has made them.
+  if {[llength [[ord::get_db_block] getTrackGrids]]} {
+    set_routing_layers -signal M2-M6 -clock M4-M6
+  }
 }
