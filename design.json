@@ -48,10 +48,39 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "rs_cluster_tb",
+    "files": [
+      "model/rs_model_pkg.sv",
+      "tb/rs_rename_pkg.sv",
+      "tb/rs_execute_pkg.sv",
+      "tb/rs_ahb_master_pkg.sv",
+      "tb/rs_cluster_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "timescale": "1ns/100fs",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=resets +seed=4",
+      "+test=credits +seed=5",
+      "+test=wakeup +seed=6",
+      "+test=late_pick +seed=7",
+      "+test=handshake +seed=8",
+      "+test=bus_reset +seed=9",
+      "+test=disable +seed=10",
+      "+test=registers +seed=11",
+      "+test=resets +seed=12"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
-  "macros": [],
+  "model": "model/rs_model_pkg.sv",
+  "macros": [
+    "rs_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/cluster/config.mk",

@@ -35,3 +35,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "top scan segments are stitched in the layout"
+
+# Power over the release window of the workload run, where all eight tiles issue
+[power]
+workload = "test=workload"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
