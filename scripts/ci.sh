@@ -23,9 +23,9 @@ step() {
 
 # SIGNOFF GROUPS ON THE SOURCES
 step "signoff rs_cluster lock,design,bench,mutants" \
-  signoff run signoff/rs_cluster.toml --only lock,design,bench,mutants --out build/ci/rs_cluster
+  signoff run signoff/rs_cluster.toml -j 14 --only lock,design,bench,mutants --out build/ci/rs_cluster
 step "signoff rs_tile lock,design,bench,mutants" \
-  signoff run signoff/rs_tile.toml --only lock,design,bench,mutants --out build/ci/rs_tile
+  signoff run signoff/rs_tile.toml -j 14 --only lock,design,bench,mutants --out build/ci/rs_tile
 
 # TILE FLOW THROUGH GLOBAL PLACEMENT
 step "tile flow through global placement" make ci-tile
@@ -33,15 +33,17 @@ step "signoff rs_tile early" \
   signoff run signoff/rs_tile.toml --early build/rs_tile/global_place.odb --out build/ci/rs_tile.early
 
 # CLUSTER FLOW THROUGH GLOBAL PLACEMENT
-# The tile's abstract comes from its global placement here, to keep CI short
-step "cluster flow through global placement" make ci-cluster TILE_ABSTRACT_FROM=global_place
+# The tile's abstract comes from its global placement with the chains stitched, to keep CI short
+step "cluster flow through global placement" make ci-cluster TILE_ABSTRACT_FROM=stitch
 step "signoff rs_cluster early" \
   signoff run signoff/rs_cluster.toml --early build/rs_cluster/global_place.odb --out build/ci/rs_cluster.early
 
 # FLOORPLAN AND SCAN TARGETS
-step "floorplan targets" make check-floorplan CHECK_STAGE=global_place TILE_ABSTRACT_FROM=global_place
-step "floorplan check fails on its bad case" make check-floorplan-bad TILE_ABSTRACT_FROM=global_place
-step "cluster CI checks fail on their bad case" make ci-cluster-bad TILE_ABSTRACT_FROM=global_place
+# Cells that global placement buffers may still lie over a tile until legalization,
+# so the cluster is held to its targets after detailed placement
+step "floorplan targets" make check-floorplan CHECK_STAGE=stitch CHECK_CLUSTER_STAGE=detail_place TILE_ABSTRACT_FROM=stitch
+step "floorplan check fails on its bad case" make check-floorplan-bad TILE_ABSTRACT_FROM=stitch
+step "cluster CI checks fail on their bad case" make ci-cluster-bad TILE_ABSTRACT_FROM=stitch
 
 echo "ci: ${failures[*]:-}"
 echo "$passed passed, $failed failed"
