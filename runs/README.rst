@@ -90,5 +90,17 @@ Every run that reached a stage and decided something is listed here, in order. T
      - 21,953
      - 2,833.9
      - ``cluster_grant_loop.rst``
+   * - T5
+     - tile, 13 entries
+     - 0ebc55a
+     - global route (stopped)
+     - -104.9
+     - -4872.6
+     - -0.7
+     - 0
+     -
+     - not kept
+     - 3,978.6
+     - ``tile_clock_tree_route.rst``
 
 The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C2) show the placed layouts. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.

@@ -1,0 +1,38 @@
+source flow/tile/load.tcl
+set ::clock_tree_built 1
+load_stage $::env(TILE_BUILD)/global_route.odb
+set block [ord::get_db_block]
+set reports $::env(TILE_BUILD)/reports
+
+# DECAP
+# Decap cells carry M1 inside them, so they go in before the router, which then keeps clear of it.
+# The remaining gaps are filled after routing.
+filler_placement -prefix DECAP_ {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
+                                 DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
+check_placement
+global_connect
+
+# DETAILED ROUTE
+# Six threads, from load.tcl. The bottom layer is M2 as in global routing.
+utl::teeStringBegin
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 \
+  -verbose 1
+set messages [utl::teeStringEnd]
+set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
+if {$violations eq ""} {
+  error "No violation count in the router's log"
+}
+regexp {Total wire length = ([\d.]+) um} [lindex [regexp -all -inline {Total wire length = [\d.]+ um} $messages] end] -> wire_length
+
+# ANTENNAS
+# The kit's technology LEF gives no antenna rules, so this finds nothing unless that changes.
+check_antennas -report_file $reports/antennas.rpt
+
+# RESULT
+set summary [open $reports/detail_route.txt w]
+puts $summary "Router violations: $violations"
+puts $summary "Wire length: $wire_length um"
+close $summary
+puts [exec cat $reports/detail_route.txt]
+
+write_db $::env(TILE_BUILD)/detail_route.odb

@@ -1,0 +1,80 @@
+source flow/tile/load.tcl
+set ::clock_tree_built 1
+load_stage $::env(TILE_BUILD)/hold.odb
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* ICG*}
+set block [ord::get_db_block]
+set reports $::env(TILE_BUILD)/reports
+
+# RESERVED M6 BANDS
+# The grid stage blocks the top's six bands on M6. The router must still find every one of them.
+set m6 [[ord::get_db_tech] findLayer M6]
+set bands 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne $m6} continue
+  if {[$box xMin] > [[$block getDieArea] xMin] || [$box xMax] < [[$block getDieArea] xMax]} continue
+  incr bands
+}
+puts "Reserved M6 bands found: $bands"
+if {$bands < 6} {
+  error "Only $bands of the 6 reserved M6 bands are blocked"
+}
+
+# GLOBAL ROUTE
+# Signals on M2 to M6 and the clock on M4 to M6, as load_stage sets them, with the platform's
+# adjustment on every layer. Congestion is allowed here so that a failing run still leaves its map.
+set_global_routing_layer_adjustment M2-M6 0.25
+pin_access
+utl::teeStringBegin
+global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+set messages [utl::teeStringEnd]
+if {![regexp -line {^Total\s.*\s(\d+)\s*$} $messages -> overflow]} {
+  error "No overflow total in the global router's report"
+}
+regexp {Total wirelength: ([\d.]+) um} $messages -> wire_length
+
+# JUDGEMENT
+# Overflow or a setup miss of more than 60 ps stops the flow, with the route written for a look.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set summary [open $reports/global_route.txt w]
+puts $summary "Overflow: $overflow"
+puts $summary "Wire length: $wire_length um"
+puts $summary [format "func before repair: setup at SS worst %.1f ps, total %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+puts $summary [format "func before repair: hold at FF worst %.1f ps, total %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $reports/global_route_setup.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout capacitance slew} \
+  -digits 1 >> $reports/global_route_setup.rpt
+if {$overflow > 0 || [sta::worst_slack -max] < -60.0} {
+  close $summary
+  write_db $::env(TILE_BUILD)/global_route_failed.odb
+  error "Global route stops: overflow $overflow, setup [sta::worst_slack -max] ps"
+}
+
+# REPAIR
+# Electrical repair, then setup and hold with the routed parasitics. Only the nets that these
+# repairs and the legalizer touch are routed again.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+set messages [utl::teeStringEnd]
+if {![regexp -line {^Total\s.*\s(\d+)\s*$} $messages -> overflow]} {
+  error "No overflow total in the incremental route's report"
+}
+estimate_parasitics -global_routing
+puts $summary "Overflow after repair: $overflow"
+puts $summary [format "func after repair: setup at SS worst %.1f ps, total %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+puts $summary [format "func after repair: hold at FF worst %.1f ps, total %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+close $summary
+puts [exec cat $reports/global_route.txt]
+if {$overflow > 0} {
+  error "The incremental route overflows by $overflow"
+}
+
+write_guides $::env(TILE_BUILD)/route.guide
+write_db $::env(TILE_BUILD)/global_route.odb

@@ -1,0 +1,38 @@
+# CLOCK TREE AND ROUTING STAGES
+# These follow the placement stages of the Makefile and use its tile_stage pattern.
+$(eval $(call tile_stage,cts,detail_place))
+
+# Hold and setup repair in shift mode, then again in func mode, on one database
+$(STAMPS)/hold.stamp: $(STAMPS)/cts.stamp FORCE
+	@$(STAGE) $@ -i $< -i flow/tile/hold.tcl -i constraints/rs_tile_shift.sdc $(TILE_COMMON) \
+	  -o $(TILE)/hold.odb -o $(TILE)/reports/hold_func.txt -o $(TILE)/reports/hold_shift.txt \
+	  -- sh -c "cp $(TILE)/cts.odb $(TILE)/hold.odb && \
+	            TILE_MODE=shift $(OPENROAD) flow/tile/hold.tcl && \
+	            TILE_MODE=func $(OPENROAD) flow/tile/hold.tcl"
+
+.PHONY: tile-cts
+tile-cts: $(STAMPS)/hold.stamp
+	@cat $(TILE)/reports/cts_tree.txt $(TILE)/reports/hold_shift.txt $(TILE)/reports/hold_func.txt
+
+$(eval $(call tile_stage,global_route,hold))
+$(eval $(call tile_stage,detail_route,global_route))
+
+# Fill, then the final database, DEF and netlist
+$(STAMPS)/fill.stamp: $(STAMPS)/detail_route.stamp FORCE
+	@$(STAGE) $@ -i $< -i flow/tile/fill.tcl $(TILE_COMMON) \
+	  -o $(TILE)/final.odb -o $(TILE)/final.def -o $(TILE)/final.v \
+	  -- $(OPENROAD) flow/tile/fill.tcl
+
+.PHONY: tile-route
+tile-route: $(STAMPS)/fill.stamp
+	@cat $(TILE)/reports/global_route.txt $(TILE)/reports/detail_route.txt $(TILE)/reports/final_func.txt
+
+# GDS
+# Streamed by KLayout from the final DEF, with the kit's cell layouts as instances
+$(STAMPS)/gds.stamp: $(STAMPS)/fill.stamp FORCE
+	@$(STAGE) $@ -i $< -i flow/tile/gds.py -o $(TILE)/final.gds \
+	  -- $(PYTHON_EXE) flow/tile/gds.py $(TILE)/final.def $(TILE)/final.gds
+
+.PHONY: tile-gds
+tile-gds: $(STAMPS)/gds.stamp
+	@ls -l $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.gds
