@@ -49,7 +49,8 @@ $(eval $(call cluster_stage,floorplan,synth,-i $(CLUSTER)/1_synth.v))
 $(eval $(call cluster_stage,pins,floorplan))
 $(eval $(call cluster_stage,grid,pins))
 $(eval $(call cluster_stage,global_place,grid))
-$(eval $(call cluster_stage,repair,global_place))
+$(eval $(call cluster_stage,grant,global_place))
+$(eval $(call cluster_stage,repair,grant))
 $(eval $(call cluster_stage,detail_place,repair))
 
 $(CLUSTER_STAMPS)/report.stamp: $(CLUSTER_STAMPS)/detail_place.stamp FORCE
@@ -60,6 +61,17 @@ $(CLUSTER_STAMPS)/report.stamp: $(CLUSTER_STAMPS)/detail_place.stamp FORCE
 .PHONY: cluster-place
 cluster-place: $(CLUSTER_STAMPS)/report.stamp
 	@cat $(CLUSTER)/reports/summary.txt
+
+# CLOCK TREE
+# Functional mode, from the placed database, with insertion delay and skew in reports/cts_func.txt
+$(CLUSTER_STAMPS)/cts.stamp: $(CLUSTER_STAMPS)/detail_place.stamp FORCE
+	@$(CLUSTER_STAGE) $@ -i $< -i flow/cluster/cts.tcl $(CLUSTER_COMMON) \
+	  -o $(CLUSTER)/cts.odb -o $(CLUSTER)/reports/cts_func.txt \
+	  -- $(CLUSTER_OPENROAD) flow/cluster/cts.tcl
+
+.PHONY: cluster-cts
+cluster-cts: $(CLUSTER_STAMPS)/cts.stamp
+	@cat $(CLUSTER)/reports/cts_func.txt
 
 # BUMPS
 # The sign-off supply sources are generated from the grid and committed with their generator
@@ -96,11 +108,12 @@ ci-cluster: $(CLUSTER_STAMPS)/ci_checks.stamp
 # Both levels' placed databases and flow settings against the plan's floorplan and scan targets
 .PHONY: check-floorplan check-floorplan-bad
 CHECK_STAGE ?= detail_place
+CHECK_CLUSTER_STAGE ?= $(CHECK_STAGE)
 
-check-floorplan: $(CLUSTER_STAMPS)/$(CHECK_STAGE).stamp
+check-floorplan: $(CLUSTER_STAMPS)/$(CHECK_CLUSTER_STAGE).stamp build/rs_tile/stamps/$(CHECK_STAGE).stamp
 	@CHECK_LEVEL=rs_tile CHECK_DB=build/rs_tile/$(CHECK_STAGE).odb $(CLUSTER_OPENROAD) scripts/check_floorplan.tcl \
 	  > $(CLUSTER)/check_floorplan_tile.log 2>&1; tile=$$?; \
-	  CHECK_LEVEL=rs_cluster CHECK_DB=$(CLUSTER)/$(CHECK_STAGE).odb $(CLUSTER_OPENROAD) scripts/check_floorplan.tcl \
+	  CHECK_LEVEL=rs_cluster CHECK_DB=$(CLUSTER)/$(CHECK_CLUSTER_STAGE).odb $(CLUSTER_OPENROAD) scripts/check_floorplan.tcl \
 	  > $(CLUSTER)/check_floorplan_cluster.log 2>&1; cluster=$$?; \
 	  grep -h "check_floorplan\|Error" $(CLUSTER)/check_floorplan_tile.log $(CLUSTER)/check_floorplan_cluster.log; \
 	  test $$tile -eq 0 && test $$cluster -eq 0
