@@ -102,5 +102,29 @@ Every run that reached a stage and decided something is listed here, in order. T
      - not kept
      - 3,978.6
      - ``tile_clock_tree_route.rst``
+   * - C4
+     - cluster, on the T4 abstract
+     - 7b1f253
+     - placement, flat timing
+     - 18.5 (top), +122.4 (flat grant loop)
+     - not kept
+     - -16.0
+     -
+     -
+     - 22,119
+     - 2,904.9
+     - ``cluster_grant_loop.rst``
+   * - C5
+     - cluster, on the T4 abstract
+     - 7b1f253
+     - clock tree (trial)
+     - -294.6 (top)
+     - not kept
+     - -336.3
+     -
+     -
+     - not kept
+     - not kept
+     - ``cluster_clock_tree.rst``
 
 The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C2) show the placed layouts. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.

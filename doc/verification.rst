@@ -1,0 +1,87 @@
+Verification
+============
+
+The cluster is verified by one self-checking testbench (``tb/rs_cluster_tb.sv``), written from the Interface specification, around a cycle model of the whole cluster (``model/rs_model_pkg.sv``). The bench drives the cluster with models of rename (per-tile credits, six lanes, dependent chains, immediates), the execution stack (single-cycle and multi-cycle latencies, six result buses with a queue, bypass by source tag) and an AHB-Lite master on a fabric clock of 2.506 ns, so that the two clocks sweep through every phase. Every output is compared in every cycle: the issue ports including their held fields, ``disp_credit``, ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata``. Where the specification gives a window instead of a cycle (the issue disable synchronizer, the core-reset flag, the cycle that a counter read samples, reset entry), the bench checks the window.
+
+The execution model drops each value after the cycle that follows its result-bus cycle, so an operand issued with its bypass flag outside execution's window fails the run.
+
+The tile is tested where it stands, as ``u_tile_0`` and its seven copies, by the same bench.
+
+Runs
+----
+
+The figures below come from ``signoff run --only design,bench`` at commit 0ebc55a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+     - Result
+   * - ``workload``
+     - Six dispatches a cycle over 400 cycles, then tiles filled with issue disabled and released together for a 20-cycle window of dependent single-cycle chains, with random values on all six result buses (R5)
+     - pass, dispatch rate 6.000, issue rate 8.000
+   * - ``random`` (two seeds)
+     - Random dependence traffic with multi-cycle operations, immediates and full tiles
+     - pass
+   * - ``resets`` (two seeds)
+     - Core and fabric resets at the minimum lengths, alone and together, in mid-traffic, with an access in the first cycle after each
+     - pass
+   * - ``credits``
+     - Dispatch from the first credit after reset with dependent chains, credit counts against 13 a tile, dispatch without credit, two lanes to one tile, and a test-mode interval (R3)
+     - pass
+   * - ``wakeup``
+     - Consumers dispatched in each cycle from c-3 to c+3 around the producer's result and grant, ready operands whose tags match a live result, no-destination operations, a result and a grant for one tag at the entry write (R4, S1)
+     - pass
+   * - ``late_pick``
+     - Consumers woken by grant and held back by older entries until their producer's result is queued (S3)
+     - pass
+   * - ``handshake``
+     - Each reset alone in each cycle of a counter read (R7, S2)
+     - pass
+   * - ``bus_reset``
+     - AHB write and read in the first cycle after ``fabric_rst_n`` rises, and a fabric reset inside a long core reset (R8)
+     - pass
+   * - ``disable``
+     - Issue disable during picks and its release
+     - pass
+   * - ``registers``
+     - Every register and counter, unused offsets, write then read of one register
+     - pass
+
+The twelve runs take 4.7 s of simulation together. The power window is the workload run's release window, between the ``power_start_ns`` and ``power_end_ns`` figures (686.25 to 711.25 ns).
+
+Mutants and coverage
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Lines
+     - Branches
+   * - ``rs_cluster``
+     - 27 of 30
+     - 20 of 20
+     - 100%
+     - 100%
+   * - ``rs_tile``
+     - 30 of 30
+     - 20 of 20
+     -
+     -
+
+One tile survivor (a result and a grant for one tag meeting at the entry write) was answered by a directed case in the ``wakeup`` run. Three cluster mutants survive, with no test that catches them yet:
+
+- The first flop of the ``ISSUE_DISABLE[1]`` synchronizer without its reset. Its only effect is that a disable reaches an empty tile one core cycle earlier around a core reset, which no port shows.
+- The ``clk_b`` mux of tile 7 dead in test mode, and one shift phase pulsing in the wrong cycle. Both act only with ``test_mode`` high. The bench's test-mode interval does not catch them, because the specification does not say which flops sit on which phase. The scan shift simulation on the netlist is meant to cover them, and it is not written yet.
+
+Limits of the bench
+-------------------
+
+- A random start state means resets applied at random moments in random traffic. The bench does not randomize the design's flops itself, and signoff's gate-level runs from random starts have not been run.
+- ``scan_out`` is not checked, since it changes once scan is inserted.
+- Two result buses with one tag in a cycle are tested only for multi-cycle producers.
+- Test mode is checked only for the clearing of ``issue_valid``. Scan shift is left to the scan shift simulation.
