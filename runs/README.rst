@@ -102,6 +102,18 @@ Every run that reached a stage and decided something is listed here, in order. T
      - not kept
      - 3,978.6
      - ``tile_clock_tree_route.rst``
+   * - T6
+     - tile, 13 entries
+     - see ``tile_clock_tree_route.rst``
+     - global route (stopped)
+     - -68.4
+     - -3166.5
+     - 0.4
+     - 0
+     -
+     - 25,388 placed
+     - 4,005.2
+     - ``tile_clock_tree_route.rst``
    * - C4
      - cluster, on the T4 abstract
      - 7b1f253

@@ -45,3 +45,35 @@ Of the failing endpoints at global route, 52 are wake to ready paths, 15 are clo
 - Placement parasitics were optimistic: the worst slack went from -53.6 to -104.9 ps at global route.
 
 Next run: port buffers held at their pins before global placement, a review of the tile's share of the grant loop against flat timing with both trees, and the gate enables (either a wider result budget or a registered enable). Detailed routing waits for these.
+
+Run T6 repeated T4 and T5 with the port buffers held at their pins. ``flow/tile/global_place.tcl`` now puts every port buffer into a strip of 12 rows under the pin edge, on either side of the grant region, and the buffers whose pins face the grant region into the grant region's group (547 and 321 buffers). The run was made from a clean checkout of the committed flow with that change, in a build folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - T4 / T5 (ps)
+     - T6 (ps)
+   * - Placement, setup WNS / TNS
+     - -38.8 / -1022.3
+     - -32.0 / -391.2
+   * - After the tree and hold repair, setup WNS / TNS
+     - -53.6 / -2288
+     - -55.6 / -843.0
+   * - Hold at FF after hold repair
+     - 10.0
+     - 10.0
+   * - Global route, setup WNS / TNS
+     - -104.9 / -4873
+     - -68.4 / -3166.5
+   * - Global route, hold
+     - -0.7
+     - 0.4
+   * - Clock trees at SS, skew over both, clk_b minus clk_a
+     - 38.4, -7.3
+     - 27.9, +7.1
+   * - Hold buffers, share of cell area
+     - 3.06%
+     - 2.97%
+
+Global route again had no overflow (356,854 um of wire). The worst paths are still the wake inputs to the ready flops (-68.4 ps, ``wake_tag[41]`` to ``entry[6].u_entry.u_src2.ready``) and the grant outputs (-63.0 ps), 8 ps past the line at which we start detailed routing. The placed instance count is 25,388. The remaining causes are the budget split and the clock gate enables listed above.

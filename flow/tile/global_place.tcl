@@ -42,6 +42,40 @@ foreach cell [get_fanin -to [get_ports {grant_valid grant_tag*}] -flat -only_cel
 }
 puts "Grant loop region: $members cells"
 
+# PORT BUFFER STRIP
+# Global placement pulled the port buffers up to 54 um away from their pins, towards their loads,
+# which left 19 fF of wire on the pin nets. They are held in a strip of 12 rows under the pin edge,
+# on either side of the grant region. Those whose pins face the grant region join its group.
+set strip_bottom [expr {[$core yMax] - 12 * [$site getHeight]}]
+set grant_left [expr {$centre - $half_width}]
+set grant_right [expr {$centre + $half_width}]
+set strip [odb::dbRegion_create $block port_buffers]
+$strip setRegionType INCLUSIVE
+odb::dbBox_create $strip [$core xMin] $strip_bottom $grant_left [$core yMax]
+odb::dbBox_create $strip $grant_right $strip_bottom [$core xMax] [$core yMax]
+set strip_group [odb::dbGroup_create $strip port_buffers]
+set in_strip 0
+set in_grant 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getGroup] ne "NULL"} continue
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set pin_x [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_x xMin] + [$pin_x xMax]) / 2}]
+    if {$pin_x > $grant_left && $pin_x < $grant_right} {
+      $group addInst $inst
+      incr in_grant
+    } else {
+      $strip_group addInst $inst
+      incr in_strip
+    }
+  }
+}
+puts "Port buffers: $in_strip in the strip, $in_grant in the grant region"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
