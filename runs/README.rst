@@ -104,7 +104,7 @@ Every run that reached a stage and decided something is listed here, in order. T
      - ``tile_clock_tree_route.rst``
    * - T6
      - tile, 13 entries
-     - see ``tile_clock_tree_route.rst``
+     - 0ce2d4b
      - global route (stopped)
      - -68.4
      - -3166.5

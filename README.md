@@ -4,35 +4,35 @@ Nowata-RS is the integer scheduler of one core: a data-capture reservation-stati
 
 ![Placed cluster, run C4](runs/rs_cluster_placed.png)
 
-**Status: not signed off.** Both levels are placed at full size on their own floorplans, and the testbench passes with its mutant and coverage bars. The tile has a clock tree and a global route that misses setup. Detailed routing, GDS and the full `signoff` runs of both levels are not done yet. Figures come from the runs named beside them (`runs/README.rst`): T4, T5 and C2 at commit 5b78883 and later, C4 at commit 7b1f253, and the testbench at commit 0ebc55a.
+**Status: not signed off.** Both levels are placed at full size on their own floorplans, and the testbench passes with its mutant and coverage bars. The tile has a clock tree and a global route that misses setup. Detailed routing, GDS and the full `signoff` runs of both levels are not done yet. Figures come from the runs named beside them (`runs/README.rst`): T6 at commit 0ce2d4b, C4 at commit 7b1f253, and the testbench at commit 0ebc55a.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS, tile | 0 ps | -38.8 ps at placement, ideal clocks; -104.9 ps at global route with its trees | T4, T5 |
+| Setup, func, SS, tile | 0 ps | -32.0 ps at placement, ideal clocks; -68.4 ps at global route with its trees | T6 |
 | Setup, func, SS, top alone | 0 ps | +18.5 ps at placement, ideal clocks | C4 |
 | Grant loop, flat, SS | 0 ps | +122.4 ps at placement, ideal clocks, all 64 tile pairs | C4 |
 | Issue path, flat, SS | 0 ps | +336.7 ps at placement | C4 |
-| Hold, FF, both modes | 0 ps | tile +10.0 ps after hold repair (both modes), -0.7 ps at global route; top not measured | T5 |
+| Hold, FF, both modes | 0 ps | tile +10.0 ps after hold repair (both modes), +0.4 ps at global route; top not measured | T6 |
 | Shift-mode setup and hold | 0 ps | not measured | |
 | Static IR drop, func, 1.25 x peak | 3% (tile 0.5%, top 1.9%) | not measured | |
 | Static IR drop, shift at 200 MHz | 3% | not measured | |
 | Scan flops on one shift phase | 27% at most | not measured on a scan netlist | |
-| Hold buffers | under 8% of cell area | tile 3.06%; top not measured | T5 |
+| Hold buffers | under 8% of cell area | tile 2.97%; top not measured | T6 |
 | SLVT share | 35% of instances at most | tile 28.7%, top 0% | T4, C2 |
 | Scan chains within 10% | 10% | tile chains 606 to 607 flops at 12 entries; top not stitched | T3 |
-| Tile clock trees | balanced | 269.8 and 262.5 ps insertion at SS, 38.4 ps skew over both | T5 |
+| Tile clock trees | balanced | 262.7 and 269.8 ps insertion at SS, 27.9 ps skew over both | T6 |
 | Dispatch rate | 6.0 a cycle | 6.000 | workload run |
 | Issue rate | 8.0 a cycle | 8.000 | workload run |
 | Tile starting utilization | 52% | 52.0% at floorplan, 53.2% placed | T4 |
 | Cluster aspect | about 2.7:1 | 2.69:1 (460.080 x 171.180 um) | C4 |
 | Channels between tiles | 10 um at most | 9.936 um | C4 |
-| Instances per tile | about 26,000 | 25,001 placed, before the clock tree | T4 |
+| Instances per tile | about 26,000 | 25,388 placed, before the clock tree | T6 |
 
 ## Open work
 
-- Tile setup at global route (-104.9 ps): port buffers held at their pins, the tile's share of the grant loop, and the operand clock gate enables (`runs/tile_clock_tree_route.rst`).
+- Tile setup at global route (-68.4 ps): the tile's share of the grant loop and the operand clock gate enables (`runs/tile_clock_tree_route.rst`).
 - The top's clock tree (first trial fails, `runs/cluster_clock_tree.rst`), with the tile pins launched about 266 ps early, and the grant loop with propagated clocks.
 - Scan stitching at the top, the scan shift simulation, detailed routing, GDS, and `signoff` in both modes at both levels.
 - Own scripts not yet written: four-state reset run, shift-mode IR, phase counts on the scan netlist, flat timing after routing.
