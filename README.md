@@ -30,6 +30,15 @@ Nowata-RS is the integer scheduler of one core: a data-capture reservation-stati
 | Channels between tiles | 10 um at most | 9.936 um | C4 |
 | Instances per tile | about 26,000 | 25,388 placed, before the clock tree | T6 |
 
+## Done
+
+- Specification, plan, integration notes and design review table in `doc/`, with the cases of both reviews.
+- Full-size RTL of both levels, `ENTRIES` = 13 chosen from the placed counts.
+- Self-checking testbench and reference model: twelve runs pass, mutant bars met at both levels, 100% line and branch coverage.
+- Constraints of both levels in func and shift, passing early sign-off at both levels.
+- Both levels placed on their floorplans: placed setup within 60 ps at both levels and the flat grant loop met at placement.
+- CI (`make ci`) through global placement of both levels.
+
 ## Open work
 
 - Tile setup at global route (-68.4 ps): the tile's share of the grant loop and the operand clock gate enables (`runs/tile_clock_tree_route.rst`).
