@@ -5,23 +5,16 @@ load_stage $build/global_route.odb
 set_thread_count 8
 set reports $build/reports
 
-# DECAP
-# Decap cells carry M1 inside them, so they go in before the router, which then keeps clear of it.
-# Gaps of an odd number of sites, which no decap fits, take the narrowest filler.
-# The placer fills each threshold's implant with its own cells.
-set decaps {}
-foreach vt {L R SL} {
-  lappend decaps DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
-    DECAPx1_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement -prefix DECAP_ $decaps
-check_placement
-global_connect
+# NO FILL AHEAD OF THE ROUTER
+# Run T8 filled every free site with decap ahead of the router (39,119 cells, each with M1
+# obstructions) and did not converge in nine passes. The router now sees only the logic, as in
+# the stock flow, and the fill stage puts filler cells, whose only metal is their rails, after it.
 
 # DETAILED ROUTE
 # Eight threads, pinned so that runs repeat, on the layers that load_stage sets
 utl::teeStringBegin
-detailed_route -output_drc $reports/route_drc.rpt \
+# A report after every pass shows where the last markers stay while the router still runs.
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 \
   -verbose 1
 set messages [utl::teeStringEnd]
 set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]

@@ -36,7 +36,11 @@ foreach layer {M4 M6} {
 
 # GLOBAL ROUTE
 # Signals on M2 to M6 and the clock on M4 to M6, as load_stage sets them, with the platform's
-# adjustment on every layer. Congestion is allowed here so that a failing run still leaves its map.
+# adjustment on every layer. Run T9 held M2 and M3 back further (0.45 and 0.35, with 0.25, 0.15
+# and 0.2 above) to move demand up to M4 and M5: M2 demand fell from 128,780 to 99,212,
+# the wire grew by 4%, and setup at the wake pins fell from -37 to -132 ps on long input nets, so
+# the platform's adjustment stays. Congestion is allowed here so that a failing run still leaves
+# its map.
 set_global_routing_layer_adjustment M2-M6 0.25
 pin_access
 utl::teeStringBegin
