@@ -83,8 +83,8 @@ Results that wait in a queue before they reach the result ports must stay availa
 Placement
 ---------
 
-- The block's outline is about 422 x 157 um. Rename must be placed on its north edge, the execution units on its south edge, and the AHB-Lite fabric and the test pins come in on its west edge. The Design plan (Floorplan) gives the pin counts and layers of each edge.
-- Each issue port leaves the south edge under its own tile's column, and the result buses enter in the middle of the south edge.
+- The block's outline is 460.080 x 171.180 um (fixed at the RTL freeze; Interface specification, RTL freeze). Rename must be placed on its north edge, the execution units on its south edge, and the AHB-Lite fabric and the test pins come in on its west edge. The Design plan (Floorplan) gives the pin counts and layers of each edge.
+- The dispatch lanes enter the north edge over its two middle tile columns, about 225 um wide. Each issue port leaves the south edge under its own tile's column, and the result buses enter in the middle of the south edge.
 - The block uses every layer from M1 to M9. Signals use M1 to M7, and a third of the M6 tracks over each tile is used by the cluster top for its own trunks, so no layer over the block is free for chip routing.
 - M8 and M9 carry the block's power meshes. The chip's bump array must cover the whole block at 50 um pitch, with VDD and VSS alternating, because the IR analysis is fed from those bumps.
 - The IR budget in the Design plan (Power) runs from these bumps to the block's cells. Any drop above the bumps is outside it.

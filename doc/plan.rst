@@ -242,7 +242,7 @@ The cluster's pins follow the data flow:
      - Pins
      - Layer
    * - north
-     - ``core_clk`` and ``core_rst_n`` in the middle, dispatch in, ``disp_credit`` out
+     - ``core_clk`` and ``core_rst_n`` in the middle, dispatch in over the two middle tile columns (lanes 0 to 2 west of the middle, 3 to 5 east), ``disp_credit`` out
      - 1,024
      - M7
    * - south

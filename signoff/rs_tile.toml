@@ -1,9 +1,13 @@
 include = "signoff/rs_tile.limits.toml"
 design = "designs/rs_tile.json"
 
+# The final database by default; an earlier stage can be named for a first look
+[vars]
+tile_db = "build/rs_tile/final.odb"
+
 [files]
 synth = "build/rs_tile/orfs/results/asap7/rs_tile/base/1_2_yosys.v"
-odb = "build/rs_tile/final.odb"
+odb = "$tile_db"
 gds = "build/rs_tile/final.gds"
 
 [[mode]]

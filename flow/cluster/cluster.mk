@@ -7,11 +7,22 @@ export CLUSTER_BUILD := $(CLUSTER)
 
 # Tile views from the tile's own build
 CLUSTER_TILE_VIEWS ?= build/rs_tile/abstract
-export CLUSTER_TILE_LEF := $(CURDIR)/$(CLUSTER_TILE_VIEWS)/rs_tile.lef
+export CLUSTER_TILE_ABSTRACT := $(CURDIR)/$(CLUSTER_TILE_VIEWS)/rs_tile.lef
 export CLUSTER_TILE_LIB := $(CURDIR)/$(CLUSTER_TILE_VIEWS)/rs_tile_SS.lib
 export CLUSTER_TILE_LIB_FF := $(CURDIR)/$(CLUSTER_TILE_VIEWS)/rs_tile_FF.lib
 export CLUSTER_TILE_TREE := $(CURDIR)/$(CLUSTER_TILE_VIEWS)/rs_tile_tree
-CLUSTER_TILE_INPUTS := -i $(CLUSTER_TILE_LEF) -i $(CLUSTER_TILE_LIB) -i $(CLUSTER_TILE_LIB_FF)
+
+# The cluster's flow reads the tile's routing view: the abstract without its M6 obstructions,
+# which the floorplan stage puts back over each tile as the cluster's own (route_view.py says why)
+export CLUSTER_TILE_LEF := $(CURDIR)/$(CLUSTER)/views/rs_tile_route.lef
+export CLUSTER_TILE_M6_OBS := $(CURDIR)/$(CLUSTER)/views/rs_tile_m6_obs.txt
+CLUSTER_TILE_INPUTS := -i $(CLUSTER_TILE_LEF) -i $(CLUSTER_TILE_M6_OBS) -i $(CLUSTER_TILE_LIB) -i $(CLUSTER_TILE_LIB_FF)
+
+$(CLUSTER_STAMPS)/route_view.stamp: build/rs_tile/stamps/abstract.stamp FORCE
+	@mkdir -p $(CLUSTER)/views
+	@$(CLUSTER_STAGE) $@ -i $(CLUSTER_TILE_ABSTRACT) -i flow/cluster/route_view.py \
+	  -o $(CLUSTER_TILE_LEF) -o $(CLUSTER_TILE_M6_OBS) \
+	  -- python3 flow/cluster/route_view.py $(CLUSTER_TILE_ABSTRACT) $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_M6_OBS)
 
 # SYNTHESIS
 # The platform's list is repeated, because a list on the command line replaces it. DFFHQx4 has no
@@ -25,7 +36,7 @@ CLUSTER_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CUR
 CLUSTER_RTL := $(sort $(wildcard rtl/top/*.sv rtl/lib/*.sv))
 
 # The tile's abstract is built first, from the stage that TILE_ABSTRACT_FROM names
-$(CLUSTER_STAMPS)/synth.stamp: build/rs_tile/stamps/abstract.stamp FORCE
+$(CLUSTER_STAMPS)/synth.stamp: $(CLUSTER_STAMPS)/route_view.stamp FORCE
 	@$(CLUSTER_STAGE) $@ $(addprefix -i ,$(CLUSTER_RTL) flow/cluster/config.mk constraints/rs_cluster_func.sdc) \
 	  $(CLUSTER_TILE_INPUTS) -s "CLUSTER_DONT_USE=$(CLUSTER_DONT_USE)" -o $(CLUSTER)/1_synth.v \
 	  -- sh -c "$(CLUSTER_ORFS) clean_synth && $(CLUSTER_ORFS) synth && \

@@ -65,6 +65,40 @@ foreach name $tiles {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
+# TILE M6
+# The routing view of the tile has no M6 obstructions, because the global router would block M7
+# above them (flow/cluster/route_view.py). They stand here instead, over every tile in its
+# orientation, as routing obstructions of the cluster.
+set m6 [[ord::get_db_tech] findLayer M6]
+set m6_rects {}
+set file [open $::env(CLUSTER_TILE_M6_OBS)]
+foreach line [split [read $file] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  if {[llength $line] != 4 || ![string is double -strict [lindex $line 3]]} {
+    error "Unparsed line in $::env(CLUSTER_TILE_M6_OBS): $line"
+  }
+  lappend m6_rects [lmap value $line { ord::microns_to_dbu $value }]
+}
+close $file
+if {![llength $m6_rects]} {
+  error "No M6 obstruction in $::env(CLUSTER_TILE_M6_OBS)"
+}
+foreach name $tiles {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  foreach rect $m6_rects {
+    lassign $rect x1 y1 x2 y2
+    switch $orient {
+      R0 { set y_from [expr {[$box yMin] + $y1}]; set y_to [expr {[$box yMin] + $y2}] }
+      MX { set y_from [expr {[$box yMax] - $y2}]; set y_to [expr {[$box yMax] - $y1}] }
+      default { error "No M6 obstruction transform for $name in $orient" }
+    }
+    odb::dbObstruction_create $block $m6 [expr {[$box xMin] + $x1}] $y_from [expr {[$box xMin] + $x2}] $y_to
+  }
+}
+puts "Tile M6 obstructions: [expr {[llength $m6_rects] * [llength $tiles]}]"
+
 # KEEP-OUTS
 # Rows stop a halo short of every tile, and a hard blockage over each tile and its halo keeps
 # repeaters in the spine and the channels. The power grid leaves out its vias inside the same halo,

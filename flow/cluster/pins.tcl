@@ -21,17 +21,6 @@ proc ports_in_order {patterns} {
   return $names
 }
 
-# Bits of the named buses that belong to lane, bus or port i of width w
-proc slice_of {buses i widths} {
-  set names {}
-  foreach bus $buses width $widths {
-    for {set bit [expr {$i * $width}]} {$bit < ($i + 1) * $width} {incr bit} {
-      lappend names [expr {$width == 1 && [llength [get_ports -quiet $bus]] == 1 ? $bus : "$bus\[$bit\]"}]
-    }
-  }
-  return $names
-}
-
 # Pins spread evenly from one coordinate to another along an edge, each on its layer's nearest track
 proc place_row {names edge from to} {
   set count [llength $names]
@@ -65,22 +54,35 @@ set middle [expr {$die_width / 2}]
 set margin 2.0
 
 # NORTH EDGE
-# Lanes 0 to 2 west of the middle and 3 to 5 east of it, each lane's fields together. The clock,
-# reset and credits sit in the middle, above the crossbar.
+# Over the two middle tile columns, bit by bit: the six lanes' copies of one field bit sit side by
+# side, so that the lane registers and the crossbar slice of that bit can sit under them. In run
+# C10 each lane's fields lay together, and the crossbar's inputs then ran sideways from six lane
+# registers spread over 225 um, about 1,000 wires on top of the crossbar's outputs and the result
+# buses at the middle of the spine. The first half of the bits lies west of the middle, the rest
+# east of it. The clock, reset and credits sit in the middle, above the crossbar.
 set lane_buses {disp_valid disp_tile disp_opcode disp_dst_tag disp_src1_tag disp_src1_ready disp_src1_value
                 disp_src2_tag disp_src2_ready disp_src2_value}
 set lane_widths {1 3 8 9 9 1 64 9 1 64}
-set west_lanes {}
-set east_lanes {}
-foreach lane {0 1 2} {
-  lappend west_lanes {*}[slice_of $lane_buses $lane $lane_widths]
-  lappend east_lanes {*}[slice_of $lane_buses [expr {$lane + 3}] $lane_widths]
+proc interleaved {buses widths copies} {
+  set names {}
+  foreach bus $buses width $widths {
+    for {set bit 0} {$bit < $width} {incr bit} {
+      for {set copy 0} {$copy < $copies} {incr copy} {
+        lappend names "$bus\[[expr {$copy * $width + $bit}]\]"
+      }
+    }
+  }
+  return $names
 }
+set lane_pins [interleaved $lane_buses $lane_widths 6]
+set half [expr {[llength $lane_pins] / 2}]
+set west_lanes [lrange $lane_pins 0 [expr {$half - 1}]]
+set east_lanes [lrange $lane_pins $half end]
 set north_middle [concat [ports_in_order {disp_credit}] core_rst_n core_clk]
 set middle_half [expr {[llength $north_middle] * 0.064}]
-place_row $west_lanes north $margin [expr {$middle - $middle_half - 1.0}]
+place_row $west_lanes north [expr {$column_from(1) + $margin}] [expr {$middle - $middle_half - 1.0}]
 place_row $north_middle north [expr {$middle - $middle_half}] [expr {$middle + $middle_half}]
-place_row $east_lanes north [expr {$middle + $middle_half + 1.0}] [expr {$die_width - $margin}]
+place_row $east_lanes north [expr {$middle + $middle_half + 1.0}] [expr {$column_to(2) - $margin}]
 
 # SOUTH EDGE
 # Each south tile column carries its own tile's issue port and the north tile's, about 1,200 wires
@@ -127,11 +129,8 @@ foreach column {0 1 2 3} {
 }
 
 # The result buses in the middle, below the result registers, on the tracks that the issue ports
-# leave free there
-set result_pins {}
-foreach bus {0 1 2 3 4 5} {
-  lappend result_pins {*}[slice_of {result_valid result_tag result_value} $bus {1 9 64}]
-}
+# leave free there, bit by bit like the lanes
+set result_pins [interleaved {result_valid result_tag result_value} {1 9 64} 6]
 set result_half [expr {[llength $result_pins] * 0.128 / 2}]
 set step [expr {2 * $result_half / ([llength $result_pins] - 1)}]
 set index 0
