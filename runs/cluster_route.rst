@@ -29,3 +29,55 @@ Crossings
 The crossings check of ``signoff`` ran alone (``--only crossings``) on the hold-repaired databases, with ``cluster_db`` naming them. On C8 it failed two items. The issue-disable synchronizers, which the grant stage moves beside their tiles, ended head segments of the top's scan chains, so their first stages fed a tile's ``scan_in`` pin, which the check counts as a load in functional mode. And naming ``core_rst_n`` alone made every core-domain register that it resets a crossing. The stitch now never ends a segment on a synchronizer's first stage, and the core reset's entry names its flag's synchronizer. On C9 (commit 4875146) all eight items pass::
 
     PASS  crossings    8 of 8 items passed, 36 s
+
+Runs C10 to C12: M7 over the tiles and the spine's sideways demand
+------------------------------------------------------------------
+
+**M7 over the tiles.** The cluster's DEF of run C9 and the tile abstract were read into a scratch session, and the router's resource table (``global_route -verbose``, before any routing) was taken three ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile view
+     - M6 resource
+     - M7 resource
+   * - Abstract as written (M6 obstructed outside the bands)
+     - 799,025
+     - 1,042,231
+   * - Abstract without its M6 obstructions
+     - 1,167,242
+     - 1,908,116
+   * - Abstract without its M6 obstructions, the same rectangles as cluster obstructions
+     - 808,814
+     - 1,908,116
+
+The router takes M7 away above every macro obstruction on M6, although the tile has nothing on M7, while an obstruction of the cluster's own on M6 leaves M7 alone. With the abstract as written M7 stayed only above the reserved bands, which is the zero vertical capacity over the tiles that the C9 report showed. The cluster's flow now reads a routing view of the tile without its M6 obstructions (``flow/cluster/route_view.py``), and its floorplan stage puts the 31 rectangles back over each tile as cluster obstructions; the delivered abstract is unchanged. On the C9 database the router's first pass (no extra iterations) then left vertical overflow of 1,458 on M3, 710 on M5 and 255 on M7, and 280,000 horizontal (M2 80,196, M4 81,706, M6 117,475).
+
+**Sideways demand in the spine.** Counting the guides that cross a vertical cut inside the 40 um spine on M2, M4 and M6 gave, against about 1,860 tracks there at the 0.25 adjustment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, pins
+     - x = 172 um
+     - x = 230 um (middle)
+     - x = 287 um
+     - Overflow after the first pass
+   * - C10: dispatch lanes over the two middle tile columns, each lane's fields together
+     - 2,250
+     - 2,874
+     - 2,386
+     - 270,667
+   * - C11: the six lanes' copies of each bit side by side, result buses likewise
+     - 1,837
+     - 2,463
+     - 1,865
+     - 208,748
+
+In C10, 448 of the 722 buffered nets crossing x = 172 um came from lane registers: the crossbar's inputs ran sideways from six lane registers 225 um apart, since each lane's fields lay together at the edge. Interleaving the lanes bit by bit put each bit's lane registers and crossbar slice under its pins. What still crosses the middle is mostly the crossbar's outputs (about 680 to the far half), the result buses (444) and their buffers, the lane selects and the grant buses.
+
+C11's full global route ran its 50 extra iterations, disabled the clock nets' non-default rules and started another 50; it was stopped after 70 minutes without a final report. A first pass with adjustments of 0.15 on M4 and 0.10 on M6 left 183,610, so the derate is not the cause either.
+
+**Ports under straps.** 382 of C11's 2,796 M7 ports stood on or within 0.1 um of an M7 strap, whose track then cannot carry the port's wire across the tile row. The grid stage now runs before the pins, and the pin stage keeps every port at least one track pitch clear of a strap's edge (run C12: none within 0.1 um). The first pass then left 212,365, against 208,748 in C11, so the ports under straps were not a main cause either; the fix stands because such a port cannot be routed straight.
+
+Not done: a converged global route of the cluster. The spine's horizontal demand at the middle is about a third over its tracks, and the tiles' reserved M6 bands are the only other horizontal resource there.

@@ -58,9 +58,9 @@ $(CLUSTER_STAMPS)/$(1).stamp: $(CLUSTER_STAMPS)/$(2).stamp FORCE
 endef
 
 $(eval $(call cluster_stage,floorplan,synth,-i $(CLUSTER)/1_synth.v))
-$(eval $(call cluster_stage,pins,floorplan))
-$(eval $(call cluster_stage,grid,pins))
-$(eval $(call cluster_stage,scan,grid))
+$(eval $(call cluster_stage,grid,floorplan))
+$(eval $(call cluster_stage,pins,grid))
+$(eval $(call cluster_stage,scan,pins))
 $(eval $(call cluster_stage,global_place,scan))
 $(eval $(call cluster_stage,grant,global_place))
 $(eval $(call cluster_stage,stitch,grant,-i build/rs_tile/stitch.odb))

@@ -1,5 +1,5 @@
 source flow/cluster/load.tcl
-load_stage $::env(CLUSTER_BUILD)/pins.odb
+load_stage $::env(CLUSTER_BUILD)/floorplan.odb
 
 # SUPPLY NETS
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

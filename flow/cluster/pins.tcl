@@ -1,5 +1,5 @@
 source flow/cluster/load.tcl
-load_stage $::env(CLUSTER_BUILD)/floorplan.odb
+load_stage $::env(CLUSTER_BUILD)/grid.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
@@ -21,24 +21,69 @@ proc ports_in_order {patterns} {
   return $names
 }
 
+# M7 TRACKS
+# The grid stage comes first, so that no port lands on or beside an M7 strap, where its wire could
+# not run straight on M7 across the tile row (382 of 2,796 ports did in run C11). A track is taken
+# on both edges when its centre lies within one track pitch of a strap's edge, or on one edge when
+# a port already holds it there.
+set pitch 0.064
+set offset 0.016
+set length 0.5
+set used [dict create north {} south {}]
+set strap_clearance 0.064
+set straps 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+      incr straps
+      set from [expr {int(ceil(([ord::dbu_to_microns [$box xMin]] - $strap_clearance - $offset) / $pitch))}]
+      set to [expr {int(floor(([ord::dbu_to_microns [$box xMax]] + $strap_clearance - $offset) / $pitch))}]
+      for {set track $from} {$track <= $to} {incr track} {
+        foreach edge {north south} { dict set used $edge $track 1 }
+      }
+    }
+  }
+}
+if {!$straps} {
+  error "No M7 strap found: the grid stage must come before the pins"
+}
+
+proc free_track {edge x} {
+  global pitch offset used
+  set track [expr {int(round(($x - $offset) / $pitch))}]
+  for {set step 0} {$step < 200} {incr step} {
+    foreach candidate [list [expr {$track + $step}] [expr {$track - $step}]] {
+      if {![dict exists $used $edge $candidate]} {
+        dict set used $edge $candidate 1
+        return [expr {$candidate * $pitch + $offset}]
+      }
+    }
+  }
+  error "No free M7 track near $x um on the $edge edge"
+}
+
+proc place_m7 {name edge x} {
+  global length die_height
+  set y [expr {$edge eq "north" ? $die_height - $length / 2 : $length / 2}]
+  place_pin -pin_name $name -layer M7 -location [list $x $y] -pin_size [list 0.032 $length] -placed_status
+}
+
 # Pins spread evenly from one coordinate to another along an edge, each on its layer's nearest track
 proc place_row {names edge from to} {
+  global length
   set count [llength $names]
   set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0}]
-  set pitch 0.064
-  set offset 0.016
-  set length 0.5
   set index 0
   foreach name $names {
     set along [expr {$from + $index * $step}]
-    set along [expr {round(($along - $offset) / $pitch) * $pitch + $offset}]
-    switch $edge {
-      north { place_pin -pin_name $name -layer M7 -location [list $along [expr {$::die_height - $length / 2}]] \
-                -pin_size [list 0.032 $length] -placed_status }
-      south { place_pin -pin_name $name -layer M7 -location [list $along [expr {$length / 2}]] \
-                -pin_size [list 0.032 $length] -placed_status }
-      west  { place_pin -pin_name $name -layer M6 -location [list [expr {$length / 2}] $along] \
-                -pin_size [list $length 0.032] -placed_status }
+    if {$edge eq "west"} {
+      set along [expr {round(($along - 0.016) / 0.064) * 0.064 + 0.016}]
+      place_pin -pin_name $name -layer M6 -location [list [expr {$length / 2}] $along] \
+        -pin_size [list $length 0.032] -placed_status
+    } else {
+      place_m7 $name $edge [free_track $edge $along]
     }
     incr index
   }
@@ -88,29 +133,6 @@ place_row $east_lanes north [expr {$middle + $middle_half + 1.0}] [expr {$column
 # Each south tile column carries its own tile's issue port and the north tile's, about 1,200 wires
 # on M7 alone. Each issue port therefore sits on the M7 track nearest its own tile pin, the north
 # tile's one track east of the south tile's, so that no issue wire has to move sideways over a tile.
-set pitch 0.064
-set offset 0.016
-set length 0.5
-set used [dict create]
-proc free_track {x} {
-  global pitch offset used
-  set track [expr {int(round(($x - $offset) / $pitch))}]
-  for {set step 0} {$step < 200} {incr step} {
-    foreach candidate [list [expr {$track + $step}] [expr {$track - $step}]] {
-      if {![dict exists $used $candidate]} {
-        dict set used $candidate 1
-        return [expr {$candidate * $pitch + $offset}]
-      }
-    }
-  }
-  error "No free M7 track near $x um on the south edge"
-}
-proc place_south {name x} {
-  global length
-  place_pin -pin_name $name -layer M7 -location [list $x [expr {$length / 2}]] \
-    -pin_size [list 0.032 $length] -placed_status
-}
-
 set issue_buses {issue_valid issue_opcode issue_dst_tag issue_src1_tag issue_src1_bypass issue_src1_value
                  issue_src2_tag issue_src2_bypass issue_src2_value}
 set issue_widths {1 8 9 9 1 64 9 1 64}
@@ -122,7 +144,7 @@ foreach column {0 1 2 3} {
         set pin_name [expr {$width == 1 ? $bus : "$bus\[$bit\]"}]
         set box [[$inst findITerm $pin_name] getBBox]
         set x [expr {[ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] + $shift}]
-        place_south "$bus\[[expr {$tile * $width + $bit}]\]" [free_track $x]
+        place_m7 "$bus\[[expr {$tile * $width + $bit}]\]" south [free_track south $x]
       }
     }
   }
@@ -135,7 +157,7 @@ set result_half [expr {[llength $result_pins] * 0.128 / 2}]
 set step [expr {2 * $result_half / ([llength $result_pins] - 1)}]
 set index 0
 foreach name $result_pins {
-  place_south $name [free_track [expr {$middle - $result_half + $index * $step}]]
+  place_m7 $name south [free_track south [expr {$middle - $result_half + $index * $step}]]
   incr index
 }
 

@@ -1,5 +1,5 @@
 source flow/cluster/load.tcl
-load_stage $::env(CLUSTER_BUILD)/grid.odb
+load_stage $::env(CLUSTER_BUILD)/pins.odb
 set block [ord::get_db_block]
 
 # Clock mux or port behind a flop's clock net, through clock gates and buffers
