@@ -222,5 +222,53 @@ Every run that reached a stage and decided something is listed here, in order. T
      - 22,168 placed
      - 3,056.1 placed
      - ``cluster_route.rst``
+   * - T9
+     - tile, M2 and M3 held back at global route
+     - 4700370 + adjustments of 0.45 and 0.35
+     - global route (stopped by its setup gate)
+     - -133.9 (global route, after repair)
+     - -7,007.6
+     - -0.7
+     - 0
+     -
+     - not kept
+     - not kept
+     - ``tile_route.rst``
+   * - C10
+     - cluster, routing view of the tile, dispatch lanes over the middle columns
+     - 178d5f6 without the bit order
+     - global route, first pass only (scratch session)
+     - -19.0 after hold repair
+     - -189.0
+     - 10.0 (4,967 hold buffers)
+     - 270,667 after the first pass
+     -
+     - not kept
+     - not kept
+     - ``cluster_route.rst``
+   * - C11
+     - cluster, dispatch and result pins bit by bit
+     - 178d5f6
+     - global route (stopped after 70 minutes)
+     - -55.9 after hold repair
+     - -3,121.7
+     - 10.0 (4,334 hold buffers)
+     - 208,748 after the first pass
+     -
+     - not kept
+     - not kept
+     - ``cluster_route.rst``
+   * - C12
+     - cluster, grid before pins, no port beside an M7 strap
+     - 2661fcc
+     - global route, first pass only (scratch session)
+     - -39.6 after hold repair
+     - -4,485.0
+     - 10.0 (5,069 hold buffers, 10.5% of the top's cell area)
+     - 212,365 after the first pass
+     -
+     - not kept
+     - 3,530.6 with hold buffers
+     - ``cluster_route.rst``
 
 The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.

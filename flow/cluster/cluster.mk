@@ -92,10 +92,20 @@ cluster-cts: $(CLUSTER_STAMPS)/hold.stamp
 	@cat $(CLUSTER)/reports/cts_func.txt $(CLUSTER)/reports/hold_shift.txt $(CLUSTER)/reports/hold_func.txt
 
 # ROUTING
-$(eval $(call cluster_stage,global_route,hold))
+# CLUSTER_ROUTE_PASS = first keeps a global route that overflows and caps the detailed route at
+# CLUSTER_ROUTE_END_ITER passes, for a dirty first layout; the default is clean.
+CLUSTER_ROUTE_PASS ?= clean
+CLUSTER_ROUTE_END_ITER ?= 4
+CLUSTER_ROUTE_ENV := CLUSTER_ROUTE_PASS=$(CLUSTER_ROUTE_PASS) \
+  $(if $(filter first,$(CLUSTER_ROUTE_PASS)),ROUTE_END_ITER=$(CLUSTER_ROUTE_END_ITER))
+$(CLUSTER_STAMPS)/global_route.stamp: $(CLUSTER_STAMPS)/hold.stamp FORCE
+	@$(CLUSTER_STAGE) $@ -i $< -i flow/cluster/global_route.tcl $(CLUSTER_COMMON) -s "$(CLUSTER_ROUTE_ENV)" \
+	  -o $(CLUSTER)/global_route.odb -- env $(CLUSTER_ROUTE_ENV) $(CLUSTER_OPENROAD) flow/cluster/global_route.tcl
+CLUSTER_DETAIL_ROUTE := $(if $(filter first,$(CLUSTER_ROUTE_PASS)),flow/cluster/detail_route_first.tcl,flow/common/detail_route.tcl)
 $(CLUSTER_STAMPS)/detail_route.stamp: $(CLUSTER_STAMPS)/global_route.stamp FORCE
-	@$(CLUSTER_STAGE) $@ -i $< -i flow/common/detail_route.tcl $(CLUSTER_COMMON) -o $(CLUSTER)/detail_route.odb \
-	  -- env FLOW_LEVEL=cluster FLOW_BUILD=$(CLUSTER) $(CLUSTER_OPENROAD) flow/common/detail_route.tcl
+	@$(CLUSTER_STAGE) $@ -i $< -i $(CLUSTER_DETAIL_ROUTE) $(CLUSTER_COMMON) -s "$(CLUSTER_ROUTE_ENV)" \
+	  -o $(CLUSTER)/detail_route.odb \
+	  -- env FLOW_LEVEL=cluster FLOW_BUILD=$(CLUSTER) $(CLUSTER_ROUTE_ENV) $(CLUSTER_OPENROAD) $(CLUSTER_DETAIL_ROUTE)
 
 # Fill, then the final database, DEF, netlist and parasitics
 $(CLUSTER_STAMPS)/fill.stamp: $(CLUSTER_STAMPS)/detail_route.stamp FORCE

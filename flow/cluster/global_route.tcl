@@ -12,9 +12,19 @@ set reports $::env(CLUSTER_BUILD)/reports
 # keeps more of its tracks.
 set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M7 0.05
+
+# A FIRST PASS
+# With CLUSTER_ROUTE_PASS = first the stage keeps a route that overflows, after five extra
+# iterations, so that a dirty layout reaches GDS and sign-off and shows its faults. The default,
+# clean, stops on any overflow.
+set first_pass [expr {[info exists ::env(CLUSTER_ROUTE_PASS)] && $::env(CLUSTER_ROUTE_PASS) eq "first"}]
+if {[info exists ::env(CLUSTER_ROUTE_PASS)] && $::env(CLUSTER_ROUTE_PASS) ni {first clean}} {
+  error "CLUSTER_ROUTE_PASS is $::env(CLUSTER_ROUTE_PASS), not first or clean"
+}
+set iterations [expr {$first_pass ? [list -congestion_iterations 5] : {}}]
 pin_access
 utl::teeStringBegin
-global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose {*}$iterations
 set messages [utl::teeStringEnd]
 if {![regexp -line {^Total\s.*\s(\d+)\s*$} $messages -> overflow]} {
   error "No overflow total in the global router's report"
@@ -30,7 +40,7 @@ puts $summary "Overflow: $overflow"
 puts $summary "Wire length: $wire_length um"
 puts $summary [format "func before repair: setup at SS worst %.1f ps, total %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 puts $summary [format "func before repair: hold at FF worst %.1f ps, total %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
-if {$overflow > 0} {
+if {$overflow > 0 && !$first_pass} {
   close $summary
   write_db $::env(CLUSTER_BUILD)/global_route_failed.odb
   error "Global route stops: overflow $overflow"
@@ -46,7 +56,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 utl::teeStringBegin
-global_route -congestion_report_file $reports/congestion_repair.rpt -allow_congestion -verbose
+global_route -congestion_report_file $reports/congestion_repair.rpt -allow_congestion -verbose {*}$iterations
 set messages [utl::teeStringEnd]
 if {![regexp -line {^Total\s.*\s(\d+)\s*$} $messages -> overflow]} {
   error "No overflow total in the second route's report"
@@ -60,9 +70,14 @@ puts [exec cat $reports/global_route.txt]
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $reports/global_route_setup.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout capacitance slew} \
   -digits 1 >> $reports/global_route_setup.rpt
-if {$overflow > 0} {
+if {$overflow > 0 && !$first_pass} {
   write_db $::env(CLUSTER_BUILD)/global_route_failed.odb
   error "The second route overflows by $overflow"
+}
+if {$first_pass} {
+  set summary [open $reports/global_route.txt a]
+  puts $summary "First pass: the route is kept with its overflow"
+  close $summary
 }
 
 write_db $::env(CLUSTER_BUILD)/global_route.odb
