@@ -81,3 +81,5 @@ C11's full global route ran its 50 extra iterations, disabled the clock nets' no
 **Ports under straps.** 382 of C11's 2,796 M7 ports stood on or within 0.1 um of an M7 strap, whose track then cannot carry the port's wire across the tile row. The grid stage now runs before the pins, and the pin stage keeps every port at least one track pitch clear of a strap's edge (run C12: none within 0.1 um). The first pass then left 212,365, against 208,748 in C11, so the ports under straps were not a main cause either; the fix stands because such a port cannot be routed straight.
 
 Not done: a converged global route of the cluster. The spine's horizontal demand at the middle is about a third over its tracks, and the tiles' reserved M6 bands are the only other horizontal resource there.
+
+**A first pass that keeps the overflow.** ``CLUSTER_ROUTE_PASS=first`` lets the global route stage keep an overflowing route after five extra iterations, and caps the detailed route, so that a dirty layout could reach GDS and sign-off. On C12 the router did not end its first route: after its five iterations it disables the non-default rule of a clock net (``GRT-0273``) and starts them again, and in 75 minutes it did so 25 times, over 44 of the tree's nets, without a final report. The run was stopped, so the cluster has no routed database, GDS or sign-off run on a layout. A first pass needs either the spine's demand brought under its tracks or the tree's non-default rules taken off ahead of a dirty route.

@@ -88,3 +88,47 @@ Detailed routing, on eight threads, converged slowly:
      - 32
 
 After the sixth pass most markers were metal spacing and end-of-line keep-outs on M3 and M4 and shorts on M2 to M4, in a few places that each later pass reroutes with little gain, using two of the eight threads. The session ended with the router still running, so T8 has no routed database, fill, GDS, routed abstract or sign-off run. M2 carried 74% of its global-route resource. The next run must lower that (placement density near the operand columns, or a larger M2 adjustment at global route) or cap the passes and close the last markers by a scripted repair on the routed database.
+
+Run T9: M2 and M3 held back at global route
+-------------------------------------------
+
+To lower M2 ahead of detailed routing, run T9 set the global router's adjustments to 0.45 on M2, 0.35 on M3, 0.25 on M4, 0.15 on M5 and 0.20 on M6, in place of 0.25 on every layer. M2's demand fell from 128,780 to 99,212 and M5's rose from 66,425 to 93,497, with no overflow, but the wire grew by 4% (363,896 um against 349,769) and setup fell to -132.3 ps before repair and -133.9 ps after it, on the wake inputs: the buffer tree of ``wake_tag[21]`` had 130 ps of wire on one net. The stage stopped on its setup gate (-55 ps), and the platform's adjustment stays.
+
+Run T10: no decap ahead of the router
+-------------------------------------
+
+Run T10 routed T8's global route again (the same stage, repeated exactly: -33.6 ps after repair), without the 39,119 decap and filler cells that T8 placed ahead of the router. The router's view of M1 fell from 722,764 to 580,686 shapes, but its first passes followed T8's closely (21,380 violations after the first pass against 21,308), so the decaps were not what slowed it. The router now writes its markers after every pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+   * - Violations after it
+     - 21,380
+     - 7,211
+     - 6,311
+     - 762
+     - 340
+     - 207
+     - 189
+     - 160
+     - 157
+     - 130
+     - 54
+     - 55
+     - 46
+
+From the sixth pass on, more than half of the markers lay in one 5 x 5 um square at x = 50 to 55 um, y = 35 to 40 um: M3 and M4 spacing and end-of-line keep-outs and M2 and M3 shorts. That square holds the roots of the tile's clock trees: nine BUFx12 clock buffers, the leaf buffers of ``clk_a`` and ``clk_b``, the root buffers of ten entries' field clocks and eight clock gates, with 408 signal pins in 25 um\ :sup:`2`. Their nets carry the tree's double-spaced rule. The later passes each took 8 to 10 minutes on about one core, rerouting that square.

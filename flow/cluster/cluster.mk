@@ -95,12 +95,13 @@ cluster-cts: $(CLUSTER_STAMPS)/hold.stamp
 # CLUSTER_ROUTE_PASS = first keeps a global route that overflows and caps the detailed route at
 # CLUSTER_ROUTE_END_ITER passes, for a dirty first layout; the default is clean.
 CLUSTER_ROUTE_PASS ?= clean
-CLUSTER_ROUTE_END_ITER ?= 4
+CLUSTER_ROUTE_END_ITER ?= 2
 CLUSTER_ROUTE_ENV := CLUSTER_ROUTE_PASS=$(CLUSTER_ROUTE_PASS) \
   $(if $(filter first,$(CLUSTER_ROUTE_PASS)),ROUTE_END_ITER=$(CLUSTER_ROUTE_END_ITER))
 $(CLUSTER_STAMPS)/global_route.stamp: $(CLUSTER_STAMPS)/hold.stamp FORCE
-	@$(CLUSTER_STAGE) $@ -i $< -i flow/cluster/global_route.tcl $(CLUSTER_COMMON) -s "$(CLUSTER_ROUTE_ENV)" \
-	  -o $(CLUSTER)/global_route.odb -- env $(CLUSTER_ROUTE_ENV) $(CLUSTER_OPENROAD) flow/cluster/global_route.tcl
+	@$(CLUSTER_STAGE) $@ -i $< -i flow/cluster/global_route.tcl $(CLUSTER_COMMON) -s "CLUSTER_ROUTE_PASS=$(CLUSTER_ROUTE_PASS)" \
+	  -o $(CLUSTER)/global_route.odb \
+	  -- env CLUSTER_ROUTE_PASS=$(CLUSTER_ROUTE_PASS) $(CLUSTER_OPENROAD) flow/cluster/global_route.tcl
 CLUSTER_DETAIL_ROUTE := $(if $(filter first,$(CLUSTER_ROUTE_PASS)),flow/cluster/detail_route_first.tcl,flow/common/detail_route.tcl)
 $(CLUSTER_STAMPS)/detail_route.stamp: $(CLUSTER_STAMPS)/global_route.stamp FORCE
 	@$(CLUSTER_STAGE) $@ -i $< -i $(CLUSTER_DETAIL_ROUTE) $(CLUSTER_COMMON) -s "$(CLUSTER_ROUTE_ENV)" \

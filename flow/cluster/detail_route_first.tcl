@@ -7,7 +7,7 @@ source flow/cluster/load.tcl
 set build $::env(CLUSTER_BUILD)
 set ::clock_tree_built 1
 load_stage $build/global_route.odb
-set_thread_count 8
+set_thread_count 6
 set reports $build/reports
 
 utl::teeStringBegin
