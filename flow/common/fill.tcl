@@ -1,7 +1,9 @@
 source flow/$::env(FLOW_LEVEL)/load.tcl
 set build $::env(FLOW_BUILD)
 set ::clock_tree_built 1
-load_stage $build/detail_route.odb
+# The tile's repair stage follows its detailed route; the cluster fills its detailed route
+set from [expr {[info exists ::env(FLOW_FILL_FROM)] ? $::env(FLOW_FILL_FROM) : "detail_route"}]
+load_stage $build/$from.odb
 set block [ord::get_db_block]
 set reports $build/reports
 
@@ -27,8 +29,11 @@ write_verilog -remove_cells $physical_only $build/final.v
 
 # TIMING
 # func with extracted parasitics, setup at SS and hold at FF
+# OpenSTA reads the extraction back, since extract_parasitics alone left the placement's estimate
+# in the timing (run T10: +25.9 ps here, -54 ps in sign-off)
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
+read_spef $build/final.spef
 set_propagated_clock [all_clocks]
 set summary [open $reports/final_func.txt w]
 puts $summary [format "func: setup at SS worst %.1f ps, total %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]

@@ -19,11 +19,17 @@ $(STAMPS)/detail_route.stamp: $(STAMPS)/global_route.stamp FORCE
 	@$(STAGE) $@ -i $< -i flow/common/detail_route.tcl $(TILE_COMMON) -o $(TILE)/detail_route.odb \
 	  -- env FLOW_LEVEL=tile FLOW_BUILD=$(TILE) $(OPENROAD) flow/common/detail_route.tcl
 
+# Repair of slew and setup on the routed wires, with the changed nets routed again
+$(STAMPS)/eco.stamp: $(STAMPS)/detail_route.stamp FORCE
+	@$(STAGE) $@ -i $< -i flow/tile/eco.tcl -i flow/tile/eco_apply.tcl $(TILE_COMMON) \
+	  -o $(TILE)/eco.odb -o $(TILE)/reports/eco.txt -o $(TILE)/eco_swaps.txt \
+	  -- sh -c "$(OPENROAD) flow/tile/eco.tcl && $(OPENROAD) flow/tile/eco_apply.tcl"
+
 # Fill, then the final database, DEF and netlist
-$(STAMPS)/fill.stamp: $(STAMPS)/detail_route.stamp FORCE
+$(STAMPS)/fill.stamp: $(STAMPS)/eco.stamp FORCE
 	@$(STAGE) $@ -i $< -i flow/common/fill.tcl $(TILE_COMMON) \
 	  -o $(TILE)/final.odb -o $(TILE)/final.def -o $(TILE)/final.v -o $(TILE)/final.spef \
-	  -- env FLOW_LEVEL=tile FLOW_BUILD=$(TILE) $(OPENROAD) flow/common/fill.tcl
+	  -- env FLOW_LEVEL=tile FLOW_BUILD=$(TILE) FLOW_FILL_FROM=eco $(OPENROAD) flow/common/fill.tcl
 
 .PHONY: tile-route
 tile-route: $(STAMPS)/fill.stamp

@@ -1,0 +1,28 @@
+Tile sign-off
+=============
+
+First run on the routed tile (T10)
+----------------------------------
+
+Run T10's detailed route ended after 20 passes with no violation (3 h 21 min on eight threads; wire 295,205 um, 446,318 vias, no antenna violation). The session that ran it exited with an error after ``write_db``, because the stage's script had been edited on disk while the router ran and OpenROAD read the rest of the file afresh; the database was complete (all 28,347 signal nets routed) and the stage's stamp was written from the same inputs. Fill and the GDS followed (flow at commit 712f5b8), and ``signoff run signoff/rs_tile.toml`` ran every check on them::
+
+    PASS  lock, placement, size, structure, grid, design, crossings, rtl, parasitics, corners, lvs,
+          equiv, coverage, routing, bench, mutants, drc, power, constrained, clocks, exceptions,
+          sdc, ir, gatesim
+    FAIL  electrical   7 of 13 items passed
+          fail slew/func/SS: 157 pins over; worst entry[1].u_entry.src1_tag[0]$_DFF_P_/SE 0.4036 ns (at most 0.32)
+    FAIL  slack        28 of 30 items passed
+          fail setup/func/SS: -0.054443 ns, result_tag[48] to entry[9].u_entry.u_src2.u_value_gate.u_icg/ENA;
+               142 of 5266 endpoints miss, by 2.816 ns in all
+          fail output_setup/func/SS: -0.036393 ns, entry[0].u_entry.u_src2.ready$_SDFF_PN0_/QN to grant_tag[2];
+               14 of 186 endpoints miss
+    ERROR record       runs/signoff.csv has no row for rs_tile
+    SIGNOFF FAIL rs_tile (not signed off): 24 passed; failed: slack, electrical, record
+
+Its figures: power 7.194 mW, hold slack +5.6 ps, wire 295,200 um, 10,904 timed endpoints. DRC ran the kit's deck on 36 of the die's 77 windows and judged no marker beyond the rules that stock blocks break; static IR passed with the supplies on the tile's M6 pins.
+
+Diagnosis:
+
+- The fill stage reported +25.9 ps at SS, because ``extract_parasitics`` alone does not put the extraction into OpenSTA's timing, which kept the placement's estimate. With the SPEF read back, the flow reads -53.8 ps, as sign-off does. The fill stage now reads its SPEF back.
+- The setup misses end at the enables of the operand clock gates, whose clock arrives about 110 ps after the tile's clock pin against the 256 ps mean that the port budget counts from, so the result-tag compare has that much less time than it has to a register.
+- The slew misses are on the scan-enable nets, whose SE pins the flow's repair had left over the limit.
