@@ -234,6 +234,18 @@ Every run that reached a stage and decided something is listed here, in order. T
      - not kept
      - not kept
      - ``tile_route.rst``
+   * - T10
+     - tile, no decap ahead of the router; threshold swaps on the routed wires
+     - 0ad1d51 (route from 5279b66)
+     - GDS and full ``signoff`` run (FAIL: slack, electrical; both pending)
+     - -40.1 in ``signoff`` at SS (-54.4 before the swaps)
+     - -1,185 over 52 endpoints in ``signoff``
+     - 5.6 in ``signoff``
+     - 0
+     - 0 router violations; ``signoff`` drc passes
+     - 28,753 before fill
+     - 4,000 (``signoff``'s cell area)
+     - ``tile_route.rst``, ``tile_signoff.rst``
    * - C10
      - cluster, routing view of the tile, dispatch lanes over the middle columns
      - 178d5f6 without the bit order

@@ -26,3 +26,19 @@ Diagnosis:
 - The fill stage reported +25.9 ps at SS, because ``extract_parasitics`` alone does not put the extraction into OpenSTA's timing, which kept the placement's estimate. With the SPEF read back, the flow reads -53.8 ps, as sign-off does. The fill stage now reads its SPEF back.
 - The setup misses end at the enables of the operand clock gates, whose clock arrives about 110 ps after the tile's clock pin against the 256 ps mean that the port budget counts from, so the result-tag compare has that much less time than it has to a register.
 - The slew misses are on the scan-enable nets, whose SE pins the flow's repair had left over the limit.
+
+Repair on the routed wires and the second run
+---------------------------------------------
+
+A repair stage now follows the detailed route (``flow/tile/eco.tcl``). Its first form repaired slew and setup with every move and routed the 1,310 nets of its 600 changed cells again; the router then reported 1,093,602 violations at 60% of its first pass and was stopped. The stage now allows threshold swaps only, whose cells keep their outline and pins: 949 swaps took setup at SS from -53.8 to -39.5 ps in the flow's timing, with hold at FF unchanged (+4.6 ps). In the session that repairs, the incremental global router dropped the wires of the 1,850 nets on swapped cells, so that session only lists the swaps and ``eco_apply.tcl`` makes them on the routed database, checking that all 28,347 nets keep their wires. The slew misses need buffers and are left.
+
+``signoff run signoff/rs_tile.toml --record`` on the result (flow at commit 0ad1d51) wrote ``runs/signoff.csv``::
+
+    FAIL  electrical   7 of 13 items passed
+          fail slew/func/SS: 157 pins over; worst entry[1].u_entry.src1_tag[0]$_DFF_P_/SE 0.4036 ns (at most 0.32)
+    FAIL  slack        28 of 30 items passed
+          fail setup/func/SS: -0.040133 ns, wake_tag[1] to entry[12].u_entry.u_src1.ready$_SDFF_PN0_/D; 52 of 5266 endpoints miss
+          fail output_setup/func/SS: -0.036428 ns, entry[0].u_entry.u_src2.ready$_SDFF_PN0_/QN to grant_tag[2]; 11 of 186 endpoints miss
+    SIGNOFF FAIL rs_tile (not signed off): 24 passed; failed: slack, electrical
+
+All other checks passed as in the first run, hold included (+5.6 ps), with power 7.295 mW. Both misses stand in ``signoff/pending``; with them listed, the same two checks read OPEN. The tile is not signed off.
