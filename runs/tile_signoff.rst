@@ -42,3 +42,14 @@ A repair stage now follows the detailed route (``flow/tile/eco.tcl``). Its first
     SIGNOFF FAIL rs_tile (not signed off): 24 passed; failed: slack, electrical
 
 All other checks passed as in the first run, hold included (+5.6 ps), with power 7.295 mW. Both misses stand in ``signoff/pending``; with them listed, the same two checks read OPEN. The tile is not signed off.
+
+Own checks on the final tile
+----------------------------
+
+On the same final database and netlist (commit 1d7b74e):
+
+- ``make check-scan-tile``: every chain shifts and captures (RESULT PASS; 64 functional cycles after shift, 0 mismatches).
+- ``make check-metrics-tile``: passes in both modes at SS and FF: skew 27.3 ps at SS and 15.0 ps at FF (limit 30), insertion 217.5 ps at SS (limit 300), hold buffers 2.99% of cell area, SLVT 29.4% of instances, utilization 57.4%, clock-tree slew at most 26.0 ps.
+- ``make check-ir-shift-tile``: 0.094% on VDD and 0.093% on VSS in shift mode, with the supplies on the tile's M6 pins.
+
+Flat timing of the final levels and the cluster's own checks need a routed cluster and have not run.

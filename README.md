@@ -19,12 +19,12 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 | Hold, FF, both modes | 0 ps | tile +5.6 ps in `signoff` (both modes, SS and FF); top +10.0 ps (func) and +8.7 ps (shift) after hold repair, placement wires | T10, C12 |
 | Routing overflow and DRC | 0 | tile: no overflow, no router violation, `signoff` drc and routing pass; top: 212,365 after the router's first pass | T10, C12 |
 | Static IR drop, func, 1.25 x peak | 3% (tile 0.5%, top 1.9%) | tile passes `signoff` ir (supplies on its M6 pins); top not measured | T10 |
-| Static IR drop, shift at 200 MHz | 3% | 3.02% on VDD, 1.03% on VSS, on development databases before the fix of the rails beside the tiles | own check, placed C4 and T7 tree stage |
+| Static IR drop, shift at 200 MHz | 3% | tile 0.094% (VDD) and 0.093% (VSS) on its final database, supplies on its M6 pins; cluster 3.02% on VDD on development databases, not run on a final one | own check, T10; placed C4 |
 | Scan flops on one shift phase | 27% at most | 25.0% on each phase | top stitch on C4's placement |
 | Scan chains within 10% | 10% | 712 to 714 flops in all 32 chains (0.3%) | top stitch on C4's placement |
-| Hold buffers | under 8% of cell area | tile 2.91% at global route; top 10.5% (over: 5,069 BUFx2 on inputs, behind 90 to 200 ps of skew inside the top's clock groups) | T8, C12 |
-| SLVT share | 35% of instances at most | tile 29.6%; top 0.6% | T7 tree stage, C8 |
-| Tile clock trees | balanced | 253.5 and 250.9 ps mean insertion at SS, 28.9 ps skew over both | T8 |
+| Hold buffers | under 8% of cell area | tile 2.99% on its final database; top 10.5% (over: 5,069 BUFx2 on inputs, behind 90 to 200 ps of skew inside the top's clock groups) | T10, C12 |
+| SLVT share | 35% of instances at most | tile 29.4% on its final database; top 0.6% | T10, C8 |
+| Tile clock trees | balanced | 217.5 ps insertion at most and 27.3 ps skew at SS on the final tile (limit 30) | own check, T10 |
 | Top clock groups | tile pins early by the tile's insertion | group means within 20 ps at SS | C6d to C8 |
 | Dispatch rate | 6.0 a cycle | 6.000 | workload run |
 | Issue rate | 8.0 a cycle | 8.000 | workload run |
@@ -49,7 +49,7 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 - The tile's detailed route took 3 h 21 min, most of it on one 5 x 5 um square that holds the roots of its clock trees (`runs/tile_route.rst`).
 - The top's global route overflows (`runs/cluster_route.rst`): sideways demand across the middle of the 40 um spine (about 2,460 guide segments against about 1,860 tracks) spills over the tiles. A first pass that keeps the overflow did not end either: the router kept dropping the clock nets' non-default rules. Detailed routing, fill, GDS and `signoff` of the top, and flat timing of the final levels, wait on it.
 - The top's hold-buffer share (10.5%), driven by skew inside its clock groups.
-- Own checks on the final tile: see the run records; the cluster's have not run on a layout.
+- The cluster's own checks and flat timing of the final levels have not run on a layout. On the final tile, scan shift, layout figures and shift IR (0.094%) pass (`runs/tile_signoff.rst`).
 - The shift IR check read 3.02% on VDD on the development databases; not run on a final cluster.
 - Three surviving cluster mutants, listed in `doc/verification.rst`.
 
