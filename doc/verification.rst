@@ -99,16 +99,16 @@ These cover what ``signoff`` does not measure. Each exits non-zero on a miss and
      - Run so far
    * - Scan shift simulation through every chain, entering and leaving test mode (Icarus, from the netlist), with chain lengths and phase shares
      - ``check-scan-tile``, ``check-scan-cluster``
-     - Tile netlist after hold repair: 4 chains of 651 or 652, no mismatch in 1,368 shifts. Cluster netlist before the top was stitched: 32 chains, 25.0% on each phase. Nine bad cases rejected. Not run on final netlists.
+     - Tile netlist after hold repair: 4 chains of 651 or 652, no mismatch in 1,368 shifts. Cluster netlist before the top was stitched: 32 chains, 25.0% on each phase. Nine bad cases rejected. Final tile netlist (run T10): passes, with 64 functional cycles after shift and no mismatch. Not run on a final cluster netlist.
    * - Four-state reset run (Icarus, RTL): no control output unknown after each reset at its minimum length
      - ``check-reset-x``
      - 9 of 9 reset orders and phases pass; two planted unreset flops fail it. Icarus cannot elaborate one bit-select in ``rs_issue_stage``, so the runner compiles a copy with that line in an equal form and checks that only that line differs.
    * - Layout figures: hold-buffer area, SLVT share, utilization, skew, insertion delay and clock-tree slew at SS and FF in both modes
      - ``check-metrics-tile``, ``check-metrics-cluster``
-     - Tile after hold repair: passes (hold buffers 2.97%, SLVT 29.6%, skew 29.6 ps at SS). Not run on final layouts. Skew (30 ps) and insertion delay (300 ps) limits come from the plan's loop margin.
+     - Tile after hold repair: passes (hold buffers 2.97%, SLVT 29.6%, skew 29.6 ps at SS). Final tile (run T10): passes in both modes at SS and FF (hold buffers 2.99%, SLVT 29.4%, skew 27.3 ps and insertion 217.5 ps at SS). Not run on a final cluster. Skew (30 ps) and insertion delay (300 ps) limits come from the plan's loop margin.
    * - Shift-mode static IR, tile and top drops added per rail
      - ``check-ir-shift``
-     - On development databases: VDD 3.02% (over), VSS 1.03%. Activity is statistical (0.5 per shift cycle at each scan flop), not taken from the scan shift simulation.
+     - On development databases: VDD 3.02% (over), VSS 1.03%. Final tile alone (``check-ir-shift-tile``, run T10): VDD 0.094%, VSS 0.093%. The sum with a final cluster has not run. Activity is statistical (0.5 per shift cycle at each scan flop), not taken from the scan shift simulation.
    * - Flat timing of both final levels in each mode and corner, with the grant loop and the issue path
      - ``cluster-flat-final``
-     - Not run: no final layout at either level.
+     - Not run: the cluster has no final layout.
