@@ -282,5 +282,17 @@ Every run that reached a stage and decided something is listed here, in order. T
      - not kept
      - 3,530.6 with hold buffers
      - ``cluster_route.rst``
+   * - C13
+     - cluster on the routed tile's views (T10)
+     - 150cdd9
+     - clock tree and hold
+     - -37.5 after hold repair (placement wires)
+     - -4,544.8
+     - 10.0 (6,085 hold buffers, 12.5% of the top's cell area)
+     -
+     -
+     - not kept
+     - 3,562.2 with hold buffers
+     - ``cluster_route.rst``
 
 The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.

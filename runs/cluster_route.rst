@@ -83,3 +83,5 @@ C11's full global route ran its 50 extra iterations, disabled the clock nets' no
 Not done: a converged global route of the cluster. The spine's horizontal demand at the middle is about a third over its tracks, and the tiles' reserved M6 bands are the only other horizontal resource there.
 
 **A first pass that keeps the overflow.** ``CLUSTER_ROUTE_PASS=first`` lets the global route stage keep an overflowing route after five extra iterations, and caps the detailed route, so that a dirty layout could reach GDS and sign-off. On C12 the router did not end its first route: after its five iterations it disables the non-default rule of a clock net (``GRT-0273``) and starts them again, and in 75 minutes it did so 25 times, over 44 of the tree's nets, without a final report. The run was stopped, so the cluster has no routed database, GDS or sign-off run on a layout. A first pass needs either the spine's demand brought under its tracks or the tree's non-default rules taken off ahead of a dirty route.
+
+**On the routed tile's views (run C13).** With the abstracts written from the routed tile, the top through hold repair read -37.5 ps at SS (placement wires) and +10.0 ps hold at FF, with 6,085 hold buffers (12.5% of the top's cell area, against 5,069 on the global-route views of C12). Its global route was not run.

@@ -48,7 +48,7 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 - Tile setup at SS (-40.1 ps at the wake pins, -36.4 ps at the grant outputs) and slew at 157 scan-enable pins: both in `signoff/pending`. The routed wires cost about 20 ps beyond global route; the next tile run needs repair with that margin and the scan-enable tree repaired before routing.
 - The tile's detailed route took 3 h 21 min, most of it on one 5 x 5 um square that holds the roots of its clock trees (`runs/tile_route.rst`).
 - The top's global route overflows (`runs/cluster_route.rst`): sideways demand across the middle of the 40 um spine (about 2,460 guide segments against about 1,860 tracks) spills over the tiles. A first pass that keeps the overflow did not end either: the router kept dropping the clock nets' non-default rules. Detailed routing, fill, GDS and `signoff` of the top, and flat timing of the final levels, wait on it.
-- The top's hold-buffer share (10.5%), driven by skew inside its clock groups.
+- The top's hold-buffer share (10.5% in C12, 12.5% in C13 on the routed tile's views), driven by skew inside its clock groups.
 - The cluster's own checks and flat timing of the final levels have not run on a layout. On the final tile, scan shift, layout figures and shift IR (0.094%) pass (`runs/tile_signoff.rst`).
 - The shift IR check read 3.02% on VDD on the development databases; not run on a final cluster.
 - Three surviving cluster mutants, listed in `doc/verification.rst`.
