@@ -13,16 +13,16 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup, func, SS, tile | 0 ps | -40.1 ps in `signoff` on the routed tile (wake pins; grant outputs -36.4 ps), after threshold swaps from -54.4 ps | T10 |
-| Setup, func, SS, top alone | 0 ps | -39.6 ps after hold repair, propagated clocks, placement wires, tile view from T10's global route | C12 |
+| Setup, func, SS, top alone | 0 ps | -37.5 ps after hold repair, propagated clocks, placement wires, tile views from the routed tile | C13 |
 | Grant loop, flat, SS | 0 ps | +122.4 ps at placement, ideal clocks, all 64 tile pairs; not run with trees | C4 |
 | Issue path, flat, SS | 0 ps | +336.7 ps at placement; not run with trees | C4 |
-| Hold, FF, both modes | 0 ps | tile +5.6 ps in `signoff` (both modes, SS and FF); top +10.0 ps (func) and +8.7 ps (shift) after hold repair, placement wires | T10, C12 |
+| Hold, FF, both modes | 0 ps | tile +5.6 ps in `signoff` (both modes, SS and FF); top +10.0 ps (func) and +8.5 ps (shift) after hold repair, placement wires | T10, C13 |
 | Routing overflow and DRC | 0 | tile: no overflow, no router violation, `signoff` drc and routing pass; top: 212,365 after the router's first pass | T10, C12 |
 | Static IR drop, func, 1.25 x peak | 3% (tile 0.5%, top 1.9%) | tile passes `signoff` ir (supplies on its M6 pins); top not measured | T10 |
 | Static IR drop, shift at 200 MHz | 3% | tile 0.094% (VDD) and 0.093% (VSS) on its final database, supplies on its M6 pins; cluster 3.02% on VDD on development databases, not run on a final one | own check, T10; placed C4 |
 | Scan flops on one shift phase | 27% at most | 25.0% on each phase | top stitch on C4's placement |
 | Scan chains within 10% | 10% | 712 to 714 flops in all 32 chains (0.3%) | top stitch on C4's placement |
-| Hold buffers | under 8% of cell area | tile 2.99% on its final database; top 10.5% (over: 5,069 BUFx2 on inputs, behind 90 to 200 ps of skew inside the top's clock groups) | T10, C12 |
+| Hold buffers | under 8% of cell area | tile 2.99% on its final database; top 12.5% (over: 6,085 BUFx2 on inputs, behind 90 to 200 ps of skew inside the top's clock groups) | T10, C13 |
 | SLVT share | 35% of instances at most | tile 29.4% on its final database; top 0.6% | T10, C8 |
 | Tile clock trees | balanced | 217.5 ps insertion at most and 27.3 ps skew at SS on the final tile (limit 30) | own check, T10 |
 | Top clock groups | tile pins early by the tile's insertion | group means within 20 ps at SS | C6d to C8 |
