@@ -22,7 +22,7 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 | Static IR drop, shift at 200 MHz | 3% | tile 0.094% (VDD) and 0.093% (VSS) on its final database, supplies on its M6 pins; cluster 3.02% on VDD on development databases, not run on a final one | own check, T10; placed C4 |
 | Scan flops on one shift phase | 27% at most | 25.0% on each phase | top stitch on C4's placement |
 | Scan chains within 10% | 10% | 712 to 714 flops in all 32 chains (0.3%) | top stitch on C4's placement |
-| Hold buffers | under 8% of cell area | tile 2.99% on its final database; top 12.5% (over: 6,085 BUFx2 on inputs, behind 90 to 200 ps of skew inside the top's clock groups) | T10, C13 |
+| Hold buffers | under 8% of cell area | tile 2.99% on its final database; top 12.5% (over: 6,085 BUFx2 on inputs, behind 77 to 200 ps of skew inside the top's clock groups (C13, FF and SS)) | T10, C13 |
 | SLVT share | 35% of instances at most | tile 29.4% on its final database; top 0.6% | T10, C8 |
 | Tile clock trees | balanced | 217.5 ps insertion at most and 27.3 ps skew at SS on the final tile (limit 30) | own check, T10 |
 | Top clock groups | tile pins early by the tile's insertion | group means within 20 ps at SS | C6d to C8 |
