@@ -149,7 +149,17 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # OpenSTA times the extraction only once it reads it back
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file join [setting METRICS_WORK /tmp] layout_metrics_[pid].spef]
+  write_spef $spef
+  utl::teeStringBegin
+  read_spef $spef
+  set messages [utl::teeStringEnd]
+  file delete $spef
+  if {[regexp {WARNING STA-\d+} $messages]} {
+    cannot "OpenSTA did not read all of the extraction"
+  }
   set parasitics "extracted from the routing"
 } else {
   if {$clock_wire_layer ne ""} {

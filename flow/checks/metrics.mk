@@ -37,7 +37,7 @@ define metrics_runs
 	for mode in func shift; do \
 	  for corner in SS FF; do \
 	    log=$(METRICS_BUILD)/rs_$(1)_$${mode}_$${corner}.log; \
-	    env $(3) METRICS_LEVEL=$(1) METRICS_DB=$(2) METRICS_MODE=$$mode METRICS_CORNER=$$corner \
+	    env $(3) METRICS_LEVEL=$(1) METRICS_DB=$(2) METRICS_MODE=$$mode METRICS_CORNER=$$corner METRICS_WORK=$(METRICS_BUILD) \
 	      $(METRICS_OPENROAD) scripts/layout_metrics.tcl > $$log 2>&1; status=$$?; \
 	    grep '^layout_metrics: ' $$log; \
 	    if [ $$status -ne 0 ]; then echo "layout metrics rs_$(1) $$mode $$corner: exit $$status, log in $$log"; failed=1; fi; \

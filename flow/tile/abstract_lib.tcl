@@ -27,7 +27,16 @@ read_sdc constraints/rs_tile_func.sdc
 read_sdc constraints/rs_tile_scan.sdc
 source $platform/setRC.tcl
 if {$routed} {
+  # OpenSTA times the extraction only once it reads it back. Without that, the views of runs T10
+  # and T11 timed the routed tile on wires of no load: 515 ps to grant_tag[2] where the extraction
+  # gives 626 ps.
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(TILE_BUILD)/reports/abstract_$corner.spef
+  utl::teeStringBegin
+  read_spef $::env(TILE_BUILD)/reports/abstract_$corner.spef
+  if {[regexp {WARNING STA-\d+} [utl::teeStringEnd]]} {
+    error "OpenSTA did not read all of the tile's extraction"
+  }
 } elseif {[[lindex [$block getInsts] 0] isPlaced]} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
