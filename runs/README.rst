@@ -354,5 +354,29 @@ Every run that reached a stage and decided something is listed here, in order. T
      - not kept
      - not kept
      - ``cluster_route.rst``
+   * - T11 E1, E2
+     - tile, repair of setup and slew on the routed wires (probe on T11's database)
+     - 4de17b5 (T11's database) with a stage not committed
+     - detailed route of the changed nets, stopped
+     - -25.7 at best in timing-only sessions (sizing, pin swaps, cloning)
+     -
+     - 4.6 before
+     -
+     - E1: 13,099 after the first pass (1,563 nets); E2: stuck at 21 (149 nets)
+     - 27,791 + 22 buffers (E2)
+     -
+     - ``tile_signoff.rst``
+   * - C23
+     - cluster, the flow at density 0.3 (tile views that time no wires)
+     - 4de17b5
+     - detailed route (running at 24 passes)
+     - -18.8 after repair (global-route wires)
+     - -176.7
+     - -18.9 after the second route (3,126 hold buffers before it)
+     - 312 after repair
+     - 50 after the 24th pass (38,858 after the first)
+     - not kept
+     - not kept
+     - ``cluster_route.rst``
 
 The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts, and ``rs_tile_routed.png`` the routed tile of run T10 after its repair stage, drawn from its final DEF by ``flow/tile/image.py``. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.

@@ -205,3 +205,28 @@ After the third pass all but a few dozen of the 24,299 markers lay in the middle
 C22's later passes left 2,396, 1,865, 1,518, 1,302 and 1,030 (passes 6 to 10, about 1 h 45 min in all); it was still routing when these records were last written. The flow's global placement now uses 0.3. C22 itself was a probe outside make, so its database is not the flow's; the next run of the flow repeats it from global placement. The price is timing on the routed estimate (setup -18.8 ps against +7.7 in C21) and more skew inside the top's groups.
 
 Not checked yet: the spine's rails are joined straight to the M7 straps (``add_pdn_connect -layers {M2 M7}``), so every crossing of a rail and a strap of one net holds a stack of V2 to V6 cuts with landing pads on M3 to M6, every 0.54 um along a strap. In C21's third pass 2,903 of the 24,299 markers named VDD or VSS. Whether those stacks slow the router in the dense middle of the spine has not been measured; a grid with straps on M5 in the spine, as the kit's stock grid has, would take them off M6.
+
+Run C23: the flow at density 0.3
+---------------------------------
+
+``make cluster-gds`` at commit 4de17b5, with the tile abstract written again from T11 (the abstract of that commit, whose views time no wires; see below). Every stage up to the global route gave C22's figures exactly (the flow is C22's, pinned at the same thread counts): after hold repair setup +5.6 ps and hold +8.2 ps in func, shift hold +10.0 ps, 3,126 hold buffers; skew inside the top's groups of 68, 56, 93 and 151 ps at SS (top_0 to top_3); global route 337 overflows, 312 after repair, setup -18.8 ps and hold -18.9 ps on the routed estimate (1,739 s). Its detailed route, eight threads, 17 to 21 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Passes
+     - 1 to 5
+     - 6 to 10
+     - 11 to 15
+     - 16 to 20
+     - 21 to 24
+   * - Violations after each
+     - 38,858; 19,017; 17,762; 6,425; 3,505
+     - 2,396; 1,865; 1,518; 1,302; 1,030
+     - 573; 293; 186; 154; 96
+     - 70; 68; 75; 63; 62
+     - 52; 52; 50; 50
+
+Passes 16 on took three to seven minutes each and cut a few markers a pass. Of the 50 markers after pass 23, 20 are M3 spacing to VDD or VSS at x positions that repeat every 10.8 um, the pitch of the M7 straps, that is beside the rails' via stacks to M7; 26 are M2 and M3 shorts between signal nets in two columns of the spine (x = 175 to 176 um and 224 to 225 um, y = 77 to 105 um); 4 are shorts with a tile's M3 pins at its south edge (y = 105.57 um), and 2 are spacing to the tiles' M6 obstructions. This is the first measure of the via-stack suspect above: two fifths of the last markers lie beside the stacks.
+
+**The views behind C13 to C23.** The tile's Liberty views came from a session that extracted the routed tile without reading the extraction back, and so timed its wires as having no load (``runs/tile_signoff.rst``): at SS the views gave 484 ps from clk_a to grant_tag[2] for 578 ps, 132 ps of setup at wake_tag for 192 ps, and a tile insertion of 182.5 ps for 221.9 ps, which the top's tree used to launch the tile clock pins early. Every top run on the routed tile's views (C13 to C23) was therefore placed, balanced and repaired against a tile about 60 to 95 ps faster at its ports and 39 ps shorter in its tree than it is. On C23's global-route database with placement estimates and the old views, the grant loop through the top read +217.5 ps at worst (tile 6's grants); the corrected views take about 154 ps of that away. The next run of the top starts from the corrected views.

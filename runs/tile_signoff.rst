@@ -89,3 +89,21 @@ Fill and GDS followed (``final_func.txt``: setup at SS -39.5 ps, hold at FF +4.6
     SIGNOFF OPEN rs_tile (not signed off): 24 passed; open: slack, electrical
 
 Every other check passed, drc, lvs, routing, ir and hold included; power 7.295 mW. Both misses stand in ``signoff/pending`` with T11's figures. The tile is not signed off.
+
+Repair of setup and the remaining slew on the routed tile (probe)
+-----------------------------------------------------------------
+
+A further stage was tried on a copy of T11's ``eco_slew.odb`` with the same held-wire route: a buffer beside each scan flop whose output also runs to a distant scan input, taking only that load, a split of the three overloaded functional nets, and ``repair_timing -setup`` with sizing, pin swaps and cloning (buffering stops at RSZ-0074, since its trees come from global routes that miss pins on some nets; sizing with the incremental router closed crashes in addDirtyNet). Timing-only sessions on the extracted wires gave, at best, -25.7 ps at the wake pins (from -39.5 ps) with 171 cells resized; sizing alone reached -36.1 ps. Two routed runs::
+
+    E1  slew moves and sizing, 1,563 nets to route     13,099 violations after the first pass (22 min); stopped
+    E2  slew moves only: 22 buffers, 149 nets           3,042, 201, 114, 25, 22, 21, 21, then 21 for the rest of
+                                                        82 minutes; stopped
+
+No database came out of either, and neither stage is in the flow. The wake misses end at ready flops whose clock arrives about 37 ps before the mean that the port budgets count from, and the grant misses start at ready flops too, so a change of skew at those flops moves slack from one leg to the other; sizing cannot reach the target on these wires.
+
+The tile's views timed no wires
+-------------------------------
+
+``flow/tile/abstract_lib.tcl`` extracted the routed tile and wrote its Liberty views without reading the extraction back, so OpenSTA timed the views on wires with no load (the fault that the fill stage had shown before). On T11 at SS the views gave 484 ps from clk_a to grant_tag[2] where the extraction gives 578 ps, 132 ps of setup at wake_tag[1] for 192 ps, and a mean insertion of 182.5 ps for 221.9 ps (FF: 92.9 ps for 116.0 ps). Every cluster run since the tile was routed (C13 to C23) placed, balanced and repaired the top against these optimistic views. The stage now writes the SPEF and reads it back (commit 1efd0ee), and the views were written again from T11.
+
+``scripts/layout_metrics.tcl`` had the same fault on routed databases. Read back, the final tile's figures at SS are: skew 35.4 ps in func (limit 30, a miss; it read 27.3 ps), 31.3 and 34.3 ps on the two shift clocks (misses), insertion 268.8 ps at most (limit 300); at FF skew 20.2 ps and insertion 135.1 ps; hold buffers 2.99%, SLVT 29.4% and utilization 57.4% as before.

@@ -4,7 +4,7 @@ Nowata-RS is the integer scheduler of one core: a data-capture reservation-stati
 
 ![Routed tile, run T10 after its repair stage](runs/rs_tile_routed.png)
 
-**Status: not signed off.** The tile is routed to GDS with no router violation, and `signoff run signoff/rs_tile.toml` ran every check on it: 24 pass, and setup (-40.1 ps at SS) and scan-enable slew (157 pins over 0.32 ns) fail and stand in `signoff/pending` (`runs/tile_signoff.rst`, run T10, flow at commit 0ad1d51). Run T11 added a stage that splits the overloaded scan-enable nets on the routed tile (no scan-enable pin over the limit afterwards, 111 other pins still over in the flow's timing) and went through fill and GDS; `signoff` on it reads SIGNOFF OPEN: 24 checks pass, and slack (-40.0 ps) and electrical (111 pins over the slew limit, none of them scan-enable pins) stand in `signoff/pending`. The cluster's global route now ends with 314 single-track overflows (run C21, flow at commit c1bf61b, against 203,380 in C13), but its detailed route was stopped after nine passes and two hours with 5,059 violations left, nearly all among the dense cells in the middle of the spine; the cluster has no routed database, GDS or `signoff` run on a layout yet (`runs/cluster_route.rst`). Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
+**Status: not signed off; nothing is closed.** The tile is routed to GDS with no router violation (run T11). `signoff run signoff/rs_tile.toml --record` on it reads SIGNOFF OPEN: 24 checks pass, drc, lvs, routing, ir and hold among them, and slack (-40.0 ps at the wake pins, -36.5 ps at the grant outputs) and electrical (111 pins over the 0.32 ns slew limit) stand in `signoff/pending` (`runs/tile_signoff.rst`). A repair of both on the routed wires was tried on a copy and did not converge; sizing alone cannot reach the setup target there. The tile's Liberty views and our layout-figure check had timed the routed tile without its extracted wires; both now read the extraction (commit 1efd0ee), and with it the final tile's clock skew at SS is 35.4 ps, over the plan's 30 ps. Every run of the top since the tile was routed (C13 to C23) was built against those optimistic views, so the top must be run again from its floorplan. The top's run C23 (flow at commit 4de17b5) reached the detailed route, which had 50 violations left after 24 passes and was still running when this was written; the top has no routed database, GDS or `signoff` run on a layout (`runs/cluster_route.rst`). Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
 
 RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). The outlines are 107.568 x 65.610 um for the tile and 460.080 x 171.180 um for the cluster. The placed cluster with its chains is in `runs/rs_cluster_placed.png` (run C9).
 
@@ -13,19 +13,19 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup, func, SS, tile | 0 ps | -40.0 ps in `signoff` on the routed tile (wake pins; grant outputs -36.5 ps), after threshold swaps from -54.4 ps | T11 |
-| Setup, func, SS, top alone | 0 ps | +7.7 ps after repair on the global route's wires, propagated clocks, tile views from the routed tile | C21 |
+| Setup, func, SS, top alone | 0 ps | -18.8 ps after repair on the global route's wires, propagated clocks, tile views that timed no wires | C23 |
 | Grant loop, flat, SS | 0 ps | +122.4 ps at placement, ideal clocks, all 64 tile pairs; not run with trees | C4 |
 | Issue path, flat, SS | 0 ps | +336.7 ps at placement; not run with trees | C4 |
-| Hold, FF, both modes | 0 ps | tile +5.6 ps in `signoff` (both modes, SS and FF); top +5.1 ps (func) and +10.0 ps (shift) after hold repair on placement wires, but -33.0 ps (func) on the global route's wires after its repair, at the AHB counters that the tile occupancy pins feed | T10, C21 |
-| Routing overflow and DRC | 0 | tile: no overflow, no router violation, `signoff` drc and routing pass; top: 314 after the global route's ten extra iterations, passed on to the detailed route, which was stopped with 5,059 violations after nine passes | T10, C21 |
+| Hold, FF, both modes | 0 ps | tile +5.6 ps in `signoff` (both modes, SS and FF); top +8.2 ps (func) and +10.0 ps (shift) after hold repair on placement wires, but -18.9 ps (func) on the global route's wires after its repair, all against the tile views that timed no wires | T11, C23 |
+| Routing overflow and DRC | 0 | tile: no overflow, no router violation, `signoff` drc and routing pass; top: 312 after the global route's repair, passed on to the detailed route, which had 50 violations after 24 passes | T10, C23 |
 | Static IR drop, func, 1.25 x peak | 3% (tile 0.5%, top 1.9%) | tile passes `signoff` ir (supplies on its M6 pins); top not measured | T10 |
 | Static IR drop, shift at 200 MHz | 3% | tile 0.094% (VDD) and 0.093% (VSS) on its final database, supplies on its M6 pins; cluster 3.02% on VDD on development databases, not run on a final one | own check, T10; placed C4 |
 | Scan flops on one shift phase | 27% at most | 25.0% on each phase | top stitch on C4's placement |
 | Scan chains within 10% | 10% | 712 to 714 flops in all 32 chains (0.3%) | top stitch on C4's placement |
-| Hold buffers | under 8% of cell area | tile 2.99% on its final database; top 7.63% after hold repair, 8.41% after the global route's repair (over) | T10, C21 |
+| Hold buffers | under 8% of cell area | tile 2.99% on its final database; top 7.63% after hold repair, 8.41% after the global route's repair (over); C23's 3,126 not yet measured as a share | T11, C21 |
 | SLVT share | 35% of instances at most | tile 29.4% on its final database; top 0.6% | T10, C8 |
-| Tile clock trees | balanced | 217.5 ps insertion at most and 27.3 ps skew at SS on the final tile (limit 30) | own check, T10 |
-| Top clock groups | tile pins early by the tile's insertion | group means within 20 ps at SS; skew inside top_0 to top_2 of 30 to 53 ps, top_3 108 ps | C21 |
+| Tile clock trees | balanced | 268.8 ps insertion at most and 35.4 ps skew at SS on the final tile with its extraction read (limit 30: a miss; 31.3 and 34.3 ps on the shift clocks); 20.2 ps at FF | own check at 1efd0ee, T11 |
+| Top clock groups | tile pins early by the tile's insertion | skew inside top_0 to top_3 of 68, 56, 93 and 151 ps at SS; the tile insertion used (182.5 ps) came from the views that timed no wires (221.9 ps with them) | C23 |
 | Dispatch rate | 6.0 a cycle | 6.000 | workload run |
 | Issue rate | 8.0 a cycle | 8.000 | workload run |
 | Clock-domain crossings | every crossing listed and of its scheme | tile 2 of 2 in its full `signoff` run; top 8 of 8 (`signoff --only crossings`) on the hold-repaired database | T10, C9 |
@@ -41,15 +41,16 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 - Constraints of both levels in func and shift.
 - Tile: synthesis, floorplan, scan (4 chains), placement, two balanced clock trees, hold repair in both modes, global route with repair, detailed route with no violation (run T10, 20 passes), a repair stage of threshold swaps on the routed wires, fill, GDS and abstracts from the routed tile. A stage that splits overloaded scan-enable nets on the routed database, with every other wire held fixed, cleared the scan-enable slew misses (run T11). Its full `signoff` run passes 24 checks, among them drc, routing, lvs (metal traced to the cells' pins), ir, power, clocks, crossings, equiv, gatesim and hold in both modes.
 - Top: scan swap and stitching of 32 chains on the shift phases, clock tree through the clock muxes with the tile pins launched early by the tile's insertion delay and the shift phase gates kept single, hold repair in both modes, pin access to every tile pin; a routing view of the tile that gives the global router M7 over the tiles; dispatch pins in groups of one value bit each, with the result value bits under them; a tap buffer per column for every result bit; no cells in the channels; issue ports spread over their columns; a global route that ends with 314 single-track overflows (run C21).
+- The tile's views and our layout figures time the routed tile with its extraction read back (commit 1efd0ee).
 - Our own checks, each seen failing on its bad case: scan shift simulation through every chain, four-state reset run, layout figures (hold buffers, SLVT, utilization, skew, insertion delay, clock-tree slew), shift-mode IR, floorplan targets; flat timing of the final levels in each mode and corner. `make signoff` runs them after the command.
 
 ## Open work
 
-- Tile setup at SS (-40.1 ps at the wake pins, -36.4 ps at the grant outputs) and slew at 157 pins (46 of them scan-enable pins, which T11's stage clears; 59 on three functional buffered nets and 52 on scan flop outputs remain): both in `signoff/pending`. The routed wires cost about 20 ps beyond global route; the next tile run needs repair with that margin and the scan-enable tree repaired before routing.
+- Tile setup at SS (-40.0 ps at the wake pins, -36.5 ps at the grant outputs) and 111 pins over the slew limit (59 on three buffered functional nets, 52 on scan flop outputs that also feed the next scan input): both in `signoff/pending` (run T11). A repair on the routed wires with the other wires held fixed did not converge (runs E1 and E2, `runs/tile_signoff.rst`), and sizing on those wires reached -25.7 ps at best. The wake misses end at ready flops clocked about 37 ps before the mean that the budgets count from, while the grant misses start at ready flops, so skew cannot pay for both; the next tile run needs its trees balanced within 30 ps (35.4 ps now) and repair with the routed wires' 20 ps of margin ahead of routing.
 - The tile's detailed route took 3 h 21 min, most of it on one 5 x 5 um square that holds the roots of its clock trees (`runs/tile_route.rst`).
-- The top's detailed route (run C21) fell from 42,841 violations after its first pass to 5,059 after its ninth, about 12% a pass, and was stopped: the markers lie among the top's cells in the middle of the spine (40 to 49% of a 20 x 10 um window there, under 15% at the spine's ends, from a placement target density of 0.5). Run C22 (target density 0.3, a probe outside make) routed globally with 312 overflows, 7% more wire and -18.8 ps setup, and its detailed route fell to 3,505 violations after five passes (C21: 9,877); the flow's global placement now uses 0.3, and the next flow run repeats C22 from global placement. Fill, GDS and `signoff` of the top, and flat timing of the final levels, wait on a routed top.
-- The top's hold after its global route: -33.0 ps at FF at the AHB counters that the tiles' occupancy pins feed, and hold buffers at 8.41% of its cell area (over 8%); to be repaired on the routed database.
-- The cluster's own checks and flat timing of the final levels have not run on a layout. On the final tile, scan shift, layout figures and shift IR (0.094%) pass (`runs/tile_signoff.rst`).
+- The top: every run since the tile was routed used tile views that timed no wires (about 95 ps early at grant_tag, 60 ps short at wake_tag setup and 39 ps short in the tile's insertion at SS). The views are now written from the extraction, and the top must be placed, balanced and routed again on them; its stamps already key on the views' content.
+- The top's detailed route at a placement density of 0.3 (run C23) fell to 50 violations in 24 passes, three to seven minutes a pass at the end. Two fifths of the last markers are M3 spacing beside the rails' via stacks to the M7 straps, and most others are shorts in two columns of the spine (`runs/cluster_route.rst`); the spine's grid needs straps on a middle layer so that the stacks stop short of M6. Fill, GDS and `signoff` of the top, flat timing of the final levels and the cluster's own checks wait on a routed top.
+- The top's hold after its global route (-18.9 ps at FF in C23) and its hold-buffer share (8.41% in C21), both against the old views; a hold repair on the routed database, with the other wires held fixed as in the tile's scan-enable stage, is still to be added.
 - The shift IR check read 3.02% on VDD on the development databases; not run on a final cluster.
 - Three surviving cluster mutants, listed in `doc/verification.rst`.
 
