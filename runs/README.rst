@@ -369,14 +369,26 @@ Every run that reached a stage and decided something is listed here, in order. T
    * - C23
      - cluster, the flow at density 0.3 (tile views that time no wires)
      - 4de17b5
-     - detailed route (running at 24 passes)
+     - detailed route, stopped after 26 passes
      - -18.8 after repair (global-route wires)
      - -176.7
      - -18.9 after the second route (3,126 hold buffers before it)
      - 312 after repair
-     - 50 after the 24th pass (38,858 after the first)
+     - 50 after the 24th pass, 72 after the 26th (38,858 after the first)
      - not kept
      - not kept
+     - ``cluster_route.rst``
+   * - C24
+     - cluster, tile views written from the extraction
+     - 48f5b15
+     - global route with repair; detailed route running
+     - -19.0 after repair (global-route wires)
+     - -89.7
+     - -9.9 after the second route (6,910 hold buffers, 12.8% of the top's cell area)
+     - 353 after repair
+     -
+     - 31,210
+     - 3,925.4 (hold buffers 12.8%)
      - ``cluster_route.rst``
 
 The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts, and ``rs_tile_routed.png`` the routed tile of run T10 after its repair stage, drawn from its final DEF by ``flow/tile/image.py``. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.

@@ -230,3 +230,17 @@ Run C23: the flow at density 0.3
 Passes 16 on took three to seven minutes each and cut a few markers a pass. Of the 50 markers after pass 23, 20 are M3 spacing to VDD or VSS at x positions that repeat every 10.8 um, the pitch of the M7 straps, that is beside the rails' via stacks to M7; 26 are M2 and M3 shorts between signal nets in two columns of the spine (x = 175 to 176 um and 224 to 225 um, y = 77 to 105 um); 4 are shorts with a tile's M3 pins at its south edge (y = 105.57 um), and 2 are spacing to the tiles' M6 obstructions. This is the first measure of the via-stack suspect above: two fifths of the last markers lie beside the stacks.
 
 **The views behind C13 to C23.** The tile's Liberty views came from a session that extracted the routed tile without reading the extraction back, and so timed its wires as having no load (``runs/tile_signoff.rst``): at SS the views gave 484 ps from clk_a to grant_tag[2] for 578 ps, 132 ps of setup at wake_tag for 192 ps, and a tile insertion of 182.5 ps for 221.9 ps, which the top's tree used to launch the tile clock pins early. Every top run on the routed tile's views (C13 to C23) was therefore placed, balanced and repaired against a tile about 60 to 95 ps faster at its ports and 39 ps shorter in its tree than it is. On C23's global-route database with placement estimates and the old views, the grant loop through the top read +217.5 ps at worst (tile 6's grants); the corrected views take about 154 ps of that away. The next run of the top starts from the corrected views.
+
+A probe timed C23's global-route database again (placement estimates, propagated clocks, SS and FF loaded as in the flow) with the views written from the extraction: the grant loop through the top reads +42.0 ps at worst (tile 3's grants; +217.5 ps on the old views), with a top leg of about 267 ps from a grant pin to the farthest wake pin. Setup elsewhere reads -86.2 ps at tile 6's issue_disable pin (and down to -86.2 ps at the tiles' scan_en pins, which the flow leaves free and sign-off holds), and hold at FF -31.2 ps at the AHB occupancy counters and -16.1 ps at the dispatch lanes' value registers, where the tiles' later clock (116.0 ps of insertion at FF, not 92.9) now shows.
+
+Run C24: the top on the corrected views
+---------------------------------------
+
+C23's detailed route was stopped after 26 passes (72 violations after the 26th) without a database, since the top had been built against the old views, and ``make cluster-gds`` started again at commit 48f5b15 with the views written from T11's extraction. Synthesis and every later stage reran, since the views are inputs of all of them. After hold repair: func setup +7.3 ps at SS, hold +1.5 ps at FF, shift hold +10.0 ps, 4,835 hold buffers (3,126 in C23); skew inside top_0 to top_3 of 53, 54, 69 and 123 ps at SS (32, 30, 39 and 83 ps at FF). Global route: 366 overflows after its ten extra iterations, 353 after repair, wire 1,087,578 um (1,846 s)::
+
+    func before repair: setup at SS worst -48.3 ps, total -1226.4 ps
+    func before repair: hold at FF worst -25.3 ps, total -5088.2 ps
+    func after repair:  setup at SS worst -19.0 ps, total -89.7 ps
+    func after repair:  hold at FF worst -9.9 ps, total -56.3 ps
+
+The worst setup ends are a tile's scan_en pin (-19.0 ps, free in the flow and held by sign-off), tile 4's result_tag[45] pin (-16.9 ps), the dispatch lanes' value registers (-13.7 ps) and tile 4's disp_src1_value[58] (-8.1 ps). A count on the global-route database (a probe script) gives 6,910 hold buffers of 503.7 um2, 12.8% of the top's 3,925.4 um2 of cells: far over the 8% limit. The hold repair that the old views had hidden is thus the top's main open item; the tile pins' insertion at FF (116.0 ps against 221.9 ps at SS) is where to look first. The detailed route started at 22:29 and was still running when these records were written.

@@ -4,7 +4,7 @@ Nowata-RS is the integer scheduler of one core: a data-capture reservation-stati
 
 ![Routed tile, run T10 after its repair stage](runs/rs_tile_routed.png)
 
-**Status: not signed off; nothing is closed.** The tile is routed to GDS with no router violation (run T11). `signoff run signoff/rs_tile.toml --record` on it reads SIGNOFF OPEN: 24 checks pass, drc, lvs, routing, ir and hold among them, and slack (-40.0 ps at the wake pins, -36.5 ps at the grant outputs) and electrical (111 pins over the 0.32 ns slew limit) stand in `signoff/pending` (`runs/tile_signoff.rst`). A repair of both on the routed wires was tried on a copy and did not converge; sizing alone cannot reach the setup target there. The tile's Liberty views and our layout-figure check had timed the routed tile without its extracted wires; both now read the extraction (commit 1efd0ee), and with it the final tile's clock skew at SS is 35.4 ps, over the plan's 30 ps. Every run of the top since the tile was routed (C13 to C23) was built against those optimistic views, so the top must be run again from its floorplan. The top's run C23 (flow at commit 4de17b5) reached the detailed route, which had 50 violations left after 24 passes and was still running when this was written; the top has no routed database, GDS or `signoff` run on a layout (`runs/cluster_route.rst`). Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
+**Status: not signed off; nothing is closed.** The tile is routed to GDS with no router violation (run T11). `signoff run signoff/rs_tile.toml --record` on it reads SIGNOFF OPEN: 24 checks pass, drc, lvs, routing, ir and hold among them, and slack (-40.0 ps at the wake pins, -36.5 ps at the grant outputs) and electrical (111 pins over the 0.32 ns slew limit) stand in `signoff/pending` (`runs/tile_signoff.rst`). A repair of both on the routed wires was tried on a copy and did not converge; sizing alone cannot reach the setup target there. The tile's Liberty views and our layout-figure check had timed the routed tile without its extracted wires; both now read the extraction (commit 1efd0ee), and with it the final tile's clock skew at SS is 35.4 ps, over the plan's 30 ps. Every run of the top since the tile was routed (C13 to C23) was built against those optimistic views, so the top must be run again from its floorplan. The top's run C23 (flow at commit 4de17b5, old views) reached 50 violations after 24 detailed-route passes and was stopped; run C24 on the corrected views (commit 48f5b15) reached its global route with 353 overflows, setup -19.0 ps and hold -9.9 ps after repair, but with hold buffers at 12.8% of the top's cell area, and its detailed route was running when this was written. The top has no routed database, GDS or `signoff` run on a layout (`runs/cluster_route.rst`). Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
 
 RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). The outlines are 107.568 x 65.610 um for the tile and 460.080 x 171.180 um for the cluster. The placed cluster with its chains is in `runs/rs_cluster_placed.png` (run C9).
 
@@ -13,19 +13,19 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup, func, SS, tile | 0 ps | -40.0 ps in `signoff` on the routed tile (wake pins; grant outputs -36.5 ps), after threshold swaps from -54.4 ps | T11 |
-| Setup, func, SS, top alone | 0 ps | -18.8 ps after repair on the global route's wires, propagated clocks, tile views that timed no wires | C23 |
+| Setup, func, SS, top alone | 0 ps | -19.0 ps after repair on the global route's wires (a tile's scan_en pin, free in the flow; -16.9 ps at a tile's result_tag pin), propagated clocks, corrected tile views | C24 |
 | Grant loop, flat, SS | 0 ps | +122.4 ps at placement, ideal clocks, all 64 tile pairs; not run with trees | C4 |
 | Issue path, flat, SS | 0 ps | +336.7 ps at placement; not run with trees | C4 |
-| Hold, FF, both modes | 0 ps | tile +5.6 ps in `signoff` (both modes, SS and FF); top +8.2 ps (func) and +10.0 ps (shift) after hold repair on placement wires, but -18.9 ps (func) on the global route's wires after its repair, all against the tile views that timed no wires | T11, C23 |
-| Routing overflow and DRC | 0 | tile: no overflow, no router violation, `signoff` drc and routing pass; top: 312 after the global route's repair, passed on to the detailed route, which had 50 violations after 24 passes | T10, C23 |
+| Hold, FF, both modes | 0 ps | tile +5.6 ps in `signoff` (both modes, SS and FF); top +1.5 ps (func) and +10.0 ps (shift) after hold repair on placement wires, -9.9 ps (func) on the global route's wires after its repair, on the corrected tile views | T11, C24 |
+| Routing overflow and DRC | 0 | tile: no overflow, no router violation, `signoff` drc and routing pass; top: 312 after the global route's repair, passed on to the detailed route, which had 50 violations after 24 passes and was stopped (C23, old views); 353 in C24 | T10, C23, C24 |
 | Static IR drop, func, 1.25 x peak | 3% (tile 0.5%, top 1.9%) | tile passes `signoff` ir (supplies on its M6 pins); top not measured | T10 |
 | Static IR drop, shift at 200 MHz | 3% | tile 0.094% (VDD) and 0.093% (VSS) on its final database, supplies on its M6 pins; cluster 3.02% on VDD on development databases, not run on a final one | own check, T10; placed C4 |
 | Scan flops on one shift phase | 27% at most | 25.0% on each phase | top stitch on C4's placement |
 | Scan chains within 10% | 10% | 712 to 714 flops in all 32 chains (0.3%) | top stitch on C4's placement |
-| Hold buffers | under 8% of cell area | tile 2.99% on its final database; top 7.63% after hold repair, 8.41% after the global route's repair (over); C23's 3,126 not yet measured as a share | T11, C21 |
+| Hold buffers | under 8% of cell area | tile 2.99% on its final database; top 12.8% after the global route's repair on the corrected views (6,910 buffers, over) | T11, C24 |
 | SLVT share | 35% of instances at most | tile 29.4% on its final database; top 0.6% | T10, C8 |
 | Tile clock trees | balanced | 268.8 ps insertion at most and 35.4 ps skew at SS on the final tile with its extraction read (limit 30: a miss; 31.3 and 34.3 ps on the shift clocks); 20.2 ps at FF | own check at 1efd0ee, T11 |
-| Top clock groups | tile pins early by the tile's insertion | skew inside top_0 to top_3 of 68, 56, 93 and 151 ps at SS; the tile insertion used (182.5 ps) came from the views that timed no wires (221.9 ps with them) | C23 |
+| Top clock groups | tile pins early by the tile's insertion | skew inside top_0 to top_3 of 53, 54, 69 and 123 ps at SS, with the tile's insertion from the corrected views (221.9 ps) | C24 |
 | Dispatch rate | 6.0 a cycle | 6.000 | workload run |
 | Issue rate | 8.0 a cycle | 8.000 | workload run |
 | Clock-domain crossings | every crossing listed and of its scheme | tile 2 of 2 in its full `signoff` run; top 8 of 8 (`signoff --only crossings`) on the hold-repaired database | T10, C9 |
@@ -48,9 +48,9 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 
 - Tile setup at SS (-40.0 ps at the wake pins, -36.5 ps at the grant outputs) and 111 pins over the slew limit (59 on three buffered functional nets, 52 on scan flop outputs that also feed the next scan input): both in `signoff/pending` (run T11). A repair on the routed wires with the other wires held fixed did not converge (runs E1 and E2, `runs/tile_signoff.rst`), and sizing on those wires reached -25.7 ps at best. The wake misses end at ready flops clocked about 37 ps before the mean that the budgets count from, while the grant misses start at ready flops, so skew cannot pay for both; the next tile run needs its trees balanced within 30 ps (35.4 ps now) and repair with the routed wires' 20 ps of margin ahead of routing.
 - The tile's detailed route took 3 h 21 min, most of it on one 5 x 5 um square that holds the roots of its clock trees (`runs/tile_route.rst`).
-- The top: every run since the tile was routed used tile views that timed no wires (about 95 ps early at grant_tag, 60 ps short at wake_tag setup and 39 ps short in the tile's insertion at SS). The views are now written from the extraction, and the top must be placed, balanced and routed again on them; its stamps already key on the views' content.
+- The top: every run since the tile was routed used tile views that timed no wires (about 95 ps early at grant_tag, 60 ps short at wake_tag setup and 39 ps short in the tile's insertion at SS). The views are now written from the extraction, and run C24 places, balances and routes the top again on them (the stages key on the views' content).
 - The top's detailed route at a placement density of 0.3 (run C23) fell to 50 violations in 24 passes, three to seven minutes a pass at the end. Two fifths of the last markers are M3 spacing beside the rails' via stacks to the M7 straps, and most others are shorts in two columns of the spine (`runs/cluster_route.rst`); the spine's grid needs straps on a middle layer so that the stacks stop short of M6. Fill, GDS and `signoff` of the top, flat timing of the final levels and the cluster's own checks wait on a routed top.
-- The top's hold after its global route (-18.9 ps at FF in C23) and its hold-buffer share (8.41% in C21), both against the old views; a hold repair on the routed database, with the other wires held fixed as in the tile's scan-enable stage, is still to be added.
+- The top's hold after its global route (-9.9 ps at FF in C24) and its hold-buffer share (12.8% in C24 on the corrected views, over 8%); a hold repair on the routed database, with the other wires held fixed as in the tile's scan-enable stage, is still to be added.
 - The shift IR check read 3.02% on VDD on the development databases; not run on a final cluster.
 - Three surviving cluster mutants, listed in `doc/verification.rst`.
 
@@ -78,4 +78,4 @@ The flow needs OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with its sla
 - `make` rebuilds both levels from the committed files to GDS. Each stage reruns only when the content of its inputs changes.
 - `make signoff` builds both levels to GDS, runs `signoff` on the tile and then on the cluster, and then our own checks (flat timing of both levels in each mode and corner, floorplan targets, scan shift simulation at both levels, four-state reset run, layout figures, shift-mode IR), each also on its bad case. Only SIGNOFF PASS counts for the command's steps.
 - `make ci` is the test command. It runs `signoff` on the sources (lock, design, bench, coverage, mutants) at both levels, both levels through global placement and scan stitching with their constraint checks, early sign-off of both levels, and the floorplan target check, and prints a count of passed and failed steps.
-- `.ci/run` installs what CI needs and calls `make ci`. `make ci` passed from a clean clone of commit 0def1c9 with an empty HOME: 9 steps passed, 0 failed, in 23.9 minutes. `make ci` passed again from clean clones with an empty HOME, of commit 0071114 (24.4 minutes) and of commit 3391ab0 with the new placement density (23.8 minutes): 9 steps passed, 0 failed, each time. The commits after 3391ab0 change only the README.
+- `.ci/run` installs what CI needs and calls `make ci`. `make ci` passed from a clean clone of commit 0def1c9 with an empty HOME: 9 steps passed, 0 failed, in 23.9 minutes. `make ci` passed again from clean clones with an empty HOME, of commit 0071114 (24.4 minutes) and of commit 3391ab0 with the new placement density (23.8 minutes): 9 steps passed, 0 failed, each time. `make ci` passed again from a clean clone of commit 48f5b15, which holds the views fix, with an empty HOME: 9 steps passed, 0 failed, in 21.5 minutes. The commits after 48f5b15 change only the README and run records.
