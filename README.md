@@ -4,7 +4,7 @@ Nowata-RS is the integer scheduler of one core: a data-capture reservation-stati
 
 ![Routed tile, run T10 after its repair stage](runs/rs_tile_routed.png)
 
-**Status: not signed off; nothing is closed.** The tile is routed to GDS with no router violation (run T11). `signoff run signoff/rs_tile.toml --record` on it reads SIGNOFF OPEN: 24 checks pass, drc, lvs, routing, ir and hold among them, and slack (-40.0 ps at the wake pins, -36.5 ps at the grant outputs) and electrical (111 pins over the 0.32 ns slew limit) stand in `signoff/pending` (`runs/tile_signoff.rst`). A repair of both on the routed wires was tried on a copy and did not converge; sizing alone cannot reach the setup target there. The tile's Liberty views and our layout-figure check had timed the routed tile without its extracted wires; both now read the extraction (commit 1efd0ee), and with it the final tile's clock skew at SS is 35.4 ps, over the plan's 30 ps. Every run of the top since the tile was routed (C13 to C23) was built against those optimistic views, so the top must be run again from its floorplan. The top's run C23 (flow at commit 4de17b5, old views) reached 50 violations after 24 detailed-route passes and was stopped; run C24 on the corrected views (commit 48f5b15) reached its global route with 353 overflows, setup -19.0 ps and hold -9.9 ps after repair, but with hold buffers at 12.8% of the top's cell area, and its detailed route was running when this was written. The top has no routed database, GDS or `signoff` run on a layout (`runs/cluster_route.rst`). Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
+**Status: not signed off; nothing is closed.** The tile is routed to GDS with no router violation (run T11). `signoff run signoff/rs_tile.toml --record` on it reads SIGNOFF OPEN: 24 checks pass, drc, lvs, routing, ir and hold among them, and slack (-40.0 ps at the wake pins, -36.5 ps at the grant outputs) and electrical (111 pins over the 0.32 ns slew limit) stand in `signoff/pending` (`runs/tile_signoff.rst`). A repair of both on the routed wires was tried on a copy and did not converge; sizing alone cannot reach the setup target there. The tile's Liberty views and our layout-figure check had timed the routed tile without its extracted wires; both now read the extraction (commit 1efd0ee), and with it the final tile's clock skew at SS is 35.4 ps, over the plan's 30 ps. Every run of the top since the tile was routed (C13 to C23) was built against those optimistic views, so the top is being built again on the corrected ones. The top's run C23 (flow at commit 4de17b5, old views) reached 50 violations after 24 detailed-route passes and was stopped; run C24 on the corrected views (commit 48f5b15) reached its global route with 353 overflows, setup -19.0 ps and hold -9.9 ps after repair, but with hold buffers at 12.8% of the top's cell area, and its detailed route was running when this was written. The top has no routed database, GDS or `signoff` run on a layout (`runs/cluster_route.rst`). Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
 
 RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). The outlines are 107.568 x 65.610 um for the tile and 460.080 x 171.180 um for the cluster. The placed cluster with its chains is in `runs/rs_cluster_placed.png` (run C9).
 
@@ -14,7 +14,7 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 |---|---|---|---|
 | Setup, func, SS, tile | 0 ps | -40.0 ps in `signoff` on the routed tile (wake pins; grant outputs -36.5 ps), after threshold swaps from -54.4 ps | T11 |
 | Setup, func, SS, top alone | 0 ps | -19.0 ps after repair on the global route's wires (a tile's scan_en pin, free in the flow; -16.9 ps at a tile's result_tag pin), propagated clocks, corrected tile views | C24 |
-| Grant loop, flat, SS | 0 ps | +122.4 ps at placement, ideal clocks, all 64 tile pairs; not run with trees | C4 |
+| Grant loop, flat, SS | 0 ps | +122.4 ps at placement, ideal clocks, all 64 tile pairs; not run flat with trees. Through the top with the corrected tile views, on C23's global-route database (a probe, propagated clocks): +42.0 ps at worst | C4, C23 |
 | Issue path, flat, SS | 0 ps | +336.7 ps at placement; not run with trees | C4 |
 | Hold, FF, both modes | 0 ps | tile +5.6 ps in `signoff` (both modes, SS and FF); top +1.5 ps (func) and +10.0 ps (shift) after hold repair on placement wires, -9.9 ps (func) on the global route's wires after its repair, on the corrected tile views | T11, C24 |
 | Routing overflow and DRC | 0 | tile: no overflow, no router violation, `signoff` drc and routing pass; top: 312 after the global route's repair, passed on to the detailed route, which had 50 violations after 24 passes and was stopped (C23, old views); 353 in C24 | T10, C23, C24 |
