@@ -101,6 +101,8 @@ A further stage was tried on a copy of T11's ``eco_slew.odb`` with the same held
 
 No database came out of either, and neither stage is in the flow. The wake misses end at ready flops whose clock arrives about 37 ps before the mean that the port budgets count from, and the grant misses start at ready flops too, so a change of skew at those flops moves slack from one leg to the other; sizing cannot reach the target on these wires.
 
+The two legs miss their port budgets by 77 ps in all (40.0 and 36.5 ps). Through the top, with the corrected views, the whole loop keeps +42.0 ps at worst on C23's global-route database (``runs/cluster_route.rst``), so a new split of the budgets from flat timing, which the plan allows, could give the tile at most about 40 ps of it; the tile's own paths have to gain the rest. The global route's repair runs ``repair_design`` with no slew margin, and the slew misses were first counted on the routed wires (whether they stood at the global route was not checked); a margin there is the cheaper place to meet them in the next run.
+
 The tile's views timed no wires
 -------------------------------
 
