@@ -241,6 +241,11 @@ puts $report [format "func after tree: setup at SS worst %.1f ps, hold at FF wor
 # REPAIR
 # Setup at SS first with a margin for routing, then hold at FF with 10 ps for flat timing
 repair_timing -setup -setup_margin 10 -repair_tns 100
+# Hold repair may use the kit's delay cells, which the platform's *xp* pattern bars: HB4xp67 gives
+# about 31 ps at FF in 0.10 um2, where BUFx2 gives 13 ps in 0.07 um2. With BUFx2 alone the hold
+# buffers took 9.4% of the top's cell area after the hold stage (run C24), with them 5.7% (a probe
+# from C24's placement). They are freed only here, so that no other repair picks a slow buffer.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
