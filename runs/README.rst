@@ -381,7 +381,7 @@ Every run that reached a stage and decided something is listed here, in order. T
    * - C24
      - cluster, tile views written from the extraction
      - 48f5b15
-     - global route with repair; detailed route running
+     - global route with repair; detailed route stopped in its first pass
      - -19.0 after repair (global-route wires)
      - -89.7
      - -9.9 after the second route (6,910 hold buffers, 12.8% of the top's cell area)
@@ -389,6 +389,18 @@ Every run that reached a stage and decided something is listed here, in order. T
      -
      - 31,210
      - 3,925.4 (hold buffers 12.8%)
+     - ``cluster_route.rst``
+   * - C24 delay-cell probe
+     - cluster, the delay cells freed for hold repair (probe from C24's placement)
+     - 48f5b15 with the change of 474d594
+     - clock tree and hold
+     - +7.0 after hold repair (placement wires)
+     - 0.0
+     - 10.0 (2,019 hold buffers, 5.65% of the top's cell area)
+     -
+     -
+     - 26,283
+     - 3,619.8
      - ``cluster_route.rst``
 
 The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts, and ``rs_tile_routed.png`` the routed tile of run T10 after its repair stage, drawn from its final DEF by ``flow/tile/image.py``. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.

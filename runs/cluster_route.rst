@@ -243,4 +243,15 @@ C23's detailed route was stopped after 26 passes (72 violations after the 26th) 
     func after repair:  setup at SS worst -19.0 ps, total -89.7 ps
     func after repair:  hold at FF worst -9.9 ps, total -56.3 ps
 
-The worst setup ends are a tile's scan_en pin (-19.0 ps, free in the flow and held by sign-off), tile 4's result_tag[45] pin (-16.9 ps), the dispatch lanes' value registers (-13.7 ps) and tile 4's disp_src1_value[58] (-8.1 ps). A count on the global-route database (a probe script) gives 6,910 hold buffers of 503.7 um2, 12.8% of the top's 3,925.4 um2 of cells: far over the 8% limit. The hold repair that the old views had hidden is thus the top's main open item; the tile pins' insertion at FF (116.0 ps against 221.9 ps at SS) is where to look first. Where they stand (a probe that follows each hold buffer back to the start of its chain): 5,691 of the 6,910 hang on the top's input ports, 2,072 on result_value, 2,011 on the dispatch value ports and most of the rest on dispatch and result tags; 567 follow top flops and the rest top logic. The ports' hold budget is 0 ps after the mean clock arrival at the top's registers, and the registers behind them are clocked up to 63 ps (top_3) and 10 to 17 ps (top_0 to top_2) after their group's mean at FF. The corrected FF views also ask more of the top at the tile pins (62 ps of hold at result_value[5] for 51, 97 ps at disp_src1_value[5] for 71). Skew inside the top's groups is therefore the first thing to cut. The detailed route started at 22:29 and was still running when these records were written.
+The worst setup ends are a tile's scan_en pin (-19.0 ps, free in the flow and held by sign-off), tile 4's result_tag[45] pin (-16.9 ps), the dispatch lanes' value registers (-13.7 ps) and tile 4's disp_src1_value[58] (-8.1 ps). A count on the global-route database (a probe script) gives 6,910 hold buffers of 503.7 um2, 12.8% of the top's 3,925.4 um2 of cells: far over the 8% limit. The hold repair that the old views had hidden is thus the top's main open item; the tile pins' insertion at FF (116.0 ps against 221.9 ps at SS) is where to look first. Where they stand (a probe that follows each hold buffer back to the start of its chain): 5,691 of the 6,910 hang on the top's input ports, 2,072 on result_value, 2,011 on the dispatch value ports and most of the rest on dispatch and result tags; 567 follow top flops and the rest top logic. The ports' hold budget is 0 ps after the mean clock arrival at the top's registers, and the registers behind them are clocked up to 63 ps (top_3) and 10 to 17 ps (top_0 to top_2) after their group's mean at FF. The corrected FF views also ask more of the top at the tile pins (62 ps of hold at result_value[5] for 51, 97 ps at disp_src1_value[5] for 71). Skew inside the top's groups is therefore the first thing to cut. C24's detailed route was stopped in its first pass, for the change below.
+
+**Delay cells for hold (probe, then the flow).** Every hold buffer so far was a BUFx2, because the platform's ``*xp*`` pattern, which the flow repeats, also bars the kit's delay cells HB1xp67 to HB4xp67. HB4xp67 gives about 31 ps at FF for 0.10 um2, BUFx2 13 ps for 0.07 um2. A probe from C24's placement ran the tree and hold stages with the delay cells freed just before each hold repair::
+
+                           C24 (BUFx2)            probe (delay cells)
+    after the hold stage   4,835 hold buffers     2,019 (1,963 HB4xp67, 56 BUFx2)
+    share of cell area     9.35% of 3,767.8 um2   5.65% of 3,619.8 um2
+    func setup at SS       +7.3 ps                +7.0 ps
+    func hold at FF        +1.5 ps                +10.0 ps
+    shift hold at FF       +10.0 ps               +10.0 ps
+
+The tree, hold and global-route stages now free the delay cells before hold repair, and only there (commit 474d594); run C25 is the flow with that change.

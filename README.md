@@ -22,7 +22,7 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 | Static IR drop, shift at 200 MHz | 3% | tile 0.094% (VDD) and 0.093% (VSS) on its final database, supplies on its M6 pins; cluster 3.02% on VDD on development databases, not run on a final one | own check, T10; placed C4 |
 | Scan flops on one shift phase | 27% at most | 25.0% on each phase | top stitch on C4's placement |
 | Scan chains within 10% | 10% | 712 to 714 flops in all 32 chains (0.3%) | top stitch on C4's placement |
-| Hold buffers | under 8% of cell area | tile 2.99% on its final database; top 12.8% after the global route's repair on the corrected views (6,910 buffers, over) | T11, C24 |
+| Hold buffers | under 8% of cell area | tile 2.99% on its final database; top 12.8% after the global route's repair on the corrected views with BUFx2 alone (6,910 buffers, over), 5.65% after the hold stage with the kit's delay cells freed for hold repair (a probe from C24's placement; the flow since commit 474d594) | T11, C24 |
 | SLVT share | 35% of instances at most | tile 29.4% on its final database; top 0.6% | T10, C8 |
 | Tile clock trees | balanced | 268.8 ps insertion at most and 35.4 ps skew at SS on the final tile with its extraction read (limit 30: a miss; 31.3 and 34.3 ps on the shift clocks); 20.2 ps at FF | own check at 1efd0ee, T11 |
 | Top clock groups | tile pins early by the tile's insertion | skew inside top_0 to top_3 of 53, 54, 69 and 123 ps at SS, with the tile's insertion from the corrected views (221.9 ps) | C24 |
@@ -50,7 +50,7 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 - The tile's detailed route took 3 h 21 min, most of it on one 5 x 5 um square that holds the roots of its clock trees (`runs/tile_route.rst`).
 - The top: every run since the tile was routed used tile views that timed no wires (about 95 ps early at grant_tag, 60 ps short at wake_tag setup and 39 ps short in the tile's insertion at SS). The views are now written from the extraction, and run C24 places, balances and routes the top again on them (the stages key on the views' content).
 - The top's detailed route at a placement density of 0.3 (run C23) fell to 50 violations in 24 passes, three to seven minutes a pass at the end. Two fifths of the last markers are M3 spacing beside the rails' via stacks to the M7 straps, and most others are shorts in two columns of the spine (`runs/cluster_route.rst`); the spine's grid needs straps on a middle layer so that the stacks stop short of M6. Fill, GDS and `signoff` of the top, flat timing of the final levels and the cluster's own checks wait on a routed top.
-- The top's hold after its global route (-9.9 ps at FF in C24) and its hold-buffer share (12.8% in C24 on the corrected views, over 8%); a hold repair on the routed database, with the other wires held fixed as in the tile's scan-enable stage, is still to be added.
+- The top's hold after its global route (-9.9 ps at FF in C24) and its hold-buffer share (12.8% in C24 on the corrected views, over 8%). Hold repair now may use the kit's delay cells, which took the share after the hold stage from 9.35% to 5.65% in a probe; run C25 repeats the top with them; a hold repair on the routed database, with the other wires held fixed as in the tile's scan-enable stage, is still to be added.
 - The shift IR check read 3.02% on VDD on the development databases; not run on a final cluster.
 - Three surviving cluster mutants, listed in `doc/verification.rst`.
 
