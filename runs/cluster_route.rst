@@ -255,3 +255,16 @@ The worst setup ends are a tile's scan_en pin (-19.0 ps, free in the flow and he
     shift hold at FF       +10.0 ps               +10.0 ps
 
 The tree, hold and global-route stages now free the delay cells before hold repair, and only there (commit 474d594); run C25 is the flow with that change.
+
+Run C25: delay cells for hold
+-----------------------------
+
+``make cluster-gds`` at commit 474d594, from the tree stage on C24's placement. The tree and hold stages gave the probe's figures exactly (2,019 hold buffers after the hold stage, func hold +10.0 ps, setup +7.0 ps). Global route (1,222 s)::
+
+    Overflow: 311, after repair 322; wire 1,081,616 um
+    func before repair: setup at SS worst -77.6 ps, total -1504.6 ps
+    func before repair: hold at FF worst -22.3 ps, total -1379.9 ps
+    func after repair:  setup at SS worst -61.6 ps, total -569.5 ps
+    func after repair:  hold at FF worst -40.9 ps, total -605.7 ps
+
+Hold buffers after it: 2,550 (2,484 HB4xp67, 66 BUFx2), 7.02% of the top's 3,679.8 um2 of cells, under the 8% limit where C24 stood at 12.8%. Setup is worse than C24's -19.0 ps: the worst ends are tile 2's issue_disable pin (-61.6 ps), the dispatch lanes' value registers (-53.0 ps) and tiles' disp_src2_tag pins (-41.4 ps). On the lane registers the hold repair put an HB4xp67 last on a long path from a dispatch tag port, where it takes 138 ps at SS for the 31 ps it gives at FF: the delay cells cost more setup per picosecond of hold than BUFx2 does, and the hold repair used up setup slack that the routed wires then took. The repair's own figures (hold +10.0 ps, setup -32.7 ps) moved by 50 and 29 ps with the second route. A hold repair that keeps a setup margin is the next step; its detailed route was started for its pass counts.
