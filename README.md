@@ -48,8 +48,8 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 
 - Tile setup at SS (-40.0 ps at the wake pins, -36.5 ps at the grant outputs) and 111 pins over the slew limit (59 on three buffered functional nets, 52 on scan flop outputs that also feed the next scan input): both in `signoff/pending` (run T11). A repair on the routed wires with the other wires held fixed did not converge (runs E1 and E2, `runs/tile_signoff.rst`), and sizing on those wires reached -25.7 ps at best. The wake misses end at ready flops clocked about 37 ps before the mean that the budgets count from, while the grant misses start at ready flops, so skew cannot pay for both; the next tile run needs its trees balanced within 30 ps (35.4 ps now) and repair with the routed wires' 20 ps of margin ahead of routing.
 - The tile's detailed route took 3 h 21 min, most of it on one 5 x 5 um square that holds the roots of its clock trees (`runs/tile_route.rst`).
-- The top: every run since the tile was routed used tile views that timed no wires (about 95 ps early at grant_tag, 60 ps short at wake_tag setup and 39 ps short in the tile's insertion at SS). The views are now written from the extraction, and run C24 places, balances and routes the top again on them (the stages key on the views' content).
-- The top's detailed route at a placement density of 0.3 (run C23) fell to 50 violations in 24 passes, three to seven minutes a pass at the end. Two fifths of the last markers are M3 spacing beside the rails' via stacks to the M7 straps, and most others are shorts in two columns of the spine (`runs/cluster_route.rst`); the spine's grid needs straps on a middle layer so that the stacks stop short of M6. Fill, GDS and `signoff` of the top, flat timing of the final levels and the cluster's own checks wait on a routed top.
+- The top: every run since the tile was routed used tile views that timed no wires (about 95 ps early at grant_tag, 60 ps short at wake_tag setup and 39 ps short in the tile's insertion at SS). The views are now written from the extraction, and runs C24 and C25 build the top again on them (the stages key on the views' content).
+- The top's detailed route at a placement density of 0.3 (run C23) fell to 50 violations in 24 passes, three to seven minutes a pass at the end. Two fifths of the last markers are M3 spacing beside the rails' via stacks to the M7 straps, and most others are shorts in two columns of the spine (`runs/cluster_route.rst`); the spine's grid needs fewer or shorter stacks between the rails and the straps, off the signal tracks. Fill, GDS and `signoff` of the top, flat timing of the final levels and the cluster's own checks wait on a routed top.
 - The top's hold after its global route (-9.9 ps at FF in C24) and its hold-buffer share (12.8% in C24 on the corrected views, over 8%). Hold repair now may use the kit's delay cells: in C25 the share after the global route is 7.02%, but the delay cells cost setup (-61.6 ps against -19.0 ps) and hold after the second route is -40.9 ps, so the hold repair should keep a setup margin; a hold repair on the routed database, with the other wires held fixed as in the tile's scan-enable stage, is still to be added.
 - The shift IR check read 3.02% on VDD on the development databases; not run on a final cluster.
 - Three surviving cluster mutants, listed in `doc/verification.rst`.
