@@ -245,8 +245,11 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # about 31 ps at FF in 0.10 um2, where BUFx2 gives 13 ps in 0.07 um2. With BUFx2 alone the hold
 # buffers took 9.4% of the top's cell area after the hold stage (run C24), with them 5.7% (a probe
 # from C24's placement). They are freed only here, so that no other repair picks a slow buffer.
+# An HB4xp67 costs about four times at SS what it gives at FF, so hold repair keeps 30 ps of setup
+# for the routed wires: without that margin, run C25 read -61.6 ps of setup after its global route,
+# and with it -13.5 ps at the same hold-buffer share (a probe from C25's placement).
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+repair_timing -hold -hold_margin 10 -setup_margin 30 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 global_connect

@@ -76,7 +76,7 @@ if {$overflow > $overflow_limit && !$first_pass} {
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 global_connect

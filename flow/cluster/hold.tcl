@@ -14,7 +14,7 @@ set reports $::env(CLUSTER_BUILD)/reports
 # HOLD REPAIR
 # One mode a session, shift first and then func, at FF with the tree stage's margin. In shift mode
 # the paths from the top's head segments into the tile chains cross two trees on one phase.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+repair_timing -hold -hold_margin 10 -setup_margin 30 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 global_connect
