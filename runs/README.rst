@@ -405,7 +405,7 @@ Every run that reached a stage and decided something is listed here, in order. T
    * - C25
      - cluster, the kit's delay cells freed for hold repair
      - 474d594
-     - global route with repair; detailed route running
+     - global route with repair; detailed route stopped in its first pass
      - -61.6 after repair (global-route wires)
      - -569.5
      - -40.9 after the second route (2,550 hold buffers, 7.02% of the top's cell area)
@@ -413,6 +413,18 @@ Every run that reached a stage and decided something is listed here, in order. T
      -
      - 26,839
      - 3,679.8 (hold buffers 7.02%)
+     - ``cluster_route.rst``
+   * - C26 probe
+     - cluster, delay cells and a setup margin in hold repair (probe from C25's placement)
+     - 474d594 with the change of 58872e4
+     - global route with repair
+     - -13.5 after repair (global-route wires)
+     - -13.5
+     - -19.8 after the second route (2,550 hold buffers, 7.03% of the top's cell area)
+     - 328 after repair
+     -
+     - 26,819
+     - 3,675.3 (hold buffers 7.03%)
      - ``cluster_route.rst``
 
 The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts, and ``rs_tile_routed.png`` the routed tile of run T10 after its repair stage, drawn from its final DEF by ``flow/tile/image.py``. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.

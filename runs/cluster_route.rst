@@ -267,4 +267,19 @@ Run C25: delay cells for hold
     func after repair:  setup at SS worst -61.6 ps, total -569.5 ps
     func after repair:  hold at FF worst -40.9 ps, total -605.7 ps
 
-Hold buffers after it: 2,550 (2,484 HB4xp67, 66 BUFx2), 7.02% of the top's 3,679.8 um2 of cells, under the 8% limit where C24 stood at 12.8%. Setup is worse than C24's -19.0 ps: the worst ends are tile 2's issue_disable pin (-61.6 ps), the dispatch lanes' value registers (-53.0 ps) and tiles' disp_src2_tag pins (-41.4 ps). On the lane registers the hold repair put an HB4xp67 last on a long path from a dispatch tag port, where it takes 138 ps at SS for the 31 ps it gives at FF: the delay cells cost more setup per picosecond of hold than BUFx2 does, and the hold repair used up setup slack that the routed wires then took. The repair's own figures (hold +10.0 ps, setup -32.7 ps) moved by 50 and 29 ps with the second route. A hold repair that keeps a setup margin is the next step; its detailed route was started for its pass counts.
+Hold buffers after it: 2,550 (2,484 HB4xp67, 66 BUFx2), 7.02% of the top's 3,679.8 um2 of cells, under the 8% limit where C24 stood at 12.8%. Setup is worse than C24's -19.0 ps: the worst ends are tile 2's issue_disable pin (-61.6 ps), the dispatch lanes' value registers (-53.0 ps) and tiles' disp_src2_tag pins (-41.4 ps). On the lane registers the hold repair put an HB4xp67 last on a long path from a dispatch tag port, where it takes 138 ps at SS for the 31 ps it gives at FF: the delay cells cost more setup per picosecond of hold than BUFx2 does, and the hold repair used up setup slack that the routed wires then took. The repair's own figures (hold +10.0 ps, setup -32.7 ps) moved by 50 and 29 ps with the second route. Its detailed route was stopped after its first pass (39,625 violations, C24's flow gave 38,858 in C23's) for the change below.
+
+Run C26: hold repair with a setup margin
+----------------------------------------
+
+Hold repair now keeps 30 ps of setup in the tree and hold stages and 20 ps at the global route (commit 58872e4). A probe from the same placement (the three stages copied with that one change, run outside make) gave, after the hold stage, func setup +29.8 ps and hold +10.0 ps with 2,018 hold buffers, and after the global route's repair::
+
+                          C24 (BUFx2)      C25 (delay cells)   C26 probe (delay cells, margin)
+    setup at SS, worst    -19.0 ps         -61.6 ps            -13.5 ps (one endpoint)
+    setup at SS, total    -89.7 ps         -569.5 ps           -13.5 ps
+    hold at FF, worst     -9.9 ps          -40.9 ps            -19.8 ps
+    hold at FF, total     -56.3 ps         -605.7 ps           -453.8 ps
+    hold buffers          12.8%            7.02%               7.03% (2,550)
+    overflow              353              322                 328
+
+The one setup miss is tile 3's disp_src2_tag[0] pin. Hold after the second route stays negative in every run, since the repair's estimate and the rerouted wires differ by 20 to 50 ps; it is left to a repair on the routed database. ``make cluster-gds`` was started again at 58872e4 to repeat the probe in the flow.
