@@ -78,4 +78,4 @@ The flow needs OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with its sla
 - `make` rebuilds both levels from the committed files to GDS. Each stage reruns only when the content of its inputs changes.
 - `make signoff` builds both levels to GDS, runs `signoff` on the tile and then on the cluster, and then our own checks (flat timing of both levels in each mode and corner, floorplan targets, scan shift simulation at both levels, four-state reset run, layout figures, shift-mode IR), each also on its bad case. Only SIGNOFF PASS counts for the command's steps.
 - `make ci` is the test command. It runs `signoff` on the sources (lock, design, bench, coverage, mutants) at both levels, both levels through global placement and scan stitching with their constraint checks, early sign-off of both levels, and the floorplan target check, and prints a count of passed and failed steps.
-- `.ci/run` installs what CI needs and calls `make ci`. `make ci` passed from a clean clone of commit 0def1c9 with an empty HOME: 9 steps passed, 0 failed, in 23.9 minutes. `make ci` passed again from clean clones with an empty HOME, of commit 0071114 (24.4 minutes) and of commit 3391ab0 with the new placement density (23.8 minutes): 9 steps passed, 0 failed, each time. `make ci` passed again from clean clones with an empty HOME, of commit 48f5b15, which holds the views fix (21.5 minutes), and of commit c9e1588, which holds the delay cells for hold repair (22.9 minutes): 9 steps passed, 0 failed, each time. The commits after c9e1588 change only the README and run records.
+- `.ci/run` installs what CI needs and calls `make ci`. `make ci` passed from a clean clone of commit 0def1c9 with an empty HOME: 9 steps passed, 0 failed, in 23.9 minutes. `make ci` passed again from clean clones with an empty HOME, of commit 0071114 (24.4 minutes) and of commit 3391ab0 with the new placement density (23.8 minutes): 9 steps passed, 0 failed, each time. `make ci` passed again from clean clones with an empty HOME, of commit 48f5b15, which holds the views fix (21.5 minutes), and of commit c9e1588, which holds the delay cells for hold repair (22.9 minutes): 9 steps passed, 0 failed, each time. Commit 58872e4 after it changes the top's tree, hold and global-route stages, which `make ci` does not reach (it stops at the top's global placement and scan stitching); a run of `make ci` from a clean clone of 94c4215 was under way when this was written.
