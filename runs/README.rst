@@ -426,5 +426,17 @@ Every run that reached a stage and decided something is listed here, in order. T
      - 26,819
      - 3,675.3 (hold buffers 7.03%)
      - ``cluster_route.rst``
+   * - C26
+     - cluster, the flow with the setup margin in hold repair
+     - 58872e4
+     - global route with repair (the probe's figures); detailed route running
+     - -13.5 after repair (global-route wires)
+     - -13.5
+     - -19.8 after the second route (2,550 hold buffers, 7.03%)
+     - 328 after repair
+     -
+     - 26,819
+     - 3,675.3 (hold buffers 7.03%)
+     - ``cluster_route.rst``
 
 The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts, and ``rs_tile_routed.png`` the routed tile of run T10 after its repair stage, drawn from its final DEF by ``flow/tile/image.py``. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.
