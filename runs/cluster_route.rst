@@ -282,4 +282,4 @@ Hold repair now keeps 30 ps of setup in the tree and hold stages and 20 ps at th
     hold buffers          12.8%            7.02%               7.03% (2,550)
     overflow              353              322                 328
 
-The one setup miss is tile 3's disp_src2_tag[0] pin. Hold after the second route stays negative in every run, since the repair's estimate and the rerouted wires differ by 20 to 50 ps; it is left to a repair on the routed database. ``make cluster-gds`` at 58872e4 (run C26) repeated the probe in the flow with the same figures at every stage up to the global route (1,053 s); its detailed route started at 00:02 and was still running when these records were last written.
+The one setup miss is tile 3's disp_src2_tag[0] pin. Hold after the second route stays negative in every run, since the repair's estimate and the rerouted wires differ by 20 to 50 ps; it is left to a repair on the routed database. ``make cluster-gds`` at 58872e4 (run C26) repeated the probe in the flow with the same figures at every stage up to the global route (1,053 s); its detailed route started at 00:02 and left 38,914, 18,769, 18,720 and 7,115 violations after its first four passes (C23: 38,858, 19,017, 17,762 and 6,425), and was still running when these records were last written.
