@@ -92,21 +92,19 @@ cluster-cts: $(CLUSTER_STAMPS)/hold.stamp
 	@cat $(CLUSTER)/reports/cts_func.txt $(CLUSTER)/reports/hold_shift.txt $(CLUSTER)/reports/hold_func.txt
 
 # ROUTING
-# CLUSTER_ROUTE_PASS = first keeps a global route that overflows and caps the detailed route at
-# CLUSTER_ROUTE_END_ITER passes, for a dirty first layout; the default is clean.
+# CLUSTER_ROUTE_PASS = first keeps a global route that overflows, for a dirty first layout; the
+# default, clean, stops on a large overflow. The detailed route stops after CLUSTER_ROUTE_END_ITER
+# passes (flow/cluster/detail_route.tcl says why).
 CLUSTER_ROUTE_PASS ?= clean
-CLUSTER_ROUTE_END_ITER ?= 2
-CLUSTER_ROUTE_ENV := CLUSTER_ROUTE_PASS=$(CLUSTER_ROUTE_PASS) \
-  $(if $(filter first,$(CLUSTER_ROUTE_PASS)),ROUTE_END_ITER=$(CLUSTER_ROUTE_END_ITER))
+CLUSTER_ROUTE_END_ITER ?= 20
 $(CLUSTER_STAMPS)/global_route.stamp: $(CLUSTER_STAMPS)/hold.stamp FORCE
 	@$(CLUSTER_STAGE) $@ -i $< -i flow/cluster/global_route.tcl $(CLUSTER_COMMON) -s "CLUSTER_ROUTE_PASS=$(CLUSTER_ROUTE_PASS)" \
 	  -o $(CLUSTER)/global_route.odb \
 	  -- env CLUSTER_ROUTE_PASS=$(CLUSTER_ROUTE_PASS) $(CLUSTER_OPENROAD) flow/cluster/global_route.tcl
-CLUSTER_DETAIL_ROUTE := $(if $(filter first,$(CLUSTER_ROUTE_PASS)),flow/cluster/detail_route_first.tcl,flow/common/detail_route.tcl)
 $(CLUSTER_STAMPS)/detail_route.stamp: $(CLUSTER_STAMPS)/global_route.stamp FORCE
-	@$(CLUSTER_STAGE) $@ -i $< -i $(CLUSTER_DETAIL_ROUTE) $(CLUSTER_COMMON) -s "$(CLUSTER_ROUTE_ENV)" \
-	  -o $(CLUSTER)/detail_route.odb \
-	  -- env FLOW_LEVEL=cluster FLOW_BUILD=$(CLUSTER) $(CLUSTER_ROUTE_ENV) $(CLUSTER_OPENROAD) $(CLUSTER_DETAIL_ROUTE)
+	@$(CLUSTER_STAGE) $@ -i $< -i flow/cluster/detail_route.tcl $(CLUSTER_COMMON) \
+	  -s "CLUSTER_ROUTE_END_ITER=$(CLUSTER_ROUTE_END_ITER)" -o $(CLUSTER)/detail_route.odb \
+	  -- env CLUSTER_ROUTE_END_ITER=$(CLUSTER_ROUTE_END_ITER) $(CLUSTER_OPENROAD) flow/cluster/detail_route.tcl
 
 # Fill, then the final database, DEF, netlist and parasitics
 $(CLUSTER_STAMPS)/fill.stamp: $(CLUSTER_STAMPS)/detail_route.stamp FORCE
