@@ -223,8 +223,8 @@ foreach inst [$block getInsts] {
     incr slvt_count
   }
   if {[string match $hold_pattern [$inst getName]]} {
-    if {![string match BUF* $name]} {
-      cannot "[$inst getName] matches $hold_pattern but is a $name, not a buffer"
+    if {![string match BUF* $name] && ![string match HB* $name]} {
+      cannot "[$inst getName] matches $hold_pattern but is a $name, not a buffer or delay cell"
     }
     incr hold_count
     set hold_area [expr {$hold_area + [um2 $master]}]
