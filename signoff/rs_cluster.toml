@@ -1,5 +1,7 @@
 include = ["signoff/rs_cluster.limits.toml", "flow/cluster/bump_sources.toml"]
 design = "design.json"
+# Eight tiles and the top: every tool gets three times its usual time
+patience = 3
 
 # The final database by default; an earlier stage can be named for a first look at crossings
 [vars]
@@ -39,13 +41,24 @@ load_ff = 4
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
 stage = "layout"
-reason = "top scan segments are stitched in the layout"
+reason = "top scan segments are stitched in the layout, ahead of each tile's chains"
+
+# AHB SLAVE
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the slave answers every transfer with OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every access is to one whole word whatever the size, a transfer is told by htrans[1] alone, and the writable fields lie in bits 7 to 0"
 
 # Power over the release window of the workload run, where all eight tiles issue
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 

@@ -126,6 +126,12 @@ $(CLUSTER_STAMPS)/gds.stamp: $(CLUSTER_STAMPS)/fill.stamp build/rs_tile/stamps/g
 cluster-gds: $(CLUSTER_STAMPS)/gds.stamp
 	@ls -l $(CLUSTER)/final.odb $(CLUSTER)/final.def $(CLUSTER)/final.v $(CLUSTER)/final.gds
 
+# PICTURE
+# The routed cluster for runs/, drawn from the final DEF with the tile's abstract
+.PHONY: cluster-picture
+cluster-picture: $(CLUSTER_STAMPS)/fill.stamp
+	$(PYTHON_EXE) flow/cluster/image.py $(CLUSTER)/final.def $(CLUSTER_TILE_ABSTRACT) runs/rs_cluster_routed.png
+
 # BUMPS
 # The sign-off supply sources are generated from the grid and committed with their generator
 .PHONY: cluster-bumps
