@@ -109,3 +109,30 @@ The tile's views timed no wires
 ``flow/tile/abstract_lib.tcl`` extracted the routed tile and wrote its Liberty views without reading the extraction back, so OpenSTA timed the views on wires with no load (the fault that the fill stage had shown before). On T11 at SS the views gave 484 ps from clk_a to grant_tag[2] where the extraction gives 578 ps, 132 ps of setup at wake_tag[1] for 192 ps, and a mean insertion of 182.5 ps for 221.9 ps (FF: 92.9 ps for 116.0 ps). Every cluster run since the tile was routed (C13 to C23) placed, balanced and repaired the top against these optimistic views. The stage now writes the SPEF and reads it back (commit 1efd0ee), and the views were written again from T11.
 
 ``scripts/layout_metrics.tcl`` had the same fault on routed databases. Read back, the final tile's figures at SS are: skew 35.4 ps in func (limit 30, a miss; it read 27.3 ps), 31.3 and 34.3 ps on the two shift clocks (misses), insertion 268.8 ps at most (limit 300); at FF skew 20.2 ps and insertion 135.1 ps; hold buffers 2.99%, SLVT 29.4% and utilization 57.4% as before.
+
+Probes R1 to R8: the tile's legs at the global route
+----------------------------------------------------
+
+A breakdown of T11's worst paths, read on its final database with the extraction, found the wake leg mostly placement and the grant leg mostly logic. The 2,160 gates that compare the wake tags with the source tags sat at the tile's south edge, 59 um from the wake pins and 48 um from the ready flops, which cost 62 ps of wire and most of 109 ps of buffers on the worst wake path; its eight logic levels take about 250 ps. The grant path has seven logic levels (230 ps) and two buffered fanout trees (119 ps), with 14.5 ps of wire. The result-tag path ends at an operand clock gate's enable, whose clock arrives 146 ps before the flop that the budgets count from. The wake leg also pays the 5% derate on the whole tile tree (about 24 ps), and each leg's check takes the 30 ps setup uncertainty that the loop through the top takes once.
+
+The probes ran the tile's flow from copies of T11's stage databases, to the global route and no further, with one change added at a time (each a commit of the flow, in order):
+
+- a placement region for the wake compare and the source tag flops under the grant region, sized from its members' area, with all regions removed before repair (the legalizer keeps other cells out of a region);
+- the buffer that balances the two trees at their roots only for a gap over half its own delay (in R2 it turned a gap of -6.8 ps into +14.9 ps);
+- setup repair with 20 ps of margin at the tree and the global route, and ``repair_design`` with a 30% slew margin at the global route;
+- a balance of the clock-gate branches after the tree (a delay buffer removed from a late branch, one added before an early gate);
+- the grant loop's budgets re-split by 10 ps to each tile leg (grant output 850 to 840 ps, wake input 780 to 770 ps; the plan's table follows).
+
+Figures after the global route's repair, SS and FF, func mode::
+
+                              T11       R6 (first four)   R7 (all five, new placement)
+    setup, wake pins          -33.6     -2.4              -0.7 ps
+    setup, grant pins         -23.9     -4.1              +1.8 ps
+    setup, result pins        -21.6     +7.1              -5.1 ps
+    setup, worst              -33.6     -4.1              -5.1 ps
+    hold, worst               +5.2      +6.9              +7.5 ps
+    pins over 70% of slew     979       151               126
+    skew at SS, tree / route  28.9/36.9 29.2/36.2         24.9/39.9 ps
+    overflow                  0         0                 0
+
+R1 (a larger region, kept through detailed placement) pushed the issue flops away and was stopped at -95 ps; R5 tried a tree option that this OpenROAD no longer has; R8 added a setup repair after detailed placement and left the global route at -11.8 ps, so it was dropped. Run-to-run placement moves these figures by about 10 ps: R7 changed only two budgets and its result pins moved 12.2 ps against R6. Nothing here was routed in detail or signed off, and skew on the global route's wires is still over 30 ps: the wide dispatch and issue clock-gate branches (about 80 flops each across the tile's width) spread by 10 to 16 ps inside themselves. A registered request bit per entry would take a logic level and a fanout tree off the grant leg (estimated 25 to 45 ps, not measured); it is an RTL change and was not made.
