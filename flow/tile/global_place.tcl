@@ -42,6 +42,34 @@ foreach cell [get_fanin -to [get_ports {grant_valid grant_tag*}] -flat -only_cel
 }
 puts "Grant loop region: $members cells"
 
+# TAG COMPARE REGION
+# The compare of the wake tags against every source tag, with the source tag flops, is held under
+# the grant loop region, at the placement density. Left free, it sat at the tile's south edge,
+# 59 um from the wake pins and 48 um from the ready flops that it feeds.
+set compare_cells {}
+set compare_area 0.0
+foreach cell [concat [get_fanout -from [get_ports wake_*] -flat -only_cells] \
+                     [get_cells -hierarchical {*u_entry.src?_tag*}]] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL" || [$inst getGroup] ne "NULL" || [dict exists $compare_cells $inst]} continue
+
+  # Port buffers stay with their pins
+  if {[string match BUF* [[$inst getMaster] getName]] && [llength [[[$inst findITerm A] getNet] getBTerms]]} continue
+  dict set compare_cells $inst 1
+  set master [$inst getMaster]
+  set compare_area [expr {$compare_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set density 0.62
+set compare_rows [expr {int(ceil($compare_area / $density / [ord::dbu_to_microns [expr {2 * $half_width}]] \
+                                  / [ord::dbu_to_microns [$site getHeight]]))}]
+set compare_region [odb::dbRegion_create $block tag_compare]
+$compare_region setRegionType INCLUSIVE
+odb::dbBox_create $compare_region [expr {$centre - $half_width}] [expr {[$core yMax] - (40 + $compare_rows) * [$site getHeight]}] \
+  [expr {$centre + $half_width}] [expr {[$core yMax] - 40 * [$site getHeight]}]
+set compare_group [odb::dbGroup_create $compare_region tag_compare]
+foreach inst [dict keys $compare_cells] { $compare_group addInst $inst }
+puts [format "Tag compare region: %d cells, %.1f um2, %d rows" [dict size $compare_cells] $compare_area $compare_rows]
+
 # PORT BUFFER STRIP
 # Global placement pulled the port buffers up to 54 um away from their pins, towards their loads,
 # which left 19 fF of wire on the pin nets. They are held in a strip of 12 rows under the pin edge,
@@ -77,7 +105,7 @@ foreach bterm [$block getBTerms] {
 puts "Port buffers: $in_strip in the strip, $in_grant in the grant region"
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -4,6 +4,14 @@ load_stage $::env(TILE_BUILD)/stitch.odb
 # Scan flops may be resized and moved between thresholds from here on, since no flop is left to
 # be mapped to them
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* ICG*}
+
+# PLACEMENT REGIONS
+# Removed once global placement has placed their groups. The legalizer keeps every cell outside a
+# group out of its region, and repair's buffers join no group (in T11, 54 of them moved more
+# than 5 um).
+set block [ord::get_db_block]
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
