@@ -36,13 +36,15 @@ proc mean_arrival {port} {
 
 # TREE BALANCE
 # The two trees are built apart, but in func mode both carry core_clk. The earlier tree gets
-# buffers at its root until the means at SS are within 5 ps of each other, or change order.
+# buffers at its root until the means at SS part by no more than half a buffer, or change order.
+# One buffer there moves a tree by about 22 ps, and a gap of -6.8 ps became +14.9 ps.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set gap [expr {[mean_arrival clk_b] - [mean_arrival clk_a]}]
+puts [format "Before balance: clk_b mean minus clk_a mean %.1f ps" $gap]
 set early [expr {$gap > 0 ? "clk_a" : "clk_b"}]
 set balance_buffers 0
-while {abs($gap) > 5.0 && $balance_buffers < 4} {
+while {abs($gap) > 11.0 && $balance_buffers < 4} {
   set box [[lindex [[$block findBTerm $early] getBPins] 0] getBBox]
   set location [list [ord::dbu_to_microns [$box xMin]] [expr {[ord::dbu_to_microns [$box yMin]] - 1.5}]]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[$block findBTerm $early] getNet] getName] \
