@@ -107,8 +107,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # SETUP REPAIR
-# Setup at SS first, with a small margin for routing
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# Setup at SS first. 20 ps are kept for the global route, whose wires read the worst path 40 ps
+# slower than this stage's estimate in probe R3.
+repair_timing -setup -setup_margin 20 -repair_tns 100
 
 # HOLD REPAIR
 # Hold at FF with 10 ps kept for the flat timing of the cluster, which read hold inside a block

@@ -73,8 +73,10 @@ if {$overflow > 0 || [sta::worst_slack -max] < -150.0} {
 # REPAIR
 # Electrical repair, then setup and hold with the routed parasitics. The legalized design is then
 # routed again in full, because the incremental router prints no congestion report.
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# The extraction of T11's routed tile read 20 ps more setup miss than this stage and 111 pins over
+# the slew limit, all of which read 227 to 320 ps here, so both repairs keep a margin.
+repair_design -slew_margin 30
+repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
