@@ -58,6 +58,65 @@ while {abs($gap) > 11.0 && $balance_buffers < 4} {
   if {$gap * $before < 0} break
 }
 
+# GATED BRANCH BALANCE
+# The tree builder evens out the clock gates' branches with shared delay buffers of about 24 ps,
+# which left the means of the flops behind the gates up to 40 ps apart. A delay buffer whose flops
+# arrive more than 13 ps after the mean of all flops is removed, and a gate whose flops arrive
+# more than 13 ps before it gets a BUFx4 in front, since each moves a branch by 22 to 27 ps.
+proc flops_behind {net} {
+  set flops {}
+
+  # The tree's dummy loads drive no net
+  if {$net eq "NULL"} { return $flops }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && $pin eq "CLK"} {
+      lappend flops $inst
+    } elseif {[string match BUF* $master] && $pin eq "A"} {
+      lappend flops {*}[flops_behind [[$inst findITerm Y] getNet]]
+    } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+      lappend flops {*}[flops_behind [[$inst findITerm GCLK] getNet]]
+    }
+  }
+  return $flops
+}
+proc mean_late {flops} {
+  set total 0.0
+  foreach flop $flops {
+    set total [expr {$total + [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $flops]}]
+}
+set all_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { lappend all_flops $inst }
+}
+
+set removed 0
+foreach name [lmap cell [get_cells delaybuf_*] {get_full_name $cell}] {
+  set flops [flops_behind [[[$block findInst $name] findITerm Y] getNet]]
+  if {[llength $flops] == 0 || [mean_late $flops] - [mean_late $all_flops] <= 13.0} continue
+  remove_buffers $name
+  estimate_parasitics -placement
+  incr removed
+}
+
+set delayed 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set flops [flops_behind [[$gate findITerm GCLK] getNet]]
+  if {[llength $flops] == 0 || [mean_late $flops] - [mean_late $all_flops] >= -13.0} continue
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[$gate findITerm CLK] getNet] getName] \
+    -load_pins [get_pins [$gate getName]/CLK] -buffer_name gate_delay -net_name gate_delayed
+  estimate_parasitics -placement
+  incr delayed
+}
+detailed_placement
+estimate_parasitics -placement
+puts "Gated branch balance: $removed delay buffers removed, $delayed gates delayed"
+
 # PORT BUDGETS
 # The budgets count from the mean clock arrival, so the SDC is read again once the tree stands.
 set ::clock_tree_built 1
@@ -101,6 +160,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH* || ref_n
 puts $tree [format "Clock pin slew at SS: worst %.1f ps" $slew_worst]
 set buffers [llength [get_cells -filter "ref_name =~ BUF*" {clkbuf_* delaybuf_*}]]
 puts $tree "Clock buffers: $buffers, of which $balance_buffers balance the two trees"
+puts $tree "Gated branches: $removed delay buffers removed, $delayed gates delayed by a buffer"
 close $tree
 puts [exec cat $reports/cts_tree.txt]
 report_worst_slack -max
