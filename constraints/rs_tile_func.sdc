@@ -39,10 +39,10 @@ set_input_delay {*}$outside -max 500 [get_ports {result_*}]
 set_input_delay {*}$outside -min 50 [get_ports {result_*}]
 
 # GRANT LOOP
-# Ready flop to grant pin 400 ps, wake pin to ready flop 470 ps
-set_output_delay {*}$outside -max 850 [get_ports {grant_valid grant_tag*}]
+# Ready flop to grant pin 410 ps, wake pin to ready flop 480 ps
+set_output_delay {*}$outside -max 840 [get_ports {grant_valid grant_tag*}]
 set_output_delay {*}$outside -min 0 [get_ports {grant_valid grant_tag*}]
-set_input_delay {*}$outside -max 780 [get_ports {wake_*}]
+set_input_delay {*}$outside -max 770 [get_ports {wake_*}]
 set_input_delay {*}$outside -min 50 [get_ports {wake_*}]
 
 # ISSUE

@@ -299,14 +299,14 @@ Budgets are nominal delays in ``func`` mode at SS. Sign-off adds a 5% late and e
      - Budget
      - Derated
    * - Grant loop in the tile, ready flop to pick to tag mux to ``grant_tag`` pin
-     - 0.40 ns
-     - 0.420 ns
+     - 0.41 ns
+     - 0.431 ns
    * - Grant loop in the top, any ``grant_tag`` pin to every ``wake_tag`` pin
-     - 0.23 ns
-     - 0.242 ns
+     - 0.21 ns
+     - 0.221 ns
    * - Grant loop in the tile, ``wake_tag`` pin to compare to ready flop with setup
-     - 0.47 ns
-     - 0.494 ns
+     - 0.48 ns
+     - 0.504 ns
    * - Lane register to crossbar to tile ``disp_`` pin
      - 0.55 ns
      - 0.578 ns
@@ -320,13 +320,15 @@ Budgets are nominal delays in ``func`` mode at SS. Sign-off adds a 5% late and e
      - 0.38 ns
      - 0.399 ns
 
-The grant loop sums to 0.40 + 0.23 + 0.47 = 1.10 ns, which is 1.155 ns derated. The period less 30 ps of setup uncertainty leaves 1.22 ns, so the margin is 1.22 - 1.155 = 65 ps. Of that, about 30 ps is clock-path derate (10% of about 300 ps of tree below the point where two tiles' clocks part) and about 30 ps is skew between tiles, which leaves about 5 ps.
+The grant loop sums to 0.41 + 0.21 + 0.48 = 1.10 ns, which is 1.155 ns derated. The period less 30 ps of setup uncertainty leaves 1.22 ns, so the margin is 1.22 - 1.155 = 65 ps. Of that, about 30 ps is clock-path derate (10% of about 300 ps of tree below the point where two tiles' clocks part) and about 30 ps is skew between tiles, which leaves about 5 ps.
 
 The issue path sums to 0.20 + 0.38 = 0.58 ns, which is 0.609 ns derated. The 560 ps output delay and 30 ps of uncertainty leave 1.25 - 0.56 - 0.03 = 0.66 ns, so the margin is about 50 ps for launch-clock derate and skew.
 
 The cluster's input budgets leave 1.25 - 0.50 - 0.03 = 0.72 ns from the dispatch pins through the lane register's compare, and 1.25 - 0.68 - 0.03 = 0.54 ns from the result pins on the south edge to the result registers in the middle of the spine.
 
-The tile's port budgets follow this table and are revised from flat timing. They are not among the locked limits. The first split was 0.38, 0.28 and 0.44 ns. After the tile's clock tree and global route (run T6) the tile missed its own legs by 63 ps at ``grant_tag`` and 68 ps at the ready flops, while flat timing of the placed levels with the grant trunks (run C4) left 122 ps on the whole loop. We moved 50 ps of the top's leg to the tile (20 ps to the grant leg, 30 ps to the wake leg). The total and its margin are unchanged, and the top's trunks, which are in LVT, have about 25 ps in hand from SLVT (runs/cluster_grant_loop.rst). The grant loop is the first path that we check after placement, in flat timing across both levels, because each tile can pass alone while the loop fails.
+The tile's port budgets follow this table and are revised from flat timing. They are not among the locked limits. The first split was 0.38, 0.28 and 0.44 ns. After the tile's clock tree and global route (run T6) the tile missed its own legs by 63 ps at ``grant_tag`` and 68 ps at the ready flops, while flat timing of the placed levels with the grant trunks (run C4) left 122 ps on the whole loop. We moved 50 ps of the top's leg to the tile (20 ps to the grant leg, 30 ps to the wake leg). The total and its margin are unchanged, and the top's trunks, which are in LVT, have about 25 ps in hand from SLVT (runs/cluster_grant_loop.rst).
+
+We later moved another 20 ps of the top's leg to the tile, 10 ps to each leg. The tile's own timing of each of its legs takes the full 30 ps of setup uncertainty, while the loop through both levels takes it once. The routed tile T11 missed its legs by 40.0 and 36.5 ps, while the loop through the top on C23's global route, with the tile's extracted views, kept +42.0 ps (runs/cluster_route.rst). The grant loop is the first path that we check after placement, in flat timing across both levels, because each tile can pass alone while the loop fails.
 
 Tile size
 ---------

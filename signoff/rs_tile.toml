@@ -41,13 +41,13 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = ["wake_*"]
 modes = ["func"]
-input_ns = [0.05, 0.78]
+input_ns = [0.05, 0.77]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["grant_*"]
 modes = ["func"]
-output_ns = [0.0, 0.85]
+output_ns = [0.0, 0.84]
 load_ff = 4
 
 [[timing.port]]
