@@ -167,8 +167,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 # SETUP REPAIR
-# Setup at SS first. 20 ps are kept for the global route, whose wires read the worst path 40 ps
-# slower than this stage's estimate in probe R3.
+# Setup at SS first. 20 ps are kept for the global route, whose wires read the worst path about
+# 40 ps slower than this stage's estimate.
 repair_timing -setup -setup_margin 20 -repair_tns 100
 
 # HOLD REPAIR

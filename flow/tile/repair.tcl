@@ -7,8 +7,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* ICG*}
 
 # PLACEMENT REGIONS
 # Removed once global placement has placed their groups. The legalizer keeps every cell outside a
-# group out of its region, and repair's buffers join no group (in T11, 54 of them moved more
-# than 5 um).
+# group out of its region, and repair's buffers join no group (in T11, 19 um2 of them stood in
+# the grant loop region after repair and 1 um2 after legalization).
 set block [ord::get_db_block]
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
