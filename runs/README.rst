@@ -429,7 +429,7 @@ Every run that reached a stage and decided something is listed here, in order. T
    * - C26
      - cluster, the flow with the setup margin in hold repair
      - 58872e4
-     - global route with repair (the probe's figures); detailed route running
+     - global route with repair (the probe's figures); detailed route stopped in its fifth pass at the end of a session
      - -13.5 after repair (global-route wires)
      - -13.5
      - -19.8 after the second route (2,550 hold buffers, 7.03%)
@@ -438,5 +438,41 @@ Every run that reached a stage and decided something is listed here, in order. T
      - 26,819
      - 3,675.3 (hold buffers 7.03%)
      - ``cluster_route.rst``
+   * - R6
+     - tile, wake-compare region, root balance threshold, 20 ps setup and 30% slew margins, clock-gate branch balance (probe from T11's databases)
+     - 288d13f
+     - global route with repair
+     - -4.1 after repair (global-route wires)
+     - -15.0
+     - +6.9
+     - 0
+     -
+     -
+     -
+     - ``tile_signoff.rst``
+   * - R7
+     - tile, R6 with the grant loop's budgets re-split by 10 ps to each tile leg (probe, new placement)
+     - ae600f7
+     - global route with repair
+     - -5.1 after repair (global-route wires)
+     - -11.8
+     - +7.5
+     - 0
+     -
+     -
+     -
+     - ``tile_signoff.rst``
+   * - C27
+     - cluster, C26's flow with the detailed route capped at 20 passes, on T11's views
+     - 06f447b
+     - detailed route (21 passes), fill, GDS, ``signoff``
+     - -134.4 (extracted)
+     - -9,168.5
+     - -16.4 (extracted)
+     - 328 after the global route's repair
+     - 107
+     - 26,819
+     - 3,675.3 (hold buffers 7.03%)
+     - ``cluster_route.rst``
 
-The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts, and ``rs_tile_routed.png`` the routed tile of run T10 after its repair stage, drawn from its final DEF by ``flow/tile/image.py``. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.
+The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts, ``rs_tile_routed.png`` the routed tile of run T10 after its repair stage, drawn from its final DEF by ``flow/tile/image.py``, and ``rs_cluster_routed.png`` the routed top of run C27 with the tiles' abstracts, drawn by ``make cluster-picture``. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.

@@ -283,3 +283,80 @@ Hold repair now keeps 30 ps of setup in the tree and hold stages and 20 ps at th
     overflow              353              322                 328
 
 The one setup miss is tile 3's disp_src2_tag[0] pin. Hold after the second route stays negative in every run, since the repair's estimate and the rerouted wires differ by 20 to 50 ps; it is left to a repair on the routed database. ``make cluster-gds`` at 58872e4 (run C26) repeated the probe in the flow with the same figures at every stage up to the global route (1,053 s); its detailed route started at 00:02 and left 38,914, 18,769, 18,720 and 7,115 violations after its first four passes (C23: 38,858, 19,017, 17,762 and 6,425), and was still running when these records were last written.
+
+Run C27: the first routed top
+-----------------------------
+
+The detailed route of the top now stops after 20 passes (commit 06f447b), since C23's last passes gained little at three to seven minutes each. ``make cluster-gds`` at that commit kept every stage of C26 up to the global route and routed for 21 passes (the router counts from pass 0), eight threads, 16 to 22 GB, 3 h 46 min. Fill (79 s) and the GDS (16 s) followed. Violations after each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Passes
+     - 1 to 5
+     - 6 to 10
+     - 11 to 15
+     - 16 to 21
+   * - C27
+     - 38,914; 18,769; 18,720; 7,115; 3,869
+     - 2,493; 1,908; 1,532; 1,287; 1,068
+     - 621; 373; 259; 219; 180
+     - 136; 98; 312; 243; 159; 107
+   * - C23
+     - 38,858; 19,017; 17,762; 6,425; 3,505
+     - 2,396; 1,865; 1,518; 1,302; 1,030
+     - 573; 293; 186; 154; 96
+     - 70; 68; 75; 63; 62; 52
+
+Of the 107 markers left, 77 lie in the spine between x = 165 and 185 um (y = 65 to 106 um), the column where the dispatch lanes' value registers meet tiles 3 and 4, and 27 touch VDD or VSS. By kind: 24 M2 end-of-line keep-out, 23 M3 spacing, 20 M2 shorts, 12 M1 spacing, 7 M3 shorts, and 21 others on M2 to M6. The wire is 1,021,529 um.
+
+Timing on the extraction (``final_func.txt``), func mode::
+
+    setup at SS worst -134.4 ps, total -9,168.5 ps   (global route after repair: -13.5 ps)
+    hold at FF  worst -16.4 ps,  total -196.7 ps     (global route after repair: -19.8 ps)
+
+The worst setup paths end at tile pins in that column. At tile 3's ``disp_src2_tag[0]`` an OR3x1 drives 23.7 fF and its output slews 372 ps; at tile 4's ``disp_src2_value[57]`` a BUFx3 drives 68.3 fF, with 314 ps of wire and a 934 ps slew at the pin. Their routed wires are far longer than the global route's, so the repair at the global route never saw them. The hold misses are at the value registers of dispatch lanes 4 and 5. The layout is in ``rs_cluster_routed.png``.
+
+Flat timing of both final levels (``make cluster-flat-final``: the eight tiles' final netlists with T11's extraction and the top's, one session per mode and corner)::
+
+    func SS   grant loop worst -32.7 ps (tile 7 to tile 0; 7 of 64 pairs miss, all between the end tiles 0, 3, 4 and 7)
+              issue path worst +402.7 ps; setup worst -226.6 ps (tile 4's dispatch value register behind the long net)
+    func FF   grant loop hold +166.0 ps, issue path hold +29.5 ps; hold worst -23.9 ps
+    shift SS  setup -157.0 ps, hold -200.0 ps
+
+On the global route's wires, with the tile's views, the loop had read +57.8 ps at worst (a probe of C27's global-route database, tile 0 to tile 7). How the 90 ps between the two figures splits between the routed trunks and flat timing of the tiles' own netlists was not measured. The shift-mode figures are on the scan flops' functional D pins, which the kit's scan flops time even with scan_en held high; see the sign-off below.
+
+``signoff run signoff/rs_cluster.toml --record`` on C27 (configuration at commit f82fa74; 36 minutes, eight jobs)::
+
+    FAIL  lvs          6 of 7 items passed
+          fail shorts: 21 shorts: VDD to _07971_ to _11624_, VSS to _15228_ to net9260 ... and 16 more
+    FAIL  electrical   0 of 13 items passed
+          fail slew/func/SS: 394 pins over; worst u_shift_clocks.u_clock_mux_top_3.u_mux/A2 0.494 ns (at most 0.32)
+          fail capacitance/func/SS: 9 pins over; worst _22945_/Y 50.63 fF (at most 46.08)
+    FAIL  slack        24 of 30 items passed
+          fail setup/func/SS: -0.13441 ns, ...lane_select[3]$_SDFF_PN0_/QN to u_tile_3/disp_src2_tag[0]; 512 of 9536 endpoints miss
+          fail hold/func/FF: -0.002134 ns, disp_src1_value[278] to ...gen_lane[4].u_lane.lane_src1_value[22]$_DFF_P_/D; 4 of 9529 endpoints miss
+          fail setup/shift/SS: -0.18287 ns, ...lane_select[4]$_SDFF_PN0_/QN to u_tile_4/disp_src2_value[57]; 138 of 9542 endpoints miss
+          fail hold/shift/SS: -0.20005 ns, u_ahb_regs.u_slave.read_request$_SDFFE_PN0P_/QN to ...u_request_sync.meta$_SDFF_PN0_/D; 40 of 9542 endpoints miss
+    FAIL  macros       6 of 7 items passed
+          fail lef/rs_tile: 1 differences from the LEF that the layout was made with: the obstructions on M6
+    FAIL  routing      4 of 19 items passed   (the router's markers, by rule)
+    FAIL  clocks       17 of 22 items passed
+          fail port_skew/func/SS/core_clk: 0.11812 ns (at most 0.0625), u_ahb_regs.gen_issue_disable[2].u_issue_disable_sync.q$_SDFF_PN0_/CLK at 0.6937, mean 0.5756
+          fail slew/func/TT: 243.8 ps (at most 60), u_shift_clocks.phase_count[0]$_SDFF_PN0_/CLK; 26 of 1980 pins over
+    FAIL  drc          3 of 5 items passed
+          fail rule/M4.S.2: 2 ... at (175.63, 79.02)
+          fail rule/V6.S.1-2-3: 25809 of 'Min. spacing between V6 : 45nm' at (170.84, 90.45) ... (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+    OPEN  levels       0 of 1 items passed   (the tile's run is OPEN)
+    SIGNOFF FAIL rs_cluster (not signed off): 19 passed; failed: equiv, rtl, macros, routing, drc, lvs, slack, clocks, electrical; open: levels
+
+Passed: lock, size, design, structure, crossings (8 of 8), placement, grid, bench, coverage, parasitics, corners, gatesim (24 of 24), power (85.5 mW), ir, exceptions, constrained, sdc, mutants and goals. equiv and rtl stopped on a fault of the configuration, which named the tiles' scan_in pins as top ports; with them held at 0 beside scan_en (commit 04adf7f) both pass 6 of 6 in a run of their own. The first attempt at this run had also found the workload run misnamed, which stopped power and ir, and the AHB slave's unread inputs and constant response unlisted; commit f82fa74 fixed both before the run above. Every failing check now has its row in ``signoff/pending``.
+
+The hold misses in shift are on the functional D pins of scan flops, timed between shift phases with scan_en held high: the kit's scan flops carry their D setup and hold arcs whatever the scan enable, so sign-off and our flat timing both time paths that a shift never takes. The V6 markers lie in the spine, where the rails' stacks to the M7 straps use the stock via arrays; the tiles' M6 to M7 vias already have spread cuts.
+
+Our own checks on the final databases::
+
+    make check-scan-cluster      PASS: 22,818 scan flops on 32 chains of 712 to 714, 25.0% on each phase, 64 cycles in functional mode after shift with 0 mismatches (788 s)
+    make check-metrics-cluster   FAIL: hold buffers 7.03%, SLVT 0.41%, clock tree slew within limits, but skew over all of the top's registers 493.8 ps at SS (273.3 ps at FF) and 290 to 402 ps on the shift clocks
+    make check-floorplan CHECK_STAGE=fill   could not run: the routing-layer check calls a dbWire method that this OpenROAD lacks, on the tile's final database and the top's
+    make cluster-flat-final      FAIL: the figures above
