@@ -358,5 +358,9 @@ Our own checks on the final databases::
 
     make check-scan-cluster      PASS: 22,818 scan flops on 32 chains of 712 to 714, 25.0% on each phase, 64 cycles in functional mode after shift with 0 mismatches (788 s)
     make check-metrics-cluster   FAIL: hold buffers 7.03%, SLVT 0.41%, clock tree slew within limits, but skew over all of the top's registers 493.8 ps at SS (273.3 ps at FF) and 290 to 402 ps on the shift clocks
-    make check-floorplan CHECK_STAGE=fill   could not run: the routing-layer check calls a dbWire method that this OpenROAD lacks, on the tile's final database and the top's
+    check_floorplan.tcl on final.odb         top: pass (die 460.080 x 171.180 um, 21.7% of the rows, 32 top chain heads of 61 to 63 flops, no signal above M7)
+                                             tile: FAIL, utilization 99.6% with the filler cells counted, chains traced at 260, 651, 652 and 365 flops
     make cluster-flat-final      FAIL: the figures above
+    make check-ir-shift          PASS: 0.938% on VDD and 0.949% on VSS (tile 0.094% and 0.093% added), parasitics from placement
+
+The floorplan check stopped on both final databases at first, on a dbWire call that this OpenROAD does not offer; its routing-layer test now walks each wire with the wire decoder, and it was run straight on the final databases, since make's target would have rebuilt the tile from the merged flow. Its tile figures are faults of the check on a filled tile: the scan shift simulation of T11's final netlist, run again now, finds 651, 651, 652 and 651 flops in the four chains and passes (26 s), so the check's tracer loses two chains on the way, for a cause not yet found.

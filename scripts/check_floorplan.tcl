@@ -60,6 +60,25 @@ proc passes_through {iterm} {
   return "NULL"
 }
 
+# Highest routing level that a routed wire reaches, segments and via tops both
+proc wire_top_level {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set top 0
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    set layer NULL
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+      set layer [$decoder getLayer]
+    } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    }
+    if {$layer ne "NULL"} { set top [expr {max($top, [$layer getRoutingLevel])}] }
+  }
+  return $top
+}
+
 # Flops of each scan chain, from scan_in[k] through SI and QN to scan_out[k], past any buffers
 proc chain_lengths {block} {
   set lengths {}
@@ -135,12 +154,7 @@ if {$level eq "rs_tile"} {
   set top_allowed [layer_number M6]
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_allowed} { fail "[$net getName] is routed above M6" }
-      }
-    }
+    if {$wire ne "NULL" && [wire_top_level $wire] > $top_allowed} { fail "[$net getName] is routed above M6" }
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $top_allowed} {
@@ -256,13 +270,7 @@ if {$level eq "rs_tile"} {
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_allowed} {
-        fail "[$net getName] is routed above M7"
-        break
-      }
-    }
+    if {$wire ne "NULL" && [wire_top_level $wire] > $top_allowed} { fail "[$net getName] is routed above M7" }
   }
   set settings [exec cat flow/cluster/load.tcl]
   if {![regexp {set signal_layers \S+-M7\n} $settings]} {

@@ -19,7 +19,7 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 | Hold, FF, both modes | 0 ps | tile +5.6 ps in `signoff` (both modes, SS and FF); top -2.1 ps in func at FF (4 endpoints) and -200.0 ps in shift (scan flops' functional D pins between phases) in `signoff` | T11, C27 |
 | Routing overflow and DRC | 0 | tile: no overflow, no router violation, `signoff` drc and routing pass; top: 328 overflows after the global route's repair, 107 router markers after 21 detailed-route passes, and in `signoff` drc 25,809 V6 spacing markers in the spine grid's via stacks | T10, C27 |
 | Static IR drop, func, 1.25 x peak | 3% (tile 0.5%, top 1.9%) | both pass `signoff` ir (top: 85.5 mW on the workload run) | T10, C27 |
-| Static IR drop, shift at 200 MHz | 3% | tile 0.094% (VDD) and 0.093% (VSS) on its final database, supplies on its M6 pins; cluster 3.02% on VDD on development databases, not run on a final one | own check, T10; placed C4 |
+| Static IR drop, shift at 200 MHz | 3% | 0.938% on VDD and 0.949% on VSS, tile and top drops added, on both final databases (power from placement parasitics) | own check, T11 and C27 |
 | Scan flops on one shift phase | 27% at most | 25.0% on each phase, 22,818 scan flops, shift simulation passes | own check on C27's final netlist |
 | Scan chains within 10% | 10% | 712 to 714 flops in all 32 chains (0.3%) | own check on C27's final netlist |
 | Hold buffers | under 8% of cell area | tile 2.99% on its final database; top 7.03% on its final database (2,550 buffers, mostly HB4xp67), against 12.8% with BUFx2 alone | T11, C27, C24 |
@@ -51,7 +51,7 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 - The top's routed layout (run C27): a repair after the detailed route for the long nets in the spine column (x = 165 to 185 um) that took setup from -13.5 to -134.4 ps and left 394 slew misses, and for hold at FF; the router's 107 markers in that column; the spine grid's via stacks from the M2 rails to the M7 straps, which break the V6 spacing rule (spread cuts, or straps on M5 and M6 in the spine so that fewer stacks cross the signal layers); the issue_disable synchronizers clocked 118 ps after the mean and the phase counter's flops, whose clock slews 243.8 ps at TT; the database's tile LEF, which lacks the M6 obstructions that the top adds back.
 - In shift mode sign-off times the scan flops' functional D pins between phases with scan_en held high (40 hold endpoints, -200 ps), and the flat shift figures show the same; this needs a constraint with its written reason, or a check that it is the kit's scan flops' timing and not the design.
 - The grant loop misses by 32.7 ps in flat timing of the final levels (the end tiles 0, 3, 4 and 7); the tile's own changes above are the next step, then the top's trunks.
-- Our floorplan check stops on routed databases (a dbWire call that this OpenROAD does not offer), so it has not run on either final layout. The layout-figure check's skew over all of the top's registers (493.8 ps at SS) spans the top's groups, the synchronizers and the phase counter, and is not the balance that the plan asks for.
+- Our floorplan check now runs on routed databases and passes on the final top; on the final tile it counts the filler cells in the utilization and traces two of the four chains short, faults of the check that are not yet mended. The layout-figure check's skew over all of the top's registers (493.8 ps at SS) spans the top's groups, the synchronizers and the phase counter, and is not the balance that the plan asks for.
 - The tile's detailed route took 3 h 21 min and the top's 3 h 46 min; a tile run and a top run do not fit one session together.
 - Three surviving cluster mutants, listed in `doc/verification.rst`.
 
