@@ -462,6 +462,18 @@ Every run that reached a stage and decided something is listed here, in order. T
      -
      -
      - ``tile_signoff.rst``
+   * - T12
+     - tile, the merged flow of R7 in the main build
+     - c4df353
+     - global route with repair (R7's figures exactly)
+     - -5.1 after repair (global-route wires)
+     - -11.8
+     - +7.5
+     - 0
+     -
+     -
+     -
+     - ``tile_signoff.rst``
    * - C27
      - cluster, C26's flow with the detailed route capped at 20 passes, on T11's views
      - 06f447b

@@ -136,3 +136,5 @@ Figures after the global route's repair, SS and FF, func mode::
     overflow                  0         0                 0
 
 R1 (a larger region, kept through detailed placement) pushed the issue flops away and was stopped at -95 ps; R5 tried a tree option that this OpenROAD no longer has; R8 added a setup repair after detailed placement and left the global route at -11.8 ps, so it was dropped. Run-to-run placement moves these figures by about 10 ps: R7 changed only two budgets and its result pins moved 12.2 ps against R6. Nothing here was routed in detail or signed off, and skew on the global route's wires is still over 30 ps: the wide dispatch and issue clock-gate branches (about 80 flops each across the tile's width) spread by 10 to 16 ps inside themselves. A registered request bit per entry would take a logic level and a fanout tree off the grant leg (estimated 25 to 45 ps, not measured); it is an RTL change and was not made.
+
+``make build/rs_tile/stamps/global_route.stamp`` at the merge (commit c4df353, run T12, from synthesis in this checkout's build) gave R7's figures exactly: tree skew 24.9 ps at SS and 14.1 ps at FF, and after the global route's repair setup -5.1 ps (wake -0.7, grant +1.8, result -5.1 ps), hold +7.5 ps, no overflow, 364,235 um of wire. Its detailed route was not started, since it would not end in the session.

@@ -4,7 +4,7 @@ Nowata-RS is the integer scheduler of one core: a data-capture reservation-stati
 
 ![Routed top, run C27, with the tiles' abstracts](runs/rs_cluster_routed.png)
 
-**Status: not signed off; nothing is closed.** Both levels are routed to GDS and have a recorded `signoff` run in both modes. The tile (run T11) reads SIGNOFF OPEN: 24 checks pass, drc, lvs, routing, ir and hold among them, and slack (-40.0 ps at the wake pins, -36.5 ps at the grant outputs) and electrical (111 pins over the slew limit) stand in `signoff/pending` (`runs/tile_signoff.rst`). The top's first routed layout (run C27, commit 06f447b, on T11's views) reads SIGNOFF FAIL with 19 checks passing, bench, coverage, mutants, gatesim, power, ir, grid, placement, crossings, sdc and exceptions among them: the detailed route left 107 markers after its 21 passes in one column of the spine, where the routed wires took setup to -134.4 ps in func at SS (-13.5 ps at the global route); the spine grid's via stacks break the V6 spacing rule 25,809 times; electrical, clocks, lvs (21 shorts) and macros fail too, each with its cause in `signoff/pending`, written after that run; equiv and rtl stopped there on a fault of the configuration and pass 6 of 6 each in a run of their own with it fixed (commit 04adf7f). Flat timing of both final levels reads the grant loop at -32.7 ps (7 of 64 tile pairs miss) and the issue path at +402.7 ps. The scan shift simulation passes through all 32 chains of the final cluster netlist. Changes to the tile's flow that took its global route from -33.6 ps to -5.1 ps (probes R6 and R7, merged at c4df353) have not been routed in detail, so `make` at the head builds a tile that differs from T11 (`runs/tile_signoff.rst`, `runs/cluster_route.rst`). Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
+**Status: not signed off.** The first full pass is closed: both levels are routed to GDS and have a recorded `signoff` run in both modes, with flat timing and our own checks run on the final layouts. Closure of either level is open. The tile (run T11) reads SIGNOFF OPEN: 24 checks pass, drc, lvs, routing, ir and hold among them, and slack (-40.0 ps at the wake pins, -36.5 ps at the grant outputs) and electrical (111 pins over the slew limit) stand in `signoff/pending` (`runs/tile_signoff.rst`). The top's first routed layout (run C27, commit 06f447b, on T11's views) reads SIGNOFF FAIL with 19 checks passing, bench, coverage, mutants, gatesim, power, ir, grid, placement, crossings, sdc and exceptions among them: the detailed route left 107 markers after its 21 passes in one column of the spine, where the routed wires took setup to -134.4 ps in func at SS (-13.5 ps at the global route); the spine grid's via stacks break the V6 spacing rule 25,809 times; electrical, clocks, lvs (21 shorts) and macros fail too, each with its cause in `signoff/pending`, written after that run; equiv and rtl stopped there on a fault of the configuration and pass 6 of 6 each in a run of their own with it fixed (commit 04adf7f). Flat timing of both final levels reads the grant loop at -32.7 ps (7 of 64 tile pairs miss) and the issue path at +402.7 ps. The scan shift simulation passes through all 32 chains of the final cluster netlist. Changes to the tile's flow that took its global route from -33.6 ps to -5.1 ps (probes R6 and R7, merged at c4df353) were repeated in the main build at the head to the global route with the same figures (run T12), but have not been routed in detail, so `make` at the head builds a tile that differs from T11 (`runs/tile_signoff.rst`, `runs/cluster_route.rst`). Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
 
 RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). The outlines are 107.568 x 65.610 um for the tile and 460.080 x 171.180 um for the cluster. The placed cluster with its chains is in `runs/rs_cluster_placed.png` (run C9).
 
@@ -79,4 +79,4 @@ The flow needs OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with its sla
 - `make` rebuilds both levels from the committed files to GDS. Each stage reruns only when the content of its inputs changes.
 - `make signoff` builds both levels to GDS, runs `signoff` on the tile and then on the cluster, and then our own checks (flat timing of both levels in each mode and corner, floorplan targets, scan shift simulation at both levels, four-state reset run, layout figures, shift-mode IR), each also on its bad case. Only SIGNOFF PASS counts for the command's steps.
 - `make ci` is the test command. It runs `signoff` on the sources (lock, design, bench, coverage, mutants) at both levels, both levels through global placement and scan stitching with their constraint checks, early sign-off of both levels, and the floorplan target check, and prints a count of passed and failed steps.
-- `.ci/run` installs what CI needs and calls `make ci`. `make ci` passed from a clean clone of commit 0def1c9 with an empty HOME: 9 steps passed, 0 failed, in 23.9 minutes. `make ci` passed again from clean clones with an empty HOME, of commit 0071114 (24.4 minutes) and of commit 3391ab0 with the new placement density (23.8 minutes): 9 steps passed, 0 failed, each time. `make ci` passed again from clean clones with an empty HOME, of commit 48f5b15, which holds the views fix (21.5 minutes), and of commit c9e1588, which holds the delay cells for hold repair (22.9 minutes): 9 steps passed, 0 failed, each time. `make ci` passed again from a clean clone of commit 94c4215, which holds the setup margin of the top's hold repair, with an empty HOME: 9 steps passed, 0 failed, in 21.6 minutes. The commits after 94c4215 change only the README and run records.
+- `.ci/run` installs what CI needs and calls `make ci`. `make ci` passed from a clean clone of commit 0def1c9 with an empty HOME: 9 steps passed, 0 failed, in 23.9 minutes. `make ci` passed again from clean clones with an empty HOME, of commit 0071114 (24.4 minutes) and of commit 3391ab0 with the new placement density (23.8 minutes): 9 steps passed, 0 failed, each time. `make ci` passed again from clean clones with an empty HOME, of commit 48f5b15, which holds the views fix (21.5 minutes), and of commit c9e1588, which holds the delay cells for hold repair (22.9 minutes): 9 steps passed, 0 failed, each time. `make ci` passed again from a clean clone of commit 94c4215, which holds the setup margin of the top's hold repair, with an empty HOME: 9 steps passed, 0 failed, in 21.6 minutes. `make ci` passed again from a clean clone of commit 2392033, with the tile's merged flow, the cluster's routing cap and sign-off configuration and the floorplan check's decoder, with an empty HOME: 9 steps passed, 0 failed, in 25.0 minutes. The commits after 2392033 change only the README and run records.
