@@ -55,3 +55,8 @@ min = 6.0
 [[goal]]
 figure = "bench_issue_rate"        # operations issued per cycle, all tiles ready
 min = 8.0
+
+# Outline fixed at RTL freeze: 460.080 x 171.180 um, two rows of four tiles about the spine
+[[goal]]
+figure = "die_area_um2"
+max = 78757.0

@@ -21,3 +21,8 @@ name = "shift_clk_*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline fixed at RTL freeze: 107.568 x 65.610 um from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7058.0
