@@ -55,9 +55,11 @@ set_input_delay {*}$tester -min 0 $data_inputs
 set_output_delay {*}$tester -max 250 $data_outputs
 set_output_delay {*}$tester -min 0 $data_outputs
 
-# The flow leaves scan_en free, so the flops' functional inputs are timed between phases too. A
-# shift never takes them, so the flow's hold repair skips them. Sign-off holds scan_en high and
-# never reads this.
-if {![info exists ::SIGNOFF_MODE]} {
-  set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]
-}
+# SCAN FLOP DATA PINS
+# A scan flop takes SI while SE is high (the kit's SDFH next state is SE ? SI : D), so in shift mode
+# its D pin is never sampled. The kit's SDFH views carry a setup and a hold arc on D with no
+# condition, beside the pairs that hold only while SE is low, and those arcs timed functional paths
+# between the shift phases that no shift takes (40 hold endpoints at -200 ps in run C27). Both
+# checks on the D pins of the scan flops are cut in this mode only. The scan shift simulation of the
+# final netlist shifts every chain with scan_en high and compares every flop's captured bit.
+set_false_path -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]

@@ -79,6 +79,32 @@ proc clock_mux_of {iterm} {
   }
 }
 
+# PHASE COUNTER
+# The phase counter's flops and the four phase gates hang on a tree net that runs on to the clock
+# muxes beside the tiles, and saw a 244 ps clock slew at TT on the routed top (run C27). They get a
+# buffer of their own beside them.
+set phase_loads [dict create]
+foreach pin [concat [get_pins {u_shift_clocks.phase_count*/CLK}] [get_pins {u_shift_clocks.u_shift_gate_*.u_icg/CLK}]] {
+  dict lappend phase_loads [get_full_name [get_nets -of_objects $pin]] $pin
+}
+if {[dict size $phase_loads] == 0} {
+  error "No phase counter or phase gate clock pins found"
+}
+dict for {net pins} $phase_loads {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $pins \
+    -buffer_name clock_phase_ -net_name clock_phase_net_ \
+    -location [list [ord::dbu_to_microns [expr {round($x / [llength $pins])}]] \
+                    [ord::dbu_to_microns [expr {round($y / [llength $pins])}]]]
+  puts "Phase counter buffer on $net: [llength $pins] clock pins"
+}
+
 # FREE BRANCHES
 # In the top's groups the tree builder leaves the few flops that no clock gate feeds about 125 ps
 # ahead of the gated ones (C6d). Their clock pins get a delay chain of their own, net by net.
@@ -210,6 +236,86 @@ dict for {mux figures} $means {
   }
   puts [format "Balance %s: mean %.1f ps at SS, %d buffers" $mux [lindex $figures 0] $count]
   incr balance_buffers $count
+}
+detailed_placement
+estimate_parasitics -placement
+
+# SYNCHRONIZER BRANCHES
+# The issue_disable synchronizers sit beside their tiles, far from the rest of top_3, and its tree
+# clocked the far ones 130 to 160 ps after the mean on the routed top (run C27), where the ports
+# allow 62.5 ps. Each pair gets a branch of its own from the clock mux's output, ahead of the
+# balance buffers: a buffer at the mux, one every 60 um on the way, then delay buffers of about 25 ps
+# each until the pair is clocked at the mean of the balanced groups.
+set sync_mux [$block findInst u_shift_clocks.u_clock_mux_top_3.u_mux]
+lassign [$sync_mux getLocation] mux_x mux_y
+set sync_root [[$sync_mux findITerm Y] getNet]
+set sync_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set sync_step [ord::microns_to_dbu 60.0]
+set sync_ends [dict create]
+foreach tile {0 1 2 3 4 5 6 7} {
+  set flops {}
+  foreach stage {meta q} {
+    set name "u_ahb_regs.gen_issue_disable\\\[$tile\\\].u_issue_disable_sync.${stage}\$_SDFF_PN0_"
+    set flop [$block findInst $name]
+    if {$flop eq "NULL"} {
+      error "No synchronizer flop $name"
+    }
+    lappend flops $flop
+  }
+  lassign [[lindex $flops 1] getLocation] x y
+  set stages [expr {max(1, int(ceil((abs($x - $mux_x) + abs($y - $mux_y)) / double($sync_step))))}]
+  set net $sync_root
+  for {set stage 0} {$stage <= $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $sync_master clock_sync_${tile}_$stage]
+    $buffer setLocation [expr {$mux_x + ($x - $mux_x) * $stage / $stages}] \
+      [expr {$mux_y + ($y - $mux_y) * $stage / $stages}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clock_sync_${tile}_net_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  foreach flop $flops {
+    set clock [$flop findITerm CLK]
+    set leaf [$clock getNet]
+    $clock disconnect
+    $clock connect $net
+    # Tree buffers left without loads go, up to the first net that keeps one
+    while {[llength [$leaf getITerms]] == 1 && [$leaf getFirstOutput] ne "NULL"} {
+      set leaf_buffer [[$leaf getFirstOutput] getInst]
+      if {![string match BUF* [[$leaf_buffer getMaster] getName]]} break
+      set input_net [[$leaf_buffer findITerm A] getNet]
+      odb::dbInst_destroy $leaf_buffer
+      odb::dbNet_destroy $leaf
+      set leaf $input_net
+    }
+  }
+  dict set sync_ends $tile [list $net [[lindex $flops 1] getName] $x $y]
+}
+global_connect
+estimate_parasitics -placement
+
+set sync_target 0.0
+set sync_count 0
+dict for {mux figures} [group_means SS] {
+  set sync_target [expr {$sync_target + [lindex $figures 0] * [lindex $figures 3]}]
+  incr sync_count [lindex $figures 3]
+}
+set sync_target [expr {$sync_target / $sync_count}]
+set sync_delays 0
+dict for {tile end} $sync_ends {
+  lassign $end net flop x y
+  set arrival [get_property [get_pins $flop/CLK] arrival_max_rise]
+  set count [expr {int(round(($sync_target - $arrival) / $step))}]
+  for {set buffer 0} {$buffer < $count} {incr buffer} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] \
+      -buffer_name clock_sync_delay_${tile}_ -net_name clock_sync_delay_${tile}_net_ \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set net [[[$block findInst $flop] findITerm CLK] getNet]
+  }
+  puts [format "Synchronizer branch of u_tile_%d: %.1f ps at SS against the mean %.1f ps, %d delay buffers" \
+    $tile $arrival $sync_target $count]
+  incr sync_delays $count
 }
 detailed_placement
 estimate_parasitics -placement

@@ -9,8 +9,8 @@ source flow/cluster/load.tcl
 set build $::env(CLUSTER_BUILD)
 set ::clock_tree_built 1
 load_stage $build/global_route.odb
-# Eight threads, pinned so that runs repeat
-set_thread_count 8
+# Seven threads, pinned so that runs repeat, beside the tile's eight
+set_thread_count 7
 set reports $build/reports
 
 utl::teeStringBegin
