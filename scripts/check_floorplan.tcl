@@ -39,25 +39,37 @@ proc pin_edges {bterm} {
   return $edges
 }
 
-# Standard-cell area over the core, without taps and endcaps, and the cells' boxes
-proc cell_utilization {block} {
+# Logic cell area. Fill, decap, taps, endcaps and any other cell without a signal pin carry no logic
+# and are left out, as are the tiles at the top.
+proc logic_area {block} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+    if {[$master isBlock] || ![string match CORE* [$master getType]]} continue
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} continue
+    if {[regexp {^(FILL|DECAP|TAPCELL)} [$master getName]]} continue
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} { incr signals }
+    }
+    if {!$signals} continue
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  set core [$block getCoreArea]
-  return [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
+  if {$area <= 0} { fail "No logic cells in the database" }
+  return $area
 }
 
-# Output net of a buffer or inverter, or of a clock gate for its clock input
-proc passes_through {iterm} {
+proc box_area {box} {
+  return [expr {[um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
+}
+
+# Output net of a buffer, inverter or delay cell for its input, else NULL
+proc repeater_output {iterm} {
   set master [[$iterm getInst] getMaster]
-  set pin [[$iterm getMTerm] getName]
-  if {[regexp {^(BUF|INV|HB)} [$master getName]] && $pin eq "A"} { return [[[$iterm getInst] findITerm Y] getNet] }
-  if {[regexp {^ICG} [$master getName]] && $pin eq "CLK"} { return [[[$iterm getInst] findITerm GCLK] getNet] }
-  return "NULL"
+  if {![regexp {^(BUF|INV|CKINV|HB)} [$master getName]] || [[$iterm getMTerm] getName] ne "A"} { return "NULL" }
+  set output [[$iterm getInst] findITerm Y]
+  if {$output eq "NULL"} { return "NULL" }
+  return [$output getNet]
 }
 
 # Highest routing level that a routed wire reaches, segments and via tops both
@@ -79,34 +91,100 @@ proc wire_top_level {wire} {
   return $top
 }
 
-# Flops of each scan chain, from scan_in[k] through SI and QN to scan_out[k], past any buffers
-proc chain_lengths {block} {
-  set lengths {}
+# SCAN CHAINS
+# Placement and routing put buffers, inverters and hold delay cells between a flop's output and the
+# next scan input, and the output also drives its functional loads. Every repeater below a net is
+# followed, and exactly one scan input, tile scan pin or scan_out port must lie at the end.
+proc scan_loads {net} {
+  set loads {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match {scan_out\[*} [$bterm getName]]} { lappend loads $bterm }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [[$iterm getMTerm] getName]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        if {[string match {scan_in\[*} $pin]} { lappend loads $iterm }
+      } elseif {$pin eq "SI"} {
+        lappend loads $iterm
+      } else {
+        lappend nets [repeater_output $iterm]
+      }
+    }
+  }
+  return $loads
+}
+
+proc load_name {load} {
+  if {[string match *dbBTerm* $load]} { return "port [$load getName]" }
+  return "[[$load getInst] getName]/[[$load getMTerm] getName]"
+}
+
+# Each chain from its scan_in port: flop count, and where it ends (a port or a tile's scan pin)
+proc trace_chains {block} {
+  set chains {}
+  set chained {}
   foreach bterm [$block getBTerms] {
     if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
     set net [$bterm getNet]
     set length 0
-    set visited {}
-    while {$net ne "NULL" && [dict size $visited] < 100000} {
-      set next "NULL"
-      set through "NULL"
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} { set next [[$iterm getInst] findITerm QN] }
-        if {$through eq "NULL"} { set through [passes_through $iterm] }
+    set end ""
+    while {1} {
+      if {$net eq "NULL"} {
+        fail "Scan chain $chain stops after $length flops at an unconnected output"
+        set end broken
+        break
       }
-      if {$next eq "NULL" && $through ne "NULL" && ![dict exists $visited $through]} {
-        dict set visited $through 1
-        set net $through
-        continue
+      set loads [scan_loads $net]
+      if {![llength $loads]} {
+        fail "Scan chain $chain stops after $length flops, no scan input below net [$net getName]"
+        set end broken
+        break
       }
-      if {$next eq "NULL" || [dict exists $visited [[$next getInst] getName]]} break
-      dict set visited [[$next getInst] getName] 1
+      if {[llength $loads] > 1} {
+        set names [lmap load [lrange $loads 0 3] { load_name $load }]
+        fail "Scan chain $chain forks after $length flops, net [$net getName] reaches [join $names {, }]"
+        set end broken
+        break
+      }
+      set load [lindex $loads 0]
+      if {[string match *dbBTerm* $load] || [[[$load getInst] getMaster] isBlock]} {
+        set end [load_name $load]
+        break
+      }
+      set flop [$load getInst]
+      if {[dict exists $chained [$flop getName]]} {
+        fail "Scan chain $chain: [$flop getName] is reached a second time"
+        set end broken
+        break
+      }
+      dict set chained [$flop getName] $chain
       incr length
-      set net [$next getNet]
+      set net "NULL"
+      foreach iterm [$flop getITerms] {
+        if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+      }
     }
-    dict set lengths $chain $length
+    dict set chains $chain [list $length $end]
   }
-  return $lengths
+
+  # Every flop with a scan input on some chain
+  set missing {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm SI] eq "NULL" || [dict exists $chained [$inst getName]]} continue
+    lappend missing [$inst getName]
+  }
+  if {[llength $missing]} {
+    fail "[llength $missing] scan flops on no chain, first [lindex $missing 0]"
+  }
+  return $chains
 }
 
 # The clock port that a flop's clock pin hangs from, through buffers and clock gates
@@ -130,8 +208,8 @@ proc clock_root {iterm} {
 if {$level eq "rs_tile"} {
   # TILE OUTLINE AND UTILIZATION
   if {$width <= $height} { fail "Tile is $width x $height um, its long edge is not east to west" }
-  set utilization [cell_utilization $block]
-  lappend notes [format "utilization %.1f%%" [expr {100 * $utilization}]]
+  set utilization [expr {[logic_area $block] / [box_area [$block getCoreArea]]}]
+  lappend notes [format "logic cells fill %.1f%% of the core" [expr {100 * $utilization}]]
   # Planned to start at 52%; placement repair may add up to ten points
   if {$utilization < 0.50 || $utilization > 0.62} {
     fail [format "Placed utilization %.1f%%, planned 52%% at the start and at most 62%% placed" [expr {100 * $utilization}]]
@@ -170,15 +248,20 @@ if {$level eq "rs_tile"} {
   }
 
   # SCAN
-  # Chains within 10% of each other, and the two clock halves within 2% of an even split
-  set lengths [chain_lengths $block]
-  if {[dict size $lengths] && [tcl::mathfunc::max {*}[dict values $lengths]] > 0} {
+  # Four chains from scan_in[k] to scan_out[k] within 10% of each other, and the two clock halves
+  # within 2% of an even split
+  set chains [trace_chains $block]
+  set lengths [dict map {chain figures} $chains { lindex $figures 0 }]
+  lappend notes "chains $lengths"
+  dict for {chain figures} $chains {
+    set end [lindex $figures 1]
+    if {$end ne "broken" && $end ne "port scan_out\[$chain\]"} { fail "Scan chain $chain ends at $end" }
+  }
+  if {[dict size $chains] != 4} { fail "[dict size $chains] scan chains, planned 4" }
+  if {[dict size $lengths]} {
     set longest [tcl::mathfunc::max {*}[dict values $lengths]]
     set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
-    lappend notes "chains $lengths"
     if {$longest > 1.1 * $shortest} { fail "Chains from $shortest to $longest flops, more than 10% apart" }
-  } else {
-    lappend notes "no scan chains stitched"
   }
   set halves {clk_a 0 clk_b 0}
   foreach inst [$block getInsts] {
@@ -276,15 +359,39 @@ if {$level eq "rs_tile"} {
   if {![regexp {set signal_layers \S+-M7\n} $settings]} {
     fail "The cluster flow does not limit signal routing to M7"
   }
-  lappend notes [format "utilization %.1f%% of the rows" [expr {100 * [cell_utilization $block]}]]
-
-  # SCAN PHASES
-  # Once the top is stitched, its chains' lengths are checked like the tile's
-  set lengths [chain_lengths $block]
-  if {[dict size $lengths] && [tcl::mathfunc::max {*}[dict values $lengths]] > 0} {
-    lappend notes "top chain heads $lengths"
+  # The top's rows lie in the spine and the channels only
+  set row_area 0.0
+  foreach row [$block getRows] { set row_area [expr {$row_area + [box_area [$row getBBox]]}] }
+  if {$row_area <= 0} {
+    fail "The top has no rows"
   } else {
-    lappend notes "no scan chains stitched in the top"
+    lappend notes [format "logic cells fill %.1f%% of the rows" [expr {100 * [logic_area $block] / $row_area}]]
+  }
+
+  # SCAN CHAINS
+  # Chain 4t+k is a head of top flops into scan_in[k] of tile t, whose scan_out[k] leaves the top on
+  # scan_out[4t+k]. The tile's own chains are checked at its level.
+  set chains [trace_chains $block]
+  dict for {chain figures} $chains {
+    set tile [expr {$chain / 4}]
+    set segment [expr {$chain % 4}]
+    set end [lindex $figures 1]
+    if {$end eq "broken"} continue
+    if {$end ne "u_tile_$tile/scan_in\[$segment\]"} {
+      fail "Scan chain $chain ends at $end, planned u_tile_$tile/scan_in\[$segment\]"
+      continue
+    }
+    set tail [[$block findInst u_tile_$tile] findITerm "scan_out\[$segment\]"]
+    set loads [expr {[$tail getNet] eq "NULL" ? {} : [scan_loads [$tail getNet]]}]
+    set names [lmap load $loads { load_name $load }]
+    if {$names ne [list "port scan_out\[$chain\]"]} {
+      fail "u_tile_$tile/scan_out\[$segment\] reaches [llength $loads] scan loads ([join $names {, }]), planned port scan_out\[$chain\]"
+    }
+  }
+  if {[dict size $chains] != 32} { fail "[dict size $chains] scan chains, planned 32" }
+  if {[dict size $chains]} {
+    set heads [dict values [dict map {chain figures} $chains { lindex $figures 0 }]]
+    lappend notes "[dict size $chains] top chain heads of [tcl::mathfunc::min {*}$heads] to [tcl::mathfunc::max {*}$heads] flops"
   }
 }
 

@@ -180,14 +180,25 @@ check-floorplan: $(CLUSTER_STAMPS)/$(CHECK_CLUSTER_STAGE).stamp build/rs_tile/st
 	  test $$tile -eq 0 && test $$cluster -eq 0
 
 # A cluster floorplan with the south row mirrored, a tile moved off its row and a dispatch pin on
-# the south edge. The check must fail on it, so this target passes only when the check fails.
+# the south edge, and a tile whose logic alone fills 83.5% of its core beside fill, decap and taps,
+# with scan chain 3 cut after two flops. The tile's other chains pass through buffers, inverters
+# and delay cells beside functional loads, and must be traced whole. The check must fail on both,
+# so this target passes only when it does.
 check-floorplan-bad:
-	@CHECK_LEVEL=rs_cluster CHECK_DB=tests/cases/floorplan_bad/rs_cluster.def \
+	@mkdir -p $(CLUSTER); \
+	CHECK_LEVEL=rs_cluster CHECK_DB=tests/cases/floorplan_bad/rs_cluster.def \
 	  $(CLUSTER_OPENROAD) scripts/check_floorplan.tcl > $(CLUSTER)/check_floorplan_bad.log 2>&1; \
 	  status=$$?; grep "check_floorplan" $(CLUSTER)/check_floorplan_bad.log; \
 	  test $$status -ne 0 && grep -q "u_tile_4 is MX, planned R0" $(CLUSTER)/check_floorplan_bad.log && \
 	  grep -q "u_tile_5 is not in the south row" $(CLUSTER)/check_floorplan_bad.log && \
 	  grep -q "disp_valid\[0\] is on south M7" $(CLUSTER)/check_floorplan_bad.log
+	@CHECK_LEVEL=rs_tile CHECK_DB=tests/cases/floorplan_bad_tile/rs_tile.def \
+	  $(CLUSTER_OPENROAD) scripts/check_floorplan.tcl > $(CLUSTER)/check_floorplan_bad_tile.log 2>&1; \
+	  status=$$?; grep "check_floorplan" $(CLUSTER)/check_floorplan_bad_tile.log; \
+	  test $$status -ne 0 && grep -q "Placed utilization 83.5%" $(CLUSTER)/check_floorplan_bad_tile.log && \
+	  grep -q "chains 0 4 1 4 2 4 3 2$$" $(CLUSTER)/check_floorplan_bad_tile.log && \
+	  grep -q "Scan chain 3 stops after 2 flops" $(CLUSTER)/check_floorplan_bad_tile.log && \
+	  grep -q "2 scan flops on no chain" $(CLUSTER)/check_floorplan_bad_tile.log
 
 # The CI checks on a broken copy of the placed design: each of the four kinds of failure must show
 .PHONY: ci-cluster-bad
