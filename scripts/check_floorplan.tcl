@@ -1,5 +1,9 @@
 set level $::env(CHECK_LEVEL)
 set database $::env(CHECK_DB)
+if {$level ni {rs_tile rs_cluster}} {
+  puts "check_floorplan: FAIL CHECK_LEVEL is '$level', expected rs_tile or rs_cluster"
+  exit 1
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 set failures {}
 set notes {}
