@@ -280,7 +280,51 @@ foreach edge {rise fall} {
   }
 }
 
+# CLOCK GROUPS OF THE TOP
+# The top's tree is built and balanced per clock mux: four groups of the top's core-domain flops,
+# one of its fabric-domain flops and one for each tile clock pin. Skew is taken within each of the
+# top's own groups. A tile's group is its clock pin alone, reported with the tile pins below, since
+# the skew behind it is the tile's own figure. The synchronizer flops (rs_sync, found by their
+# instance names) and the shift phase counter, which is clocked ahead of the muxes, are kept apart.
+proc clock_group {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    cannot "no database pin for [get_full_name $pin]"
+  }
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return {"" "tile clock pins"}
+  }
+  if {[regexp {_sync\.(meta|q)(\$|$)} [$inst getName]]} {
+    return {"" "synchronizer flops"}
+  }
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set net [$iterm getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL"} {
+      if {$net ne "NULL" && [llength [$net getBTerms]]} {
+        return {"" "flops ahead of the clock muxes"}
+      }
+      cannot "the clock of [$inst getName] has no driver"
+    }
+    set source [$driver getInst]
+    if {[regexp {u_clock_mux_(\w+)\.u_mux$} [$source getName] -> group]} {
+      return [list $group flops]
+    }
+    set iterm [$source findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$source findITerm CLK]
+    }
+    if {$iterm eq "NULL"} {
+      cannot "the clock of [$inst getName] passes [$source getName] ([[$source getMaster] getName])"
+    }
+  }
+  cannot "the clock of [$inst getName] passes more than 100 cells"
+}
+
 set arrivals {}
+set group_arrivals {}
+set outside {}
 set unclocked {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set name [get_full_name $pin]
@@ -297,7 +341,17 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
   if {![string is double -strict $arrival]} {
     cannot "no $side arrival at $name"
   }
-  dict lappend arrivals [get_name [lindex $clocks 0]] [expr {[ps $arrival] - [edge_ps [lindex $clocks 0] $edge]}]
+  set clock_name [get_name [lindex $clocks 0]]
+  set value [expr {[ps $arrival] - [edge_ps [lindex $clocks 0] $edge]}]
+  dict lappend arrivals $clock_name $value
+  if {$level eq "cluster"} {
+    lassign [clock_group $pin] group kind
+    if {$group eq ""} {
+      dict lappend outside [list $clock_name $kind] $value
+    } else {
+      dict lappend group_arrivals [list $group $clock_name] $value
+    }
+  }
 }
 if {[llength $unclocked]} {
   cannot "[llength $unclocked] register clock pins have no clock in mode $mode, first [lindex $unclocked 0]"
@@ -313,8 +367,45 @@ foreach clock_name [lsort [dict keys $arrivals]] {
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   puts [format "layout_metrics: INFO %s %s %s: %d register clock pins, arrival min %.1f, max %.1f, mean %.1f ps" \
     $mode $corner $clock_name [llength $values] $low $high $mean]
-  judge "$mode $corner $clock_name skew" [expr {$high - $low}] ps "" $skew_max
+  if {$level eq "tile"} {
+    judge "$mode $corner $clock_name skew" [expr {$high - $low}] ps "" $skew_max
+  }
   judge "$mode $corner $clock_name insertion delay, max" $high ps "" $insertion_max
+}
+
+if {$level eq "cluster"} {
+  set groups [lsort -unique [lmap key [dict keys $group_arrivals] { lindex $key 0 }]]
+  if {$groups ne {fabric top_0 top_1 top_2 top_3}} {
+    cannot "the top's registers hang from the clock muxes of groups '$groups', planned fabric and top_0 to top_3"
+  }
+  if {[lsearch -index 1 [dict keys $outside] "synchronizer flops"] < 0} {
+    cannot "no synchronizer flops (*_sync.meta, *_sync.q) found"
+  }
+  set worst ""
+  foreach key [lsort -dictionary [dict keys $group_arrivals]] {
+    set values [dict get $group_arrivals $key]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "layout_metrics: INFO %s %s group %s on %s: %d flops, arrival min %.1f, max %.1f, mean %.1f, skew %.1f ps" \
+      $mode $corner {*}$key [llength $values] $low $high $mean [expr {$high - $low}]]
+    if {$worst eq "" || $high - $low > [lindex $worst 1]} {
+      set worst [list [lindex $key 0] [expr {$high - $low}]]
+    }
+  }
+  judge "$mode $corner skew within a clock group, worst group [lindex $worst 0]" [lindex $worst 1] ps "" $skew_max
+
+  # Neither the plan nor the specification gives a skew for these
+  foreach key [lsort [dict keys $outside]] {
+    lassign $key clock_name kind
+    if {$kind eq "tile clock pins"} continue
+    set values [dict get $outside $key]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts [format "layout_metrics: INFO %s %s %s: %d %s outside the clock groups, arrival min %.1f, max %.1f, spread %.1f ps, no limit in the plan or the specification" \
+      $mode $corner $clock_name [llength $values] $kind $low $high [expr {$high - $low}]]
+    lappend unjudged "$mode $corner $clock_name $kind, spread"
+  }
 }
 
 # Tile clock pins are reported at the pin. The tile's own insertion delay is not added here.

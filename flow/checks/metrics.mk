@@ -21,6 +21,8 @@ check-reset-x-bad:
 # plan's 52% start and the floorplan check's placed ceiling. The plan's grant-loop margin counts on
 # about 30 ps of skew and about 300 ps of tree, which stand here as the skew and insertion limits.
 # The plan gives no utilization or insertion delay for the top, so those are reported, not judged.
+# The top's skew is judged within each of its clock groups. Its synchronizers and shift phase
+# counter stand outside the groups and have no skew limit, so they are reported only.
 METRICS_TILE_DB ?= build/rs_tile/final.odb
 METRICS_CLUSTER_DB ?= build/rs_cluster/final.odb
 METRICS_TILE_VIEWS ?= build/rs_tile/abstract
@@ -54,8 +56,12 @@ check-metrics-cluster:
 	$(call metrics_runs,cluster,$(METRICS_CLUSTER_DB),$(METRICS_LIMITS) $(METRICS_CLUSTER_VIEWS))
 
 # The real tile against limits that it cannot meet must miss on every figure (exit 1), and a
-# missing database must stop the script (exit 2)
+# missing database must stop the script (exit 2). The real top with one clock buffer ten times
+# slower must miss on the skew within that buffer's clock group and on nothing else. Its skew limit
+# is raised to 200 ps, above the routed top's own groups (98.4 ps at most on C27), so that only the
+# slow buffer can make the miss.
 METRICS_BAD_DB ?= $(METRICS_TILE_DB)
+METRICS_BAD_CLUSTER_DB ?= $(METRICS_CLUSTER_DB)
 METRICS_BAD_CASE := tests/cases/layout_metrics_bad
 METRICS_BAD_MISSES := 'hold buffer share' 'SLVT share' 'utilization' 'skew' 'insertion delay' 'over their slew limit'
 
@@ -73,4 +79,13 @@ check-metrics-bad:
 	  > $(METRICS_BUILD)/bad_missing.log 2>&1; status=$$?; \
 	grep '^layout_metrics: CANNOT' $(METRICS_BUILD)/bad_missing.log; \
 	if [ $$status -ne 2 ]; then echo "check-metrics-bad: missing database gave exit $$status, expected 2"; failed=1; fi; \
-	[ $$failed -eq 0 ] && echo "check-metrics-bad: every figure missed and the missing database stopped the script"
+	log=$(METRICS_BUILD)/bad_cluster.log; \
+	env $$(cat $(METRICS_BAD_CASE)/cluster_limits.env) $(METRICS_CLUSTER_VIEWS) METRICS_LEVEL=cluster \
+	  METRICS_DB=$(METRICS_BAD_CLUSTER_DB) METRICS_MODE=func METRICS_CORNER=SS METRICS_WORK=$(METRICS_BUILD) \
+	  METRICS_SDC="constraints/rs_cluster_func.sdc constraints/rs_cluster_scan.sdc $(METRICS_BAD_CASE)/cluster_late_flop.sdc" \
+	  $(METRICS_OPENROAD) scripts/layout_metrics.tcl > $$log 2>&1; status=$$?; \
+	grep '^layout_metrics: ' $$log | grep -v 'tile clock pin'; \
+	if [ $$status -ne 1 ]; then echo "check-metrics-bad: cluster case gave exit $$status, expected 1, log in $$log"; failed=1; fi; \
+	if [ "$$(grep -c '^layout_metrics: MISS' $$log)" -ne 1 ] || ! grep -q '^layout_metrics: MISS .*skew within a clock group' $$log; then \
+	  echo "check-metrics-bad: cluster case did not miss on the group skew alone"; failed=1; fi; \
+	[ $$failed -eq 0 ] && echo "check-metrics-bad: every figure missed, the slow clock buffer made its group miss and the missing database stopped the script"
