@@ -277,46 +277,55 @@ The slave decodes ``ahb_haddr[11:2]``. Every access is a 32-bit access to one wo
 
    * - Offset
      - Name
+     - Bits
      - Access
      - Domain
-     - Reset
-     - Bits
+     - Reset value
+     - Read while the core is in reset
    * - 0x000
      - ``ISSUE_DISABLE``
+     - [7:0] stop picks in tile ``t``
      - RW
      - fabric
-     - 0
-     - [7:0] stop picks in tile ``t``
+     - 0 at fabric reset, kept through core reset
+     - Its value, with no wait state
    * - 0x004
      - ``STATUS``
+     - [0] core reset seen (the synchronized core-reset flag)
      - RO
      - fabric
-     - 0
-     - [0] core reset seen (the synchronized core-reset flag)
+     - 0 at fabric reset
+     - 1, once the flag is set
    * - 0x008
      - ``ERROR``
+     - [7:0] ``no_credit``, [15:8] ``conflict``, one bit a tile, sticky until core reset
      - RO
      - core
+     - 0 at core reset
      - 0
-     - [7:0] ``no_credit``, [15:8] ``conflict``, one bit a tile, sticky until core reset
    * - 0x00C
      - ``CYCLES``
+     - [31:0] core cycles since core reset
      - RO
      - core
+     - 0 at core reset
      - 0
-     - [31:0] core cycles since core reset
    * - 0x010 + 4t
      - ``OCCUPANCY[t]``
+     - [4:0] valid entries in tile ``t``, t = 0 to 7
      - RO
      - core
+     - 0 at core reset
      - 0
-     - [4:0] valid entries in tile ``t``, t = 0 to 7
    * - 0x040 + 4t
      - ``OCC_SUM[t]``
+     - [31:0] sum of tile ``t``'s valid entries over all cycles since core reset, t = 0 to 7
      - RO
      - core
+     - 0 at core reset
      - 0
-     - [31:0] sum of tile ``t``'s valid entries over all cycles since core reset, t = 0 to 7
+
+The last column holds while the core-reset flag (``STATUS[0]``) is set, as given under Resets, and a read of a core-domain register then completes with no wait state.
 
 Unused bits read as zero. Other offsets read as zero and ignore writes. Writes to read-only registers are ignored.
 
