@@ -26,7 +26,43 @@ The Makefile builds the hand-off views from a clean checkout. Which of them have
    * - SDC
      - Constraints for each mode, ``func`` and ``shift``
 
-The hand-off also carries the scan chain definitions, the IR maps for both modes and the register map, which is the AHB-Lite register table in the Interface specification.
+The hand-off also carries the scan chain definitions (Scan chain files below), the IR maps for both modes and the register map, which is the AHB-Lite register table in the Interface specification.
+
+Placement and pins
+------------------
+
+The block's outline is 460.080 x 171.180 um (fixed at the RTL freeze, Interface specification). Rename must be placed on its north edge and the execution units on its south edge, and the AHB-Lite fabric and the tester come in on its west edge. The pins of the final layout (C27) are placed as the Design plan (Floorplan) gives them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - north
+     - ``core_clk``, ``core_rst_n``, dispatch in, ``disp_credit``
+     - 1,024
+     - M7
+   * - south
+     - result buses in, issue out
+     - 1,772
+     - M7
+   * - west
+     - ``fabric_clk``, ``fabric_rst_n``, AHB-Lite, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 154
+     - M6
+
+- ``core_clk`` and ``core_rst_n`` are in the middle of the north edge. The dispatch lanes enter over its two middle tile columns, about 225 um wide. Bit k of both source values, for all six lanes, forms one group of pins, with bits 0 to 31 west of the middle, bits 32 to 63 east of it, and the other fields in the middle.
+- Each issue port leaves the south edge under its own tile's column. Each result value bit enters the south edge under the dispatch group of the same bit, and the result tags and valids enter in the middle.
+- The block uses every layer from M1 to M9. Signals use M1 to M7, and a third of the M6 tracks over each tile is used by the cluster top for its own trunks, so no layer over the block is free for chip routing.
+
+Supply and bumps
+----------------
+
+The block has one supply, VDD and VSS. M8 and M9 carry its power meshes, which feed the M7 straps over the tiles and the spine, and the tiles take their supply on their own M6 straps.
+
+The chip's bump array must cover the whole block at 50 um pitch, with VDD and VSS alternating in both directions, because the IR analysis of both modes is fed from those bumps. Over the block's outline this is 27 bumps in 9 columns and 3 rows, centred on the die, 14 VDD and 13 VSS, with the corner bumps on VDD. Each bump feeds the analysis at three points along each M9 strap of its net under its 16 um pad (``flow/cluster/bump_sources.toml``, written by ``scripts/cluster_bumps.tcl`` from the grid). The IR budget runs from these bumps to the cells, 0.5% in the tile and 1.9% in the top at the workload's power, which makes the specification's 3% at 1.25 times that power. Any drop above the bumps is outside it.
 
 Clocks and resets
 -----------------
@@ -45,54 +81,16 @@ Clocks and resets
    * - ``fabric_rst_n``
      - The bus's HRESETn, released synchronously to ``fabric_clk``, at least 4 ``fabric_clk`` cycles long with ``fabric_clk`` running
 
+``core_clk`` and ``fabric_clk`` are asynchronous to each other, and the block needs no phase or frequency relation between them. The four shift phases are made inside the block from ``core_clk``. ``fabric_clk`` is not used in shift mode.
+
 Every register in the block resets synchronously, so the clocks must run during reset. The eight core cycles clear the reset pipeline to the tiles, the core side of the register read handshake and the synchronizers. The four fabric cycles in the core reset let the fabric side's two-flop synchronizer see the core reset before it ends, so that a register read that is waiting on the core domain is always released. The effect of each reset alone is given in the Interface specification (Resets).
 
-Test mode
----------
-
-The tester changes ``test_mode`` and ``scan_en`` only while ``core_clk`` and ``fabric_clk`` are both held low. The block has 21 clock muxes that switch from the functional clocks to the shift phases with ``test_mode``. Each shift phase is a gated pulse of ``core_clk`` and is low whenever ``core_clk`` is low. With both clocks held low, every mux therefore switches between two low inputs, and no flop sees a short pulse or an extra edge. A change of ``test_mode`` while a clock is high can give some flops a short pulse, and the chains then fall out of step.
-
-The phase counter is held at zero by ``core_clk`` edges while ``test_mode`` is low. ``core_clk`` must therefore run for at least one cycle with ``test_mode`` low before test mode is entered. The first ``core_clk`` edge in test mode is then the first edge of phase 0, and phase p rises p ``core_clk`` cycles later. One shift of every chain takes four ``core_clk`` cycles.
-
-In shift mode, each ``scan_in`` and ``scan_out`` port is timed on the phase of its chain.
-
-Rename's obligations
---------------------
-
-Rename must meet these rules, which are given in full in the Interface specification (Dispatch and credits, and Operand capture):
-
-- Rename keeps one credit count per tile, starting from zero, and sends an operation to a tile only with a credit for it and at most one operation to a tile in a cycle.
-- Rename must be out of reset and counting credits by edge E2 after the core reset ends, because the reset credits start there.
-- Rename must fold into each operation every result that was on the result ports in cycle c-2 or earlier, where c is the dispatch cycle.
-- Rename sets the ready bit of every unused source and of every immediate.
-- Opcode bit 7 marks a multi-cycle operation and bit 6 an operation with no destination.
-
-Rename sits next to the north edge, and its budgets at the block's ports are given under Port budgets below.
-
-Execution's obligations
------------------------
-
-The execution stack must meet these rules, which are given in full in the Interface specification (Execution's obligations):
-
-- A produced value is on the result ports at most once, no two buses carry one tag in the same cycle, and an operation with no destination produces no result.
-- The value of a single-cycle operation on the issue port in cycle k is available by bypass from cycle k+1.
-- An operand that arrives with its bypass flag set is supplied by its source tag. Execution must keep each value for this from the cycle after its producer was on the issue port up to and including the cycle after the value was on a result port. The cluster never issues a bypassed operand outside that window.
-
-Results that wait in a queue before they reach the result ports must stay available by bypass while they wait.
-
-Placement
----------
-
-- The block's outline is 460.080 x 171.180 um (fixed at the RTL freeze; Interface specification, RTL freeze). Rename must be placed on its north edge, the execution units on its south edge, and the AHB-Lite fabric and the test pins come in on its west edge. The Design plan (Floorplan) gives the pin counts and layers of each edge.
-- The dispatch lanes enter the north edge over its two middle tile columns, about 225 um wide. Bit k of both source values, for all six lanes, forms one group of pins, with bits 0 to 31 west of the middle, bits 32 to 63 east of it, and the other fields in the middle. Each issue port leaves the south edge under its own tile's column. Each result value bit enters the south edge under the dispatch group of the same bit, and the result tags and valids enter in the middle.
-- The block uses every layer from M1 to M9. Signals use M1 to M7, and a third of the M6 tracks over each tile is used by the cluster top for its own trunks, so no layer over the block is free for chip routing.
-- M8 and M9 carry the block's power meshes. The chip's bump array must cover the whole block at 50 um pitch, with VDD and VSS alternating, because the IR analysis is fed from those bumps.
-- The IR budget in the Design plan (Power) runs from these bumps to the block's cells. Any drop above the bumps is outside it.
+The two resets need no order. Either can be asserted alone or with the other, and released before or after it. The AHB slave takes a transfer in the first fabric cycle after ``fabric_rst_n`` rises, and reads of the core-domain registers return zero until the core-reset flag clears after the core reset ends (Interface specification, AHB-Lite registers). Rename must be out of reset by edge E2 after the core reset ends (Rename's obligations below).
 
 Port budgets
 ------------
 
-Budgets count from the mean clock arrival at the block's registers.
+Budgets count from the mean clock arrival at the block's registers. On the final top (C27) the mean arrival of ``core_clk`` at the registers is 575.6 ps after the port at SS (sign-off clocks check), so the chip's tree must deliver ``core_clk`` to the block that much earlier than to rename's and execution's registers for these budgets to hold.
 
 .. list-table::
    :header-rows: 1
@@ -127,13 +125,228 @@ Budgets count from the mean clock arrival at the block's registers.
      - west
      - ``fabric_clk``
      - 1.25 ns input and output delay
-   * - Test
+   * - Core reset
+     - ``core_rst_n``
+     - north, middle
+     - ``core_clk``
+     - 500 ps input delay
+   * - Fabric reset
+     - ``fabric_rst_n``
+     - west
+     - ``fabric_clk``
+     - 1.25 ns input delay, as the AHB-Lite inputs
+   * - Scan data
      - ``scan_in``, ``scan_out``
      - west
-     - their chain's shift phase
-     - set in the ``shift`` constraints
-   * - Static
-     - ``test_mode``, ``scan_en``
+     - the phase of their chain in ``shift``, ``core_clk`` in ``func``
+     - 1.25 ns (a quarter of the shift period) in ``shift``, 250 ps in ``func``
+   * - Scan enable
+     - ``scan_en``
+     - west
+     - ``shift_clk_0`` in ``shift``, ``core_clk`` in ``func``
+     - 250 ps input delay, changed only with the clocks held low
+   * - Test mode
+     - ``test_mode``
      - west
      - none
-     - changed only with the clocks held low
+     - constant in each mode, changed only with the clocks held low
+
+In ``shift`` mode the functional ports are held by the tester and are timed against phase 0 with 250 ps, so that every path through them has a bound.
+
+Rename's obligations
+--------------------
+
+Rename must meet these rules, which are given in full in the Interface specification (Dispatch and credits, and Operand capture):
+
+- Rename keeps one credit count per tile, starting from zero, and sends an operation to a tile only with a credit for it and at most one operation to a tile in a cycle.
+- Rename must be out of reset and counting credits by edge E2 after the core reset ends, because the reset credits start there.
+- Rename must fold into each operation every result that was on the result ports in cycle c-2 or earlier, where c is the dispatch cycle.
+- Rename sets the ready bit of every unused source and of every immediate.
+- Opcode bit 7 marks a multi-cycle operation and bit 6 an operation with no destination.
+
+Rename sits next to the north edge, and its budgets at the block's ports are given under Port budgets.
+
+Execution's obligations
+-----------------------
+
+The execution stack must meet these rules, which are given in full in the Interface specification (Execution's obligations):
+
+- A produced value is on the result ports at most once, no two buses carry one tag in the same cycle, and an operation with no destination produces no result.
+- The value of a single-cycle operation on the issue port in cycle k is available by bypass from cycle k+1.
+- An operand that arrives with its bypass flag set is supplied by its source tag. Execution must keep each value for this from the cycle after its producer was on the issue port up to and including the cycle after the value was on a result port. The cluster never issues a bypassed operand outside that window.
+
+Results that wait in a queue before they reach the result ports must stay available by bypass while they wait.
+
+Clock-domain crossings
+----------------------
+
+Every crossing inside the block is between ``core_clk`` and ``fabric_clk`` in the AHB-Lite register block, and each ends in a two-flop synchronizer or in a register that loads only on a synchronized request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - ``ISSUE_DISABLE`` bits
+     - fabric to core
+     - Two-flop synchronizer beside each tile
+   * - ``core_rst_n``
+     - port to fabric
+     - Two-flop synchronizer, the core-reset flag
+   * - Read request
+     - fabric to core
+     - Two-flop synchronizer, raised only while the synchronized acknowledge is low
+   * - Read acknowledge
+     - core to fabric
+     - Two-flop synchronizer with no reset
+   * - Read address
+     - fabric to core
+     - Held while the request is high
+   * - Read data
+     - core to fabric
+     - Held register, loaded only on a new request and read on the synchronized acknowledge
+
+The sign-off crossings check passes these at both levels (8 of 8 items in C27's run, 2 of 2 in T10's, and again in T11's). The chip must release ``core_rst_n`` synchronously to ``core_clk`` and ``fabric_rst_n`` synchronously to ``fabric_clk``, and drive every other port from the clock of its group in the port table.
+
+Power by mode
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Figure
+     - Value
+     - Run
+   * - ``func``
+     - Power of the cluster on the workload run's release window (686.25 to 711.25 ns), with each tile counted at its own run's power
+     - 85.5 mW
+     - C27, sign-off
+   * - ``func``
+     - Power of one tile on the same window
+     - 7.295 mW
+     - T11, sign-off
+   * - ``func``
+     - Static IR drop at that power
+     - passes the sign-off ir check at both levels (0.5% tile, 1.9% top)
+     - T11, C27
+   * - ``shift``
+     - Static IR drop at 200 MHz with random scan data, tile and top drops added
+     - 0.938% on VDD and 0.949% on VSS (tile 0.094% and 0.093%)
+     - T11 and C27 final databases, our own check, parasitics from placement
+   * - ``shift``
+     - Power
+     - not recorded
+     -
+
+The records keep only the verdict of the sign-off ir check in ``func``, not its drop. The shift-mode check (``make check-ir-shift``) writes its power report and the voltage at every node of the grid (``VDD.voltage.csv`` and ``VSS.voltage.csv``, the IR maps) under ``build/``, and only its drops were recorded. The IR maps of both modes are therefore made again by those runs on the final layouts and are not kept in the repository.
+
+Scan protocol
+-------------
+
+The tester changes ``test_mode`` and ``scan_en`` only while ``core_clk`` and ``fabric_clk`` are both held low. The block has 21 clock muxes that switch from the functional clocks to the shift phases with ``test_mode``. Each shift phase is a gated pulse of ``core_clk`` and is low whenever ``core_clk`` is low. With both clocks held low, every mux therefore switches between two low inputs, and no flop sees a short pulse or an extra edge. A change of ``test_mode`` while a clock is high can give some flops a short pulse, and the chains then fall out of step.
+
+The phase counter is held at zero by ``core_clk`` edges while ``test_mode`` is low, so ``core_clk`` must run for at least one cycle with ``test_mode`` low before test mode is entered. A test then runs as follows. The order of ``test_mode`` and ``scan_en`` inside steps 2 and 5 is the one that the scan shift simulation uses (``make check-scan-cluster``).
+
+1. Run ``core_clk`` for at least one cycle with ``test_mode`` low, then hold ``core_clk`` and ``fabric_clk`` low.
+2. Raise ``test_mode``, then ``scan_en``.
+3. Run ``core_clk`` at 800 MHz. Its first rising edge is the first edge of phase 0, and phase p rises p ``core_clk`` cycles later. Every chain therefore shifts once in each four ``core_clk`` cycles, at 200 MHz, on the phase of that chain (Scan chain files). ``fabric_clk`` may stay low.
+4. After the last shift, hold ``core_clk`` low.
+5. Lower ``scan_en``, then ``test_mode``.
+6. Run ``core_clk`` and ``fabric_clk`` for the capture cycles. Every scan flop then takes its functional input on its own clock, as in functional operation.
+
+Data shifted into ``scan_in[c]`` leaves ``scan_out[c]`` after as many shifts as chain c has flops. The tester presents each chain's next bit after that chain's phase edge and reads the chain's output before its next phase edge. In shift mode each ``scan_in`` and ``scan_out`` port is timed on the phase of its chain, with a quarter of the 5 ns shift period for the tester (Port budgets).
+
+Scan chain files
+----------------
+
+The chain definitions are made from the final netlists of both levels, since the top's head segments are stitched in its layout flow and the routed netlists carry hold and repair buffers on the scan paths. ``make scan-chains`` runs ``scripts/scan_chains.py`` on ``build/rs_cluster/final.v`` and ``build/rs_tile/final.v`` (or the files named by ``CHAINS_CLUSTER_NETLIST`` and ``CHAINS_TILE_NETLIST``) and writes these files to ``build/scan_chains/final/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``rs_cluster.scandef``
+     - DEF ``SCANCHAINS`` of the 32 cluster chains. Chain c runs from ``START PIN scan_in[c]`` through its top flops in shift order (``IN SI``, ``OUT QN``), then through its tile instance with the tile chain's pins and length (``BITS``), to ``STOP PIN scan_out[c]``. The chains of one phase form one partition, ``phase_0`` to ``phase_3``.
+   * - ``rs_tile.scandef``
+     - DEF ``SCANCHAINS`` of the tile's four chains, in partitions ``clk_a`` and ``clk_b``
+   * - ``rs_cluster_chains.txt``
+     - A table with a header line and one row a chain: ports, phase, length in flops, top flops, tile instance, tile chain, tile clock pin, tile chain length, and whether the chain inverts
+   * - ``rs_tile_chains.txt``
+     - The same table for the tile's chains
+   * - ``report.txt``
+     - Lengths, flops on each phase and their shares, and the phase of each tile clock pin
+
+The script walks every chain back from ``scan_out`` to ``scan_in`` through buffers, delay cells and inverters, and through the tile's chains in the tile netlist. It takes each flop's phase from its clock mux and the phase gate on ``core_clk`` behind it. Every scan flop shifts through its inverting output, so a chain inverts when its flops and inverters add up to an odd number. The target fails on a broken chain, a file not written, a flop on no chain or on two, a chain on two phases, a head segment that ends on a synchronizer's first stage, a phase with more than the specification's 27% of the scan flops, or chains more than 10% apart. ``make scan-chains-bad`` shows it failing on each of these faults in small netlists (``tests/cases/scan_chains_bad/``). We read both DEF files back once with OpenROAD's DEF reader on C27's and T11's layouts, and every chain was found with its length.
+
+Chain ``4t+k`` is a head segment of top flops followed by chain k of tile t. Chains 0 and 1 of a tile shift on its ``clk_a`` and chains 2 and 3 on its ``clk_b``, which are phases 0 and 2 in tiles 0, 2, 4 and 6 and phases 1 and 3 in tiles 1, 3, 5 and 7. On the final netlists of C27 and T11 the script gives these figures, the same as the checks recorded for run C27 (runs/cluster_route.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Chain files
+     - Earlier records
+   * - Scan flops
+     - 22,818 (1,978 in the top, 2,605 in each tile)
+     - 22,818 (scan shift simulation)
+   * - Cluster chain lengths
+     - 712 to 714 flops (0.3% apart)
+     - 712 to 714 (scan shift simulation)
+   * - Head segments
+     - 61 to 63 flops
+     - 61 to 63 (floorplan check)
+   * - Tile chain lengths (T11)
+     - 651, 651, 652 and 651
+     - 651, 651, 652 and 651 (scan shift simulation)
+   * - Flops on phases 0 to 3
+     - 5,702, 5,702, 5,706 and 5,708, each 25.0%
+     - 25.0% each (scan shift simulation)
+
+The netlists of record will change, so the files are made again from the final build and are not kept in the repository.
+
+Not signed off
+--------------
+
+Neither level is signed off. The tile's run (T11) reads SIGNOFF OPEN and the top's (C27) SIGNOFF FAIL. These misses stand in ``signoff/pending`` with their causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, check
+     - Figure
+     - Cause
+   * - tile, slack
+     - setup at SS -40.0 ps at the wake pins, -36.5 ps at the grant outputs (T11)
+     - The routed wires took about 20 ps beyond the global route. A tile flow with more margin reads -5.1 ps at the global route (run T12) but has not been routed, so ``make`` builds a tile that differs from T11.
+   * - tile, electrical
+     - 111 pins over the 0.32 ns slew limit (T11)
+     - Buffered functional nets and scan flop outputs that also drive the next scan input, with no repair on the routed tile yet
+   * - top, slack
+     - setup at SS -134.4 ps in ``func`` and -182.9 ps in ``shift``, hold at FF -2.1 ps in ``func``, hold in ``shift`` -200.0 ps (C27)
+     - Long routed nets in the spine column at x = 165 to 185 um with no repair after the detailed route. The shift hold misses are the scan flops' functional D pins between phases, which the kit's scan flops time with ``scan_en`` held high.
+   * - top, electrical
+     - 394 pins over the slew limit, 9 over their capacitance limit (C27)
+     - No electrical repair after the detailed route
+   * - top, routing and lvs
+     - 107 router markers, 21 shorts (C27)
+     - 77 of the markers lie in the same spine column, and the shorts are the router's own markers
+   * - top, drc
+     - 25,809 V6 spacing markers and 2 M4 spacing markers (C27)
+     - The spine grid's via stacks from the M2 rails to the M7 straps use the stock via arrays
+   * - top, macros
+     - the tile LEF in the database lacks its M6 obstructions (C27)
+     - The top is routed on a routing view of the tile, with the obstructions added back as the top's own
+   * - top, clocks
+     - port skew 118.1 ps at SS (limit 62.5 ps), and 243.8 ps clock slew at TT at the phase counter (C27)
+     - The issue_disable synchronizers are clocked late beside the tiles, and the phase counter sits on the clock root without a tree
+   * - both, flat timing
+     - grant loop -32.7 ps at SS between the end tiles (C27 with T11)
+     - The tile's own legs miss their budgets (T11), and the loop between the end tiles is the longest
+   * - both, clock skew
+     - tile 35.4 ps at SS (limit 30 ps, T11), top 493.8 ps over all its registers (C27)
+     - Our layout-figure check. The top's figure spans all its clock groups, the synchronizers and the phase counter.
+
+The floorplan check also fails on the final tile, on a fault of the check itself (it counts the filler cells and loses two chains that the scan shift simulation and the chain files find whole).
