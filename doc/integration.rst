@@ -305,7 +305,7 @@ Chain ``4t+k`` is a head segment of top flops followed by chain k of tile t. Cha
      - 5,702, 5,702, 5,706 and 5,708, each 25.0%
      - 25.0% each (scan shift simulation)
 
-The netlists of record will change, so the files are made again from the final build and are not kept in the repository.
+A second run of the scan shift simulation on the same netlists (718 s) gave the same length, head length and phase for each of the 32 chains. The netlists of record will change, so the files are made again from the final build and are not kept in the repository.
 
 Not signed off
 --------------
