@@ -132,6 +132,21 @@ cluster-gds: $(CLUSTER_STAMPS)/gds.stamp
 cluster-picture: $(CLUSTER_STAMPS)/fill.stamp
 	$(PYTHON_EXE) flow/cluster/image.py $(CLUSTER)/final.def $(CLUSTER_TILE_ABSTRACT) runs/rs_cluster_routed.png
 
+# CONGESTION PICTURES
+# Global-route usage of M3 to M7 and placement density for runs/. The heat maps fill only in a GUI
+# session, so OpenROAD runs with its GUI on an offscreen display, and a script error leaves it open
+# until the time-out.
+CONGESTION_DB ?= $(CLUSTER)/global_route.odb
+CONGESTION_RUN ?= run
+.PHONY: cluster-congestion-picture
+cluster-congestion-picture:
+	@test -s $(CONGESTION_DB) || { echo "cluster-congestion-picture: $(CONGESTION_DB) is missing"; exit 1; }
+	@rm -rf $(CLUSTER)/congestion
+	CONGESTION_DB=$(CONGESTION_DB) CONGESTION_OUT=$(CLUSTER)/congestion QT_QPA_PLATFORM=offscreen \
+	  timeout 1800 openroad -gui -no_init -threads 4 flow/cluster/congestion.tcl > $(CLUSTER)/congestion.log 2>&1
+	$(PYTHON_EXE) flow/cluster/heatmap.py $(CLUSTER)/congestion $(CONGESTION_RUN) \
+	  runs/rs_cluster_congestion.png runs/rs_cluster_density.png
+
 # BUMPS
 # The sign-off supply sources are generated from the grid and committed with their generator
 .PHONY: cluster-bumps

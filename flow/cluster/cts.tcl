@@ -94,7 +94,7 @@ dict for {net pins} $phase_loads {
   set x 0.0
   set y 0.0
   foreach pin $pins {
-    lassign [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] pin_x pin_y
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
     set x [expr {$x + $pin_x}]
     set y [expr {$y + $pin_y}]
   }
@@ -105,64 +105,130 @@ dict for {net pins} $phase_loads {
   puts "Phase counter buffer on $net: [llength $pins] clock pins"
 }
 
-# FREE BRANCHES
-# In the top's groups the tree builder leaves the few flops that no clock gate feeds about 125 ps
-# ahead of the gated ones (C6d). Their clock pins get a delay chain of their own, net by net.
-proc gated_clock {iterm} {
+# BRANCH BALANCE
+# Inside each top group the tree builder leaves its branches apart. In run C28 the result buses'
+# gated flops came about 50 ps ahead of the lanes', and the 18 flops behind no clock gate about
+# 200 ps ahead, which a delay chain sized at 25 ps a buffer then overshot by up to 70 ps. Each
+# early branch gets BUFx4 delay buffers, in front of its clock gate or, for the ungated flops, net by
+# net in front of their clock pins, until its mean meets the mean of the group's gated flops (of the
+# whole group in top_3, which has no clock gate). The count is set from the gap at 25 ps a buffer,
+# then corrected once from the delay that the branch's buffers were measured to add.
+proc clock_gate_of {iterm} {
   while {1} {
     set output [[$iterm getNet] getFirstOutput]
-    if {$output eq "NULL"} { return 0 }
+    if {$output eq "NULL"} { return "" }
     set driver [$output getInst]
-    if {[string match *u_clock_mux_* [$driver getName]]} { return 0 }
-    if {[string match ICG* [[$driver getMaster] getName]]} { return 1 }
+    if {[string match *u_clock_mux_* [$driver getName]]} { return "" }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return $driver }
     set iterm [$driver findITerm A]
-    if {$iterm eq "NULL"} { return 0 }
+    if {$iterm eq "NULL"} { return "" }
   }
 }
-set free_pins [dict create]
-set flop_arrivals [dict create]
+proc mean_of {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Branches: each clock gate's flops, and the ungated flops of each leaf net
+set branches [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set clock [$inst findITerm CLK]
   set mux [clock_mux_of $clock]
   if {![string match top_* $mux]} continue
-  set gated [gated_clock $clock]
-  dict lappend flop_arrivals $mux,$gated [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-  if {!$gated} {
-    dict lappend free_pins $mux [$clock getNet] [$inst getName]/CLK
+  if {[regexp {u_issue_disable_sync} [$inst getName]]} continue
+  set gate [clock_gate_of $clock]
+  if {$gate ne ""} {
+    dict lappend branches $mux [list gate [$gate getName]] [$inst getName]/CLK
+  } else {
+    dict lappend branches $mux [list net [[$clock getNet] getName]] [$inst getName]/CLK
   }
 }
-set delay_buffers 0
-dict for {mux pairs} $free_pins {
-  if {![dict exists $flop_arrivals $mux,1]} continue
-  set gated [dict get $flop_arrivals $mux,1]
-  set free [dict get $flop_arrivals $mux,0]
-  set gap [expr {[tcl::mathop::+ {*}$gated] / [llength $gated] - [tcl::mathop::+ {*}$free] / [llength $free]}]
-  set count [expr {int(round($gap / 25.0))}]
-  puts [format "Free branch %s: %d flops %.1f ps ahead of the gated ones, %d buffers" $mux [llength $free] $gap $count]
-  if {$count < 1} continue
-  set by_net [dict create]
-  foreach {net pin} $pairs { dict lappend by_net [$net getName] $pin }
-  set chain 0
-  dict for {net pins} $by_net {
-    set name clock_free_${mux}_${chain}_
-    # One get_pins for each name, since a list of escaped names matched none of them and the chain
-    # then delayed the whole leaf net, clock gates too (run C15)
-    set loads [lmap pin $pins { get_pins $pin }]
-    if {[llength $loads] != [llength $pins] || "" in $loads} {
-      error "Free branch $mux: [llength $pins] clock pins, [llength $loads] found"
+proc branch_pins {group key} {
+  set pins {}
+  foreach {branch pin} [dict get $::branches $group] {
+    if {$branch eq $key} { lappend pins [get_pins $pin] }
+  }
+  return $pins
+}
+
+# Delay buffers in front of a branch: the clock gate's CLK pin, or the flops' clock pins on one net
+proc add_delay {group key count} {
+  global block
+  lassign $key kind name
+  set added {}
+  for {set buffer 0} {$buffer < $count} {incr buffer} {
+    if {$kind eq "gate"} {
+      set inst [$block findInst $name]
+      set loads [list [get_pins [$inst getName]/CLK]]
+      lassign [$inst getLocation] x y
+    } else {
+      set loads [lmap pin [branch_pins $group $key] {get_pins [get_full_name $pin]}]
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getLocation] x y
     }
+    set net [get_full_name [get_nets -of_objects [lindex $loads 0]]]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $loads \
-      -buffer_name $name -net_name ${name}net_
-    set delayed [[[[$block findInst [lindex [split [lindex $pins 0] /] 0]] findITerm CLK] getNet] getName]
-    for {set buffer 1} {$buffer < $count} {incr buffer} {
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $delayed -buffer_name $name -net_name ${name}net_
-    }
-    incr delay_buffers $count
-    incr chain
+      -buffer_name clock_branch_${group}_ -net_name clock_branch_${group}_net_ \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set driver [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput]
+    lappend added [[$driver getInst] getName]
   }
+  return $added
 }
-detailed_placement
+
+set branch_buffers [dict create]
+set delay_buffers 0
+foreach round {first correction} {
+  estimate_parasitics -placement
+  foreach group [dict keys $branches] {
+    set gated {}
+    set keys {}
+    foreach {branch pin} [dict get $branches $group] {
+      if {[lindex $branch 0] eq "gate"} { lappend gated [get_pins $pin] }
+      if {$branch ni $keys} { lappend keys $branch }
+    }
+    # A group without clock gates (top_3) brings its early leaves to its own mean
+    if {[llength $gated]} {
+      set target [mean_of $gated]
+    } else {
+      set target [mean_of [lmap {branch pin} [dict get $branches $group] {get_pins $pin}]]
+    }
+    foreach key $keys {
+      set mean [mean_of [branch_pins $group $key]]
+      set gap [expr {$target - $mean}]
+      set step 25.0
+      if {$round eq "correction"} {
+        if {![dict exists $branch_buffers $group $key]} continue
+        lassign [dict get $branch_buffers $group $key] before buffers
+        set step [expr {max(15.0, ($mean - $before) / [llength $buffers])}]
+      }
+      set count [expr {int(round($gap / $step))}]
+      if {$round eq "first" && $count < 0} {
+        set count 0
+      }
+      if {$count > 0} {
+        set added [add_delay $group $key $count]
+        if {$round eq "first"} {
+          dict set branch_buffers $group $key [list $mean $added]
+        }
+        incr delay_buffers $count
+      } elseif {$count < 0 && $round eq "correction"} {
+        set count [expr {max($count, -[llength $buffers])}]
+        set surplus [lrange $buffers 0 [expr {-$count - 1}]]
+        remove_buffers {*}[get_cells $surplus]
+        incr delay_buffers $count
+      }
+      if {$count != 0} {
+        puts [format "Branch %s %s, %s round: %.1f ps against %.1f ps, %+d delay buffers" \
+          $group [lindex $key 1] $round $mean $target $count]
+      }
+    }
+  }
+  detailed_placement
+}
 estimate_parasitics -placement
 
 # TILE INSERTION DELAY
@@ -220,21 +286,52 @@ proc group_means {corner} {
 # ones, so the top's groups are delayed and the tile pins are clocked earlier by the tile's
 # insertion delay.
 # One BUFx4 with a single load adds about 25 ps at SS. Each group gets its whole count in one pass
-# against the first measurement, since a moving target makes the groups overtake each other.
+# against the first measurement, since a moving target makes the groups overtake each other, and
+# one correction from the delay that its buffers were then measured to add.
 set step 25.0
 set means [group_means SS]
 set latest [tcl::mathfunc::max {*}[lmap {mux figures} $means {lindex $figures 0}]]
 set balance_buffers 0
-dict for {mux figures} $means {
-  set count [expr {int(round(($latest - [lindex $figures 0]) / $step))}]
+proc balance_group {mux count} {
+  global block
   set mux_inst [$block findInst u_shift_clocks.u_clock_mux_$mux.u_mux]
   lassign [$mux_inst getLocation] x y
+  set added {}
   for {set buffer 0} {$buffer < $count} {incr buffer} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[$mux_inst findITerm Y] getNet] getName] \
       -buffer_name clock_balance_${mux}_ -net_name clock_balance_${mux}_net_ \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    foreach iterm [[[$mux_inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $mux_inst} { lappend added [[$iterm getInst] getName] }
+    }
   }
+  return $added
+}
+set balance_added [dict create]
+dict for {mux figures} $means {
+  set count [expr {int(round(($latest - [lindex $figures 0]) / $step))}]
+  dict set balance_added $mux [list [lindex $figures 0] [balance_group $mux $count]]
   puts [format "Balance %s: mean %.1f ps at SS, %d buffers" $mux [lindex $figures 0] $count]
+  incr balance_buffers $count
+}
+detailed_placement
+estimate_parasitics -placement
+
+# One correction, from the delay that each group's buffers were measured to add
+dict for {mux figures} [group_means SS] {
+  lassign [dict get $balance_added $mux] before buffers
+  if {![llength $buffers]} continue
+  set measured [expr {max(15.0, ([lindex $figures 0] - $before) / [llength $buffers])}]
+  set count [expr {int(round(($latest - [lindex $figures 0]) / $measured))}]
+  if {$count > 0} {
+    balance_group $mux $count
+  } elseif {$count < 0} {
+    remove_buffers {*}[get_cells [lrange $buffers 0 [expr {-$count - 1}]]]
+  }
+  if {$count != 0} {
+    puts [format "Balance %s corrected: mean %.1f ps at SS, %.1f ps a buffer, %+d buffers" \
+      $mux [lindex $figures 0] $measured $count]
+  }
   incr balance_buffers $count
 }
 detailed_placement
@@ -303,22 +400,41 @@ dict for {mux figures} [group_means SS] {
 }
 set sync_target [expr {$sync_target / $sync_count}]
 set sync_delays 0
-dict for {tile end} $sync_ends {
-  lassign $end net flop x y
-  set arrival [get_property [get_pins $flop/CLK] arrival_max_rise]
-  set count [expr {int(round(($sync_target - $arrival) / $step))}]
-  for {set buffer 0} {$buffer < $count} {incr buffer} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] \
-      -buffer_name clock_sync_delay_${tile}_ -net_name clock_sync_delay_${tile}_net_ \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    set net [[[$block findInst $flop] findITerm CLK] getNet]
+set sync_added [dict create]
+foreach round {first correction} {
+  dict for {tile end} $sync_ends {
+    lassign $end net flop x y
+    set arrival [get_property [get_pins $flop/CLK] arrival_max_rise]
+    set step 25.0
+    set buffers {}
+    if {$round eq "correction"} {
+      lassign [dict get $sync_added $tile] before buffers
+      if {[llength $buffers]} {
+        set step [expr {max(15.0, ($arrival - $before) / [llength $buffers])}]
+      }
+    }
+    set count [expr {int(round(($sync_target - $arrival) / $step))}]
+    set added {}
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      set net [[[$block findInst $flop] findITerm CLK] getNet]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] \
+        -buffer_name clock_sync_delay_${tile}_ -net_name clock_sync_delay_${tile}_net_ \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      lappend added [[[[[$block findInst $flop] findITerm CLK] getNet] getFirstOutput] getInst]
+    }
+    if {$count < 0 && $round eq "correction"} {
+      remove_buffers {*}[get_cells [lmap inst [lrange $buffers 0 [expr {-$count - 1}]] {$inst getName}]]
+    }
+    if {$round eq "first"} {
+      dict set sync_added $tile [list $arrival $added]
+    }
+    puts [format "Synchronizer branch of u_tile_%d, %s round: %.1f ps at SS against the mean %.1f ps, %+d delay buffers" \
+      $tile $round $arrival $sync_target $count]
+    incr sync_delays $count
   }
-  puts [format "Synchronizer branch of u_tile_%d: %.1f ps at SS against the mean %.1f ps, %d delay buffers" \
-    $tile $arrival $sync_target $count]
-  incr sync_delays $count
+  detailed_placement
+  estimate_parasitics -placement
 }
-detailed_placement
-estimate_parasitics -placement
 
 # INSERTION DELAY AND SKEW
 set report [open $reports/cts_func.txt w]
@@ -333,7 +449,7 @@ foreach pin [get_pins {u_tile_*/clk_a u_tile_*/clk_b}] {
   puts $report [format "tile pin %s at SS %.1f ps, slew %.1f ps" [get_full_name $pin] \
     [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
 }
-puts $report "Balance buffers: $balance_buffers, free-branch delay buffers: $delay_buffers"
+puts $report "Balance buffers: $balance_buffers, branch delay buffers: $delay_buffers"
 
 # PORT BUDGETS
 # The budgets count from the mean clock arrival, so the SDC is read again once the tree stands
