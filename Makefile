@@ -14,6 +14,7 @@ signoff:
 
 -include flow/cluster/cluster.mk
 -include flow/checks/*.mk
+-include flow/views/*.mk
 
 # TILE BUILD
 TILE := build/rs_tile
