@@ -200,12 +200,12 @@ ci-cluster-bad: $(CLUSTER_STAMPS)/stitch.stamp
 	  grep -q "VSS is not connected" $(CLUSTER)/reports/ci_checks_func_case.rpt
 
 # FLAT TIMING OF THE FINAL LEVELS
-# Both routed netlists with extracted parasitics, in each mode at each corner, one session each
+# Both levels' hand-off views, in each mode at each corner, one session each
 .PHONY: cluster-flat-final
-cluster-flat-final: $(CLUSTER_STAMPS)/fill.stamp build/rs_tile/stamps/fill.stamp
+cluster-flat-final: views
 	@mkdir -p $(CLUSTER)/reports; status=0; \
 	for mode in func shift; do for corner in SS FF; do \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_init -exit -threads 4 flow/cluster/flat_final.tcl \
+	  FLAT_VIEWS=$(VIEWS_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_init -exit -threads 2 flow/cluster/flat_final.tcl \
 	    < /dev/null > $(CLUSTER)/flat_final_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -h "^flat \|Error" $(CLUSTER)/flat_final_$${mode}_$$corner.log || status=1; \
 	done; done; \

@@ -14,19 +14,25 @@ foreach vt {L R SL} {
 }
 
 # BOTH LEVELS
-# Final netlists and extracted parasitics, one SPEF for each tile copy. Scan enable and test mode
-# are held as sign-off holds them.
-read_verilog build/rs_tile/final.v
-read_verilog $::env(CLUSTER_BUILD)/final.v
+# The hand-off views: netlists, the corner's parasitics with one SPEF for each tile copy, and the
+# mode's constraints as written out, which hold scan enable and test mode as sign-off holds them
+set views $::env(FLAT_VIEWS)
+read_verilog $views/rs_tile/rs_tile.v
+read_verilog $views/rs_cluster/rs_cluster.v
 link_design rs_cluster
-set ::SIGNOFF_MODE $mode
-set ::clock_tree_built 1
-read_spef $::env(CLUSTER_BUILD)/final.spef
+read_spef $views/rs_cluster/rs_cluster_$corner.spef
 foreach tile {0 1 2 3 4 5 6 7} {
-  read_spef -path u_tile_$tile build/rs_tile/final.spef
+  read_spef -path u_tile_$tile $views/rs_tile/rs_tile_$corner.spef
 }
-read_sdc constraints/rs_cluster_$mode.sdc
-read_sdc constraints/rs_cluster_scan.sdc
+
+# A pin that the flat netlists lack would drop its constraint with only a warning
+sta::redirect_string_begin
+set failed [catch {read_sdc $views/rs_cluster/rs_cluster_$mode.sdc} message]
+set warnings [sta::redirect_string_end]
+if {$failed || [string match "*Warning*" $warnings]} {
+  puts $warnings
+  error "The $mode constraints do not all apply to the flat netlists $message"
+}
 set_propagated_clock [all_clocks]
 
 set report [open $::env(CLUSTER_BUILD)/reports/flat_final_${mode}_$corner.rpt w]
