@@ -6,7 +6,7 @@ The cluster is delivered as one hard block, ``rs_cluster``, with the scheduler t
 Views
 -----
 
-The Makefile builds the hand-off views from a clean checkout. Which of them have been built so far, and from which run, is stated in the README.
+``make views`` builds the hand-off views of both levels from their final databases into ``build/views/rs_tile`` and ``build/views/rs_cluster``, and fails on a view that is missing or empty. Which of them have been built so far, and from which run, is stated in the README.
 
 .. list-table::
    :header-rows: 1
@@ -14,17 +14,19 @@ The Makefile builds the hand-off views from a clean checkout. Which of them have
    * - View
      - Contents
    * - GDS
-     - Layout of the cluster, with the tile's layout included
+     - Layout of each level, the cluster with the tile's layout included
    * - LEF
-     - Abstract of the cluster, with its pins, outline and blockages
+     - The tile's abstract, exactly as the top was routed on it, and the cluster's abstract with its pins, outline and blockages
    * - Liberty
-     - Timing model of the cluster's ports, at SS and FF
+     - Timing model of each level's ports at SS, TT and FF, each corner written in a session of its own, without a driver on the clock ports
    * - Netlist
      - Verilog netlists of the cluster top and the tile
    * - SPEF
-     - Extracted parasitics of the cluster top and the tile
+     - Extracted parasitics of the cluster top and the tile at SS, TT and FF (the kit has one set of extraction rules, so the three are the same)
    * - SDC
-     - Constraints for each mode, ``func`` and ``shift``
+     - Constraints for each mode, ``func`` and ``shift``, written out by the timer with every helper evaluated, so that they source no other file
+
+Flat timing of the cluster (``make cluster-flat-final``) reads its netlists, SPEF and SDC from these views, so the views handed off are the ones that were timed. The cluster's LEF, as written by the router's abstract writer, blocks every layer over the block and shows the supplies only as small shapes at its edge. It serves for placement, not for the chip's power hook-up, which must follow the bump plan below.
 
 The hand-off also carries the scan chain definitions (Scan chain files below), the IR maps for both modes and the register map, which is the AHB-Lite register table in the Interface specification.
 

@@ -106,29 +106,29 @@ proc extracted_parasitics {spef} {
 extracted_parasitics $build/eco_slew_before.spef
 set_propagated_clock [all_clocks]
 
-# SCAN-ENABLE SLEW
+# SLEW
 # The limit is the specification's 0.32 ns. slew_max is the worst of both corners, which is the
 # slow one here, so the check is never easier than one at SS alone.
 set slew_limit 320.0
-set scan_enable_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] \
-  -filter "lib_pin_name == SE"]
-if {[llength $scan_enable_pins] == 0} {
-  error "No scan-enable pins found"
+set checked_pins [get_pins -of_objects [get_cells *]]
+if {[llength $checked_pins] == 0} {
+  error "No cell pins found"
 }
 proc pins_over_limit {} {
   set over {}
-  foreach pin $::scan_enable_pins {
-    if {[get_property $pin slew_max] > $::slew_limit} { lappend over $pin }
+  foreach pin $::checked_pins {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $::slew_limit} { lappend over $pin }
   }
   return $over
 }
 proc figures {label} {
   set over [pins_over_limit]
-  set worst [tcl::mathfunc::max 0 {*}[lmap pin $::scan_enable_pins {get_property $pin slew_max}]]
+  set worst [tcl::mathfunc::max 0 {*}[lmap pin $over {get_property $pin slew_max}]]
   set file [open $::reports/eco_slew.txt a]
   puts $file [format "%s: setup at SS worst %.1f ps, total %.1f ps; hold at FF worst %.1f ps, total %.1f ps" \
     $label [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
-  puts $file [format "%s: %d scan-enable pins over %.0f ps, worst %.1f ps; %d pins over a slew limit in all" \
+  puts $file [format "%s: %d pins over %.0f ps, worst %.1f ps; %d slew violations as the repair counts them" \
     $label [llength $over] $::slew_limit $worst [sta::max_slew_violation_count]]
   close $file
   return $over
@@ -161,7 +161,12 @@ if {[llength [$block getRSegs]] || [llength [$block getCapNodes]] || [llength [$
 # NETS TO SPLIT
 set split_nets {}
 foreach pin $over {
-  set net [get_full_name [get_nets -of_objects $pin]]
+  set net [get_nets -of_objects $pin]
+  if {$net eq ""} continue
+  set net [get_full_name $net]
+  if {[[$block findNet $net] getSigType] eq "CLOCK"} {
+    error "A clock net, $net, is over the slew limit, and the clock wires stay as they are"
+  }
   if {$net ni $split_nets} { lappend split_nets $net }
 }
 
@@ -178,8 +183,11 @@ foreach inst [$block getInsts] {
 }
 
 # BUFFERS
-# Each overloaded net keeps the half of its loads nearer its driver. The other half, split at the
-# median along the longer side of the loads' box, moves to a new buffer at its centroid.
+# A scan flop's output that also runs to the next flop's scan input carries that wire to its
+# functional loads too (52 of run T11's 111 slew misses): the scan input moves to a new buffer beside
+# the flop, which then drives the wire alone. Any other overloaded net keeps the half of its loads
+# nearer its driver, and the other half, split at the median along the longer side of the loads'
+# box, moves to a new buffer at its centroid.
 proc centre {pin} {
   set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -189,12 +197,24 @@ proc centroid {loads} {
   return [list [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / $count}] \
                [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / $count}]]
 }
+set scan_branches 0
 global_route -start_incremental -allow_congestion
 foreach net $split_nets {
-  set driver [centre [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+  set driver_pin [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+  set driver [centre $driver_pin]
   set loads {}
+  set scan_inputs {}
   foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
     lappend loads [list $pin {*}[centre $pin]]
+    if {[get_property $pin lib_pin_name] eq "SI"} { lappend scan_inputs $pin }
+  }
+  set driver_cell [get_property [get_cells -of_objects $driver_pin] ref_name]
+  if {[string match SDFH* $driver_cell] && [llength $scan_inputs] && [llength $loads] > [llength $scan_inputs]} {
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net -load_pins $scan_inputs \
+      -location [lmap position $driver {ord::dbu_to_microns $position}] \
+      -buffer_name slew_buffer -net_name slew_net
+    incr scan_branches
+    continue
   }
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
@@ -211,13 +231,13 @@ foreach net $split_nets {
   }
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net -load_pins [lmap load $far {lindex $load 0}] \
     -location [lmap position [centroid $far] {ord::dbu_to_microns $position}] \
-    -buffer_name scan_enable_buffer -net_name scan_enable_net
+    -buffer_name slew_buffer -net_name slew_net
 }
 set buffers {}
 foreach inst [$block getInsts] {
   if {![dict exists $locations [$inst getName]]} { lappend buffers [$inst getName] }
 }
-puts "Split [llength $split_nets] scan-enable nets with [llength $buffers] buffers: $buffers"
+puts "Split [llength $split_nets] nets, $scan_branches of them at a scan input, with [llength $buffers] buffers: $buffers"
 
 # LEGALIZE
 detailed_placement -max_displacement 10
@@ -443,5 +463,5 @@ close $summary
 puts [exec cat $reports/eco_slew.txt]
 if {[llength $over] || [sta::worst_slack -min] < 0} {
   file rename -force $build/eco_slew.odb $build/eco_slew_failed.odb
-  error "After the ECO: [llength $over] scan-enable pins over $slew_limit ps, hold [sta::worst_slack -min] ps"
+  error "After the ECO: [llength $over] pins over $slew_limit ps, hold [sta::worst_slack -min] ps"
 }

@@ -25,8 +25,8 @@ $(STAMPS)/eco.stamp: $(STAMPS)/detail_route.stamp FORCE
 	  -o $(TILE)/eco.odb -o $(TILE)/reports/eco.txt -o $(TILE)/eco_swaps.txt \
 	  -- sh -c "$(OPENROAD) flow/tile/eco.tcl && $(OPENROAD) flow/tile/eco_apply.tcl"
 
-# Scan-enable nets whose loads see more than the slew limit are split by a buffer on the routed
-# database, and only their nets are routed again
+# Nets whose pins see more than the slew limit are split by a buffer on the routed database, and
+# only their nets are routed again
 $(STAMPS)/eco_slew.stamp: $(STAMPS)/eco.stamp FORCE
 	@$(STAGE) $@ -i $< -i flow/tile/eco_slew.tcl $(TILE_COMMON) \
 	  -o $(TILE)/eco_slew.odb -o $(TILE)/reports/eco_slew.txt \
