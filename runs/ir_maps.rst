@@ -1,0 +1,86 @@
+IR maps of C27 with T11
+=======================
+
+The hand-off IR maps show the static drop of VDD and VSS over the whole cluster, with the tile's own drop added to the top's at every cell, in both modes that the specification limits to 3% per rail: functional mode at 1.25 times the peak workload's power, and scan shift at 200 MHz with random scan data. ``make ir-maps`` (``scripts/ir_map.py``, ``scripts/ir_map.tcl``, ``flow/checks/ir_maps.mk``) writes the four pictures and ``build/ir_maps/ir_maps.rpt``, and fails on a drop over the limit, a missing figure or a failed run. It was run on the final databases of run C27 (top: ``final.odb``, ``final.spef``, ``final.v``) and run T11 (tile: the same three)::
+
+    make ir-maps IR_MAPS_RUN="run C27 top with run T11 tile" \
+      IR_MAPS_CLUSTER_DB=.../C27/final.odb IR_MAPS_CLUSTER_SPEF=.../C27/final.spef IR_MAPS_CLUSTER_NETLIST=.../C27/final.v \
+      IR_MAPS_TILE_DB=.../T11/final.odb IR_MAPS_TILE_SPEF=.../T11/final.spef IR_MAPS_TILE_NETLIST=.../T11/final.v
+
+It took 8 minutes with the RTL model already built. Building the model takes 3 minutes more.
+
+How the maps are made
+---------------------
+
+- Both modes are analysed at TT and 0.7 V, fed at the tile's M6 pins and at the cluster's bump points (``flow/cluster/bump_sources.toml``), as in the shift check.
+- Shift mode is the shift check's own script, ``scripts/shift_ir.tcl``, run on the extracted parasitics of both levels, with ``scripts/shift_ir_total.py`` after it.
+- Functional mode takes its activity from the workload run (``+test=workload +seed=1``). The testbench is run twice on the RTL. The first run gives the power window (686.25 to 711.25 ns, 20 core cycles), and in the second a module beside the testbench samples the register of every flop and every input port of both netlists, a quarter period before each edge. Each flop output and input port gets its toggle rate and duty, and the power engine carries them through the logic between.
+- Each of the eight tile placements gets its own power (9.340 to 9.492 mW). The map of the busiest one, ``u_tile_1``, stands for all eight. The top draws 28.10 mW of its own.
+- The functional drops are multiplied by 1.25, since static drop is linear in the current.
+- The top's drop where it feeds a tile is read from the grid's heat map on M6, the tiles' pin layer, in 2 um bins, and each tile cell takes the nearest bin over its tile. The heat map is filled only with OpenROAD's GUI running, so make starts it off screen.
+
+Results
+-------
+
+From ``build/ir_maps/ir_maps.rpt`` (the bound is the tile's worst plus the top's worst, as the shift check adds them)::
+
+    mode  rail  worst %     mV  tile %  top %  bound %  at (um)         cell
+    func  VDD     2.193  15.35   0.268  1.925    2.417  (288.1, 39.4)   u_tile_6/clkbuf_leaf_2_clk_b
+    func  VSS     2.219  15.53   0.311  1.908    2.331  (51.9, 41.3)    u_tile_4/clkbuf_3_0__f_clk_a_regs
+    shift VDD     1.051   7.36   0.116  0.935    1.051  (404.2, 29.7)   u_tile_7/clkbuf_0_entry\[11\]...u_value_gate.gated_clkpass
+    shift VSS     1.062   7.43   0.114  0.948    1.062  (52.1, 30.5)    u_tile_4/clkbuf_0_entry\[9\]...u_value_gate.gated_clkpass
+    ir_maps: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Rail
+     - Worst drop
+     - Limit
+     - Figure
+   * - functional, 1.25 x peak
+     - VDD
+     - 2.19% (15.4 mV), tile 6
+     - 3%
+     - ``ir_func_vdd.png``
+   * - functional, 1.25 x peak
+     - VSS
+     - 2.22% (15.5 mV), tile 4
+     - 3%
+     - ``ir_func_vss.png``
+   * - shift, 200 MHz
+     - VDD
+     - 1.05% (7.4 mV), tile 7
+     - 3%
+     - ``ir_shift_vdd.png``
+   * - shift, 200 MHz
+     - VSS
+     - 1.06% (7.4 mV), tile 4
+     - 3%
+     - ``ir_shift_vss.png``
+
+At peak power the top's drop is 1.67% on VDD and 1.61% on VSS, under its 1.9% share, and the busiest tile's is 0.26%, under its 0.5%. The worst cells are clock buffers in the tile's column of high drop about 50 um from its west edge, which every placement shows. In shift mode the worst cell takes both the tile's worst and the top's worst, so the map gives the shift check's own sum. The C27 record's 0.938% and 0.949% were taken with placement parasitics. With the extraction the tile adds 0.116% where it added 0.094%, and the top gives 0.935% where it gave 0.844%.
+
+Checks on bad inputs
+--------------------
+
+``make ir-maps-bad`` runs the report step on a small written pair of runs (``tests/cases/ir_maps_bad``). It passes the good case, fails the case whose top VDD drop is 20 mV (functional VDD 3.571% FAIL, shift VDD 2.857% pass, so the 1.25 factor is applied), and fails without the top's VSS voltages::
+
+    func  VDD     3.571  25.00   0.000  3.571    3.661  (30.0, 9.0)     u_lane_1    FAIL
+    ir_map: ERROR build/ir_maps_bad/missing/cluster/VSS.voltage.csv: cannot read (No such file or directory)
+    ir-maps-bad: the check passed the good case and failed both bad ones
+
+With ``IR_MAPS_BUMPS`` naming an absent file, the run of the top in shift mode stopped and make failed::
+
+    [ERROR GUI-0070] couldn't open "tests/cases/ir_maps_bad/absent.toml": no such file or directory
+    make: *** [flow/checks/ir_maps.mk:43: ir-maps-shift-cluster] Error 1
+
+Not done and weaknesses
+-----------------------
+
+- The functional activity rests on the flops' and ports' rates from the RTL run. The logic between takes propagated rates, without glitches, and is not simulated. Sign-off's power check gave 7.194 mW for the tile on T10, against our 9.49 mW for the busiest placement on T11. A netlist simulation of both levels was tried and stopped: Verilator wrote about 950 MB of C++ in 1,050 files, and the first two were still compiling after 7 minutes.
+- One corner (TT, 0.7 V) and one workload window. The maps are not made at SS.
+- Every placement takes the busiest tile's map, which overstates the other seven by up to 1.6% of a tile's power.
+- The top's drop at a tile cell is the nearest 2 um bin of the top's grid on M6, not the drop at the pin that feeds that cell.
+- ``make signoff`` does not run ``make ir-maps`` yet.
