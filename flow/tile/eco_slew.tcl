@@ -329,14 +329,15 @@ dict for {name ops} $wires {
     if {[lindex $covering end] eq $name} break
   }
 }
+# A clock leaf net among them is routed again too; the timing after the route is taken on the new
+# extraction, so its changed wire is seen there.
+set clock_nets {}
 foreach name $covering {
   set net [$block findNet $name]
-  if {[$net getSigType] eq "CLOCK"} {
-    error "Clock net $name runs over a new buffer, and the clock wires stay as they are"
-  }
+  if {[$net getSigType] eq "CLOCK"} { lappend clock_nets $name }
   odb::dbWire_destroy [$net getWire]
 }
-puts "Nets over the new buffers: [llength $covering] ($covering)"
+puts "Nets over the new buffers: [llength $covering] ($covering), clock nets among them: [llength $clock_nets]"
 
 set rerouted [unrouted_nets $block]
 puts "Nets to route: [llength $rerouted] ($rerouted)"
@@ -456,6 +457,7 @@ set over [figures "after"]
 set summary [open $reports/eco_slew.txt a]
 puts $summary "Buffers inserted: [llength $buffers] ([join $buffers {, }])"
 puts $summary "Nets routed again: [llength $rerouted] ([join $rerouted {, }])"
+puts $summary "Clock nets among them, over a new buffer: [llength $clock_nets] ([join $clock_nets {, }])"
 puts $summary "Router violations: $violations"
 puts $summary "DRC markers around the routed nets: $markers, none of them on a routed net"
 puts $summary "Run time: [expr {[clock seconds] - $start}] s"
