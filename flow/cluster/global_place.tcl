@@ -1,11 +1,5 @@
 source flow/cluster/load.tcl
 load_stage $::env(CLUSTER_BUILD)/scan.odb
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* ICG*}
-
-# PORT BUFFERS
-# Every switching port gets a buffer of its own, so that the block's ports see one known load and
-# drive, whatever the logic behind them (run C27 had 1,383 ports straight on logic)
-buffer_ports
 
 # GLOBAL PLACEMENT
 # The top's cells fill only a small part of the spine but gather under their pins in its middle.
