@@ -26,7 +26,7 @@ Views
    * - SDC
      - Constraints for each mode, ``func`` and ``shift``, written out by the timer with every helper evaluated, so that they source no other file
 
-Flat timing of the cluster (``make cluster-flat-final``) reads its netlists, SPEF and SDC from these views, so the views handed off are the ones that were timed. The cluster's LEF, as written by the router's abstract writer, blocks every layer over the block and shows the supplies only as small shapes at its edge. It serves for placement, not for the chip's power hook-up, which must follow the bump plan below.
+Flat timing of the cluster (``make cluster-flat-final``) reads its netlists, SPEF and SDC from these views, so the views handed off are the ones that were timed. The cluster's LEF blocks every layer over the block, M9 only between its supply straps, and gives the M9 straps as the VDD and VSS pins, where the bumps below land.
 
 The hand-off also carries the scan chain definitions (Scan chain files below), the IR maps for both modes and the register map, which is the AHB-Lite register table in the Interface specification.
 
