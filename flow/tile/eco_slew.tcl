@@ -342,110 +342,132 @@ puts "Nets over the new buffers: [llength $covering] ($covering), clock nets amo
 set rerouted [unrouted_nets $block]
 puts "Nets to route: [llength $rerouted] ($rerouted)"
 
-# FROZEN NETS
+# ROUTE
 # A first pass of the router over the tile's wires as read back stood at 2 million violations and
 # then crashed. Every net that keeps its wire is therefore written as FIXED, which the router never
 # moves, and is given back as ROUTED after the route. Only the nets to route keep their guides, so
 # that track assignment sees no other net.
-set kept_guides {}
-dict for {name ops} $wires {
-  set net [$block findNet $name]
-  if {[$net getWire] eq "NULL"} continue
-  if {[wire_ops $net] ne $ops} {
-    error "$name: its wire changed ahead of the route"
-  }
-  write_wire $net $ops FIXED
-  foreach guide [$net getGuides] {
-    lappend kept_guides [list [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]] \
-                           [$guide isConnectedToTerm] [$guide isJumper]]
-  }
-  $net clearGuides
-}
-
-# DETAILED ROUTE
-utl::teeStringBegin
-detailed_route -output_drc $reports/eco_slew_drc.rpt -verbose 1
-set messages [utl::teeStringEnd]
-
-# THAW
-set moved {}
-dict for {name ops} $wires {
-  set net [$block findNet $name]
-  if {$name in $rerouted} continue
-  set now [lmap op [wire_ops $net] {expr {[lindex $op 0] eq "path" ? [lreplace $op 2 2 ROUTED] : $op}}]
-  if {$now ne $ops} { lappend moved $name }
-  write_wire $net $ops ROUTED
-}
-foreach guide $kept_guides {
-  lassign $guide arguments to_term jumper
-  set restored [odb::dbGuide_create {*}$arguments]
-  $restored setIsConnectedToTerm $to_term
-  $restored setIsJumper $jumper
-}
-if {[llength $moved]} {
-  error "The router changed [llength $moved] frozen nets: [lrange $moved 0 19]"
-}
-
-# ROUTE CHECKS
-set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
-if {$violations eq ""} {
-  error "No violation count in the router's log"
-}
-set unrouted [unrouted_nets $block]
-if {[llength $unrouted]} {
-  error "[llength $unrouted] nets have no wire after the route: [lrange $unrouted 0 19]"
-}
-if {$violations > 0} {
-  write_db $build/eco_slew_failed.odb
-  error "The router left $violations violations"
-}
-
-# INDEPENDENT DRC
-# The router's own count missed the shorts above, so its checker runs again over the area of the
-# routed nets. Markers that name none of them were there before the ECO and are left to sign-off:
-# the checker finds 651 on the unchanged tile, whose full route reported none.
-set area_x1 ""
-foreach name $rerouted {
-  foreach iterm [[$block findNet $name] getITerms] {
-    set box [[$iterm getInst] getBBox]
-    if {$area_x1 eq ""} {
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] area_x1 area_y1 area_x2 area_y2
-    }
-    set area_x1 [expr {min($area_x1, [$box xMin])}]
-    set area_y1 [expr {min($area_y1, [$box yMin])}]
-    set area_x2 [expr {max($area_x2, [$box xMax])}]
-    set area_y2 [expr {max($area_y2, [$box yMax])}]
-  }
-}
+# The router's own count missed shorts on the first clean route, so its checker then runs again over
+# the area of the routed nets. Markers that name none of them were there before the ECO and are left
+# to sign-off: the checker finds 651 on the unchanged tile of run T11, whose full route reported
+# none. A routed net with a marker of its own (in run T12 one M2 notch of a new net, after a route
+# that reported none) loses its wire and is routed again, with the others now frozen too, up to
+# three rounds.
+set kept $wires
+set routing $rerouted
 set margin [ord::microns_to_dbu 1.0]
-drt::check_drc -box [list [expr {$area_x1 - $margin}] [expr {$area_y1 - $margin}] \
-                          [expr {$area_x2 + $margin}] [expr {$area_y2 + $margin}]] \
-  -output_file $reports/eco_slew_check_drc.rpt
-set file [open $reports/eco_slew_check_drc.rpt]
-set lines [split [string trim [read $file]] "\n"]
-close $file
-set markers 0
-set own_markers {}
-foreach line $lines {
-  set line [string trim $line]
-  if {$line eq ""} continue
-  if {[regexp {^violation type: (.+)$} $line -> type]} {
-    incr markers
-  } elseif {[regexp {^srcs:(.*)$} $line -> sources]} {
-    foreach source [split [string trim $sources] " "] {
-      set object [lindex [split [lindex [split $source :] end] /] 0]
-      if {$object in $rerouted || $object in $buffers} {
-        lappend own_markers "$type ($sources)"
-        break
-      }
+for {set round 1} {1} {incr round} {
+  set kept_guides {}
+  dict for {name ops} $kept {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} continue
+    if {[wire_ops $net] ne $ops} {
+      error "$name: its wire changed ahead of the route"
     }
-  } elseif {![regexp {^bbox = } $line]} {
-    error "Unparsed line in the DRC report: $line"
+    write_wire $net $ops FIXED
+    foreach guide [$net getGuides] {
+      lappend kept_guides [list [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]] \
+                             [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    $net clearGuides
   }
-}
-if {[llength $own_markers]} {
-  write_db $build/eco_slew_failed.odb
-  error "[llength $own_markers] DRC markers on the routed nets: [lrange $own_markers 0 9]"
+
+  utl::teeStringBegin
+  detailed_route -output_drc $reports/eco_slew_drc.rpt -verbose 1
+  set messages [utl::teeStringEnd]
+
+  # THAW
+  set moved {}
+  dict for {name ops} $kept {
+    set net [$block findNet $name]
+    if {$name in $routing || [$net getWire] eq "NULL"} continue
+    set now [lmap op [wire_ops $net] {expr {[lindex $op 0] eq "path" ? [lreplace $op 2 2 ROUTED] : $op}}]
+    if {$now ne $ops} { lappend moved $name }
+    write_wire $net $ops ROUTED
+  }
+  foreach guide $kept_guides {
+    lassign $guide arguments to_term jumper
+    set restored [odb::dbGuide_create {*}$arguments]
+    $restored setIsConnectedToTerm $to_term
+    $restored setIsJumper $jumper
+  }
+  if {[llength $moved]} {
+    error "The router changed [llength $moved] frozen nets: [lrange $moved 0 19]"
+  }
+
+  # ROUTE CHECKS
+  set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
+  if {$violations eq ""} {
+    error "No violation count in the router's log"
+  }
+  set unrouted [unrouted_nets $block]
+  if {[llength $unrouted]} {
+    error "[llength $unrouted] nets have no wire after the route: [lrange $unrouted 0 19]"
+  }
+  if {$violations > 0} {
+    write_db $build/eco_slew_failed.odb
+    error "The router left $violations violations"
+  }
+
+  # INDEPENDENT DRC
+  set area_x1 ""
+  foreach name $routing {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set box [[$iterm getInst] getBBox]
+      if {$area_x1 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] area_x1 area_y1 area_x2 area_y2
+      }
+      set area_x1 [expr {min($area_x1, [$box xMin])}]
+      set area_y1 [expr {min($area_y1, [$box yMin])}]
+      set area_x2 [expr {max($area_x2, [$box xMax])}]
+      set area_y2 [expr {max($area_y2, [$box yMax])}]
+    }
+  }
+  drt::check_drc -box [list [expr {$area_x1 - $margin}] [expr {$area_y1 - $margin}] \
+                            [expr {$area_x2 + $margin}] [expr {$area_y2 + $margin}]] \
+    -output_file $reports/eco_slew_check_drc.rpt
+  set file [open $reports/eco_slew_check_drc.rpt]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+  set markers 0
+  set own_markers {}
+  set offenders {}
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq ""} continue
+    if {[regexp {^violation type: (.+)$} $line -> type]} {
+      incr markers
+    } elseif {[regexp {^srcs:(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources] " "] {
+        set object [lindex [split [lindex [split $source :] end] /] 0]
+        if {$object in $rerouted || $object in $buffers} {
+          lappend own_markers "$type ($sources)"
+          foreach other [split [string trim $sources] " "] {
+            set other [lindex [split [lindex [split $other :] end] /] 0]
+            if {$other in $rerouted && $other ni $offenders} { lappend offenders $other }
+          }
+          break
+        }
+      }
+    } elseif {![regexp {^bbox = } $line]} {
+      error "Unparsed line in the DRC report: $line"
+    }
+  }
+  puts "Route round $round: [llength $routing] nets, $violations router violations, [llength $own_markers] markers of their own"
+  if {![llength $own_markers]} break
+  if {$round == 3 || ![llength $offenders]} {
+    write_db $build/eco_slew_failed.odb
+    error "[llength $own_markers] DRC markers on the routed nets: [lrange $own_markers 0 9]"
+  }
+
+  # The routed nets without markers are kept from here, and the others lose their wires
+  foreach name $routing {
+    if {$name ni $offenders} { dict set kept $name [wire_ops [$block findNet $name]] }
+  }
+  foreach name $offenders {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  set routing $offenders
 }
 
 # Written before extraction, which rewrites the wires
@@ -459,7 +481,7 @@ puts $summary "Buffers inserted: [llength $buffers] ([join $buffers {, }])"
 puts $summary "Nets routed again: [llength $rerouted] ([join $rerouted {, }])"
 puts $summary "Clock nets among them, over a new buffer: [llength $clock_nets] ([join $clock_nets {, }])"
 puts $summary "Router violations: $violations"
-puts $summary "DRC markers around the routed nets: $markers, none of them on a routed net"
+puts $summary "DRC markers around the routed nets: $markers, none of them on a routed net, after $round route rounds"
 puts $summary "Run time: [expr {[clock seconds] - $start}] s"
 close $summary
 puts [exec cat $reports/eco_slew.txt]
