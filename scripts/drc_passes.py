@@ -27,7 +27,7 @@ def passes(log):
             if count:
                 current["count"] = int(count.group(1))
             elapsed = re.search(r"DRT-0267\] cpu time = [\d:]+, elapsed time = (\d+):(\d+):(\d+)", line)
-            if elapsed:
+            if elapsed and current["time"] is None:
                 hours, minutes, seconds = (int(value) for value in elapsed.groups())
                 current["time"] = hours * 3600 + minutes * 60 + seconds
     if not rows:
