@@ -138,3 +138,29 @@ Figures after the global route's repair, SS and FF, func mode::
 R1 (a larger region, kept through detailed placement) pushed the issue flops away and was stopped at -95 ps; R5 tried a tree option that this OpenROAD no longer has; R8 added a setup repair after detailed placement and left the global route at -11.8 ps, so it was dropped. Run-to-run placement moves these figures by about 10 ps: R7 changed only two budgets and its result pins moved 12.2 ps against R6. Nothing here was routed in detail or signed off, and skew on the global route's wires is still over 30 ps: the wide dispatch and issue clock-gate branches (about 80 flops each across the tile's width) spread by 10 to 16 ps inside themselves. A registered request bit per entry would take a logic level and a fanout tree off the grant leg (estimated 25 to 45 ps, not measured); it is an RTL change and was not made.
 
 ``make build/rs_tile/stamps/global_route.stamp`` at the merge (commit c4df353, run T12, from synthesis in this checkout's build) gave R7's figures exactly: tree skew 24.9 ps at SS and 14.1 ps at FF, and after the global route's repair setup -5.1 ps (wake -0.7, grant +1.8, result -5.1 ps), hold +7.5 ps, no overflow, 364,235 um of wire. Its detailed route was not started, since it would not end in the session.
+
+Run T12: the merged flow routed
+-------------------------------
+
+``make build/rs_tile/stamps/detail_route.stamp`` from T12's global route (commit fb232e3, eight threads) ended with no router violation after ten passes in 1 h 42 min (T10: 20 passes in 3 h 21 min), 306,064 um of wire. Markers after each pass, with the kinds that led (``scripts/drc_passes.py`` on the route's log and its per-pass reports)::
+
+    pass kind            markers  seconds  most markers
+       0 optimization      22138      788
+       1 optimization       7394     1146  Lef58EolKeepOut M2 2277, Lef58EolKeepOut M4 856, Metal Spacing M3 759, Lef58EolKeepOut M3 579
+       2 optimization       6770     1103  Lef58EolKeepOut M2 2058, Lef58EolKeepOut M4 744, Metal Spacing M3 722, Short M2 507
+       3 optimization        444      680  Lef58EolKeepOut M2 132, Metal Spacing M3 49, Lef58EolKeepOut M4 33, Short M2 33
+       4 optimization         57      320  Short M2 11, Lef58EolKeepOut M4 9, Metal Spacing M3 8, Lef58EolKeepOut M3 6
+       5 guides tiles         32      263  Lef58EolKeepOut M2 6, Short M2 5, Metal Spacing M3 4, Metal Spacing M2 3
+       6 guides tiles         31      179  Short M2 4, Metal Spacing M3 4, Short M3 3, Lef58EolKeepOut M3 3
+       7 guides tiles         23      201  Metal Spacing M3 4, Short M2 3, Lef58EolKeepOut M3 3, Lef58EolKeepOut M4 3
+       8 guides tiles         23      187  Metal Spacing M3 4, Short M2 3, Lef58EolKeepOut M3 3, Lef58EolKeepOut M4 3
+       9 stubborn tiles        0     1134
+
+Half of the time went to the first three passes, and there the end-of-line keep-outs on M2 and M4 led, beside the cells' pins; the last 23 markers took two passes of their own.
+
+The extraction of the routed tile read much worse setup than the global route's estimate had: -55.8 ps at SS before any repair (an operand value flop), against -5.1 ps after the global route's repair. The global route had put 12.5 ps of slack on the worst wake path, whose BUFx12f stage across the tile (place5523 to place5516) took 67.3 ps on the estimate and 91.0 ps on the extracted wire. Over all 28,683 nets the extracted wire capacitance is 9% above the estimate; nets of about 10 fF carry 16% more, while the shortest carry half of it. The threshold swaps of the repair stage (143 cells, every wire kept) took setup to -14.5 ps (32 endpoints, -95.9 ps in all), hold +4.2 ps at FF, 32 pins over the slew limit on five nets (worst 379 ps)::
+
+    before repair: setup at SS worst -55.8 ps, total -1838.9 ps; hold at FF worst 4.2 ps; 31 slew violations
+    after the swaps: setup at SS worst -14.5 ps, total -95.9 ps; hold at FF worst 4.2 ps; 31 slew violations
+
+The worst paths are now the wake pins to the ready flops (-14.5 ps) and the ready flops to grant_tag (-3.7 ps). The ready flops are clocked 46 ps before the mean arrival that both budgets count from, so moving their clock trades one leg for the other, and the two legs together miss by 18 ps. Upsizing alone on the worst paths (a probe of the slew stage with ``repair_timing -sequence sizeup``) found one cell to change.
