@@ -486,5 +486,53 @@ Every run that reached a stage and decided something is listed here, in order. T
      - 26,819
      - 3,675.3 (hold buffers 7.03%)
      - ``cluster_route.rst``
+   * - T12
+     - tile, the same run from its global route
+     - fb232e3 (route), 418f89f (slew stage)
+     - detailed route, 10 passes, no violation (1 h 42 min); threshold swaps on the routed wires
+     - -14.5 after the swaps (extracted; -55.8 before)
+     - -95.9
+     - +4.2 (extracted)
+     - 0
+     - 0
+     -
+     -
+     - ``tile_signoff.rst``
+   * - C28
+     - cluster, spine grid on M5 and M6, port buffers, clock branches, on T11's views
+     - 46944b7
+     - stopped in its global route for C29
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``cluster_route.rst``
+   * - C29
+     - cluster, C28 with the branch balance inside the top's groups
+     - f70b41c
+     - global route failed (overflow 96,879)
+     - -89.9 after hold repair
+     - -11,417.3
+     - +10.0
+     - 96,879
+     -
+     -
+     -
+     - ``cluster_route.rst``
+   * - C30
+     - cluster, C29 without the port buffers
+     - f924361
+     - global route with repair; its detailed route was killed in its second pass when the machine ran out of memory
+     - -25.5 after repair (global-route wires); +19.1 after hold repair
+     - -56.6
+     - -19.9
+     - 344 after repair
+     -
+     -
+     -
+     - ``cluster_route.rst``
 
-The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts, ``rs_tile_routed.png`` the routed tile of run T10 after its repair stage, drawn from its final DEF by ``flow/tile/image.py``, and ``rs_cluster_routed.png`` the routed top of run C27 with the tiles' abstracts, drawn by ``make cluster-picture``. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.
+The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts, ``rs_tile_routed.png`` the routed tile of run T10 after its repair stage, drawn from its final DEF by ``flow/tile/image.py``, and ``rs_cluster_routed.png`` the routed top of run C27 with the tiles' abstracts, drawn by ``make cluster-picture``, and ``rs_cluster_congestion.png`` and ``rs_cluster_density.png`` run C30's global-route usage on M3 to M7 and its placement density, drawn by ``make cluster-congestion-picture``. The IR maps ``ir_*.png`` are described in ``ir_maps.rst``. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.
