@@ -1,0 +1,293 @@
+source flow/cluster/load.tcl
+source flow/cluster/eco_common.tcl
+set_thread_count $::env(CLUSTER_ECO_THREADS)
+set ::clock_tree_built 1
+set build $::env(CLUSTER_BUILD)
+load_stage $build/detail_route.odb
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* ICG*}
+# scan_en is held low, as sign-off holds it in func mode. The flow leaves it free for the earlier
+# stages' buffering and hold repair, but here its paths to the tiles' scan_en pins sent the
+# scan-enable trees to the router (1,570 markers after the first pass over 39 nets on C27).
+set_case_analysis 0 [get_ports scan_en]
+set block [ord::get_db_block]
+set reports $build/reports
+set start [clock seconds]
+set moves $::env(CLUSTER_ECO_MOVES)
+if {$moves ni {swaps all}} {
+  error "CLUSTER_ECO_MOVES is $moves, not swaps or all"
+}
+
+# TILE VIEWS
+# The tile's Liberty comes from the environment and may be newer than the routed top, but its
+# pins must still be those of the abstract that the top was routed with. Liberty also lists each
+# bus by its own name, and the supplies.
+set tile_pins {}
+set tile_supplies {}
+foreach mterm [[[ord::get_db] findMaster rs_tile] getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    lappend tile_supplies [$mterm getName]
+  } else {
+    lappend tile_pins [$mterm getName]
+  }
+}
+foreach library [get_libs *] {
+  set cell [get_lib_cells -quiet [get_name $library]/rs_tile]
+  if {$cell eq ""} continue
+  set lib_pins [lmap pin [get_lib_pins -of_objects $cell] {get_name $pin}]
+  foreach pin $tile_pins {
+    if {$pin ni $lib_pins} {
+      error "rs_tile/$pin of the routed abstract is missing from [get_name $library]"
+    }
+  }
+  foreach pin $lib_pins {
+    if {$pin ni $tile_pins && $pin ni $tile_supplies && [lsearch -glob $tile_pins "$pin\\\[*"] < 0} {
+      error "rs_tile/$pin of [get_name $library] is not on the routed abstract"
+    }
+  }
+}
+
+# WIRE RECORDS
+# Extraction rewrites every routed wire, and the incremental global router drops the wires of
+# every net on a changed cell, threshold swaps included. Both are undone from a record of each
+# wire, its guides and the marks that extraction sets.
+set wires [dict create]
+set guides [dict create]
+set net_marks [dict create]
+foreach net [$block getNets] {
+  dict set net_marks [$net getName] [list [$net isWireOrdered] [$net isRCgraph] [$net isDisconnected] \
+                                          [$net isRCDisconnected] [$net isExtracted]]
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set ops [wire_ops $net]
+  foreach op $ops {
+    if {[lindex $op 0] eq "path" && [lindex $op 2] ne "ROUTED"} {
+      error "[$net getName]: a [lindex $op 2] wire, where the router writes ROUTED"
+    }
+  }
+  dict set wires [$net getName] $ops
+  dict set guides [$net getName] [guide_records $net]
+}
+set corner_count [$block getCornerCount]
+
+# ROUTED PARASITICS
+extracted_parasitics $build/eco_before.spef
+set_propagated_clock [all_clocks]
+file delete $reports/eco.txt
+figures "before"
+
+# EXTRACTION UNDONE
+# OpenSTA keeps the parasitics that it has read. The database gets its wires and marks back and
+# loses the extraction's segments, as in the tile's scan-enable stage.
+dict for {name ops} $wires {
+  write_wire [$block findNet $name] $ops ROUTED
+}
+foreach net [$block getNets] {
+  $net destroyParasitics
+  lassign [dict get $net_marks [$net getName]] ordered graph disconnected rc_disconnected extracted
+  $net setWireOrdered $ordered
+  $net setRCgraph $graph
+  $net setDisconnected $disconnected
+  $net setRCDisconnected $rc_disconnected
+  $net setExtracted $extracted
+}
+$block setCornerCount $corner_count
+if {[llength [$block getRSegs]] || [llength [$block getCapNodes]] || [llength [$block getCCSegs]]} {
+  error "Extracted parasitics remain in the database"
+}
+
+# STATE BEFORE REPAIR
+proc net_terminals {net} {
+  set terminals [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  lappend terminals {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+  return [lsort $terminals]
+}
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+}
+set terminals [dict create]
+foreach net [$block getNets] {
+  dict set terminals [$net getName] [net_terminals $net]
+}
+
+# REPAIR
+# Changed nets are estimated from placement, and every other net keeps its extracted wire. The
+# global router's callbacks follow every change and crash (signal 11 in addDirtyNet) unless its
+# incremental mode is open. After a repair the parasitics source is left on global routes, whose
+# trees miss pins of some nets (RSZ-0074 in the next repair), so it is set again each time.
+global_route -start_incremental -allow_congestion
+set setup_margin 10
+
+# Threshold swaps keep every wire, so they go first. Hold cells keep their delay: without the
+# hold on them the swaps also turned four HB4xp67 into BUFx4, a new cell whose ten nets then had
+# to be routed again.
+set_dont_touch [get_cells hold*]
+est::set_parasitics_src placement
+repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+figures "after threshold swaps"
+
+# SLEW, CAPACITANCE AND HOLD
+# Not repaired here, since the router cannot route the nets that those repairs change among the
+# frozen wires. On C27 repair_design buffered 221 nets and resized 138 cells, nearly all on the
+# spine's long nets, and with the setup and hold repair 986 nets were to be routed again, 129 of
+# them over 160 um long: the router's first pass stood at 13,302 markers and 17.8 GB at 60% and
+# was stopped. Hold repair alone added 84 buffers, and the 230 nets of setup and hold repair
+# still had 147 markers after 11 passes (2,383, 881, 501, 292, 247, 219, 175, 165, 159, 148).
+
+# SETUP
+# With CLUSTER_ECO_MOVES = all, sizing, buffering, pin swaps and cloning follow the swaps, and the
+# nets that they change are routed again. On C27 that resized five cells and sent 18 nets to the
+# router, which left no marker after six passes, but setup went from -1.8 ps after the swaps to
+# -44.4 ps on the new wires. The default, swaps, stops here and routes nothing.
+if {$moves eq "all"} {
+  est::set_parasitics_src placement
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  figures "after repair, changed nets estimated"
+}
+unset_dont_touch [get_cells hold*]
+
+# LEGALIZE
+# Unchanged and swapped cells are held, so that only new and resized cells move.
+proc threshold_swap {old new} {
+  expr {[regsub {_ASAP7_75t_(L|R|SL)$} [$old getName] {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} [$new getName] {}]
+        && [$old getWidth] == [$new getWidth]}
+}
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[threshold_swap [lindex [dict get $cells $name] 0] [$inst getMaster]]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+detailed_placement
+check_placement -verbose
+foreach inst $held { $inst setPlacementStatus PLACED }
+global_connect
+global_route -end_incremental -allow_congestion
+
+# CHANGED CELLS
+# A threshold swap keeps the outline and pins, so its wires stay. Any other change of master, a
+# move or a new cell takes its nets to the router.
+set swaps 0
+set changed {}
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} {
+    lappend changed $inst
+    incr added
+    continue
+  }
+  lassign [dict get $cells $name] master location orient
+  set swap [threshold_swap $master [$inst getMaster]]
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    if {$swap} {
+      error "Legalization moved $name, which was held"
+    }
+    lappend changed $inst
+  } elseif {$master ne [$inst getMaster]} {
+    if {$swap} {
+      incr swaps
+    } else {
+      lappend changed $inst
+    }
+  }
+}
+set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
+
+# NETS TO ROUTE
+# New nets, nets whose pins changed and nets on moved or resized cells
+set reroute [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $terminals $name] || [dict get $terminals $name] ne [net_terminals $net]} {
+    dict set reroute $name 1
+  }
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set reroute [$net getName] 1
+    }
+  }
+}
+
+# NETS OVER CHANGED CELLS
+# Pin access for a new or moved cell does not see the wires above it. In the tile's scan-enable
+# stage new nets were shorted to frozen M2 wires that crossed a new buffer. Here the frozen wires
+# are special shapes that the router checks against, so only a net with M1 wire over a changed
+# cell (or within 30 nm, the M1 spacing and half width) is routed again. On C27, M1 and M2 within
+# 50 nm sent 1,815 more nets to the router, 78 of them clock nets, and M1 alone 254.
+set halo [ord::microns_to_dbu 0.03]
+set cell_areas [lmap inst $changed {
+  set box [$inst getBBox]
+  list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}]
+set covering 0
+dict for {name ops} $wires {
+  if {[dict exists $reroute $name] || [$block findNet $name] eq "NULL"} continue
+  set over 0
+  foreach box [wire_boxes $ops {M1}] {
+    lassign $box x1 y1 x2 y2
+    foreach area $cell_areas {
+      lassign $area area_x1 area_y1 area_x2 area_y2
+      if {$x2 >= $area_x1 && $x1 <= $area_x2 && $y2 >= $area_y1 && $y1 <= $area_y2} {
+        set over 1
+        break
+      }
+    }
+    if {$over} break
+  }
+  if {$over} {
+    dict set reroute $name 1
+    incr covering
+  }
+}
+
+# Every other net gets its recorded wire back, and the nets to route lose theirs.
+set restored 0
+dict for {name ops} $wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $reroute $name]} continue
+  if {[$net getWire] eq "NULL" || [wire_ops $net] ne $ops} {
+    write_wire $net $ops ROUTED
+    incr restored
+  }
+  restore_guides $net [dict get $guides $name]
+}
+set clock_nets {}
+dict for {name value} $reroute {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    dict unset reroute $name
+    continue
+  }
+  if {[llength [$net getGuides]] == 0} {
+    error "$name has no guides from the incremental global route"
+  }
+  if {[$net getSigType] eq "CLOCK"} { lappend clock_nets $name }
+}
+report_line "Cells: $added added, $removed removed, [llength $changed] new, moved or resized, $swaps threshold swaps"
+report_line "Nets to route: [dict size $reroute] ($covering over changed cells, [llength $clock_nets] clock nets); $restored wires put back after the incremental global route"
+
+# PIN ACCESS
+# Computed here for the new and resized cells while every net is still a plain net, and written
+# with the database. The route stage reads it back: the router's own pin access crashed on the
+# frozen database as it wrote the access points (free() in dbITerm::setAccessPoint), and a call
+# in the route's own session held 5 GB more through the route.
+if {[dict size $reroute]} {
+  pin_access
+}
+
+set file [open $build/eco_nets.txt w]
+puts $file "# Nets that the repair stage changed, written by flow/cluster/eco.tcl for eco_route.tcl"
+foreach name [lsort [dict keys $reroute]] { puts $file $name }
+close $file
+report_line "Run time of the repair: [expr {[clock seconds] - $start}] s"
+write_db $build/eco_repair.odb
+
