@@ -106,15 +106,42 @@ $(CLUSTER_STAMPS)/detail_route.stamp: $(CLUSTER_STAMPS)/global_route.stamp FORCE
 	  -s "CLUSTER_ROUTE_END_ITER=$(CLUSTER_ROUTE_END_ITER)" -o $(CLUSTER)/detail_route.odb \
 	  -- env CLUSTER_ROUTE_END_ITER=$(CLUSTER_ROUTE_END_ITER) $(CLUSTER_OPENROAD) flow/cluster/detail_route.tcl
 
+# ECO
+# Repair on the routed wires in one session, and a route of only the changed nets in the next,
+# with the router's checker over the die before and after, each time in a session of its own.
+# CLUSTER_ECO_MOVES = swaps repairs setup by threshold swaps, which keep every wire; all adds
+# sizing and buffering and routes the nets that they change (flow/cluster/eco.tcl says why swaps
+# is the default). The stage times the top against the tile views in CLUSTER_ECO_TILE_VIEWS, so
+# newer tile views are repaired against without routing the top again, as long as
+# CLUSTER_TILE_VIEWS still names the views that the earlier stages were built with.
+CLUSTER_ECO_THREADS ?= 8
+CLUSTER_ECO_MOVES ?= swaps
+CLUSTER_ECO_ROUTE_END_ITER ?= 10
+CLUSTER_ECO_TILE_VIEWS ?= $(CLUSTER_TILE_VIEWS)
+CLUSTER_ECO_LIBS := $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_SS.lib $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_FF.lib
+CLUSTER_ECO_ENV := env CLUSTER_ECO_THREADS=$(CLUSTER_ECO_THREADS) CLUSTER_ECO_MOVES=$(CLUSTER_ECO_MOVES) \
+                   CLUSTER_ECO_ROUTE_END_ITER=$(CLUSTER_ECO_ROUTE_END_ITER) \
+                   CLUSTER_TILE_LIB=$(word 1,$(CLUSTER_ECO_LIBS)) CLUSTER_TILE_LIB_FF=$(word 2,$(CLUSTER_ECO_LIBS))
+$(CLUSTER_STAMPS)/eco.stamp: $(CLUSTER_STAMPS)/detail_route.stamp FORCE
+	@$(CLUSTER_STAGE) $@ -i $< -i flow/cluster/eco.tcl -i flow/cluster/eco_route.tcl -i flow/cluster/eco_common.tcl \
+	  -i flow/cluster/eco_frozen_route.tcl -i flow/cluster/eco_markers.tcl $(CLUSTER_COMMON) $(addprefix -i ,$(CLUSTER_ECO_LIBS)) \
+	  -s "CLUSTER_ECO_MOVES=$(CLUSTER_ECO_MOVES)" -s "CLUSTER_ECO_ROUTE_END_ITER=$(CLUSTER_ECO_ROUTE_END_ITER)" \
+	  -o $(CLUSTER)/eco.odb -o $(CLUSTER)/reports/eco.txt \
+	  -- sh -c "$(CLUSTER_ECO_ENV) CLUSTER_ECO_MARKERS=before $(CLUSTER_OPENROAD) flow/cluster/eco_markers.tcl && \
+	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco.tcl && \
+	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_route.tcl && \
+	            $(CLUSTER_ECO_ENV) CLUSTER_ECO_MARKERS=after $(CLUSTER_OPENROAD) flow/cluster/eco_markers.tcl"
+
 # Fill, then the final database, DEF, netlist and parasitics
-$(CLUSTER_STAMPS)/fill.stamp: $(CLUSTER_STAMPS)/detail_route.stamp FORCE
-	@$(CLUSTER_STAGE) $@ -i $< -i flow/common/fill.tcl $(CLUSTER_COMMON) \
+$(CLUSTER_STAMPS)/fill.stamp: $(CLUSTER_STAMPS)/eco.stamp FORCE
+	@$(CLUSTER_STAGE) $@ -i $< -i flow/common/fill.tcl $(CLUSTER_COMMON) $(addprefix -i ,$(CLUSTER_ECO_LIBS)) \
 	  -o $(CLUSTER)/final.odb -o $(CLUSTER)/final.def -o $(CLUSTER)/final.v -o $(CLUSTER)/final.spef \
-	  -- env FLOW_LEVEL=cluster FLOW_BUILD=$(CLUSTER) $(CLUSTER_OPENROAD) flow/common/fill.tcl
+	  -- $(CLUSTER_ECO_ENV) FLOW_LEVEL=cluster FLOW_BUILD=$(CLUSTER) FLOW_FILL_FROM=eco $(CLUSTER_OPENROAD) flow/common/fill.tcl
 
 .PHONY: cluster-route
 cluster-route: $(CLUSTER_STAMPS)/fill.stamp
-	@cat $(CLUSTER)/reports/global_route.txt $(CLUSTER)/reports/detail_route.txt $(CLUSTER)/reports/final_func.txt
+	@cat $(CLUSTER)/reports/global_route.txt $(CLUSTER)/reports/detail_route.txt $(CLUSTER)/reports/eco.txt \
+	  $(CLUSTER)/reports/final_func.txt
 
 # GDS
 # Streamed by KLayout from the final DEF, with the kit's cell layouts and the tile's own GDS
