@@ -164,3 +164,12 @@ The extraction of the routed tile read much worse setup than the global route's 
     after the swaps: setup at SS worst -14.5 ps, total -95.9 ps; hold at FF worst 4.2 ps; 31 slew violations
 
 The worst paths are now the wake pins to the ready flops (-14.5 ps) and the ready flops to grant_tag (-3.7 ps). The ready flops are clocked 46 ps before the mean arrival that both budgets count from, so moving their clock trades one leg for the other, and the two legs together miss by 18 ps. Upsizing alone on the worst paths (a probe of the slew stage with ``repair_timing -sequence sizeup``) found one cell to change.
+
+The slew stage, now for every net over the limit (commits cf7eb7b to 418f89f), split T12's five nets: two scan flop outputs whose scan branch went to a BUFx4f beside the flop, three functional nets halved at a buffer. With the 30 nets over the new buffers it routed 36 nets among the frozen rest. The router reported no violation after each round, but its checker then found an 8 x 18 nm M2 notch on one new net (net4296, at 81.28, 3.96 um), came back in place after that net was routed again alone, and is listed for sign-off's DRC to judge (the checker finds about 110 other markers around the routed nets, on unchanged nets, as on T11's tile whose sign-off DRC passed). The first try of this stage stopped on a clock leaf net over a new buffer, the second on the notch; the third passed in 5,631 s::
+
+    before: setup at SS worst -14.5 ps, total -95.9 ps; hold at FF worst 4.2 ps, total 0.0 ps
+    before: 32 pins over 320 ps, worst 379.0 ps
+    after: setup at SS worst -14.5 ps, total -96.2 ps; hold at FF worst 4.3 ps, total 0.0 ps
+    after: 0 pins over 320 ps, worst 0.0 ps
+
+Each route round spends most of its time in the router's passes over the whole tile; the one-net round took 32 minutes.
