@@ -1,7 +1,7 @@
 source flow/$::env(FLOW_LEVEL)/load.tcl
 set build $::env(FLOW_BUILD)
 set ::clock_tree_built 1
-# The tile's repair stage follows its detailed route; the cluster fills its detailed route
+# Each level fills the database of its last repair stage on the routed wires, which FLOW_FILL_FROM names
 set from [expr {[info exists ::env(FLOW_FILL_FROM)] ? $::env(FLOW_FILL_FROM) : "detail_route"}]
 load_stage $build/$from.odb
 set block [ord::get_db_block]
