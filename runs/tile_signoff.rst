@@ -173,3 +173,16 @@ The slew stage, now for every net over the limit (commits cf7eb7b to 418f89f), s
     after: 0 pins over 320 ps, worst 0.0 ps
 
 Each route round spends most of its time in the router's passes over the whole tile; the one-net round took 32 minutes.
+
+Fill, GDS and the views followed, and ``signoff run signoff/rs_tile.toml --record`` on T12 (both modes, SS, TT and FF; 17 minutes, eight jobs)::
+
+    PASS  lock, placement, size, structure, grid, design, parasitics, corners, lvs, equiv, rtl,
+          crossings, coverage, routing, bench, exceptions, clocks, constrained, sdc, gatesim,
+          drc, mutants, power (7.32 mW), ir, goals
+    FAIL  electrical   13 of 14 items passed
+          fail pending/*: nothing fails under the pending row rs_tile:electrical: remove the row
+    OPEN  slack        28 of 30 items passed
+          fail output_setup/func/SS: -0.012809 ns, entry[0].u_entry.u_src1.ready$_SDFF_PN0_/QN to grant_tag[2]; 3 of 186 endpoints miss
+          fail setup/func/SS: -0.005308 ns, wake_tag[4] to entry[7].u_entry.u_src1.ready$_SDFF_PN0_/D; 5 of 5266 endpoints miss
+
+Every electrical item passes: the slew misses are gone, and the check asks for the pending row to be removed. With the row removed and the slack row given T12's figures, the same run again (17 minutes, ``--record``) reads ``SIGNOFF OPEN rs_tile (not signed off): 26 passed; open: slack``. DRC passes with the M2 notch that the router's checker had flagged. The slack items stand at -12.8 ps (grant outputs) and -5.3 ps (wake pins), against T11's -36.5 and -40.0 ps, and sign-off weighs the two legs the other way round from the flow's timing (-3.7 and -14.5 ps). Hold is +4.4 ps at worst. Our own checks on T12's final tile: the floorplan check passes (logic 57.9% of the core, chains of 651, 651, 652 and 651 flops), the scan shift simulation passes (0 mismatches), and the layout figures pass on hold buffers (3.23%), SLVT (24.79%), utilization (57.86%) and insertion delay, and miss on clock skew: 38.4 ps at SS in func (33.3 ps on shift_clk_a), 23.4 ps at FF, against 30.

@@ -4,7 +4,7 @@ Nowata-RS is the integer scheduler of one core: a data-capture reservation-stati
 
 ![Routed top, run C27, with the tiles' abstracts](runs/rs_cluster_routed.png)
 
-**Status: not signed off.** Closure of both levels is open. The tile's merged flow (run T12, commit fb232e3) is now routed: its detailed route ended clean after ten passes in 1 h 42 min, and threshold swaps on the routed wires took setup from -55.8 to -14.5 ps at SS (wake pins to the ready flops; the grant outputs read -3.7 ps), against -40.0 ps in T11, the tile of record, which reads SIGNOFF OPEN (`runs/tile_signoff.rst`). T12's slew stage, fill, GDS, views and `signoff` run were in progress at this commit. The top of record is still run C27 (commit 06f447b, on T11's views), which reads SIGNOFF FAIL with 19 checks passing. Runs C28 to C30 put the fixes for five of its failing causes into the flow before the detailed route: a spine grid whose rails stop at M5 (the cause of C27's 25,809 V6 markers), own clock branches for the issue_disable synchronizers and the phase counter, a balance of the branches inside each of the top's clock groups (26 to 29 ps of skew in top_0 to top_2, where C27 had 53 to 69), the tile master's M6 obstructions back for the detailed route, and the shift-mode cut of the scan flops' D pins, with which `signoff`'s exceptions and sdc checks pass. C30's global route matches C27's (344 overflows, -25.5 ps), but its detailed route was killed when the machine ran out of memory, so none of these has reached a routed top yet (`runs/cluster_route.rst`). Flat timing of the final levels (C27 with T11) reads the grant loop at -32.7 ps. Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
+**Status: not signed off.** Closure of both levels is open. The tile of record is now run T12 (the merged flow, routed at commit fb232e3 with its slew stage at 418f89f): its detailed route ended clean after ten passes in 1 h 42 min, threshold swaps and the slew stage repaired the routed wires, and `signoff` reads SIGNOFF OPEN with 26 checks passing and slack alone open, at -12.8 ps at the grant outputs and -5.3 ps at the wake pins (T11: -36.5 and -40.0 ps, and 111 slew misses, now none; `runs/tile_signoff.rst`). The top of record is still run C27 (commit 06f447b, on T11's views), which reads SIGNOFF FAIL with 19 checks passing. Runs C28 to C30 put the fixes for five of its failing causes into the flow before the detailed route: a spine grid whose rails stop at M5 (the cause of C27's 25,809 V6 markers), own clock branches for the issue_disable synchronizers and the phase counter, a balance of the branches inside each of the top's clock groups (26 to 29 ps of skew in top_0 to top_2, where C27 had 53 to 69), the tile master's M6 obstructions back for the detailed route, and the shift-mode cut of the scan flops' D pins, with which `signoff`'s exceptions and sdc checks pass. C30's global route matches C27's (344 overflows, -25.5 ps), but its detailed route was killed when the machine ran out of memory, so none of these has reached a routed top yet (`runs/cluster_route.rst`). Flat timing of the final levels (C27 with T11) reads the grant loop at -32.7 ps. Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
 
 RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). The outlines are 107.568 x 65.610 um for the tile and 460.080 x 171.180 um for the cluster, within the specification's die-area goals. The placed cluster with its chains is in `runs/rs_cluster_placed.png` (run C9), and the global-route congestion by layer and the placement density of run C30 in `runs/rs_cluster_congestion.png` and `runs/rs_cluster_density.png`.
 
@@ -12,19 +12,20 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS, tile | 0 ps | -40.0 ps in `signoff` on the tile of record (wake pins; grant outputs -36.5 ps). T12 after threshold swaps on its routed wires, in the flow: -14.5 ps at the wake pins, -3.7 ps at the grant outputs | T11, T12 |
+| Setup, func, SS, tile | 0 ps | -12.8 ps at the grant outputs (3 endpoints) and -5.3 ps at the wake pins (5 endpoints) in `signoff` on the routed tile; T11 read -36.5 and -40.0 ps | T12 |
+| Slew, capacitance, tile | Liberty limits | every pin within its limits in `signoff` (T11: 111 pins over 0.32 ns) | T12 |
 | Setup, func, SS, top alone | 0 ps | -134.4 ps in `signoff` on the routed top (512 endpoints, tile pins in one column of the spine; -182.9 ps in shift); -25.5 ps after C30's global route | C27, C30 |
 | Grant loop, flat, SS | 0 ps | -32.7 ps on both final levels with their extraction (7 of 64 tile pairs miss, between the end tiles) | C27 with T11 |
 | Issue path, flat, SS | 0 ps | +402.7 ps on both final levels (+429.6 ps read from the hand-off views); hold at FF +29.5 ps | C27 with T11 |
-| Hold, FF, both modes | 0 ps | tile +5.6 ps in `signoff` (T11), +4.2 ps on T12's routed wires; top -2.1 ps in func at FF (4 endpoints) in `signoff`; the shift-mode misses at the scan flops' D pins (-200 ps) are cut by a constraint with its reason since commit 46944b7 | T11, T12, C27 |
-| Routing overflow and DRC | 0 | tile: no overflow and no router violation (T10, T12), `signoff` drc and routing pass (T11); top: 344 overflows after C30's global route (C27: 328), 107 router markers after C27's 21 passes, and in C27's `signoff` drc 25,809 V6 markers in the spine grid's stacks, which the new grid no longer has | T11, T12, C27, C30 |
+| Hold, FF, both modes | 0 ps | tile +4.4 ps in `signoff`; top -2.1 ps in func at FF (4 endpoints) in `signoff`; the shift-mode misses at the scan flops' D pins (-200 ps) are cut by a constraint with its reason since commit 46944b7 | T11, T12, C27 |
+| Routing overflow and DRC | 0 | tile: no overflow and no router violation, `signoff` drc, lvs and routing pass; top: 344 overflows after C30's global route (C27: 328), 107 router markers after C27's 21 passes, and in C27's `signoff` drc 25,809 V6 markers in the spine grid's stacks, which the new grid no longer has | T11, T12, C27, C30 |
 | Static IR drop, func, 1.25 x peak | 3% per rail (tile 0.5%, top 1.9% at the peak) | both levels pass `signoff` ir; our IR maps with tile and top added at each cell: 2.19% on VDD and 2.22% on VSS (`runs/ir_maps.rst`) | T10, C27 with T11 |
 | Static IR drop, shift at 200 MHz | 3% | 1.05% on VDD and 1.06% on VSS on the extracted final layouts (0.938% and 0.949% with placement parasitics) | C27 with T11 |
 | Scan flops on one shift phase | 27% at most | 25.0% on each phase, 22,818 scan flops; chain files agree chain by chain with the shift simulation | C27 with T11 |
 | Scan chains within 10% | 10% | 712 to 714 flops in all 32 chains (0.3%) | C27 with T11 |
-| Hold buffers | under 8% of cell area | tile 2.99%; top 7.03% at C27 (2,550); C30's hold stage leaves 1,507 (C27's flow: 2,018) | T11, C27, C30 |
-| SLVT share | 35% of instances at most | tile 29.4%; top 0.41% | T10, C27 |
-| Tile clock trees | skew within the plan's 30 ps | 35.4 ps at SS on the final tile (a miss; 31.3 and 34.3 ps on the shift clocks), 268.8 ps insertion at most; 24.9 ps after T12's tree | T11, T12 |
+| Hold buffers | under 8% of cell area | tile 3.23%; top 7.03% at C27 (2,550); C30's hold stage leaves 1,507 (C27's flow: 2,018) | T11, C27, C30 |
+| SLVT share | 35% of instances at most | tile 24.79%; top 0.41% | T12, C27 |
+| Tile clock trees | skew within the plan's 30 ps | 38.4 ps at SS in func on the final tile (a miss; 33.3 ps on shift_clk_a), 23.4 ps at FF; 24.9 ps after the tree stage on placement wires | T12 |
 | Top clock groups | skew within 30 ps in each group | on C27's routed top 70.9, 64.5, 98.4 and 64.4 ps in top_0 to top_3 at SS (a miss); after C30's tree 26, 27, 29 and 46 ps; `signoff` port skew 118.1 ps at the synchronizers (C27), which now have their own branches | C27, C30 |
 | Dispatch rate | 6.0 a cycle | 6.000 | workload run |
 | Issue rate | 8.0 a cycle | 8.000 | workload run |
@@ -36,14 +37,14 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 
 - Specification, plan, integration notes (pins, budgets, supply, clocks, resets, scan protocol, crossings, power), register map with reset values and reads in core reset, design review and verification notes in `doc/`; RTL freeze declared with both outlines.
 - Full-size RTL of both levels, `ENTRIES` = 13; self-checking testbench and reference model (twelve runs pass, mutant bars met, 100% line and branch coverage), part of CI; constraints of both levels in func and shift.
-- Tile: the whole flow to GDS and views, with a repair of threshold swaps on the routed wires and a stage that splits every net over the slew limit on the routed database, a scan flop's scan branch by a buffer beside the flop, and routes only the changed nets again (T11's `signoff`: 24 checks pass). T12, the merged flow with the wake compare beside its pins and 20 ps of setup margin, is routed with no violation.
+- Tile: the whole flow to GDS and views (run T12): the wake compare beside its pins, 20 ps of setup margin ahead of routing, a clean detailed route, threshold swaps on the routed wires, and a stage that splits every net over the slew limit on the routed database (a scan flop's scan branch by a buffer beside the flop) and routes only the changed nets again; `signoff` passes every check but slack.
 - Top: routed to GDS once with a full `signoff` run in both modes (C27); since then the spine grid through M5 and M6 straps, the synchronizer and phase-counter clock branches, the branch balance inside each clock group, the tile master's M6 obstructions back for the detailed route, and the shift-mode D-pin constraint (C28 to C30, to the global route).
 - Hand-off: `make views` writes GDS, LEF (the cluster's with its M9 straps as supply pins), Liberty at SS, TT and FF (a session each), netlists, SPEF and standalone SDC of both levels, and flat timing reads them; `make scan-chains` writes the 32 chains as DEF SCANCHAINS and a table, with phase shares and lengths; `make ir-maps` draws the IR maps of both modes; `make cluster-congestion-picture` draws the top's congestion by layer.
 - Our own checks, each seen failing on its bad case: scan shift simulation through every chain, four-state reset run, layout figures (hold buffers, SLVT, utilization, skew within each clock group, insertion delay, clock slew), shift-mode IR, IR maps, scan chain definitions, views, floorplan targets (utilization of logic cells, chains traced through repeaters; passes on both final layouts of C27 and T11); flat timing of the final levels in each mode and corner. `make signoff` runs them after the command.
 
 ## Open work
 
-- Tile (T12): the slew stage, fill, GDS, views and a full `signoff` run; setup at the wake pins (-14.5 ps) and grant outputs (-3.7 ps) after the swaps, two legs of the grant loop that a clock shift only trades, for which upsizing found one cell; clock skew 35.4 ps in T11 against 30.
+- Tile (T12): setup at the grant outputs (-12.8 ps) and wake pins (-5.3 ps) in `signoff`, two legs of the grant loop that meet at the ready flops, so a clock shift there only trades one for the other, and upsizing on the routed wires found one cell; the routed wires read 25 to 60 ps worse than the global route's estimate, which the repairs ahead of routing do not see. Clock skew 38.4 ps at SS against 30.
 - Top: a detailed route of C30's flow on T12's views, with the machine to itself; then a scripted repair on the routed database (electrical, setup on the spine's long nets, hold), fill, GDS and `signoff`. Buffers at the top's ports need a placement of their own beside the pins (with them, run C29's placement spread along the spine and its global route overflowed 96,879 times). M4 and M6 are full across the middle of the spine, and the global route leaves 344 single-track overflows there.
 - The grant loop misses by 32.7 ps in flat timing of the final levels (C27 with T11); T12's tile legs and the top's trunks between the end tiles are next.
 - Three surviving cluster mutants, listed in `doc/verification.rst`.
