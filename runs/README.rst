@@ -534,5 +534,17 @@ Every run that reached a stage and decided something is listed here, in order. T
      -
      -
      - ``cluster_route.rst``
+   * - C31
+     - cluster, C30's flow on T12's views
+     - bf7c851
+     - global route with repair
+     - +8.2 after repair (global-route wires); +24.4 after hold repair
+     - 0.0
+     - -31.8
+     - 443 after repair
+     -
+     -
+     -
+     - ``cluster_route.rst``
 
 The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts, ``rs_tile_routed.png`` the routed tile of run T12 after its repair and slew stages, drawn from its final DEF by ``flow/tile/image.py``, and ``rs_cluster_routed.png`` the routed top of run C27 with the tiles' abstracts, drawn by ``make cluster-picture``, and ``rs_cluster_congestion.png`` and ``rs_cluster_density.png`` run C30's global-route usage on M3 to M7 and its placement density, drawn by ``make cluster-congestion-picture``. The IR maps ``ir_*.png`` are described in ``ir_maps.rst``. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.

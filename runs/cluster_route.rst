@@ -417,3 +417,18 @@ C29's worst setup path after the tree ran from a dispatch tag port through its n
 C30's global-route congestion by layer is ``rs_cluster_congestion.png`` and its placement density ``rs_cluster_density.png`` (both from ``make cluster-congestion-picture``). M4 and M6, the horizontal layers, are full across the spine between the two middle tile columns, where the dispatch lanes' crossbar outputs, the result buses and the grant trunks all run sideways; M7 over the spine stays under half used. The 344 overflows left are single tracks on M6 and M4 there. C30's detailed route was started from this global route, against the flow's rule of no overflow, so that the new grid, clocks and tile view reach a routed layout and sign-off in this session; C27's detailed route had cleared a like residue to 107 markers.
 
 C30's detailed route (seven threads, from the global route above) passed its first pass with 23,145 markers in 16 minutes and was killed by the kernel's out-of-memory handler 53 minutes in, during its second pass, when it (about 19 GB), the tile's slew stage (22 GB) and a trial of a routed-database repair for the top (16 GB) ran together on the 47 GB machine. No database was kept. The top's next detailed route needs the machine to itself, or at most the tile's lighter stages beside it.
+
+Run C31: C30's flow on T12's views, to the global route
+-------------------------------------------------------
+
+``make build/rs_cluster/stamps/global_route.stamp`` at commit bf7c851, with T12's abstract and views, from synthesis. After the tree: skew inside top_0 to top_3 of 25.7, 26.1, 31.6 and 41.8 ps at SS (19.5, 22.7, 17.6 and 37.4 ps at FF); after the hold stage, setup +24.4 ps at SS and hold +10.0 ps at FF with 1,835 hold buffers. The global route::
+
+    Overflow: 348
+    Wire length: 1078694 um
+    func before repair: setup at SS worst -22.1 ps, total -100.0 ps
+    func before repair: hold at FF worst -42.4 ps, total -5392.3 ps
+    Overflow after repair: 443
+    func after repair: setup at SS worst 8.2 ps, total 0.0 ps
+    func after repair: hold at FF worst -31.8 ps, total -132.2 ps
+
+Setup meets at the global route for the first time; hold after the second route misses, as in every run since C24, and is left to the routed database. Its detailed route, about four hours, was not started, since it could not end before the machine's next stop.
