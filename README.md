@@ -4,7 +4,7 @@ Nowata-RS is the integer scheduler of one core: a data-capture reservation-stati
 
 ![Routed top, run C27, with the tiles' abstracts](runs/rs_cluster_routed.png)
 
-**Status: not signed off.** Closure of both levels is open. The tile of record is now run T12 (the merged flow, routed at commit fb232e3 with its slew stage at 418f89f): its detailed route ended clean after ten passes in 1 h 42 min, threshold swaps and the slew stage repaired the routed wires, and `signoff` reads SIGNOFF OPEN with 26 checks passing and slack alone open, at -12.8 ps at the grant outputs and -5.3 ps at the wake pins (T11: -36.5 and -40.0 ps, and 111 slew misses, now none; `runs/tile_signoff.rst`). The top of record is still run C27 (commit 06f447b, on T11's views), which reads SIGNOFF FAIL with 19 checks passing. Runs C28 to C30 put the fixes for five of its failing causes into the flow before the detailed route: a spine grid whose rails stop at M5 (the cause of C27's 25,809 V6 markers), own clock branches for the issue_disable synchronizers and the phase counter, a balance of the branches inside each of the top's clock groups (26 to 29 ps of skew in top_0 to top_2, where C27 had 53 to 69), the tile master's M6 obstructions back for the detailed route, and the shift-mode cut of the scan flops' D pins, with which `signoff`'s exceptions and sdc checks pass. C30's global route matches C27's (344 overflows, -25.5 ps), but its detailed route was killed when the machine ran out of memory, so none of these has reached a routed top yet. Run C31, the same flow on T12's views, meets setup at its global route (+8.2 ps, 443 overflows, hold -31.8 ps at FF) and is where the top's next detailed route starts (`runs/cluster_route.rst`). Flat timing of the final levels (C27 with T11) reads the grant loop at -32.7 ps. Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
+**Status: not signed off.** Closure of both levels is open. The tile of record is now run T12 (the merged flow, routed at commit fb232e3 with its slew stage at 418f89f): its detailed route ended clean after ten passes in 1 h 42 min, threshold swaps and the slew stage repaired the routed wires, and `signoff` reads SIGNOFF OPEN with 26 checks passing and slack alone open, at -12.8 ps at the grant outputs and -5.3 ps at the wake pins (T11: -36.5 and -40.0 ps, and 111 slew misses, now none; `runs/tile_signoff.rst`). The top of record is still run C27 (commit 06f447b, on T11's views), which reads SIGNOFF FAIL with 19 checks passing. Runs C28 to C30 put the fixes for five of its failing causes into the flow before the detailed route: a spine grid whose rails stop at M5 (the cause of C27's 25,809 V6 markers), own clock branches for the issue_disable synchronizers and the phase counter, a balance of the branches inside each of the top's clock groups (26 to 29 ps of skew in top_0 to top_2, where C27 had 53 to 69), the tile master's M6 obstructions back for the detailed route, and the shift-mode cut of the scan flops' D pins, with which `signoff`'s exceptions and sdc checks pass. C30's global route matches C27's (344 overflows, -25.5 ps), but its detailed route was killed when the machine ran out of memory, so none of these has reached a routed top yet. Run C31, the same flow on T12's views, meets setup at its global route (+8.2 ps, 443 overflows, hold -31.8 ps at FF) and is where the top's next detailed route starts (`runs/cluster_route.rst`). Flat timing of T12's final tiles in C27's routed top, read from the hand-off views, meets the grant loop in all 64 tile pairs at SS (+21.5 ps at worst; -32.7 ps with T11's tiles), while the top's own long spine nets still read -244.1 ps. Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
 
 RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). The outlines are 107.568 x 65.610 um for the tile and 460.080 x 171.180 um for the cluster, within the specification's die-area goals. The placed cluster with its chains is in `runs/rs_cluster_placed.png` (run C9), and the global-route congestion by layer and the placement density of run C30 in `runs/rs_cluster_congestion.png` and `runs/rs_cluster_density.png`.
 
@@ -15,8 +15,8 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 | Setup, func, SS, tile | 0 ps | -12.8 ps at the grant outputs (3 endpoints) and -5.3 ps at the wake pins (5 endpoints) in `signoff` on the routed tile; T11 read -36.5 and -40.0 ps | T12 |
 | Slew, capacitance, tile | Liberty limits | every pin within its limits in `signoff` (T11: 111 pins over 0.32 ns) | T12 |
 | Setup, func, SS, top alone | 0 ps | -134.4 ps in `signoff` on the routed top (512 endpoints, tile pins in one column of the spine; -182.9 ps in shift), -1.8 ps after the new repair stage's threshold swaps on the same routed database (a trial); +8.2 ps after C31's global route on T12's views | C27, C31 |
-| Grant loop, flat, SS | 0 ps | -32.7 ps on both final levels with their extraction (7 of 64 tile pairs miss, between the end tiles) | C27 with T11 |
-| Issue path, flat, SS | 0 ps | +402.7 ps on both final levels (+429.6 ps read from the hand-off views); hold at FF +29.5 ps | C27 with T11 |
+| Grant loop, flat, SS | 0 ps | +21.5 ps at worst (tile 4 to tile 3), all 64 tile pairs met, with T12's final tiles in C27's routed top, read from the hand-off views; -32.7 ps with T11's tiles | C27 with T12 |
+| Issue path, flat, SS | 0 ps | +417.8 ps with T12's tiles in C27's top, from the views (+402.7 ps with T11's) | C27 with T12 |
 | Hold, FF, both modes | 0 ps | tile +4.4 ps in `signoff`; top -2.1 ps in func at FF (4 endpoints) in `signoff`; the shift-mode misses at the scan flops' D pins (-200 ps) are cut by a constraint with its reason since commit 46944b7 | T11, T12, C27 |
 | Routing overflow and DRC | 0 | tile: no overflow and no router violation, `signoff` drc, lvs and routing pass; top: 344 overflows after C30's global route (C27: 328), 107 router markers after C27's 21 passes, and in C27's `signoff` drc 25,809 V6 markers in the spine grid's stacks, which the new grid no longer has | T11, T12, C27, C30 |
 | Static IR drop, func, 1.25 x peak | 3% per rail (tile 0.5%, top 1.9% at the peak) | both levels pass `signoff` ir; our IR maps with tile and top added at each cell: 2.19% on VDD and 2.22% on VSS (`runs/ir_maps.rst`) | T10, C27 with T11 |
@@ -46,7 +46,6 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 
 - Tile (T12): setup at the grant outputs (-12.8 ps) and wake pins (-5.3 ps) in `signoff`, two legs of the grant loop that meet at the ready flops, so a clock shift there only trades one for the other, and upsizing on the routed wires found one cell; the routed wires read 25 to 60 ps worse than the global route's estimate, which the repairs ahead of routing do not see. Clock skew 38.4 ps at SS against 30.
 - Top: the detailed route of run C31 (C30's flow on T12's views), with the machine to itself; then a scripted repair on the routed database (electrical, setup on the spine's long nets, hold), fill, GDS and `signoff`. Buffers at the top's ports need a placement of their own beside the pins (with them, run C29's placement spread along the spine and its global route overflowed 96,879 times). M4 and M6 are full across the middle of the spine, and the global route leaves 344 single-track overflows there.
-- The grant loop misses by 32.7 ps in flat timing of the final levels (C27 with T11); T12's tile legs and the top's trunks between the end tiles are next.
 - Three surviving cluster mutants, listed in `doc/verification.rst`.
 
 ## Layout of the repository
