@@ -432,3 +432,14 @@ Run C31: C30's flow on T12's views, to the global route
     func after repair: hold at FF worst -31.8 ps, total -132.2 ps
 
 Setup meets at the global route for the first time; hold after the second route misses, as in every run since C24, and is left to the routed database. Its detailed route, about four hours, was not started, since it could not end before the machine's next stop.
+
+Flat timing with T12's tiles
+----------------------------
+
+``make cluster-flat-final VIEWS_TILE=... VIEWS_CLUSTER=...`` with T12's final tile and C27's routed top, both read from the hand-off views written for them (``build/views_T12_C27``), at commit 6b4df8f. In func mode at SS the grant loop meets in all 64 tile pairs, +21.5 ps at worst (tile 4 to tile 3; with T11's tiles it read -32.7 ps, 7 pairs missing), and the issue path reads +417.8 ps. The whole design reads -244.1 ps of setup, at the top's long spine nets of C27 that no repair followed, and +22.5 ps of hold::
+
+    grant_loop worst max slack_ps 21.5
+    issue worst max slack_ps 417.8
+    flat func SS setup_slack_ps -244.1 hold_slack_ps 22.5
+
+The tile's legs of the loop gained about 54 ps from T11 to T12. The top's trunks between the end tiles were not changed.
