@@ -441,5 +441,10 @@ Flat timing with T12's tiles
     grant_loop worst max slack_ps 21.5
     issue worst max slack_ps 417.8
     flat func SS setup_slack_ps -244.1 hold_slack_ps 22.5
+    flat func FF setup_slack_ps 183.1 hold_slack_ps -4.6
+    flat shift SS setup_slack_ps -180.7 hold_slack_ps 28.6
+    flat shift FF setup_slack_ps 311.9 hold_slack_ps 5.0
+
+In shift mode the scan flops' D pins are now cut by the shift constraints, and hold reads +28.6 ps at SS and +5.0 ps at FF where C27 with T11 read -200 ps; the FF hold miss in func (-4.6 ps) is the lane-4 path that sign-off reads at -2.1 ps. The whole target took 32 minutes.
 
 The tile's legs of the loop gained about 54 ps from T11 to T12. The top's trunks between the end tiles were not changed.
