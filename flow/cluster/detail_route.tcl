@@ -9,8 +9,8 @@ source flow/cluster/load.tcl
 set build $::env(CLUSTER_BUILD)
 set ::clock_tree_built 1
 load_stage $build/global_route.odb
-# Seven threads, pinned so that runs repeat, beside the tile's eight
-set_thread_count 7
+# Ten threads, pinned so that runs repeat, beside a tile run of four
+set_thread_count 10
 set reports $build/reports
 
 # TILE VIEW
