@@ -32,6 +32,20 @@ $(STAMPS)/eco_slew.stamp: $(STAMPS)/eco.stamp FORCE
 	  -o $(TILE)/eco_slew.odb -o $(TILE)/reports/eco_slew.txt \
 	  -- $(OPENROAD) flow/tile/eco_slew.tcl
 
+# The last setup misses of the grant loop, repaired by moved loads, a clone, a scan buffer, a pin
+# swap and one resize on the routed database, with only their nets routed again. The database is
+# timed before in func mode, and after in func and shift mode. Two threads, pinned, for memory and
+# so that the route repeats. The stage has not finished on T12 (runs/tile_signoff.rst), so fill
+# still reads the slew stage's database.
+ECO_OPENROAD := openroad -no_init -exit -threads 2
+$(STAMPS)/eco_setup.stamp: $(STAMPS)/eco_slew.stamp FORCE
+	@$(STAGE) $@ -i $< -i flow/tile/eco_setup.tcl -i constraints/rs_tile_shift.sdc $(TILE_COMMON) \
+	  -o $(TILE)/eco_setup.odb -o $(TILE)/eco_setup.spef -o $(TILE)/reports/eco_setup.txt \
+	  -- sh -c "ECO_CHECK=before $(ECO_OPENROAD) flow/tile/eco_setup.tcl && \
+	            $(ECO_OPENROAD) flow/tile/eco_setup.tcl && \
+	            ECO_CHECK=func $(ECO_OPENROAD) flow/tile/eco_setup.tcl && \
+	            ECO_CHECK=shift $(ECO_OPENROAD) flow/tile/eco_setup.tcl"
+
 # Fill, then the final database, DEF and netlist
 $(STAMPS)/fill.stamp: $(STAMPS)/eco_slew.stamp FORCE
 	@$(STAGE) $@ -i $< -i flow/common/fill.tcl $(TILE_COMMON) \
