@@ -186,3 +186,49 @@ Fill, GDS and the views followed, and ``signoff run signoff/rs_tile.toml --recor
           fail setup/func/SS: -0.005308 ns, wake_tag[4] to entry[7].u_entry.u_src1.ready$_SDFF_PN0_/D; 5 of 5266 endpoints miss
 
 Every electrical item passes: the slew misses are gone, and the check asks for the pending row to be removed. With the row removed and the slack row given T12's figures, the same run again (17 minutes, ``--record``) reads ``SIGNOFF OPEN rs_tile (not signed off): 26 passed; open: slack``. DRC passes with the M2 notch that the router's checker had flagged. The slack items stand at -12.8 ps (grant outputs) and -5.3 ps (wake pins), against T11's -36.5 and -40.0 ps, and sign-off weighs the two legs the other way round from the flow's timing (-3.7 and -14.5 ps). Hold is +4.4 ps at worst. Our own checks on T12's final tile: the floorplan check passes (logic 57.9% of the core, chains of 651, 651, 652 and 651 flops), the scan shift simulation passes (0 mismatches), and the layout figures pass on hold buffers (3.23%), SLVT (24.79%), utilization (57.86%) and insertion delay, and miss on clock skew: 38.4 ps at SS in func (33.3 ps on shift_clk_a), 23.4 ps at FF, against 30.
+
+Setup repair on the routed tile (T12, not finished)
+---------------------------------------------------
+
+A stage after the slew stage (``flow/tile/eco_setup.tcl``, make target ``eco_setup.stamp``) repairs the last setup misses of the grant loop on T12's routed tile. It has not yet produced a database, so fill still reads the slew stage's and the slack misses stand as above.
+
+Read with the SDC after the extraction, as sign-off reads it, the flow's timing of ``eco_slew.odb`` gives sign-off's figures exactly: -12.8 ps at grant_tag[2] (grant_valid -6.5 ps, grant_tag[6] -0.2 ps) and -5.3 ps at the wake pins. The fill stage reads the SDC before the extraction, so its port budgets count from another register, and it weighs the two legs about 9 ps apart from sign-off (-3.7 and -14.5 ps).
+
+We read the worst 20 paths of each leg in full. Most of the loss is in the placement of buffers and loads, not in the gates:
+
+- Every grant miss starts at entry 0's request (``_25241_``), which reached the pick's OR2 gates at x = 65 um through three buffers that ran out to x = 96 um and back (63 ps of cells, 16 ps of wire).
+- The next grant paths went through two buffers in series (49 ps) into the grant_tag[2] mux term, or through ``u_select.age_high[2]``, an SDFHx1 whose output also ran 44 um to the next scan flop's SI (105 ps of clock to output at 138 ps of slew).
+- The worst wake paths took 51 ps of wire and 155 ps of slew on one BUFx12f net (``place5523``) that feeds 15 compare gates over 40 um. The next ones passed two buffers in series (44 ps) that drive nothing else, behind an OR5x1.
+
+The stage makes seven changes, each checked against the connections it was read on. Two OR2 inputs and one mux input move to an earlier net of their buffer trees, the scan input moves to a new buffer beside the age flop, and the grant_tag[2] term moves from the slow B input of its OR3 to A. A clone of ``place5523``, driven from the input buffer, takes the six far loads. The two idle buffers are removed, and the OR5x1 becomes an OR5x2. The script's comments give each change's gain. Larger OR4, NAND2 and OR3 sizes on the same paths were tried in the timer and lost 5 to 9 ps on their own inputs.
+
+In the timer, on the extracted wires with the edits made and not routed, the changes took the grant outputs from -12.8 to +5.2 ps and the wake inputs from -5.3 to +3.1 ps, with hold at FF unchanged at +4.3 ps. These figures are optimistic: a moved pin or a new net is timed without the wire that it will get. No routed figure exists.
+
+The changed nets, and the nets with M1 or M2 wire over the three placed cells, are routed again (33 nets). The slew stage's way of holding the other wires (FIXED wires of their own) took 30 minutes or more a round at six threads, so every other routed net is made a special net for the route, with its shapes as special wires and its pins disconnected, and then restored from its wire record. The runs, all from ``make -o build/rs_tile/stamps/eco_slew.stamp build/rs_tile/stamps/eco_setup.stamp`` on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form of the route
+     - Result
+     - Time
+   * - Special nets with their pins, three threads
+     - No violation after 7 passes (6 min), then ``[ERROR DRT-0300] Preferred access point is not found`` as the router wrote access points back, before any wire
+     - 8 min
+   * - The same, with ``pin_access`` ahead and ``detailed_route -no_pin_access``
+     - 20% of the first pass after 4.5 min at 11.3 GB, killed by the memory limit
+     - 9 min
+   * - Pins disconnected, ports too
+     - Crash in ``processBTermsAboveTopLayer`` as the router read the design
+     - 2 min
+   * - Pins disconnected, nets with a port held as FIXED wires, three threads
+     - 237, 66, 54, 16, 9, 9 violations, killed at 11.6 GB in the last pass
+     - 12 min
+   * - The same on two threads
+     - Killed at 11.5 GB in the last pass
+     - 17 min
+   * - Only the frozen shapes within 5 um of the routed nets' guides, two threads
+     - No violation after 7 passes (peak 12.1 GB), then killed as the router's checker read the design in the same session
+     - 17 min
+
+The memory group of these runs is limited to 12 GB. The last form is one step from a result. The checker could run in the later timing session, or the route and the check could run in a session that holds no wire records. Once the stage passes, fill should read its database (``FLOW_FILL_FROM=eco_setup``). Not run: the routed and extracted timing of the changes, hold in shift mode, the slew and capacitance checks after the route, and sign-off on a repaired database.
