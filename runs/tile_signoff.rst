@@ -187,10 +187,10 @@ Fill, GDS and the views followed, and ``signoff run signoff/rs_tile.toml --recor
 
 Every electrical item passes: the slew misses are gone, and the check asks for the pending row to be removed. With the row removed and the slack row given T12's figures, the same run again (17 minutes, ``--record``) reads ``SIGNOFF OPEN rs_tile (not signed off): 26 passed; open: slack``. DRC passes with the M2 notch that the router's checker had flagged. The slack items stand at -12.8 ps (grant outputs) and -5.3 ps (wake pins), against T11's -36.5 and -40.0 ps, and sign-off weighs the two legs the other way round from the flow's timing (-3.7 and -14.5 ps). Hold is +4.4 ps at worst. Our own checks on T12's final tile: the floorplan check passes (logic 57.9% of the core, chains of 651, 651, 652 and 651 flops), the scan shift simulation passes (0 mismatches), and the layout figures pass on hold buffers (3.23%), SLVT (24.79%), utilization (57.86%) and insertion delay, and miss on clock skew: 38.4 ps at SS in func (33.3 ps on shift_clk_a), 23.4 ps at FF, against 30.
 
-Setup repair on the routed tile (T12, not finished)
----------------------------------------------------
+Setup repair on the routed tile (T12, wake leg still short)
+-----------------------------------------------------------
 
-A stage after the slew stage (``flow/tile/eco_setup.tcl``, make target ``eco_setup.stamp``) repairs the last setup misses of the grant loop on T12's routed tile. It has not yet produced a database, so fill still reads the slew stage's and the slack misses stand as above.
+A stage after the slew stage (``flow/tile/eco_setup.tcl``, make target ``eco_setup.stamp``) repairs the last setup misses of the grant loop on T12's routed tile. Its last run wrote a routed database that meets the grant outputs and still misses at two wake endpoints, and the stage itself failed in its check session, so fill still reads the slew stage's database and the slack misses stand in the pending list.
 
 Read with the SDC after the extraction, as sign-off reads it, the flow's timing of ``eco_slew.odb`` gives sign-off's figures exactly: -12.8 ps at grant_tag[2] (grant_valid -6.5 ps, grant_tag[6] -0.2 ps) and -5.3 ps at the wake pins. The fill stage reads the SDC before the extraction, so its port budgets count from another register, and it weighs the two legs about 9 ps apart from sign-off (-3.7 and -14.5 ps).
 
@@ -231,4 +231,13 @@ The changed nets, and the nets with M1 or M2 wire over the three placed cells, a
      - No violation after 7 passes (peak 12.1 GB), then killed as the router's checker read the design in the same session
      - 17 min
 
-The memory group of these runs is limited to 12 GB. The last form is one step from a result. The checker could run in the later timing session, or the route and the check could run in a session that holds no wire records. Once the stage passes, fill should read its database (``FLOW_FILL_FROM=eco_setup``). Not run: the routed and extracted timing of the changes, hold in shift mode, the slew and capacitance checks after the route, and sign-off on a repaired database.
+The memory group of these runs is limited to 12 GB. In the last run (commit after fa079fa) the checker moved to the func timing session. The route was again clean and the stage wrote ``eco_setup.odb`` after 881 s, but the checker, alone in its fresh session, was killed at 12 GB too. The routed database was then extracted and timed by hand in one session for each mode, with the SDC read after the extraction as in the stage::
+
+    before (eco_slew.odb):  setup at SS -12.8 ps; grant outputs -12.8 ps, wake inputs -5.3 ps; hold at FF +4.3 ps
+    after, func:            setup at SS  -4.5 ps; grant outputs  +4.7 ps, wake inputs -4.5 ps; hold at FF +4.3 ps
+    after, shift:           hold at FF +4.3 ps
+    after, both modes:      0 slew and 0 capacitance violations
+
+Every ready flop and grant output now meets, and the total negative slack fell from -30.9 to -4.5 ps. The wake leg misses at the woken flops of entries 9 and 10 (-4.5 and -0.1 ps), on the path through the widened ``_42937_`` (OR5x2) whose input and output nets were routed again. The timer had given that path +3.1 ps before the route, so the moved cell's new wires cost about 7 ps there.
+
+Not run or not met: the router's checker on the routed nets (killed for memory in both places), the stage's own func and shift sessions (the figures above are from equivalent hand-run sessions), and sign-off on the repaired database. Fill does not read ``eco_setup.odb``, which stays in the build folder for the next try. That try should keep the OR5 in its place and size, or give the checker a session without the router's design, and then let fill read the stage (``FLOW_FILL_FROM=eco_setup``).

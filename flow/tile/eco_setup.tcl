@@ -7,7 +7,9 @@ set mode [expr {[info exists ::env(ECO_CHECK)] ? $::env(ECO_CHECK) : "eco"}]
 set start [clock seconds]
 
 proc load_extracted {odb spef sdc_mode extract} {
-  read_db $odb
+  if {[ord::get_db_block] eq "NULL"} {
+    read_db $odb
+  }
   source $::platform/setRC.tcl
   set_routing_layers -signal M2-M6 -clock M4-M6
   if {$extract} {
@@ -76,6 +78,81 @@ if {$mode ne "eco"} {
     report_checks -path_delay max -from [get_ports wake_*] -group_path_count 20 -endpoint_path_count 20 \
       -unique_paths_to_endpoint -fields {cap slew input_pins fanout} -digits 1 > $reports/eco_setup_wake_before.txt
     exit
+  }
+  if {$mode eq "func"} {
+    read_db $build/eco_setup.odb
+    set block [ord::get_db_block]
+    set file [open $reports/eco_setup.txt]
+    set text [read $file]
+    close $file
+    if {![regexp {Nets routed again: \d+ \(([^)]*)\)} $text -> routed] || ![regexp {Placed: ([^\n]*)} $text -> placed]} {
+      error "No routed nets or placed cells in $reports/eco_setup.txt"
+    }
+    set rerouted [split [string map {", " ","} $routed] ","]
+    set movable [lmap item [split $placed ","] {lindex [string trim $item] 0}]
+    set margin [ord::microns_to_dbu 1.0]
+    set routing $rerouted
+    # INDEPENDENT DRC
+    # The router's checker over the area of the routed nets, as in the slew stage. A marker that
+    # names a routed net or a placed cell fails the stage.
+    set area_x1 ""
+    foreach name $routing {
+      foreach iterm [[$block findNet $name] getITerms] {
+    set box [[$iterm getInst] getBBox]
+    if {$area_x1 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] area_x1 area_y1 area_x2 area_y2
+    }
+    set area_x1 [expr {min($area_x1, [$box xMin])}]
+    set area_y1 [expr {min($area_y1, [$box yMin])}]
+    set area_x2 [expr {max($area_x2, [$box xMax])}]
+    set area_y2 [expr {max($area_y2, [$box yMax])}]
+  }
+    }
+    drt::check_drc -box [list [expr {$area_x1 - $margin}] [expr {$area_y1 - $margin}] \
+                          [expr {$area_x2 + $margin}] [expr {$area_y2 + $margin}]] \
+      -output_file $reports/eco_setup_check_drc.rpt
+    set file [open $reports/eco_setup_check_drc.rpt]
+    set lines [split [string trim [read $file]] "\n"]
+    close $file
+    set markers 0
+    set own_markers {}
+    set offenders {}
+    set single_net 1
+    set own 0
+    foreach line $lines {
+      set line [string trim $line]
+      if {$line eq ""} continue
+      if {[regexp {^violation type: (.+)$} $line -> type]} {
+    incr markers
+    set own 0
+  } elseif {[regexp {^srcs:(.*)$} $line -> sources]} {
+    set sources [string trim $sources]
+    foreach source [split $sources " "] {
+      set object [lindex [split [lindex [split $source :] end] /] 0]
+      if {$object in $rerouted || $object in $movable} {
+        lappend own_markers "$type ($sources)"
+        set own 1
+        if {[llength [split $sources " "]] != 1} { set single_net 0 }
+        foreach other [split $sources " "] {
+          set other [lindex [split [lindex [split $other :] end] /] 0]
+          if {$other in $rerouted && $other ni $offenders} { lappend offenders $other }
+        }
+        break
+      }
+    }
+  } elseif {[regexp {^bbox = (.*)$} $line -> box]} {
+    if {$own} { lset own_markers end "[lindex $own_markers end] $box" }
+  } else {
+    error "Unparsed line in the DRC report: $line"
+  }
+    }
+
+    set file [open $reports/eco_setup.txt a]
+    puts $file "DRC markers around the routed nets: $markers, [llength $own_markers] of them on a routed net or a placed cell ([join $own_markers {, }])"
+    close $file
+    if {[llength $own_markers]} {
+      error "[llength $own_markers] DRC markers on the routed nets: [lrange $own_markers 0 9]"
+    }
   }
   load_extracted $build/eco_setup.odb $build/eco_setup.spef $mode [expr {$mode eq "func"}]
   figures "after, $mode mode"
@@ -510,14 +587,11 @@ proc thaw {name ops frozen} {
 }
 
 # ROUTE
-# The router's checker then runs over the area of the routed nets, and a routed net with a marker
-# of its own is routed again with the others frozen, up to three rounds, as in the slew stage.
+# One round: the router's checker runs afterwards in the timing session, since in this session it
+# took the stage past the 12 GB memory limit after a clean route (T12).
 set kept $wires
 foreach name $rerouted { dict unset kept $name }
 set routing $rerouted
-set previous_shapes {}
-set left_markers {}
-set margin [ord::microns_to_dbu 1.0]
 for {set round 1} {1} {incr round} {
   set window ""
   foreach name $routing {
@@ -572,61 +646,6 @@ for {set round 1} {1} {incr round} {
     error "The router left $violations violations"
   }
 
-  # INDEPENDENT DRC
-  # The checker runs while the other nets are still frozen, since after the thaw it would look for
-  # access points that the route did not make. On T12 the route reached no violation at 12.1 GB,
-  # and the checker, in the same session, then took the stage past the 12 GB memory limit.
-  set area_x1 ""
-  foreach name $routing {
-    foreach iterm [[$block findNet $name] getITerms] {
-      set box [[$iterm getInst] getBBox]
-      if {$area_x1 eq ""} {
-        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] area_x1 area_y1 area_x2 area_y2
-      }
-      set area_x1 [expr {min($area_x1, [$box xMin])}]
-      set area_y1 [expr {min($area_y1, [$box yMin])}]
-      set area_x2 [expr {max($area_x2, [$box xMax])}]
-      set area_y2 [expr {max($area_y2, [$box yMax])}]
-    }
-  }
-  drt::check_drc -box [list [expr {$area_x1 - $margin}] [expr {$area_y1 - $margin}] \
-                            [expr {$area_x2 + $margin}] [expr {$area_y2 + $margin}]] \
-    -output_file $reports/eco_setup_check_drc.rpt
-  set file [open $reports/eco_setup_check_drc.rpt]
-  set lines [split [string trim [read $file]] "\n"]
-  close $file
-  set markers 0
-  set own_markers {}
-  set offenders {}
-  set single_net 1
-  set own 0
-  foreach line $lines {
-    set line [string trim $line]
-    if {$line eq ""} continue
-    if {[regexp {^violation type: (.+)$} $line -> type]} {
-      incr markers
-      set own 0
-    } elseif {[regexp {^srcs:(.*)$} $line -> sources]} {
-      set sources [string trim $sources]
-      foreach source [split $sources " "] {
-        set object [lindex [split [lindex [split $source :] end] /] 0]
-        if {$object in $rerouted || $object in $movable} {
-          lappend own_markers "$type ($sources)"
-          set own 1
-          if {[llength [split $sources " "]] != 1} { set single_net 0 }
-          foreach other [split $sources " "] {
-            set other [lindex [split [lindex [split $other :] end] /] 0]
-            if {$other in $rerouted && $other ni $offenders} { lappend offenders $other }
-          }
-          break
-        }
-      }
-    } elseif {[regexp {^bbox = (.*)$} $line -> box]} {
-      if {$own} { lset own_markers end "[lindex $own_markers end] $box" }
-    } else {
-      error "Unparsed line in the DRC report: $line"
-    }
-  }
   # THAW
   set moved {}
   dict for {name ops} $kept {
@@ -658,28 +677,8 @@ for {set round 1} {1} {incr round} {
     error "The router changed [llength $moved] frozen nets: [lrange $moved 0 19]"
   }
 
-  puts "Route round $round: [llength $routing] nets, $violations router violations, [llength $own_markers] markers of their own"
-  if {![llength $own_markers]} break
-
-  # A marker on one net alone that comes back in place after that net is routed again is left to
-  # sign-off's DRC, as in the slew stage.
-  set own_shapes [lsort $own_markers]
-  if {$round > 1 && $own_shapes eq $previous_shapes && [llength $offenders] == 1 && $single_net} {
-    set left_markers $own_markers
-    break
-  }
-  set previous_shapes $own_shapes
-  if {$round == 3 || ![llength $offenders]} {
-    write_db $build/eco_setup_failed.odb
-    error "[llength $own_markers] DRC markers on the routed nets: [lrange $own_markers 0 9]"
-  }
-  foreach name $routing {
-    if {$name ni $offenders} { dict set kept $name [wire_ops [$block findNet $name]] }
-  }
-  foreach name $offenders {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
-  }
-  set routing $offenders
+  puts "Route: [llength $routing] nets, $violations router violations"
+  break
 }
 
 write_db $build/eco_setup.odb
@@ -691,6 +690,5 @@ puts $summary "Placed: [join $moves {, }]"
 puts $summary "Nets routed again: [llength $rerouted] ([join $rerouted {, }])"
 puts $summary "Clock nets among them, over a moved cell: [llength $clock_nets] ([join $clock_nets {, }])"
 puts $summary "Router violations: $violations"
-puts $summary "DRC markers around the routed nets: $markers after $round route rounds, [llength $left_markers] of them on a routed net alone and left to sign-off's DRC ([join $left_markers {, }])"
 puts $summary "Run time to the routed database: $route_time s"
 close $summary
