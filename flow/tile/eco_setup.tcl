@@ -94,7 +94,8 @@ if {$mode ne "eco"} {
     set routing $rerouted
     # INDEPENDENT DRC
     # The router's checker over the area of the routed nets, as in the slew stage. A marker that
-    # names a routed net or a placed cell fails the stage.
+    # names a routed net or a placed cell fails the stage. On T12 this session too went past the
+    # 12 GB memory limit here.
     set area_x1 ""
     foreach name $routing {
       foreach iterm [[$block findNet $name] getITerms] {
