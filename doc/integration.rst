@@ -33,7 +33,7 @@ The hand-off also carries the scan chain definitions (Scan chain files below), t
 Placement and pins
 ------------------
 
-The block's outline is 460.080 x 171.180 um (fixed at the RTL freeze, Interface specification). Rename must be placed on its north edge and the execution units on its south edge, and the AHB-Lite fabric and the tester come in on its west edge. The pins of the final layout (C27) are placed as the Design plan (Floorplan) gives them:
+The block's outline is 460.080 x 171.180 um (fixed at the RTL freeze, Interface specification). Rename must be placed on its north edge and the execution units on its south edge, and the AHB-Lite fabric and the tester come in on its west edge. The pins of the final layout (C32; C27 before it had the same pins) are placed as the Design plan (Floorplan) gives them:
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +92,7 @@ The two resets need no order. Either can be asserted alone or with the other, an
 Port budgets
 ------------
 
-Budgets count from the mean clock arrival at the block's registers. On the final top (C27) the mean arrival of ``core_clk`` at the registers is 575.6 ps after the port at SS (sign-off clocks check), so the chip's tree must deliver ``core_clk`` to the block that much earlier than to rename's and execution's registers for these budgets to hold.
+Budgets count from the mean clock arrival at the block's registers. On the final top (C32) the mean arrival of ``core_clk`` at the registers is 537.0 ps after the port at SS (sign-off clocks check; C27: 575.6 ps), so the chip's tree must deliver ``core_clk`` to the block that much earlier than to rename's and execution's registers for these budgets to hold.
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +312,7 @@ A second run of the scan shift simulation on the same netlists (718 s) gave the 
 Not signed off
 --------------
 
-Neither level is signed off. The tile's run (T11) reads SIGNOFF OPEN and the top's (C27) SIGNOFF FAIL. These misses stand in ``signoff/pending`` with their causes:
+Neither level is signed off. The tile's run (T12) reads SIGNOFF OPEN, with slack alone open, and the top's (C32, on T12's views) SIGNOFF FAIL. These misses stand in ``signoff/pending`` with their causes:
 
 .. list-table::
    :header-rows: 1
@@ -321,34 +321,28 @@ Neither level is signed off. The tile's run (T11) reads SIGNOFF OPEN and the top
      - Figure
      - Cause
    * - tile, slack
-     - setup at SS -40.0 ps at the wake pins, -36.5 ps at the grant outputs (T11)
-     - The routed wires took about 20 ps beyond the global route. A tile flow with more margin reads -5.1 ps at the global route (run T12) but has not been routed, so ``make`` builds a tile that differs from T11.
-   * - tile, electrical
-     - 111 pins over the 0.32 ns slew limit (T11)
-     - Buffered functional nets and scan flop outputs that also drive the next scan input, with no repair on the routed tile yet
+     - setup at SS -12.8 ps at the grant outputs and -5.3 ps at the wake pins (T12)
+     - The routed wires read 25 to 60 ps worse than the global route's estimate. A repair by logic changes on the routed tile reached +4.7 and -4.5 ps in its own timing, but its check ran out of the memory it was given and it is not in the flow's path.
    * - top, slack
-     - setup at SS -134.4 ps in ``func`` and -182.9 ps in ``shift``, hold at FF -2.1 ps in ``func``, hold in ``shift`` -200.0 ps (C27)
-     - Long routed nets in the spine column at x = 165 to 185 um with no repair after the detailed route. The shift hold misses are the scan flops' functional D pins between phases, which the kit's scan flops time with ``scan_en`` held high.
+     - setup at SS -6.4 ps in ``func`` (4 endpoints), hold at FF -1.1 ps in ``func`` and -13.5 ps in ``shift`` (C32)
+     - Dispatch source-tag ports through their new port buffers to the lanes' value registers; the hold misses are scan hops that no repair after the detailed route fixes yet.
    * - top, electrical
-     - 394 pins over the slew limit, 9 over their capacitance limit (C27)
-     - No electrical repair after the detailed route
+     - 72 pins over the 0.32 ns slew limit, 6 over their capacitance limit (C32)
+     - Placement repair buffers on the spine's long nets; every port has its buffer.
    * - top, routing and lvs
-     - 107 router markers, 21 shorts (C27)
-     - 77 of the markers lie in the same spine column, and the shorts are the router's own markers
-   * - top, drc
-     - 25,809 V6 spacing markers and 2 M4 spacing markers (C27)
-     - The spine grid's via stacks from the M2 rails to the M7 straps use the stock via arrays
-   * - top, macros
-     - the tile LEF in the database lacks its M6 obstructions (C27)
-     - The top is routed on a routing view of the tile, with the obstructions added back as the top's own
+     - 11 router markers at the tiles' edges, ten shorts of west-edge pins with M6 supply straps, 3 LVS short groups (C32)
+     - The spine's M6 straps reach the die's west edge under six pins; the pin stage now keeps clear of them, but no top has been built with it.
    * - top, clocks
-     - port skew 118.1 ps at SS (limit 62.5 ps), and 243.8 ps clock slew at TT at the phase counter (C27)
-     - The issue_disable synchronizers are clocked late beside the tiles, and the phase counter sits on the clock root without a tree
+     - port skew 85.6 ps at SS (limit 62.5 ps) at the credit counter's registers, clock slew up to 78.3 ps at TT (limit 60 ps) at the result stage's registers (C32)
+     - top_3's tree is late against the other groups, and the result stage's leaf nets are long.
+   * - top, ir
+     - 2.20% on VDD and 2.28% on VSS (limit 1.9%) (C32)
+     - The spine grid with rails to M5 straps and four M6 strap pairs, which ended the V6 spacing markers, drops more than the stacked grid did.
    * - both, flat timing
-     - grant loop -32.7 ps at SS between the end tiles (C27 with T11)
-     - The tile's own legs miss their budgets (T11), and the loop between the end tiles is the longest
+     - grant loop -5.5 ps at SS from tile 0 to tile 7; setup -50.3 ps at SS into tile 4's dispatch value registers; hold -1.1 ps and -13.5 ps at FF (C32 with T12)
+     - The trunks between the end tiles; the tile's view reads its dispatch value pins about 44 ps better than its netlist.
    * - both, clock skew
-     - tile 35.4 ps at SS (limit 30 ps, T11), top 493.8 ps over all its registers (C27)
-     - Our layout-figure check. The top's figure spans all its clock groups, the synchronizers and the phase counter.
+     - tile 38.4 ps at SS (T12); top 49.6 to 79.6 ps within its groups (C32); limit 30 ps
+     - Our layout-figure check. The routed clock wires add 10 to 30 ps to each group over the tree stage's estimate.
 
-The floorplan check also fails on the final tile, on a fault of the check itself (it counts the filler cells and loses two chains that the scan shift simulation and the chain files find whole).
+The top's ``drc`` and ``macros`` checks pass since run C32.

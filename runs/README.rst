@@ -536,13 +536,25 @@ Every run that reached a stage and decided something is listed here, in order. T
      - ``cluster_route.rst``
    * - C31
      - cluster, C30's flow on T12's views
-     - bf7c851
-     - global route with repair
-     - +8.2 after repair (global-route wires); +24.4 after hold repair
+     - bf7c851 to the global route, 7e19501 from the detailed route
+     - detailed route (51 min, ten threads), repair by threshold swaps, fill, GDS; its sign-off run was stopped by a memory limit
+     - +8.2 after repair (global-route wires); -78.6 routed; +10.3 after 137 swaps (flow's timing)
      - 0.0
-     - -31.8
+     - -10.0 routed
      - 443 after repair
+     - 14 router markers
      -
+     -
+     - ``cluster_route.rst``
+   * - C32
+     - cluster, C31 with a buffer at every port placed under its pin, scan_in buffers kept, 20% slew and capacitance margin at the global route
+     - 9e0916e (flow), 3049d38 and d9e280e (repair stage), on T12's views
+     - detailed route (65 min), repair by 783 threshold swaps, fill, GDS, ``signoff`` (SIGNOFF FAIL, 20 checks passing), flat timing, own checks
+     - -69.0 after the second global route; -109.9 routed; -18.9 after swaps (flow), -6.4 in ``signoff`` (4 endpoints)
+     - -91.5 (flow)
+     - -1.5 (flow), -1.1 in ``signoff``
+     - 175 after repair
+     - 11 router markers
      -
      -
      - ``cluster_route.rst``

@@ -241,3 +241,8 @@ The memory group of these runs is limited to 12 GB. In the last run (commit afte
 Every ready flop and grant output now meets, and the total negative slack fell from -30.9 to -4.5 ps. The wake leg misses at the woken flops of entries 9 and 10 (-4.5 and -0.1 ps), on the path through the widened ``_42937_`` (OR5x2) whose input and output nets were routed again. The timer had given that path +3.1 ps before the route, so the moved cell's new wires cost about 7 ps there.
 
 Not run or not met: the router's checker on the routed nets (killed for memory in both places), the stage's own func and shift sessions (the figures above are from equivalent hand-run sessions), and sign-off on the repaired database. Fill does not read ``eco_setup.odb``, which stays in the build folder for the next try. That try should keep the OR5 in its place and size, or give the checker a session without the router's design, and then let fill read the stage (``FLOW_FILL_FROM=eco_setup``).
+
+T12 judged again
+----------------
+
+The tile's GDS was streamed again from the same final DEF when the top's GDS stage asked for it (its fill stage's comment had changed), which gives the file a new time stamp, and the top's ``levels`` check then found no tile run that had judged it. ``signoff run signoff/rs_tile.toml -j 8 --record`` on it (configuration at commit fcb4cdf) reads as before: SIGNOFF OPEN, 26 checks passing, slack open.
