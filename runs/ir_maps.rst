@@ -1,5 +1,31 @@
+IR maps
+=======
+
+IR maps of C32 with T12
+-----------------------
+
+``make ir-maps IR_MAPS_RUN="C32 with T12"`` on the final databases of run C32 (top) and run T12 (tile), in C32's build, at commit fcb4cdf. The four pictures in this folder (``ir_func_vdd.png``, ``ir_func_vss.png``, ``ir_shift_vdd.png``, ``ir_shift_vss.png``) are now these. The target fails, on functional mode::
+
+    Static IR maps of the cluster, tile and top drops added at each cell, limit 3.00% per rail
+    run: C32 with T12
+    func: functional mode at 1.25 x the peak workload's power; TT, 0.700 V; top 28.790 mW, busiest tile 9.472 mW; drops scaled by 1.25
+    shift: scan shift at 200 MHz with random scan data; TT, 0.700 V; top 8.456 mW, busiest tile 5.907 mW; drops scaled by 1.0
+    databases: top build/rs_cluster/final.odb, tile build/rs_tile/final.odb
+    mode  rail  worst %     mV  tile %  top %  bound %  at (um)         cell                                        result
+    func  VDD     3.136  21.95   0.000  3.136    3.477  (177.7, 69.9)   clkbuf_3_1_0_u_result_stage.gen_bus\[0\].data_clkFAIL
+          figure build/ir_maps/ir_func_vdd.png
+    func  VSS     3.158  22.11   0.000  3.158    3.506  (291.8, 70.2)   clkbuf_3_4_0_u_result_stage.gen_bus\[3\].data_clkFAIL
+          figure build/ir_maps/ir_func_vss.png
+    shift VDD     1.032   7.23   0.093  0.939    1.052  (404.9, 47.5)   u_tile_7/clkbuf_0_entry\[3\].u_entry.fields_b_clkpass
+          figure build/ir_maps/ir_shift_vdd.png
+    shift VSS     1.051   7.36   0.101  0.950    1.062  (51.3, 49.4)    u_tile_4/place5461                          pass
+          figure build/ir_maps/ir_shift_vss.png
+    ir_maps: FAIL
+
+At 1.25 times the peak power the top alone drops 3.14% on VDD and 3.16% on VSS at the result stage's clock buffers on the south side of the spine, over the specification's 3% before the tiles add anything, and sign-off's ir check reads 2.20% and 2.28% there at the workload's power against the top's 1.9% share. C27's stacked grid gave 1.67% and 1.61% for the top at the same scale. The spine grid of runs C28 on (M2 rails to M5 straps every 10.8 um, four M6 strap pairs up to M7, chosen to end C27's 25,809 V6 spacing markers) feeds the spine's rows through far less metal, and the rows farthest from an M6 strap pair, at the spine's south edge, drop most. Shift mode passes with 1.03% and 1.05%. The busiest tile's map now reads 9.47 mW (T11: 7.3 mW) from the workload run.
+
 IR maps of C27 with T11
-=======================
+-----------------------
 
 The hand-off IR maps show the static drop of VDD and VSS over the whole cluster, with the tile's own drop added to the top's at every cell, in both modes that the specification limits to 3% per rail: functional mode at 1.25 times the peak workload's power, and scan shift at 200 MHz with random scan data. ``make ir-maps`` (``scripts/ir_map.py``, ``scripts/ir_map.tcl``, ``flow/checks/ir_maps.mk``) writes the four pictures and ``build/ir_maps/ir_maps.rpt``, and fails on a drop over the limit, a missing figure or a failed run. It was run on the final databases of run C27 (top: ``final.odb``, ``final.spef``, ``final.v``) and run T11 (tile: the same three)::
 

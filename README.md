@@ -2,50 +2,53 @@
 
 Nowata-RS is the integer scheduler of one core: a data-capture reservation-station cluster in ASAP7 at 800 MHz. Rename sends up to six operations a cycle, eight scheduler tiles hold them until their operands are present, and each tile issues one operation a cycle to its own execution port. The cluster is built as eight placements of one hardened tile (`rs_tile`, 13 entries) and the cluster top (`rs_cluster`: dispatch router, result-bus stage, grant network, AHB-Lite registers and the staggered scan shift clocks).
 
-![Routed top, run C27, with the tiles' abstracts](runs/rs_cluster_routed.png)
+![Routed top, run C32, with the tiles' abstracts](runs/rs_cluster_routed.png)
 
-**Status: not signed off.** Closure of both levels is open. The tile of record is now run T12 (the merged flow, routed at commit fb232e3 with its slew stage at 418f89f): its detailed route ended clean after ten passes in 1 h 42 min, threshold swaps and the slew stage repaired the routed wires, and `signoff` reads SIGNOFF OPEN with 26 checks passing and slack alone open, at -12.8 ps at the grant outputs and -5.3 ps at the wake pins (T11: -36.5 and -40.0 ps, and 111 slew misses, now none; `runs/tile_signoff.rst`). The top of record is still run C27 (commit 06f447b, on T11's views), which reads SIGNOFF FAIL with 19 checks passing. Runs C28 to C30 put the fixes for five of its failing causes into the flow before the detailed route: a spine grid whose rails stop at M5 (the cause of C27's 25,809 V6 markers), own clock branches for the issue_disable synchronizers and the phase counter, a balance of the branches inside each of the top's clock groups (26 to 29 ps of skew in top_0 to top_2, where C27 had 53 to 69), the tile master's M6 obstructions back for the detailed route, and the shift-mode cut of the scan flops' D pins, with which `signoff`'s exceptions and sdc checks pass. C30's global route matches C27's (344 overflows, -25.5 ps), but its detailed route was killed when the machine ran out of memory, so none of these has reached a routed top yet. Run C31, the same flow on T12's views, meets setup at its global route (+8.2 ps, 443 overflows, hold -31.8 ps at FF) and is where the top's next detailed route starts (`runs/cluster_route.rst`). Flat timing of T12's final tiles in C27's routed top, read from the hand-off views, meets the grant loop in all 64 tile pairs at SS (+21.5 ps at worst; -32.7 ps with T11's tiles), while the top's own long spine nets still read -244.1 ps. Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
+**Status: not signed off.** Closure of both levels is open. The tile of record is run T12 (the merged flow, routed at commit fb232e3 with its slew stage at 418f89f): `signoff` reads SIGNOFF OPEN with 26 checks passing and slack alone open, at -12.8 ps at the grant outputs and -5.3 ps at the wake pins (run again on the same layout at commit fcb4cdf, with the same verdict; `runs/tile_signoff.rst`). A stage that repairs both legs by logic changes on the routed tile reached +4.7 and -4.5 ps in its own timing, but its final check ran out of the memory it was given, so it is not in the flow's path. The top of record is now run C32 (flow at commit 9e0916e, repair stage at d9e280e, on T12's views): a buffer at every port placed under its pin, routed in 65 minutes to 11 router markers, repaired by 783 threshold swaps, and read by `signoff` (configuration at fcb4cdf) as SIGNOFF FAIL with SIGNOFF_COUNT checks passing. The top's drc and macros checks pass for the first time, every port has its buffer, and the synchronizers' and phase counter's clock misses of C27 are gone; it fails ir (2.20% and 2.28% against 1.9%, a cost of the new spine grid) and levels, and slack (setup -6.4 ps, hold -1.1 ps in func and -13.5 ps in shift), electrical (72 slew and 6 capacitance pins), clocks, routing and lvs stay open (`runs/cluster_route.rst`). Flat timing of T12's tiles in C32's top, from the hand-off views, misses the grant loop in one of 64 pairs by 5.5 ps. Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
 
-RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). The outlines are 107.568 x 65.610 um for the tile and 460.080 x 171.180 um for the cluster, within the specification's die-area goals. The placed cluster with its chains is in `runs/rs_cluster_placed.png` (run C9), and the global-route congestion by layer and the placement density of run C30 in `runs/rs_cluster_congestion.png` and `runs/rs_cluster_density.png`.
+RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). The outlines are 107.568 x 65.610 um for the tile and 460.080 x 171.180 um for the cluster, within the specification's die-area goals. The placed cluster with its chains is in `runs/rs_cluster_placed.png` (run C9), and the global-route congestion by layer and the placement density of run C32 in `runs/rs_cluster_congestion.png` and `runs/rs_cluster_density.png`: M4 and M6, the horizontal layers, are full across the middle of the spine.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS, tile | 0 ps | -12.8 ps at the grant outputs (3 endpoints) and -5.3 ps at the wake pins (5 endpoints) in `signoff` on the routed tile; T11 read -36.5 and -40.0 ps | T12 |
-| Slew, capacitance, tile | Liberty limits | every pin within its limits in `signoff` (T11: 111 pins over 0.32 ns) | T12 |
-| Setup, func, SS, top alone | 0 ps | -134.4 ps in `signoff` on the routed top (512 endpoints, tile pins in one column of the spine; -182.9 ps in shift), -1.8 ps after the new repair stage's threshold swaps on the same routed database (a trial); +8.2 ps after C31's global route on T12's views | C27, C31 |
-| Grant loop, flat, SS | 0 ps | +21.5 ps at worst (tile 4 to tile 3), all 64 tile pairs met, with T12's final tiles in C27's routed top, read from the hand-off views; -32.7 ps with T11's tiles | C27 with T12 |
-| Issue path, flat, SS | 0 ps | +417.8 ps with T12's tiles in C27's top, from the views (+402.7 ps with T11's) | C27 with T12 |
-| Hold, FF, both modes | 0 ps | tile +4.4 ps in `signoff`; top -2.1 ps in func at FF (4 endpoints) in `signoff`; the shift-mode misses at the scan flops' D pins (-200 ps) are cut by a constraint with its reason since commit 46944b7 | T11, T12, C27 |
-| Routing overflow and DRC | 0 | tile: no overflow and no router violation, `signoff` drc, lvs and routing pass; top: 344 overflows after C30's global route (C27: 328), 107 router markers after C27's 21 passes, and in C27's `signoff` drc 25,809 V6 markers in the spine grid's stacks, which the new grid no longer has | T11, T12, C27, C30 |
-| Static IR drop, func, 1.25 x peak | 3% per rail (tile 0.5%, top 1.9% at the peak) | both levels pass `signoff` ir; our IR maps with tile and top added at each cell: 2.19% on VDD and 2.22% on VSS (`runs/ir_maps.rst`) | T10, C27 with T11 |
-| Static IR drop, shift at 200 MHz | 3% | 1.05% on VDD and 1.06% on VSS on the extracted final layouts (0.938% and 0.949% with placement parasitics) | C27 with T11 |
-| Scan flops on one shift phase | 27% at most | 25.0% on each phase, 22,818 scan flops; chain files agree chain by chain with the shift simulation | C27 with T11 |
-| Scan chains within 10% | 10% | 712 to 714 flops in all 32 chains (0.3%) | C27 with T11 |
-| Hold buffers | under 8% of cell area | tile 3.23%; top 7.03% at C27 (2,550); C30's hold stage leaves 1,507 (C27's flow: 2,018) | T11, C27, C30 |
-| SLVT share | 35% of instances at most | tile 24.79%; top 0.41% | T12, C27 |
-| Tile clock trees | skew within the plan's 30 ps | 38.4 ps at SS in func on the final tile (a miss; 33.3 ps on shift_clk_a), 23.4 ps at FF; 24.9 ps after the tree stage on placement wires | T12 |
-| Top clock groups | skew within 30 ps in each group | on C27's routed top 70.9, 64.5, 98.4 and 64.4 ps in top_0 to top_3 at SS (a miss); after C30's tree 26, 27, 29 and 46 ps; `signoff` port skew 118.1 ps at the synchronizers (C27), which now have their own branches | C27, C30 |
+| Setup, func, SS, tile | 0 ps | -12.8 ps at the grant outputs (3 endpoints) and -5.3 ps at the wake pins (5 endpoints) in `signoff`; +4.7 and -4.5 ps in the routed setup stage's own timing, not in the flow's path | T12 |
+| Slew, capacitance, tile | Liberty limits | every pin within its limits in `signoff` | T12 |
+| Setup, func, SS, top alone | 0 ps | -6.4 ps in `signoff` (4 endpoints, dispatch source-tag ports through their port buffers to the lanes' value registers); -109.9 ps on the routed wires before threshold swaps; shift mode meets | C32 |
+| Hold, FF | 0 ps | tile +4.4 ps in `signoff`; top -1.1 ps in func (2 scan hops) and -13.5 ps in shift (6 scan hops) in `signoff` | T12, C32 |
+| Grant loop, flat, SS | 0 ps | -5.5 ps, tile 0 to tile 7, the other 63 pairs met; +21.5 ps with C27's top | C32 with T12 |
+| Issue path, flat, SS | 0 ps | +413.6 ps | C32 with T12 |
+| Whole design, flat | 0 ps | setup -50.3 ps at SS into tile 4's dispatch value registers (func), +344.9 ps in shift; hold -1.1 ps (func) and -13.5 ps (shift) at FF | C32 with T12 |
+| Slew, capacitance, top | Liberty limits | 72 slew pins (0.442 ns worst) and 6 capacitance pins (C31 without the 20% margin: 157 and 13); every port has its buffer | C32 |
+| Routing overflow and DRC | 0 | tile: clean, `signoff` drc, lvs and routing pass; top: 175 overflows after the global route (C31: 443), 11 router markers at the tiles' edges, ten shorts of west-edge pins with M6 supply straps (3 LVS short groups); `signoff` drc passes | T12, C32 |
+| Static IR drop, func | top 1.9% at the workload's power (3% at 1.25 x peak in all) | tile passes `signoff` ir; top 2.20% on VDD and 2.28% on VSS in `signoff` (a miss; C27's grid passed); our IR maps at 1.25 x peak with tile and top added: 3.14% on VDD and 3.16% on VSS, all of it the top's, at the result stage's clock buffers (a miss; `runs/ir_maps.rst`) | T12, C32 |
+| Static IR drop, shift at 200 MHz | 3% | 0.933% on VDD and 0.958% on VSS, tile and top added (`make check-ir-shift`); 1.03% and 1.05% in the IR maps, which add both at each cell | C32 with T12 |
+| Scan flops on one shift phase | 27% at most | 25.0% on each phase; chain files agree with the shift simulation, which passes on the final netlists | C32 with T12 |
+| Scan chains within 10% | 10% | head segments of 61 to 63 flops, tile chains of 651 and 652 | C32 with T12 |
+| Hold buffers | under 8% of cell area | tile 3.23%; top 6.68% (1,492 after the hold stage; C31: 1,835) | T12, C32 |
+| SLVT share | 35% of instances at most | tile 24.79%; top 3.20% | T12, C32 |
+| Tile clock trees | skew within the plan's 30 ps | 38.4 ps at SS in func (a miss; 33.3 ps on shift_clk_a), 23.4 ps at FF | T12 |
+| Top clock groups | skew within 30 ps in each group | 49.6, 50.2, 52.7 and 79.6 ps in top_0 to top_3 at SS (a miss; C31: 34.2 to 59.2); `signoff` port skew 85.6 ps at the credit counter (limit 62.5) and clock slew 78.3 ps at TT (limit 60) | C32 |
 | Dispatch rate | 6.0 a cycle | 6.000 | workload run |
 | Issue rate | 8.0 a cycle | 8.000 | workload run |
-| Clock-domain crossings | every crossing listed and of its scheme | tile 2 of 2 and top 8 of 8 in their full `signoff` runs | T10, C27 |
-| Coverage | 90% of lines and branches | 100% and 100% (cluster); mutants pass at both levels | C27's full `signoff` run on the frozen RTL |
+| Clock-domain crossings | every crossing listed and of its scheme | tile 2 of 2 and top 8 of 8 in their `signoff` runs | T12, C32 |
+| Coverage | 90% of lines and branches | 100% and 100% (cluster); mutants pass at both levels | `signoff` runs on the frozen RTL |
 | Die area | goals of 7,058 and 78,757 um2 | 7,057.5 and 78,756.5 um2 | both outlines |
 
 ## Done
 
 - Specification, plan, integration notes (pins, budgets, supply, clocks, resets, scan protocol, crossings, power), register map with reset values and reads in core reset, design review and verification notes in `doc/`; RTL freeze declared with both outlines.
 - Full-size RTL of both levels, `ENTRIES` = 13; self-checking testbench and reference model (twelve runs pass, mutant bars met, 100% line and branch coverage), part of CI; constraints of both levels in func and shift.
-- Tile: the whole flow to GDS and views (run T12): the wake compare beside its pins, 20 ps of setup margin ahead of routing, a clean detailed route, threshold swaps on the routed wires, and a stage that splits every net over the slew limit on the routed database (a scan flop's scan branch by a buffer beside the flop) and routes only the changed nets again; `signoff` passes every check but slack.
-- Top: routed to GDS once with a full `signoff` run in both modes (C27); since then the spine grid through M5 and M6 straps, the synchronizer and phase-counter clock branches, the branch balance inside each clock group, the tile master's M6 obstructions back for the detailed route, and the shift-mode D-pin constraint (C28 to C30, to the global route).
-- Hand-off: `make views` writes GDS, LEF (the cluster's with its M9 straps as supply pins), Liberty at SS, TT and FF (a session each), netlists, SPEF and standalone SDC of both levels, and flat timing reads them; `make scan-chains` writes the 32 chains as DEF SCANCHAINS and a table, with phase shares and lengths; `make ir-maps` draws the IR maps of both modes; `make cluster-congestion-picture` draws the top's congestion by layer.
-- Our own checks, each seen failing on its bad case: scan shift simulation through every chain, four-state reset run, layout figures (hold buffers, SLVT, utilization, skew within each clock group, insertion delay, clock slew), shift-mode IR, IR maps, scan chain definitions, views, floorplan targets (utilization of logic cells, chains traced through repeaters; passes on both final layouts of C27 and T11); flat timing of the final levels in each mode and corner. `make signoff` runs them after the command.
+- Tile: the whole flow to GDS and views (run T12): the wake compare beside its pins, 20 ps of setup margin ahead of routing, a clean detailed route, threshold swaps on the routed wires, a stage that splits every net over the slew limit on the routed database and routes only the changed nets again; `signoff` passes every check but slack. A stage that repairs the grant loop's legs by logic changes on the routed database (`eco_setup`), not yet in the flow's path.
+- Top: routed to GDS and run through `signoff` in both modes (run C32): the spine grid through M5 and M6 straps with spread V6 cuts (drc passes), the synchronizer and phase-counter clock branches, the branch balance inside each clock group, the tile master's M6 obstructions back for the detailed route (macros passes), a buffer at every port placed under its pin, 20% slew and capacitance margin at the global route, threshold swaps on the routed wires, and shift constraints that cut the scan flops' D pins and the tiles' functional pins with their reasons. The detailed route on ten threads takes about an hour.
+- Hand-off: `make views` writes GDS, LEF (the cluster's with its M9 straps as supply pins), Liberty at SS, TT and FF (a session each), netlists, SPEF and standalone SDC of both levels, and flat timing reads them; `make scan-chains` writes the 32 chains as DEF SCANCHAINS and a table; `make ir-maps` draws the IR maps of both modes; `make cluster-congestion-picture` draws the top's congestion by layer.
+- Our own checks, each seen failing on its bad case: scan shift simulation through every chain, four-state reset run, layout figures (hold buffers, SLVT, utilization, skew within each clock group, insertion delay, clock slew), shift-mode IR, IR maps, scan chain definitions, views, floorplan targets; flat timing of the final levels in each mode and corner. `make signoff` runs them after the command. On C32 with T12: floorplan, scan shift, scan chains and shift IR pass; layout figures miss on skew and one clock slew; the IR maps miss in functional mode; flat timing misses as in the targets.
 
 ## Open work
 
-- Tile (T12): setup at the grant outputs (-12.8 ps) and wake pins (-5.3 ps) in `signoff`, two legs of the grant loop that meet at the ready flops, so a clock shift there only trades one for the other, and upsizing on the routed wires found one cell; the routed wires read 25 to 60 ps worse than the global route's estimate, which the repairs ahead of routing do not see. Clock skew 38.4 ps at SS against 30.
-- Top: the detailed route of run C31 (C30's flow on T12's views), with the machine to itself; then a scripted repair on the routed database (electrical, setup on the spine's long nets, hold), fill, GDS and `signoff`. Buffers at the top's ports need a placement of their own beside the pins (with them, run C29's placement spread along the spine and its global route overflowed 96,879 times). M4 and M6 are full across the middle of the spine, and the global route leaves 344 single-track overflows there.
+- Tile (T12): setup at the grant outputs and wake pins in `signoff`; the routed setup stage (+4.7 and -4.5 ps in its own timing) needs its checks to finish within memory, and the wake leg 4.5 ps more. Clock skew 38.4 ps at SS against 30; flat timing leaves no loop margin to derive a larger figure from.
+- Top (C32): IR in the spine (2.20% and 2.28% against 1.9%); the west-edge pins on the M6 straps (fixed in the pin stage, not yet run) and the 11 router markers at the tiles' edges; slew and capacitance on the spine's long nets; hold on scan hops after routing; the port skew of top_3's credit counter and the result stage's clock slew; setup into the lanes from the dispatch ports. A hold repair and a route of the marker nets on the routed database (both behind settings) left 24 markers among the frozen wires and are off. Horizontal capacity (M4, M6) is full across the middle of the spine.
+- Flat: the grant loop between the end tiles (-5.5 ps) and setup into tile 4's dispatch value registers (-50.3 ps), where the tile's view reads 44 ps better than its netlist.
 - Three surviving cluster mutants, listed in `doc/verification.rst`.
 
 ## Layout of the repository
