@@ -293,7 +293,8 @@ dict for {phase groups} $flops {
 
 # STITCHING
 # The tile pin leaves the port net, and the placement buffers between them go, since they were
-# sized for a wire that no longer exists. Repair buffers the new wires.
+# sized for a wire that no longer exists. Repair buffers the new wires. The port's own buffer, placed
+# under its pin before global placement, stays, and the chain starts behind it.
 foreach chain [lsort -integer [dict keys $chains]] {
   set pin [dict get $chains $chain pin]
   set net [$pin getNet]
@@ -304,12 +305,20 @@ foreach chain [lsort -integer [dict keys $chains]] {
       error "scan_in\[$chain\] reaches its tile through more than buffers"
     }
     set input [[$buffer findITerm A] getNet]
+    if {[llength [$input getBTerms]] && [llength [$input getITerms]] == 1} break
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
     set net $input
   }
-  if {[llength [$net getITerms]] != 0} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { incr loads }
+  }
+  if {$loads != 0} {
     error "scan_in\[$chain\] drives more than its tile chain"
+  }
+  if {[llength [$net getBTerms]]} {
+    error "scan_in\[$chain\] has no port buffer"
   }
 
   foreach flop [dict get $chains $chain head] {
