@@ -13,6 +13,9 @@ set block [ord::get_db_block]
 set reports $build/reports
 set start [clock seconds]
 set moves $::env(CLUSTER_ECO_MOVES)
+if {$::env(CLUSTER_ECO_HOLD) ni {0 1}} {
+  error "CLUSTER_ECO_HOLD is $::env(CLUSTER_ECO_HOLD), not 0 or 1"
+}
 if {$moves ni {swaps all}} {
   error "CLUSTER_ECO_MOVES is $moves, not swaps or all"
 }
@@ -126,6 +129,18 @@ repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 1
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
 figures "after threshold swaps"
 
+# HOLD
+# With CLUSTER_ECO_HOLD = 1, hold at FF is repaired by delay cells on the failing endpoints, and
+# their new nets are routed among the frozen wires. Run C31 routed with -10.0 ps of hold at FF
+# (22.6 ps in all), a few endpoints where C27 had 84 buffers to place. Setup keeps 10 ps.
+if {$::env(CLUSTER_ECO_HOLD)} {
+  est::set_parasitics_src placement
+  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+  repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 1
+  set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+  figures "after hold repair, changed nets estimated"
+}
+
 # SLEW, CAPACITANCE AND HOLD
 # Not repaired here, since the router cannot route the nets that those repairs change among the
 # frozen wires. On C27 repair_design buffered 221 nets and resized 138 cells, nearly all on the
@@ -216,6 +231,28 @@ foreach inst $changed {
   }
 }
 
+# NETS OF THE ROUTER'S MARKERS
+# The detailed route stops after a fixed number of passes, with markers left (run C31: 14, every one
+# on M5 or M6 within 0.2 um of a tile's edge, where the top's wires reach the tile's pins). Each
+# signal net that one of the router's last markers names is routed again here, with every other
+# wire frozen, so that the router has the marker's area to itself.
+set marker_nets 0
+set file [open $reports/route_drc.rpt]
+foreach line [split [read $file] "\n"] {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+  foreach source [split [string trim $sources]] {
+    if {![regexp {^net:(.+)$} $source -> name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "A router marker names the net $name, which is not in the database"
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $reroute $name]} continue
+    dict set reroute $name 1
+    incr marker_nets
+  }
+}
+close $file
+
 # NETS OVER CHANGED CELLS
 # Pin access for a new or moved cell does not see the wires above it. In the tile's scan-enable
 # stage new nets were shorted to frozen M2 wires that crossed a new buffer. Here the frozen wires
@@ -273,7 +310,7 @@ dict for {name value} $reroute {
   if {[$net getSigType] eq "CLOCK"} { lappend clock_nets $name }
 }
 report_line "Cells: $added added, $removed removed, [llength $changed] new, moved or resized, $swaps threshold swaps"
-report_line "Nets to route: [dict size $reroute] ($covering over changed cells, [llength $clock_nets] clock nets); $restored wires put back after the incremental global route"
+report_line "Nets to route: [dict size $reroute] ($marker_nets named by the router's markers, $covering over changed cells, [llength $clock_nets] clock nets); $restored wires put back after the incremental global route"
 
 # PIN ACCESS
 # Computed here for the new and resized cells while every net is still a plain net, and written
