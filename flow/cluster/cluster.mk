@@ -116,11 +116,17 @@ $(CLUSTER_STAMPS)/detail_route.stamp: $(CLUSTER_STAMPS)/global_route.stamp FORCE
 # CLUSTER_TILE_VIEWS still names the views that the earlier stages were built with.
 CLUSTER_ECO_THREADS ?= 8
 CLUSTER_ECO_MOVES ?= swaps
-CLUSTER_ECO_HOLD ?= 1
+# CLUSTER_ECO_HOLD = 1 adds a hold repair by delay cells, and CLUSTER_ECO_MARKER_NETS = 1 routes again
+# the nets that the detailed route's last markers name. Both are off: on run C32 together they left
+# 24 markers after ten passes over 31 nets (shorts between the new delay cells' nets and frozen M2
+# and M3 wires over them, and the marker nets at the tiles' edges), and the stage stopped.
+CLUSTER_ECO_HOLD ?= 0
+CLUSTER_ECO_MARKER_NETS ?= 0
 CLUSTER_ECO_ROUTE_END_ITER ?= 10
 CLUSTER_ECO_TILE_VIEWS ?= $(CLUSTER_TILE_VIEWS)
 CLUSTER_ECO_LIBS := $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_SS.lib $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_FF.lib
 CLUSTER_ECO_ENV := env CLUSTER_ECO_THREADS=$(CLUSTER_ECO_THREADS) CLUSTER_ECO_MOVES=$(CLUSTER_ECO_MOVES) CLUSTER_ECO_HOLD=$(CLUSTER_ECO_HOLD) \
+                   CLUSTER_ECO_MARKER_NETS=$(CLUSTER_ECO_MARKER_NETS) \
                    CLUSTER_ECO_ROUTE_END_ITER=$(CLUSTER_ECO_ROUTE_END_ITER) \
                    CLUSTER_TILE_LIB=$(word 1,$(CLUSTER_ECO_LIBS)) CLUSTER_TILE_LIB_FF=$(word 2,$(CLUSTER_ECO_LIBS))
 $(CLUSTER_STAMPS)/eco.stamp: $(CLUSTER_STAMPS)/detail_route.stamp FORCE

@@ -16,6 +16,9 @@ set moves $::env(CLUSTER_ECO_MOVES)
 if {$::env(CLUSTER_ECO_HOLD) ni {0 1}} {
   error "CLUSTER_ECO_HOLD is $::env(CLUSTER_ECO_HOLD), not 0 or 1"
 }
+if {$::env(CLUSTER_ECO_MARKER_NETS) ni {0 1}} {
+  error "CLUSTER_ECO_MARKER_NETS is $::env(CLUSTER_ECO_MARKER_NETS), not 0 or 1"
+}
 if {$moves ni {swaps all}} {
   error "CLUSTER_ECO_MOVES is $moves, not swaps or all"
 }
@@ -132,7 +135,8 @@ figures "after threshold swaps"
 # HOLD
 # With CLUSTER_ECO_HOLD = 1, hold at FF is repaired by delay cells on the failing endpoints, and
 # their new nets are routed among the frozen wires. Run C31 routed with -10.0 ps of hold at FF
-# (22.6 ps in all), a few endpoints where C27 had 84 buffers to place. Setup keeps 10 ps.
+# (22.6 ps in all), a few endpoints where C27 had 84 buffers to place. Setup keeps 10 ps. Off by
+# default (flow/cluster/cluster.mk says why).
 if {$::env(CLUSTER_ECO_HOLD)} {
   est::set_parasitics_src placement
   unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
@@ -233,12 +237,14 @@ foreach inst $changed {
 
 # NETS OF THE ROUTER'S MARKERS
 # The detailed route stops after a fixed number of passes, with markers left (run C31: 14, every one
-# on M5 or M6 within 0.2 um of a tile's edge, where the top's wires reach the tile's pins). Each
-# signal net that one of the router's last markers names is routed again here, with every other
-# wire frozen, so that the router has the marker's area to itself.
+# on M5 or M6 within 0.2 um of a tile's edge, where the top's wires reach the tile's pins). With
+# CLUSTER_ECO_MARKER_NETS = 1, each signal net that one of the router's last markers names is
+# routed again here, with every other wire frozen, so that the router has the marker's area to
+# itself. Off by default (flow/cluster/cluster.mk says why).
 set marker_nets 0
 set file [open $reports/route_drc.rpt]
-foreach line [split [read $file] "\n"] {
+set lines [expr {$::env(CLUSTER_ECO_MARKER_NETS) ? [split [read $file] "\n"] : {}}]
+foreach line $lines {
   if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
   foreach source [split [string trim $sources]] {
     if {![regexp {^net:(.+)$} $source -> name]} continue
