@@ -70,6 +70,41 @@ proc place_m7 {name edge x} {
   place_pin -pin_name $name -layer M7 -location [list $x $y] -pin_size [list 0.032 $length] -placed_status
 }
 
+# M6 TRACKS ON THE WEST EDGE
+# The spine's M6 straps run to the west edge, so a west pin on M6 must not lie on or beside one: in
+# run C32 six pins did, and sign-off's LVS joined three each to VDD and VSS. A track is taken when
+# its centre lies within one track pitch of a strap's edge, or when a pin already holds it.
+set west_used {}
+set m6_straps 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box xMin] > 0} continue
+      incr m6_straps
+      set from [expr {int(ceil(([ord::dbu_to_microns [$box yMin]] - $strap_clearance - $offset) / $pitch))}]
+      set to [expr {int(floor(([ord::dbu_to_microns [$box yMax]] + $strap_clearance - $offset) / $pitch))}]
+      for {set track $from} {$track <= $to} {incr track} { dict set west_used $track 1 }
+    }
+  }
+}
+if {!$m6_straps} {
+  error "No M6 strap reaches the west edge: the grid stage must come before the pins"
+}
+proc free_west_track {y} {
+  global pitch offset west_used
+  set track [expr {int(round(($y - $offset) / $pitch))}]
+  for {set step 0} {$step < 200} {incr step} {
+    foreach candidate [list [expr {$track + $step}] [expr {$track - $step}]] {
+      if {![dict exists $west_used $candidate]} {
+        dict set west_used $candidate 1
+        return [expr {$candidate * $pitch + $offset}]
+      }
+    }
+  }
+  error "No free M6 track near $y um on the west edge"
+}
+
 # Pins spread evenly from one coordinate to another along an edge, each on its layer's nearest track
 proc place_row {names edge from to} {
   global length
@@ -79,7 +114,7 @@ proc place_row {names edge from to} {
   foreach name $names {
     set along [expr {$from + $index * $step}]
     if {$edge eq "west"} {
-      set along [expr {round(($along - 0.016) / 0.064) * 0.064 + 0.016}]
+      set along [free_west_track $along]
       place_pin -pin_name $name -layer M6 -location [list [expr {$length / 2}] $along] \
         -pin_size [list $length 0.032] -placed_status
     } else {
