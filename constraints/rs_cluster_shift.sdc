@@ -63,3 +63,21 @@ set_output_delay {*}$tester -min 0 $data_outputs
 # checks on the D pins of the scan flops are cut in this mode only. The scan shift simulation of the
 # final netlist shifts every chain with scan_en high and compares every flop's captured bit.
 set_false_path -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+
+# TILE DATA PINS
+# Inside the tile every register is a scan flop whose SE is the tile's scan_en pin, and every clock
+# gate has scan_en as its test enable and passes the clock while it is high, so in shift mode no
+# register or clock gate of a tile uses what its functional inputs carry. The tile's Liberty view times those inputs against its clock pins with
+# no such condition, and so timed paths between the shift phases that no shift takes (43 setup
+# endpoints to -112.9 ps in run C32, from the issue_disable synchronizers on phase 3 to the tiles
+# on phase 0). Setup and hold to the tiles' functional input pins are cut in this mode only; the
+# tiles' clock, scan_in, scan_en and test_mode pins keep every check, and the tile's own shift-mode
+# sign-off times its inputs against its phase. The scan shift simulation of the final netlist
+# shifts every chain through all eight tiles with scan_en high.
+set tile_data_pins {}
+foreach pin [get_pins -of_objects [get_cells u_tile_*]] {
+  if {[get_property $pin direction] ne "input"} continue
+  if {[regexp {^(clk_a|clk_b|scan_in|scan_en|test_mode)} [get_name $pin]]} continue
+  lappend tile_data_pins $pin
+}
+set_false_path -to $tile_data_pins

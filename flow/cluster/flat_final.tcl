@@ -29,9 +29,44 @@ foreach tile {0 1 2 3 4 5 6 7} {
 sta::redirect_string_begin
 set failed [catch {read_sdc $views/rs_cluster/rs_cluster_$mode.sdc} message]
 set warnings [sta::redirect_string_end]
-if {$failed || [string match "*Warning*" $warnings]} {
-  puts $warnings
+# In shift mode the top's constraints cut setup and hold to the tiles' functional input pins, which
+# in the flat netlists are hierarchical pins and no endpoints. Only those warnings are allowed, and
+# the cut is made here in its flat form: to the D pins of the tiles' own scan flops, whose next
+# state is SI while scan_en is high, as the top's constraints do for the top's scan flops, and to
+# the enables of the tiles' clock gates, which pass the clock while scan_en is high.
+set tile_pin_warnings 0
+set other_warnings {}
+foreach line [split $warnings "\n"] {
+  if {[regexp {^Warning 1551: .*'u_tile_\d/[^']+' is not a valid endpoint\.$} $line] && $mode eq "shift"} {
+    incr tile_pin_warnings
+  } elseif {[string match "*Warning*" $line]} {
+    lappend other_warnings $line
+  }
+}
+if {$failed || [llength $other_warnings]} {
+  puts [join $other_warnings "\n"]
   error "The $mode constraints do not all apply to the flat netlists $message"
+}
+if {$tile_pin_warnings} {
+  set tile_flops {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
+    if {[string match u_tile_* [get_full_name $cell]]} { lappend tile_flops $cell }
+  }
+  if {![llength $tile_flops]} {
+    error "No scan flop found inside the tiles for the flat form of the tile pin cut"
+  }
+  set tile_d_pins [get_pins -of_objects $tile_flops -filter "lib_pin_name == D"]
+  if {[llength $tile_d_pins] != [llength $tile_flops]} {
+    error "Not every scan flop inside the tiles has a D pin for the flat form of the tile pin cut"
+  }
+  # Every clock gate of the tile has scan_en as its test enable, so its ENA is not used in shift
+  set tile_gates {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    if {[string match u_tile_* [get_full_name $cell]]} { lappend tile_gates $cell }
+  }
+  set tile_enables [get_pins -of_objects $tile_gates -filter "lib_pin_name == ENA"]
+  set_false_path -to [concat $tile_d_pins $tile_enables]
+  puts "flat: $tile_pin_warnings tile pin endpoints of the shift constraints cut as [llength $tile_d_pins] tile scan flop D pins and [llength $tile_enables] tile clock gate enables"
 }
 set_propagated_clock [all_clocks]
 
