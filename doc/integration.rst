@@ -223,16 +223,16 @@ Power by mode
      - Run
    * - ``func``
      - Power of the cluster on the workload run's release window (686.25 to 711.25 ns), with each tile counted at its own run's power
-     - 85.5 mW
-     - C27, sign-off
+     - 87.4 mW (C27 with T11: 85.5 mW)
+     - C32, sign-off
    * - ``func``
      - Power of one tile on the same window
-     - 7.295 mW
-     - T11, sign-off
+     - 7.32 mW
+     - T12, sign-off
    * - ``func``
      - Static IR drop at that power
-     - passes the sign-off ir check at both levels (0.5% tile, 1.9% top)
-     - T11, C27
+     - passes the sign-off ir check in the tile (0.5%); the top misses its 1.9% (2.20% on VDD, 2.28% on VSS), where C27's grid passed
+     - T12, C32
    * - ``shift``
      - Static IR drop at 200 MHz with random scan data, tile and top drops added
      - 0.938% on VDD and 0.949% on VSS (tile 0.094% and 0.093%)
@@ -312,7 +312,7 @@ A second run of the scan shift simulation on the same netlists (718 s) gave the 
 Not signed off
 --------------
 
-Neither level is signed off. The tile's run (T12) reads SIGNOFF OPEN, with slack alone open, and the top's (C32, on T12's views) SIGNOFF FAIL. These misses stand in ``signoff/pending`` with their causes:
+Neither level is signed off. The tile's run (T12) reads SIGNOFF OPEN, with slack alone open, and the top's (C32, on T12's views) SIGNOFF OPEN with 22 checks passing. These misses stand in ``signoff/pending`` with their causes:
 
 .. list-table::
    :header-rows: 1

@@ -549,7 +549,7 @@ Every run that reached a stage and decided something is listed here, in order. T
    * - C32
      - cluster, C31 with a buffer at every port placed under its pin, scan_in buffers kept, 20% slew and capacitance margin at the global route
      - 9e0916e (flow), 3049d38 and d9e280e (repair stage), on T12's views
-     - detailed route (65 min), repair by 783 threshold swaps, fill, GDS, ``signoff`` (SIGNOFF FAIL, 20 checks passing), flat timing, own checks
+     - detailed route (65 min), repair by 783 threshold swaps, fill, GDS, ``signoff`` (SIGNOFF OPEN, 22 checks passing, at fcb4cdf), flat timing, own checks
      - -69.0 after the second global route; -109.9 routed; -18.9 after swaps (flow), -6.4 in ``signoff`` (4 endpoints)
      - -91.5 (flow)
      - -1.5 (flow), -1.1 in ``signoff``

@@ -4,7 +4,7 @@ Nowata-RS is the integer scheduler of one core: a data-capture reservation-stati
 
 ![Routed top, run C32, with the tiles' abstracts](runs/rs_cluster_routed.png)
 
-**Status: not signed off.** Closure of both levels is open. The tile of record is run T12 (the merged flow, routed at commit fb232e3 with its slew stage at 418f89f): `signoff` reads SIGNOFF OPEN with 26 checks passing and slack alone open, at -12.8 ps at the grant outputs and -5.3 ps at the wake pins (run again on the same layout at commit fcb4cdf, with the same verdict; `runs/tile_signoff.rst`). A stage that repairs both legs by logic changes on the routed tile reached +4.7 and -4.5 ps in its own timing, but its final check ran out of the memory it was given, so it is not in the flow's path. The top of record is now run C32 (flow at commit 9e0916e, repair stage at d9e280e, on T12's views): a buffer at every port placed under its pin, routed in 65 minutes to 11 router markers, repaired by 783 threshold swaps, and read by `signoff` (configuration at fcb4cdf) as SIGNOFF FAIL with SIGNOFF_COUNT checks passing. The top's drc and macros checks pass for the first time, every port has its buffer, and the synchronizers' and phase counter's clock misses of C27 are gone; it fails ir (2.20% and 2.28% against 1.9%, a cost of the new spine grid) and levels, and slack (setup -6.4 ps, hold -1.1 ps in func and -13.5 ps in shift), electrical (72 slew and 6 capacitance pins), clocks, routing and lvs stay open (`runs/cluster_route.rst`). Flat timing of T12's tiles in C32's top, from the hand-off views, misses the grant loop in one of 64 pairs by 5.5 ps. Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
+**Status: not signed off.** Closure of both levels is open. The tile of record is run T12 (the merged flow, routed at commit fb232e3 with its slew stage at 418f89f): `signoff` reads SIGNOFF OPEN with 26 checks passing and slack alone open, at -12.8 ps at the grant outputs and -5.3 ps at the wake pins (run again on the same layout at commit fcb4cdf, with the same verdict; `runs/tile_signoff.rst`). A stage that repairs both legs by logic changes on the routed tile reached +4.7 and -4.5 ps in its own timing, but its final check ran out of the memory it was given, so it is not in the flow's path. The top of record is now run C32 (flow at commit 9e0916e, repair stage at d9e280e, on T12's views): a buffer at every port placed under its pin, routed in 65 minutes to 11 router markers, repaired by 783 threshold swaps, and read by `signoff` (configuration at fcb4cdf) as SIGNOFF OPEN with 22 checks passing (C27: SIGNOFF FAIL, 19). The top's drc and macros checks pass for the first time, every port has its buffer, shift-mode setup meets, and the synchronizers' and phase counter's clock misses of C27 are gone. Open, each with its row in `signoff/pending`: ir (2.20% and 2.28% against 1.9%, a cost of the new spine grid), slack (setup -6.4 ps, hold -1.1 ps in func and -13.5 ps in shift), electrical (72 slew and 6 capacitance pins), clocks, routing, lvs, and levels while the tile is open (`runs/cluster_route.rst`). Flat timing of T12's tiles in C32's top, from the hand-off views, misses the grant loop in one of 64 pairs by 5.5 ps. Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
 
 RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). The outlines are 107.568 x 65.610 um for the tile and 460.080 x 171.180 um for the cluster, within the specification's die-area goals. The placed cluster with its chains is in `runs/rs_cluster_placed.png` (run C9), and the global-route congestion by layer and the placement density of run C32 in `runs/rs_cluster_congestion.png` and `runs/rs_cluster_density.png`: M4 and M6, the horizontal layers, are full across the middle of the spine.
 
