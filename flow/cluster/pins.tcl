@@ -29,7 +29,7 @@ proc ports_in_order {patterns} {
 set pitch 0.064
 set offset 0.016
 set length 0.5
-set used [dict create north {} south {}]
+set used [dict create north {} south {} west {}]
 set strap_clearance 0.064
 set straps 0
 foreach net [$block getNets] {
@@ -61,7 +61,7 @@ proc free_track {edge x} {
       }
     }
   }
-  error "No free M7 track near $x um on the $edge edge"
+  error "No free track near $x um on the $edge edge"
 }
 
 proc place_m7 {name edge x} {
@@ -74,7 +74,6 @@ proc place_m7 {name edge x} {
 # The spine's M6 straps run to the west edge, so a west pin on M6 must not lie on or beside one: in
 # run C32 six pins did, and sign-off's LVS joined three each to VDD and VSS. A track is taken when
 # its centre lies within one track pitch of a strap's edge, or when a pin already holds it.
-set west_used {}
 set m6_straps 0
 foreach net [$block getNets] {
   if {![$net isSpecial]} continue
@@ -84,25 +83,12 @@ foreach net [$block getNets] {
       incr m6_straps
       set from [expr {int(ceil(([ord::dbu_to_microns [$box yMin]] - $strap_clearance - $offset) / $pitch))}]
       set to [expr {int(floor(([ord::dbu_to_microns [$box yMax]] + $strap_clearance - $offset) / $pitch))}]
-      for {set track $from} {$track <= $to} {incr track} { dict set west_used $track 1 }
+      for {set track $from} {$track <= $to} {incr track} { dict set used west $track 1 }
     }
   }
 }
 if {!$m6_straps} {
   error "No M6 strap reaches the west edge: the grid stage must come before the pins"
-}
-proc free_west_track {y} {
-  global pitch offset west_used
-  set track [expr {int(round(($y - $offset) / $pitch))}]
-  for {set step 0} {$step < 200} {incr step} {
-    foreach candidate [list [expr {$track + $step}] [expr {$track - $step}]] {
-      if {![dict exists $west_used $candidate]} {
-        dict set west_used $candidate 1
-        return [expr {$candidate * $pitch + $offset}]
-      }
-    }
-  }
-  error "No free M6 track near $y um on the west edge"
 }
 
 # Pins spread evenly from one coordinate to another along an edge, each on its layer's nearest track
@@ -114,7 +100,7 @@ proc place_row {names edge from to} {
   foreach name $names {
     set along [expr {$from + $index * $step}]
     if {$edge eq "west"} {
-      set along [free_west_track $along]
+      set along [free_track west $along]
       place_pin -pin_name $name -layer M6 -location [list [expr {$length / 2}] $along] \
         -pin_size [list $length 0.032] -placed_status
     } else {
