@@ -49,6 +49,28 @@ estimate_parasitics -placement
 # each phase at its gate's GCLK only. Clones of the phase gates (run C15) left two top groups and
 # four tiles on core_clk in shift mode, and the shift pass of hold repair put about 1,700 buffers on
 # paths that no phase pair has. The builder leaves a driver with a fixed place alone.
+# Each gate first moves to the middle of the clock muxes that it drives: left where the placer put
+# it, beside the phase counter, shift_clk_3's gate drove a wire to its tree's root that reached
+# 347 ps of slew at SS on the routed top of run C32 (limit 320).
+foreach phase {0 1 2 3} {
+  set gate [$block findInst u_shift_clocks.u_shift_gate_$phase.u_icg]
+  set x 0
+  set y 0
+  set loads 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+    incr loads
+  }
+  if {!$loads} {
+    error "Phase gate $phase drives nothing"
+  }
+  $gate setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+  $gate setPlacementStatus PLACED
+}
+detailed_placement
 foreach phase {0 1 2 3} {
   [$block findInst u_shift_clocks.u_shift_gate_$phase.u_icg] setPlacementStatus FIRM
 }
@@ -58,9 +80,14 @@ foreach phase {0 1 2 3} {
 # fabric_clk through its own mux to the AHB slave. Counting the delay below each clock gate (the
 # builder's default) spread the top's groups by up to 271 ps, against 171 ps without it. A tile
 # clock pin is one buffer input of the tile's own tree, whose insertion delay is added below.
+# Leaf clusters hold at most 10 registers within 25 um. Clustered by the buffer's capacitance
+# alone (runs up to C32), the result buses' registers, each bus's 73 strung along 220 um of the
+# spine's south side, gave 61 clock pins up to 78.3 ps of slew at TT on the routed top, where
+# sign-off allows 60.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -no_insertion_delay -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 25 \
+  -no_insertion_delay -repair_clock_nets
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -132,6 +159,50 @@ proc mean_of {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
+# DETOURS
+# The ungated leaves of top_3 whose path from the clock mux runs more than twice their straight
+# distance plus 50 um. They leave the tree for branches of their own (DIRECT BRANCHES below), so the
+# branch balance leaves them out.
+set top3_mux [$block findInst u_shift_clocks.u_clock_mux_top_3.u_mux]
+lassign [$top3_mux getLocation] top3_x top3_y
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[regexp {u_issue_disable_sync} [$inst getName]]} continue
+  set clock [$inst findITerm CLK]
+  if {[clock_mux_of $clock] ne "top_3" || [clock_gate_of $clock] ne ""} continue
+  dict lappend leaves [[$clock getNet] getName] $inst
+}
+set detours_found {}
+set detour_flops [dict create]
+dict for {leaf flops} $leaves {
+  set driver [[[$block findNet $leaf] getFirstOutput] getInst]
+  if {$driver eq $top3_mux} continue
+  lassign [$driver getLocation] leaf_x leaf_y
+  set path 0
+  set inst $driver
+  while {1} {
+    lassign [$inst getLocation] x y
+    set upper [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$upper eq "NULL"} { error "No driver above [$inst getName]" }
+    set upper [$upper getInst]
+    lassign [$upper getLocation] upper_x upper_y
+    set path [expr {$path + abs($x - $upper_x) + abs($y - $upper_y)}]
+    if {$upper eq $top3_mux} break
+    if {![string match BUF* [[$upper getMaster] getName]]} {
+      error "[$upper getName] above $leaf is not a buffer"
+    }
+    set inst $upper
+  }
+  set straight [expr {abs($leaf_x - $top3_x) + abs($leaf_y - $top3_y)}]
+  if {$path <= 2 * $straight + [ord::microns_to_dbu 50.0]} continue
+  lappend detours_found [list $leaf $flops $path $straight]
+  foreach flop $flops {
+    dict set detour_flops [$flop getName] 1
+  }
+}
+puts "Detoured top_3 leaves: [llength $detours_found], [dict size $detour_flops] registers"
+
 # Branches: each clock gate's flops, and the ungated flops of each leaf net
 set branches [dict create]
 foreach inst [$block getInsts] {
@@ -140,6 +211,7 @@ foreach inst [$block getInsts] {
   set mux [clock_mux_of $clock]
   if {![string match top_* $mux]} continue
   if {[regexp {u_issue_disable_sync} [$inst getName]]} continue
+  if {[dict exists $detour_flops [$inst getName]]} continue
   set gate [clock_gate_of $clock]
   if {$gate ne ""} {
     dict lappend branches $mux [list gate [$gate getName]] [$inst getName]/CLK
@@ -180,6 +252,7 @@ proc add_delay {group key count} {
 }
 
 set branch_buffers [dict create]
+set ungated_targets [dict create]
 set delay_buffers 0
 foreach round {first correction} {
   estimate_parasitics -placement
@@ -190,11 +263,17 @@ foreach round {first correction} {
       if {[lindex $branch 0] eq "gate"} { lappend gated [get_pins $pin] }
       if {$branch ni $keys} { lappend keys $branch }
     }
-    # A group without clock gates (top_3) brings its early leaves to its own mean
+    # A group without clock gates (top_3) brings its early leaves to its latest leaf, as measured in
+    # the first round. Brought to the group's mean (runs up to C33's first tree), the leaves that
+    # were late already stayed late: top_3 read 75.6 ps of skew after the tree, its west leaves 50 ps
+    # after its east ones.
     if {[llength $gated]} {
       set target [mean_of $gated]
+    } elseif {$round eq "first"} {
+      set target [tcl::mathfunc::max {*}[lmap key $keys {mean_of [branch_pins $group $key]}]]
+      dict set ungated_targets $group $target
     } else {
-      set target [mean_of [lmap {branch pin} [dict get $branches $group] {get_pins $pin}]]
+      set target [dict get $ungated_targets $group]
     }
     foreach key $keys {
       set mean [mean_of [branch_pins $group $key]]
@@ -337,18 +416,67 @@ dict for {mux figures} [group_means SS] {
 detailed_placement
 estimate_parasitics -placement
 
-# SYNCHRONIZER BRANCHES
+# DIRECT BRANCHES
+# Registers of top_3 that the tree reaches only by a detour get a branch of their own from the
+# clock mux's output, ahead of the balance buffers: a buffer at the mux, one every 60 um on the way,
+# then delay buffers of about 25 ps each until they are clocked at the mean of the balanced groups.
 # The issue_disable synchronizers sit beside their tiles, far from the rest of top_3, and its tree
 # clocked the far ones 130 to 160 ps after the mean on the routed top (run C27), where the ports
-# allow 62.5 ps. Each pair gets a branch of its own from the clock mux's output, ahead of the
-# balance buffers: a buffer at the mux, one every 60 um on the way, then delay buffers of about 25 ps
-# each until the pair is clocked at the mean of the balanced groups.
+# allow 62.5 ps; each pair gets such a branch. On C32 the dispatch router's credit counters, 15 um
+# from the mux, hung on a leaf that the tree reached by way of x = 120 um, 230 um of buffered wire,
+# and were clocked 86 ps after the mean (sign-off's port skew limit is 62.5 ps): every ungated leaf
+# of top_3 whose path from the mux runs more than twice its straight distance plus 50 um gets a
+# branch too.
 set sync_mux [$block findInst u_shift_clocks.u_clock_mux_top_3.u_mux]
 lassign [$sync_mux getLocation] mux_x mux_y
-set sync_root [[$sync_mux findITerm Y] getNet]
 set sync_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# The branches hang from one BUFx8 at the mux, so that the mux drives one more input and not one for
+# each branch. With the eight synchronizer branches and four detours on the mux's own output, the
+# mux slowed and the rest of top_3 came 40 to 50 ps after the other groups (C33's second tree; C32
+# read 28 ps with the synchronizers alone).
+set hub [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clock_direct_hub]
+$hub setLocation $mux_x $mux_y
+$hub setPlacementStatus PLACED
+[$hub findITerm A] connect [[$sync_mux findITerm Y] getNet]
+set sync_root [odb::dbNet_create $block clock_direct_hub_net]
+$sync_root setSigType CLOCK
+[$hub findITerm Y] connect $sync_root
 set sync_step [ord::microns_to_dbu 60.0]
 set sync_ends [dict create]
+
+# A chain of buffers from the mux to (x, y), with the flops moved onto its end. Tree buffers left
+# without loads go, up to the first net that keeps one.
+proc direct_branch {name flops x y} {
+  global block sync_mux mux_x mux_y sync_root sync_master sync_step
+  set stages [expr {max(1, int(ceil((abs($x - $mux_x) + abs($y - $mux_y)) / double($sync_step))))}]
+  set net $sync_root
+  for {set stage 0} {$stage <= $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $sync_master clock_${name}_$stage]
+    $buffer setLocation [expr {$mux_x + ($x - $mux_x) * $stage / $stages}] \
+      [expr {$mux_y + ($y - $mux_y) * $stage / $stages}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clock_${name}_net_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  foreach flop $flops {
+    set clock [$flop findITerm CLK]
+    set leaf [$clock getNet]
+    $clock disconnect
+    $clock connect $net
+    while {[llength [$leaf getITerms]] == 1 && [$leaf getFirstOutput] ne "NULL"} {
+      set leaf_buffer [[$leaf getFirstOutput] getInst]
+      if {![string match BUF* [[$leaf_buffer getMaster] getName]]} break
+      set input_net [[$leaf_buffer findITerm A] getNet]
+      odb::dbInst_destroy $leaf_buffer
+      odb::dbNet_destroy $leaf
+      set leaf $input_net
+    }
+  }
+  return $net
+}
+
 foreach tile {0 1 2 3 4 5 6 7} {
   set flops {}
   foreach stage {meta q} {
@@ -360,34 +488,28 @@ foreach tile {0 1 2 3 4 5 6 7} {
     lappend flops $flop
   }
   lassign [[lindex $flops 1] getLocation] x y
-  set stages [expr {max(1, int(ceil((abs($x - $mux_x) + abs($y - $mux_y)) / double($sync_step))))}]
-  set net $sync_root
-  for {set stage 0} {$stage <= $stages} {incr stage} {
-    set buffer [odb::dbInst_create $block $sync_master clock_sync_${tile}_$stage]
-    $buffer setLocation [expr {$mux_x + ($x - $mux_x) * $stage / $stages}] \
-      [expr {$mux_y + ($y - $mux_y) * $stage / $stages}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block clock_sync_${tile}_net_$stage]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-  }
+  set net [direct_branch sync_$tile $flops $x $y]
+  dict set sync_ends sync_$tile [list $net [[lindex $flops 1] getName] $x $y]
+}
+
+# The detours found after the tree
+set detour_count 0
+foreach detour $detours_found {
+  lassign $detour leaf flops path straight
+  set x 0
+  set y 0
   foreach flop $flops {
-    set clock [$flop findITerm CLK]
-    set leaf [$clock getNet]
-    $clock disconnect
-    $clock connect $net
-    # Tree buffers left without loads go, up to the first net that keeps one
-    while {[llength [$leaf getITerms]] == 1 && [$leaf getFirstOutput] ne "NULL"} {
-      set leaf_buffer [[$leaf getFirstOutput] getInst]
-      if {![string match BUF* [[$leaf_buffer getMaster] getName]]} break
-      set input_net [[$leaf_buffer findITerm A] getNet]
-      odb::dbInst_destroy $leaf_buffer
-      odb::dbNet_destroy $leaf
-      set leaf $input_net
-    }
+    lassign [$flop getLocation] flop_x flop_y
+    incr x $flop_x
+    incr y $flop_y
   }
-  dict set sync_ends $tile [list $net [[lindex $flops 1] getName] $x $y]
+  set x [expr {$x / [llength $flops]}]
+  set y [expr {$y / [llength $flops]}]
+  set net [direct_branch direct_$detour_count $flops $x $y]
+  puts [format "Direct branch %d for %s: %d registers, tree path %.1f um against %.1f um straight" \
+    $detour_count $leaf [llength $flops] [ord::dbu_to_microns $path] [ord::dbu_to_microns $straight]]
+  dict set sync_ends direct_$detour_count [list $net [[lindex $flops 0] getName] $x $y]
+  incr detour_count
 }
 global_connect
 estimate_parasitics -placement
@@ -402,13 +524,13 @@ set sync_target [expr {$sync_target / $sync_count}]
 set sync_delays 0
 set sync_added [dict create]
 foreach round {first correction} {
-  dict for {tile end} $sync_ends {
+  dict for {branch end} $sync_ends {
     lassign $end net flop x y
     set arrival [get_property [get_pins $flop/CLK] arrival_max_rise]
     set step 25.0
     set buffers {}
     if {$round eq "correction"} {
-      lassign [dict get $sync_added $tile] before buffers
+      lassign [dict get $sync_added $branch] before buffers
       if {[llength $buffers]} {
         set step [expr {max(15.0, ($arrival - $before) / [llength $buffers])}]
       }
@@ -418,7 +540,7 @@ foreach round {first correction} {
     for {set buffer 0} {$buffer < $count} {incr buffer} {
       set net [[[$block findInst $flop] findITerm CLK] getNet]
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] \
-        -buffer_name clock_sync_delay_${tile}_ -net_name clock_sync_delay_${tile}_net_ \
+        -buffer_name clock_${branch}_delay_ -net_name clock_${branch}_delay_net_ \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       lappend added [[[[[$block findInst $flop] findITerm CLK] getNet] getFirstOutput] getInst]
     }
@@ -426,10 +548,10 @@ foreach round {first correction} {
       remove_buffers {*}[get_cells [lmap inst [lrange $buffers 0 [expr {-$count - 1}]] {$inst getName}]]
     }
     if {$round eq "first"} {
-      dict set sync_added $tile [list $arrival $added]
+      dict set sync_added $branch [list $arrival $added]
     }
-    puts [format "Synchronizer branch of u_tile_%d, %s round: %.1f ps at SS against the mean %.1f ps, %+d delay buffers" \
-      $tile $round $arrival $sync_target $count]
+    puts [format "Branch %s, %s round: %.1f ps at SS against the mean %.1f ps, %+d delay buffers" \
+      $branch $round $arrival $sync_target $count]
     incr sync_delays $count
   }
   detailed_placement

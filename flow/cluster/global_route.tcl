@@ -73,13 +73,16 @@ if {$overflow > $overflow_limit && !$first_pass} {
 # REPAIR
 # Electrical repair, then setup and hold with the routed parasitics. The legalized design is then
 # routed again in full, because the incremental router prints no congestion report. Slew and
-# capacitance are repaired with 20% to spare: on the tile's run T12 the routed nets of about 10 fF
-# carried 16% more capacitance than the global route's estimate, and run C31 still had 15 slew
-# pins over the limit on its second global route after a repair without margin.
-repair_design -slew_margin 20 -cap_margin 20
+# capacitance are repaired with 30% to spare: on the tile's run T12 the routed nets of about 10 fF
+# carried 16% more capacitance than the global route's estimate, run C31 still had 15 slew pins
+# over the limit on its second global route after a repair without margin, and with 20% the routed
+# top of run C32 had 72 slew pins over, the worst 38% over, nearly all outputs of buffers on the
+# spine's long nets.
+repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 20
+# Hold keeps the hold stage's func margin of 15 ps (flow/cluster/hold.tcl says why)
+repair_timing -hold -hold_margin 15 -setup_margin 20 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 global_connect

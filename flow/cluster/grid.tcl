@@ -11,10 +11,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The rails climb only to M5 straps, which M6 straps inside the spine join to the M7 straps. Rails
 # joined straight to M7 (run C27) put a V2 to V6 stack at every rail under every strap, whose stock
 # V6 arrays gave 25,809 spacing markers and whose M4 and M6 pads blocked the spine's sideways tracks.
+# Each net has an M5 strap every 5.4 um. At 10.8 um (runs C28 to C32) sign-off's IR drop on C32 rose
+# along each rail from about 9 mV over a strap to 17.9 mV between two, where the result stage's clock
+# buffers crowd the spine's south side (1.9% is 13.3 mV): the single-cut V1 and V2 under each strap
+# and the 0.018 um rails carry the drop, and half the spacing halves the rail's length to a strap
+# and doubles the cuts.
 define_pdn_grid -name cluster -voltage_domains CORE
 add_pdn_stripe -grid cluster -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid cluster -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 4.7 -snap_to_grid
+add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 4.7 -snap_to_grid
 
 # Four pairs, all between the tile rows, so that no spine strap crosses a tile
 set block [ord::get_db_block]
