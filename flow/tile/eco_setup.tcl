@@ -94,72 +94,86 @@ if {$mode ne "eco"} {
     set routing $rerouted
     # INDEPENDENT DRC
     # The router's checker over the area of the routed nets, as in the slew stage. A marker that
-    # names a routed net or a placed cell fails the stage. On T12 this session too went past the
-    # 12 GB memory limit here.
+    # names a routed net or a placed cell fails the stage. The checker builds every window of its
+    # box at once and frees them only at its end. Over the whole area (99 by 36 um on T12) it
+    # went past 12 GB, and strips 12 um wide took under 4 GB each (T13), so the area is checked
+    # strip by strip, and a marker that two strips both report is counted once.
     set area_x1 ""
     foreach name $routing {
       foreach iterm [[$block findNet $name] getITerms] {
-    set box [[$iterm getInst] getBBox]
-    if {$area_x1 eq ""} {
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] area_x1 area_y1 area_x2 area_y2
-    }
-    set area_x1 [expr {min($area_x1, [$box xMin])}]
-    set area_y1 [expr {min($area_y1, [$box yMin])}]
-    set area_x2 [expr {max($area_x2, [$box xMax])}]
-    set area_y2 [expr {max($area_y2, [$box yMax])}]
-  }
-    }
-    drt::check_drc -box [list [expr {$area_x1 - $margin}] [expr {$area_y1 - $margin}] \
-                          [expr {$area_x2 + $margin}] [expr {$area_y2 + $margin}]] \
-      -output_file $reports/eco_setup_check_drc.rpt
-    set file [open $reports/eco_setup_check_drc.rpt]
-    set lines [split [string trim [read $file]] "\n"]
-    close $file
-    set markers 0
-    set own_markers {}
-    set offenders {}
-    set single_net 1
-    set own 0
-    foreach line $lines {
-      set line [string trim $line]
-      if {$line eq ""} continue
-      if {[regexp {^violation type: (.+)$} $line -> type]} {
-    incr markers
-    set own 0
-  } elseif {[regexp {^srcs:(.*)$} $line -> sources]} {
-    set sources [string trim $sources]
-    foreach source [split $sources " "] {
-      set object [lindex [split [lindex [split $source :] end] /] 0]
-      if {$object in $rerouted || $object in $movable} {
-        lappend own_markers "$type ($sources)"
-        set own 1
-        if {[llength [split $sources " "]] != 1} { set single_net 0 }
-        foreach other [split $sources " "] {
-          set other [lindex [split [lindex [split $other :] end] /] 0]
-          if {$other in $rerouted && $other ni $offenders} { lappend offenders $other }
+        set box [[$iterm getInst] getBBox]
+        if {$area_x1 eq ""} {
+          lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] area_x1 area_y1 area_x2 area_y2
         }
-        break
+        set area_x1 [expr {min($area_x1, [$box xMin])}]
+        set area_y1 [expr {min($area_y1, [$box yMin])}]
+        set area_x2 [expr {max($area_x2, [$box xMax])}]
+        set area_y2 [expr {max($area_y2, [$box yMax])}]
       }
     }
-  } elseif {[regexp {^bbox = (.*)$} $line -> box]} {
-    if {$own} { lset own_markers end "[lindex $own_markers end] $box" }
-  } else {
-    error "Unparsed line in the DRC report: $line"
-  }
+    set strip [ord::microns_to_dbu 12.0]
+    set found [dict create]
+    for {set x [expr {$area_x1 - $margin}]} {$x < $area_x2 + $margin} {incr x $strip} {
+      drt::check_drc -box [list $x [expr {$area_y1 - $margin}] [expr {min($x + $strip, $area_x2 + $margin)}] \
+                            [expr {$area_y2 + $margin}]] \
+        -output_file $reports/eco_setup_check_drc_strip.rpt
+      set file [open $reports/eco_setup_check_drc_strip.rpt]
+      set lines [split [string trim [read $file]] "\n"]
+      close $file
+      set marker {}
+      foreach line $lines {
+        set line [string trim $line]
+        if {$line eq ""} continue
+        if {[regexp {^violation type: (.+)$} $line -> type]} {
+          set marker [list $type]
+        } elseif {[llength $marker] == 1 && [regexp {^srcs:(.*)$} $line -> sources]} {
+          lappend marker [string trim $sources]
+        } elseif {[llength $marker] == 2 && [regexp {^bbox = (.*)$} $line -> box]} {
+          dict set found [lappend marker $box] 1
+          set marker {}
+        } else {
+          error "Unparsed line in the DRC report: $line"
+        }
+      }
+      if {[llength $marker]} {
+        error "A marker without its sources or box in the DRC report: $marker"
+      }
+    }
+    file delete $reports/eco_setup_check_drc_strip.rpt
+    set file [open $reports/eco_setup_check_drc.rpt w]
+    dict for {marker -} $found {
+      lassign $marker type sources box
+      puts $file "violation type: $type\n\tsrcs: $sources\n\tbbox = $box"
+    }
+    close $file
+    set markers [dict size $found]
+    set own_markers {}
+    dict for {marker -} $found {
+      lassign $marker type sources box
+      foreach source [split $sources " "] {
+        set object [lindex [split [lindex [split $source :] end] /] 0]
+        if {$object in $rerouted || $object in $movable} {
+          lappend own_markers "$type ($sources) $box"
+          break
+        }
+      }
     }
 
     set file [open $reports/eco_setup.txt a]
     puts $file "DRC markers around the routed nets: $markers, [llength $own_markers] of them on a routed net or a placed cell ([join $own_markers {, }])"
     close $file
-    if {[llength $own_markers]} {
-      error "[llength $own_markers] DRC markers on the routed nets: [lrange $own_markers 0 9]"
-    }
+  }
+
+  # The session times the database even after a failed check, so that one run gives every figure
+  set misses {}
+  if {$mode eq "func" && [llength $own_markers]} {
+    lappend misses "[llength $own_markers] DRC markers on the routed nets: [lrange $own_markers 0 9]"
   }
   load_extracted $build/eco_setup.odb $build/eco_setup.spef $mode [expr {$mode eq "func"}]
   figures "after, $mode mode"
   puts [exec cat $reports/eco_setup.txt]
   if {[sta::worst_slack -min] < 0} {
-    error "Hold at FF in $mode mode: [sta::worst_slack -min] ps"
+    lappend misses "Hold at FF in $mode mode: [sta::worst_slack -min] ps"
   }
   if {$mode eq "func"} {
     report_checks -path_delay max -to [get_ports {grant_tag* grant_valid}] -group_path_count 20 -endpoint_path_count 20 \
@@ -171,11 +185,14 @@ if {$mode ne "eco"} {
     regexp {before: (\d+) pins over [^;]*; (\d+) slew, (\d+) capacitance} [read $file] -> slew_before - capacitance_before
     close $file
     if {[llength [pins_over_limit]] > $slew_before || [sta::max_capacitance_violation_count] > $capacitance_before} {
-      error "New slew or capacitance misses after the changes"
+      lappend misses "New slew or capacitance misses after the changes"
     }
     if {$grant < 0 || $wake < 0} {
-      error [format "Setup at SS still missed: grant outputs %.1f ps, wake inputs %.1f ps" $grant $wake]
+      lappend misses [format "Setup at SS still missed: grant outputs %.1f ps, wake inputs %.1f ps" $grant $wake]
     }
+  }
+  if {[llength $misses]} {
+    error [join $misses "; "]
   }
   exit
 }
@@ -397,9 +414,65 @@ foreach iterm [$or5 getITerms] {
   }
 }
 
+# Wake leg, NOR3 on the match OR
+# Routed and extracted, T12's changes left the wake leg at -4.5 ps and not at +3.1 ps. The tag bit 3
+# change put the C input of the NOR3x2 _42938_ (2.4 fF) on the OR5's own net, 6.9 fF in all, so
+# the OR5x2 took 62 ps, and its other branch (NAND2 _43089_, AOI21 _43090_) to the woken flops of
+# entries 9 to 11 became the worst wake path. The NOR3 branch had 36 ps of slack. _42938_ becomes
+# NOR3x1 (1.2 fF), and keeps its origin. Worst wake path -4.5 to -0.5 ps, NOR3 branch +30 ps.
+set nor3 [$block findInst _42938_]
+expect _42938_/C _16289_
+if {[[$nor3 getMaster] getName] ne "NOR3x2_ASAP7_75t_SL"} {
+  error "_42938_ is not the NOR3x2 that the change was read on"
+}
+$nor3 swapMaster [[ord::get_db] findMaster NOR3x1_ASAP7_75t_SL]
+foreach iterm [$nor3 getITerms] {
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $changed_nets} {
+    lappend changed_nets [$net getName]
+  }
+}
+
+# Wake leg, capture flop of entry 9
+# The woken flop of entry 9 becomes SLVT, whose setup time is 4.6 ps shorter (18.5 to 13.8 ps for
+# a falling D at SS). The two views differ only in their implant layers, so the cell keeps its
+# place and wires; the stage stops if their size, pins or routing obstructions differ. Worst wake
+# path -0.5 to +3.9 ps (entry 10), entry 9 +4.1 ps; routed on T13, +4.3 and +4.7 ps. Hold on its
+# scan hop drops from 25.5 to 19.5 ps at FF. The flops of entries 10 and 11 stay LVT, since on
+# entry 10 the hop to the dispatch register would fall to 2.9 ps of hold. The swap itself waits
+# for the end of the incremental global route, which drops the wires of every net on a changed
+# cell.
+proc footprint {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+      lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+set wake_flop [sta::sta_to_db_inst [get_cells {entry[9].u_entry.u_src1.woken$_SDFF_PN0_}]]
+expect {entry[9].u_entry.u_src1.woken$_SDFF_PN0_/D} _02644_
+set slvt [[ord::get_db] findMaster SDFHx1_ASAP7_75t_SL]
+if {[[$wake_flop getMaster] getName] ne "SDFHx1_ASAP7_75t_L"} {
+  error "The woken flop of entry 9 is not the SDFHx1 LVT that the change was read on"
+}
+if {[footprint [$wake_flop getMaster]] ne [footprint $slvt]} {
+  error "SDFHx1_ASAP7_75t_SL differs from SDFHx1_ASAP7_75t_L in size, pins or obstructions"
+}
+
 # LEGALIZE
-# Every other cell is held, so that only the two new buffers and the wider OR5 move.
-set movable [list [$or5 getName]]
+# Every other cell is held, so that only the two new buffers, the wider OR5 and the narrower NOR3
+# move.
+set movable [list [$or5 getName] [$nor3 getName]]
 set held {}
 foreach inst [$block getInsts] {
   if {![dict exists $locations [$inst getName]]} {
@@ -414,6 +487,7 @@ check_placement -verbose
 global_connect
 global_route -end_incremental -allow_congestion
 foreach inst $held { $inst setPlacementStatus PLACED }
+$wake_flop swapMaster $slvt
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {$name ni $movable && [dict get $locations $name] ne [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]]} {
@@ -533,11 +607,17 @@ puts "Nets to route: [llength $rerouted] ($rerouted)"
 # passes took over 12 GB, and the routed nets do not leave their guides. A net with a port keeps its port,
 # since the router's reader crashed on a port without a net, and is frozen as in the slew stage:
 # a FIXED wire of its own.
-proc freeze {name ops} {
+# The router checks no corner spacing at the corners of a special net's shapes. On T12's route the
+# checker later found 29 corner-spacing markers (20 nm, M2 to M4) between such a corner and a
+# routed net, and the checker itself saw none of them while the frozen wires were special nets.
+# So a net with wire on a layer within 0.2 um of a routed net's guide on that layer is frozen as a
+# FIXED wire of its own too. On T13 these were 4194 nets, and the route took 77 minutes and 13.1 GB
+# of the 14 GB that it is given.
+proc freeze {name ops regular} {
   set net [$::block findNet $name]
-  if {[llength [$net getBTerms]]} {
+  if {[llength [$net getBTerms]] || $regular} {
     write_wire $net $ops FIXED
-    return [list port]
+    return [list fixed]
   }
   set pins [list [$net getITerms] {}]
   set swire [odb::dbSWire_create $net ROUTED]
@@ -575,7 +655,7 @@ proc freeze {name ops} {
 proc thaw {name ops frozen} {
   lassign $frozen count iterms bterms
   set net [$::block findNet $name]
-  if {$count eq "port"} {
+  if {$count eq "fixed"} {
     write_wire $net $ops ROUTED
     return
   }
@@ -611,6 +691,54 @@ for {set round 1} {1} {incr round} {
   lassign $window x1 y1 x2 y2
   set window [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
   puts "Route window: [lmap value $window {ord::dbu_to_microns $value}] um"
+
+  # Guides of the routed nets by layer, in cells of 1 um
+  set margin [ord::microns_to_dbu 0.2]
+  set cell [ord::microns_to_dbu 1.0]
+  set guide_cells [dict create]
+  foreach name $routing {
+    foreach guide [[$block findNet $name] getGuides] {
+      set box [$guide getBox]
+      set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      lassign $area x1 y1 x2 y2
+      for {set i [expr {$x1 / $cell}]} {$i <= $x2 / $cell} {incr i} {
+        for {set j [expr {$y1 / $cell}]} {$j <= $y2 / $cell} {incr j} {
+          dict lappend guide_cells [[$guide getLayer] getName],$i,$j $area
+        }
+      }
+    }
+  }
+  set layers [lmap layer [[ord::get_db_tech] getLayers] {
+    expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]}
+  }]
+  set near {}
+  dict for {name ops} $kept {
+    set found 0
+    foreach layer $layers {
+      foreach box [wire_boxes $ops [list $layer]] {
+        lassign $box x1 y1 x2 y2
+        for {set i [expr {$x1 / $cell}]} {$i <= $x2 / $cell && !$found} {incr i} {
+          for {set j [expr {$y1 / $cell}]} {$j <= $y2 / $cell && !$found} {incr j} {
+            if {![dict exists $guide_cells $layer,$i,$j]} continue
+            foreach area [dict get $guide_cells $layer,$i,$j] {
+              lassign $area area_x1 area_y1 area_x2 area_y2
+              if {$x2 >= $area_x1 && $x1 <= $area_x2 && $y2 >= $area_y1 && $y1 <= $area_y2} {
+                set found 1
+                break
+              }
+            }
+          }
+        }
+        if {$found} break
+      }
+      if {$found} break
+    }
+    if {$found} { lappend near $name }
+  }
+  puts "Nets frozen as FIXED wires beside the routed nets' guides: [llength $near]"
+  set near [lsort $near]
+
   set kept_guides {}
   set frozen [dict create]
   dict for {name ops} $kept {
@@ -626,7 +754,7 @@ for {set round 1} {1} {incr round} {
                              [$guide isConnectedToTerm] [$guide isJumper]]
     }
     $net clearGuides
-    dict set frozen $name [freeze $name $ops]
+    dict set frozen $name [freeze $name $ops [expr {[lsearch -sorted $near $name] >= 0}]]
   }
 
   utl::teeStringBegin
@@ -651,7 +779,7 @@ for {set round 1} {1} {incr round} {
   set moved {}
   dict for {name ops} $kept {
     set net [$block findNet $name]
-    if {[lindex [dict get $frozen $name] 0] eq "port"} {
+    if {[lindex [dict get $frozen $name] 0] eq "fixed"} {
       set now [lmap op [wire_ops $net] {expr {[lindex $op 0] eq "path" ? [lreplace $op 2 2 ROUTED] : $op}}]
       if {$now ne $ops} { lappend moved $name }
       thaw $name $ops [dict get $frozen $name]
