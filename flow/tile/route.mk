@@ -32,11 +32,11 @@ $(STAMPS)/eco_slew.stamp: $(STAMPS)/eco.stamp FORCE
 	  -o $(TILE)/eco_slew.odb -o $(TILE)/reports/eco_slew.txt \
 	  -- $(OPENROAD) flow/tile/eco_slew.tcl
 
-# The last setup misses of the grant loop, repaired by moved loads, a clone, a scan buffer, a pin
-# swap and one resize on the routed database, with only their nets routed again. The database is
-# timed before in func mode, and after in func and shift mode. Two threads, pinned, for memory and
-# so that the route repeats. The stage has not finished on T12 (runs/tile_signoff.rst), so fill
-# still reads the slew stage's database.
+# The last setup misses of the grant loop and the wake inputs, repaired by moved loads, a clone, a
+# scan buffer, a pin swap, two resizes and one threshold swap on the routed database, with only
+# their nets routed again. The database is timed before in func mode, and after in func and shift
+# mode, and the router's checker runs over the routed area in strips. Two threads, pinned, for
+# memory and so that the route repeats. Fill reads this stage's database since T13.
 ECO_OPENROAD := openroad -no_init -exit -threads 2
 $(STAMPS)/eco_setup.stamp: $(STAMPS)/eco_slew.stamp FORCE
 	@$(STAGE) $@ -i $< -i flow/tile/eco_setup.tcl -i constraints/rs_tile_shift.sdc $(TILE_COMMON) \
@@ -47,10 +47,10 @@ $(STAMPS)/eco_setup.stamp: $(STAMPS)/eco_slew.stamp FORCE
 	            ECO_CHECK=shift $(ECO_OPENROAD) flow/tile/eco_setup.tcl"
 
 # Fill, then the final database, DEF and netlist
-$(STAMPS)/fill.stamp: $(STAMPS)/eco_slew.stamp FORCE
+$(STAMPS)/fill.stamp: $(STAMPS)/eco_setup.stamp FORCE
 	@$(STAGE) $@ -i $< -i flow/common/fill.tcl $(TILE_COMMON) \
 	  -o $(TILE)/final.odb -o $(TILE)/final.def -o $(TILE)/final.v -o $(TILE)/final.spef \
-	  -- env FLOW_LEVEL=tile FLOW_BUILD=$(TILE) FLOW_FILL_FROM=eco_slew $(OPENROAD) flow/common/fill.tcl
+	  -- env FLOW_LEVEL=tile FLOW_BUILD=$(TILE) FLOW_FILL_FROM=eco_setup $(OPENROAD) flow/common/fill.tcl
 
 .PHONY: tile-route
 tile-route: $(STAMPS)/fill.stamp
