@@ -22,15 +22,15 @@ rs_tile,bench_dispatch_rate,6
 rs_tile,bench_issue_rate,8
 rs_tile,bench_power_end_ns,711.25
 rs_tile,bench_power_start_ns,686.25
-rs_tile,cell_area_um2,4033.32
+rs_tile,cell_area_um2,4033.35
 rs_tile,core_area_um2,6970.41
 rs_tile,die_area_um2,7057.54
 rs_tile,excepted_endpoints,0
 rs_tile,exceptions,2
 rs_tile,hold_slack_ns,0.004432
 rs_tile,period_ns,1.25
-rs_tile,power_mw,7.32062
-rs_tile,setup_slack_ns,-0.012809
+rs_tile,power_mw,7.31794
+rs_tile,setup_slack_ns,0.003875
 rs_tile,synth_cells,25540
 rs_tile,timed_endpoints,10904
-rs_tile,wire_length_um,306143
+rs_tile,wire_length_um,306130

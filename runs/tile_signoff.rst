@@ -246,3 +246,54 @@ T12 judged again
 ----------------
 
 The tile's GDS was streamed again from the same final DEF when the top's GDS stage asked for it (its fill stage's comment had changed), which gives the file a new time stamp, and the top's ``levels`` check then found no tile run that had judged it. ``signoff run signoff/rs_tile.toml -j 8 --record`` on it (configuration at commit fcb4cdf) reads as before: SIGNOFF OPEN, 26 checks passing, slack open.
+
+Run T13: the setup stage finished
+---------------------------------
+
+T12's routed tile with the setup stage completed (commits 423a793 and a5f4f3a, in a build folder of its own with a 14 GB memory group), then fill, GDS and the abstract from its database.
+
+- **Wake leg.** The earlier run's tag-bit-3 change had put the NOR3x2 ``_42938_`` (2.4 fF) on the output of the OR5 ``_42937_``, whose other branch (``_43089_`` to ``_43090_`` to the woken flops of entries 9 to 11) then became the worst wake path: the widened OR5x2 took 62 ps into 6.9 fF where the OR5x1 had taken 57 ps. The NOR3 becomes a NOR3x1 (1.2 fF) in its place, and entry 9's woken flop goes from SDFHx1 LVT to SLVT (setup time 18.5 to 13.8 ps; same outline, pins and obstructions, so its wires stay; made after the incremental global route, which drops the wires of every net on a changed cell). Entry 10's flop stays LVT: the swap would cut its scan hop's hold to 2.9 ps.
+- **Checker memory.** The router's checker built every window of its 99 x 36 um box at once and went past 12 GB; it now runs in 12 um strips and counts a marker that two strips report once (4.6 GB peak).
+- **Frozen wires.** Once the checker fitted, it found 29 corner-spacing markers between frozen wires and the rerouted nets, which the router had not seen because the frozen nets were special nets during the route (on a small box: 3 markers with the wires as plain nets, 3 as FIXED wires, 0 as special nets). Every net with wire within 0.2 um of a routed net's guide is now frozen as a FIXED wire (4,194 nets), the rest as special nets. The route then took 77 minutes on two threads (13.1 GB), where it had taken 15.
+
+The stage's own timing after the route, at SS in func on the extracted wires (T12's slew-stage database, the earlier attempt, T13):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - T12
+     - earlier attempt
+     - T13
+   * - grant_tag[2]
+     - -12.81
+     - +4.68
+     - +4.49
+   * - grant_valid
+     - -6.51
+     - +6.33
+     - +5.35
+   * - entry[7].src1.ready/D
+     - -5.31
+     - over +10
+     - over +10
+   * - entry[0].src2.ready/D
+     - -5.13
+     - +4.62
+     - +5.20
+   * - entry[9].src1.woken/D
+     - +0.65
+     - -4.46
+     - +4.70
+   * - entry[10].src1.woken/D
+     - +5.18
+     - -0.07
+     - +4.26
+
+Worst setup +3.87 ps (``issue_src1_tag[5]``), hold at FF +4.3 ps in both modes, no slew or capacitance violation, shift setup +706.9 ps; the checker finds 199 markers in the routed area and none on a routed net or moved cell, and the router none.
+
+``signoff run signoff/rs_tile.toml -j 4`` on T13's final tile (configuration at a5f4f3a, 27 checks passing): slack's only failing item was its pending row, under which nothing failed any more (setup at SS +3.9 ps, hold at FF +4.4 ps); the row is removed. Our layout figures on T13: skew 38.4 ps at SS in func and 33.3 ps on shift_clk_a (the tree is T12's), 23.4 ps at FF; SLVT 24.79%, hold buffers 3.23%.
+
+The stage's comments were corrected after the run (no command changed), so a fresh build runs the stage again, at about 80 minutes.
+
+In the main build folder, T13's stage database was taken as written (its content key unchanged) and fill, GDS and abstract were made again from it at the flow's six threads; ``signoff run signoff/rs_tile.toml -j 4 --record`` on that layout (configuration at the commit of this record, 35 minutes) reads **SIGNOFF PASS rs_tile: 27 passed** (not applicable: frozen, macros, antenna, rebuilt, levels, faults, record). Setup at SS +3.9 ps, hold at FF +4.4 ps, power 7.32 mW, 10,904 timed endpoints, 2 exceptions; DRC on 36 of 77 windows with 19,526 markers in the 12 rules that stock blocks break too. Our layout figures still miss the tile's clock skew (38.4 ps against the plan's 30 ps), which is not a sign-off item.
