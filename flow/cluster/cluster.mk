@@ -121,18 +121,21 @@ CLUSTER_ECO_MOVES ?= swaps
 # 24 markers after ten passes over 31 nets (shorts between the new delay cells' nets and frozen M2
 # and M3 wires over them, and the marker nets at the tiles' edges), and the stage stopped.
 CLUSTER_ECO_HOLD ?= 0
+# CLUSTER_ECO_HOLD_SWAPS = 1 repairs hold at FF by slower threshold swaps, which keep every wire
+CLUSTER_ECO_HOLD_SWAPS ?= 1
 CLUSTER_ECO_MARKER_NETS ?= 0
 CLUSTER_ECO_ROUTE_END_ITER ?= 10
 CLUSTER_ECO_TILE_VIEWS ?= $(CLUSTER_TILE_VIEWS)
 CLUSTER_ECO_LIBS := $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_SS.lib $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_FF.lib
 CLUSTER_ECO_ENV := env CLUSTER_ECO_THREADS=$(CLUSTER_ECO_THREADS) CLUSTER_ECO_MOVES=$(CLUSTER_ECO_MOVES) CLUSTER_ECO_HOLD=$(CLUSTER_ECO_HOLD) \
+                   CLUSTER_ECO_HOLD_SWAPS=$(CLUSTER_ECO_HOLD_SWAPS) \
                    CLUSTER_ECO_MARKER_NETS=$(CLUSTER_ECO_MARKER_NETS) \
                    CLUSTER_ECO_ROUTE_END_ITER=$(CLUSTER_ECO_ROUTE_END_ITER) \
                    CLUSTER_TILE_LIB=$(word 1,$(CLUSTER_ECO_LIBS)) CLUSTER_TILE_LIB_FF=$(word 2,$(CLUSTER_ECO_LIBS))
 $(CLUSTER_STAMPS)/eco.stamp: $(CLUSTER_STAMPS)/detail_route.stamp FORCE
 	@$(CLUSTER_STAGE) $@ -i $< -i flow/cluster/eco.tcl -i flow/cluster/eco_route.tcl -i flow/cluster/eco_common.tcl \
 	  -i flow/cluster/eco_frozen_route.tcl -i flow/cluster/eco_markers.tcl $(CLUSTER_COMMON) $(addprefix -i ,$(CLUSTER_ECO_LIBS)) \
-	  -s "CLUSTER_ECO_MOVES=$(CLUSTER_ECO_MOVES)" -s "CLUSTER_ECO_ROUTE_END_ITER=$(CLUSTER_ECO_ROUTE_END_ITER)" \
+	  -s "CLUSTER_ECO_MOVES=$(CLUSTER_ECO_MOVES)" -s "CLUSTER_ECO_HOLD_SWAPS=$(CLUSTER_ECO_HOLD_SWAPS)" -s "CLUSTER_ECO_ROUTE_END_ITER=$(CLUSTER_ECO_ROUTE_END_ITER)" \
 	  -o $(CLUSTER)/eco.odb -o $(CLUSTER)/reports/eco.txt \
 	  -- sh -c "$(CLUSTER_ECO_ENV) CLUSTER_ECO_MARKERS=before $(CLUSTER_OPENROAD) flow/cluster/eco_markers.tcl && \
 	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco.tcl && \
