@@ -558,5 +558,29 @@ Every run that reached a stage and decided something is listed here, in order. T
      -
      -
      - ``cluster_route.rst``
+   * - T13
+     - tile, T12's routed tile through the completed setup stage on the routed database
+     - 423a793, a5f4f3a
+     - setup stage (wake leg repaired, checker in strips), fill, GDS, abstract, ``signoff`` (SIGNOFF PASS, 27 checks, at e017fc5)
+     - +3.9 in ``signoff`` (T12: -12.8)
+     - 0.0
+     - +4.4 in ``signoff``
+     - 0
+     - clean
+     -
+     -
+     - ``tile_signoff.rst``
+   * - C33
+     - cluster, C32 with M5 spine straps every 5.4 um, leaf clusters of ten, phase gates at their muxes, top_3's detours on direct branches, hold margins 25/15 ps, 30% slew margin at the global route; T12's views to the route, T13's from the repair stage
+     - fc4ec18 (flow), 7857ee2 (repair stage)
+     - detailed route (76.6 min, after a first attempt killed by its memory limit), repair by 333 threshold swaps and 49 slower swaps for hold, fill, GDS, ``signoff`` (23 checks passing; FAIL only on the IR row that no longer applied, removed at 7a74cd4), own checks
+     - -36.6 after the second global route; -84.1 routed; -10.8 after swaps (flow), -38.2 in ``signoff`` (223 endpoints)
+     - -18.0 (flow)
+     - -37.5 after the second global route; -24.6 (flow), -26.9 in ``signoff``
+     - 176 after repair
+     - 23 router markers
+     -
+     -
+     - ``cluster_route.rst``
 
-The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts, ``rs_tile_routed.png`` the routed tile of run T12 after its repair and slew stages, drawn from its final DEF by ``flow/tile/image.py``, and ``rs_cluster_routed.png`` the routed top of run C27 with the tiles' abstracts, drawn by ``make cluster-picture``, and ``rs_cluster_congestion.png`` and ``rs_cluster_density.png`` run C30's global-route usage on M3 to M7 and its placement density, drawn by ``make cluster-congestion-picture``. The IR maps ``ir_*.png`` are described in ``ir_maps.rst``. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.
+The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts, ``rs_tile_routed.png`` the routed tile of run T12 after its repair and slew stages, drawn from its final DEF by ``flow/tile/image.py``, and ``rs_cluster_routed.png`` the routed top of run C33 with the tiles' abstracts, drawn by ``make cluster-picture``, and ``rs_cluster_congestion.png`` and ``rs_cluster_density.png`` run C33's global-route usage on M3 to M7 and its placement density, drawn by ``make cluster-congestion-picture``. The IR maps ``ir_*.png`` are described in ``ir_maps.rst``. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.

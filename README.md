@@ -2,36 +2,36 @@
 
 Nowata-RS is the integer scheduler of one core: a data-capture reservation-station cluster in ASAP7 at 800 MHz. Rename sends up to six operations a cycle, eight scheduler tiles hold them until their operands are present, and each tile issues one operation a cycle to its own execution port. The cluster is built as eight placements of one hardened tile (`rs_tile`, 13 entries) and the cluster top (`rs_cluster`: dispatch router, result-bus stage, grant network, AHB-Lite registers and the staggered scan shift clocks).
 
-![Routed top, run C32, with the tiles' abstracts](runs/rs_cluster_routed.png)
+![Routed top, run C33, with the tiles' abstracts](runs/rs_cluster_routed.png)
 
-**Status: not signed off.** Closure of both levels is open. The tile of record is run T12 (the merged flow, routed at commit fb232e3 with its slew stage at 418f89f): `signoff` reads SIGNOFF OPEN with 26 checks passing and slack alone open, at -12.8 ps at the grant outputs and -5.3 ps at the wake pins (run again on the same layout at commit fcb4cdf, with the same verdict; `runs/tile_signoff.rst`). A stage that repairs both legs by logic changes on the routed tile reached +4.7 and -4.5 ps in its own timing, but its final check ran out of the memory it was given, so it is not in the flow's path. The top of record is now run C32 (flow at commit 9e0916e, repair stage at d9e280e, on T12's views): a buffer at every port placed under its pin, routed in 65 minutes to 11 router markers, repaired by 783 threshold swaps, and read by `signoff` (configuration at fcb4cdf) as SIGNOFF OPEN with 22 checks passing (C27: SIGNOFF FAIL, 19). The top's drc and macros checks pass for the first time, every port has its buffer, shift-mode setup meets, and the synchronizers' and phase counter's clock misses of C27 are gone. Open, each with its row in `signoff/pending`: ir (2.20% and 2.28% against 1.9%, a cost of the new spine grid), slack (setup -6.4 ps, hold -1.1 ps in func and -13.5 ps in shift), electrical (72 slew and 6 capacitance pins), clocks, routing, lvs, and levels while the tile is open (`runs/cluster_route.rst`). Flat timing of T12's tiles in C32's top, from the hand-off views, misses the grant loop in one of 64 pairs by 5.5 ps. Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
+**Status: not signed off.** The tile is signed off; the cluster top is open. The tile of record is run T13 (T12's routed tile through the setup stage on its routed database, commits 423a793 and a5f4f3a): `signoff` reads **SIGNOFF PASS rs_tile, 27 checks** (configuration at e017fc5; setup at SS +3.9 ps, hold at FF +4.4 ps; `runs/tile_signoff.rst`). The top of record is run C33 (flow at fc4ec18, repair stage at 7857ee2; T12's views through the detailed route, T13's from the repair stage on): `signoff` on its final layout read 23 checks passing and failed only on the IR pending row, under which nothing failed any more (configuration at 7857ee2); ir, drc, macros and levels pass. Open, each with its row in `signoff/pending`: slack (setup -38.2 ps at SS, reset port to the issue_disable synchronizers; hold -26.9 ps at FF in both modes, scan hops into result bus 2), clocks (port skew 79.8 ps at result bus 2, clock slew 115.6 ps at TT behind top_3's branch delay buffers), electrical (47 slew pins, the worst a phase gate's enable, and 2 capacitance pins), routing and lvs (23 router markers and 6 shorts at the tiles' edges) (`runs/cluster_route.rst`). C33 fixed C32's IR drop, the west pins' supply shorts and the credit counter's port skew, and is worse than C32 (run C32, flow 9e0916e) on setup (-6.4 ps), hold (-1.1 and -13.5 ps), clock skew, hold-buffer share and router markers (11). A second `signoff` run of C33 with the IR row removed was started at commit 7a74cd4 and had not finished when these records were written. Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
 
-RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). The outlines are 107.568 x 65.610 um for the tile and 460.080 x 171.180 um for the cluster, within the specification's die-area goals. The placed cluster with its chains is in `runs/rs_cluster_placed.png` (run C9), and the global-route congestion by layer and the placement density of run C32 in `runs/rs_cluster_congestion.png` and `runs/rs_cluster_density.png`: M4 and M6, the horizontal layers, are full across the middle of the spine.
+RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). The outlines are 107.568 x 65.610 um for the tile and 460.080 x 171.180 um for the cluster, within the specification's die-area goals. The placed cluster with its chains is in `runs/rs_cluster_placed.png` (run C9), and the global-route congestion by layer and the placement density of run C33 in `runs/rs_cluster_congestion.png` and `runs/rs_cluster_density.png`: M4 and M6, the horizontal layers, are full across the middle of the spine.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS, tile | 0 ps | -12.8 ps at the grant outputs (3 endpoints) and -5.3 ps at the wake pins (5 endpoints) in `signoff`; +4.7 and -4.5 ps in the routed setup stage's own timing, not in the flow's path | T12 |
-| Slew, capacitance, tile | Liberty limits | every pin within its limits in `signoff` | T12 |
-| Setup, func, SS, top alone | 0 ps | -6.4 ps in `signoff` (4 endpoints, dispatch source-tag ports through their port buffers to the lanes' value registers); -109.9 ps on the routed wires before threshold swaps; shift mode meets | C32 |
-| Hold, FF | 0 ps | tile +4.4 ps in `signoff`; top -1.1 ps in func (2 scan hops) and -13.5 ps in shift (6 scan hops) in `signoff` | T12, C32 |
+| Setup, func, SS, tile | 0 ps | +3.9 ps in `signoff` (T12: -12.8 ps at the grant outputs, -5.3 ps at the wake pins) | T13 |
+| Slew, capacitance, tile | Liberty limits | every pin within its limits in `signoff` | T13 |
+| Setup, func, SS, top alone | 0 ps | -38.2 ps in `signoff` (223 endpoints, core_rst_n through the reset tree to the issue_disable synchronizers; C32: -6.4 ps); -84.1 ps on the routed wires before threshold swaps | C33 |
+| Hold, FF | 0 ps | tile +4.4 ps in `signoff`; top -26.9 ps in func and in shift (22 scan hops into result bus 2) in `signoff` (C32: -1.1 and -13.5 ps) | T13, C33 |
 | Grant loop, flat, SS | 0 ps | -5.5 ps, tile 0 to tile 7, the other 63 pairs met; +21.5 ps with C27's top | C32 with T12 |
 | Issue path, flat, SS | 0 ps | +413.6 ps | C32 with T12 |
 | Whole design, flat | 0 ps | setup -50.3 ps at SS into tile 4's dispatch value registers (func), +344.9 ps in shift; hold -1.1 ps (func) and -13.5 ps (shift) at FF | C32 with T12 |
-| Slew, capacitance, top | Liberty limits | 72 slew pins (0.442 ns worst) and 6 capacitance pins (C31 without the 20% margin: 157 and 13); every port has its buffer | C32 |
-| Routing overflow and DRC | 0 | tile: clean, `signoff` drc, lvs and routing pass; top: 175 overflows after the global route (C31: 443), 11 router markers at the tiles' edges, ten shorts of west-edge pins with M6 supply straps (3 LVS short groups); `signoff` drc passes | T12, C32 |
-| Static IR drop, func | top 1.9% at the workload's power (3% at 1.25 x peak in all) | tile passes `signoff` ir; top 2.20% on VDD and 2.28% on VSS in `signoff` (a miss; C27's grid passed); our IR maps at 1.25 x peak with tile and top added: 3.14% on VDD and 3.16% on VSS, all of it the top's, at the result stage's clock buffers (a miss; `runs/ir_maps.rst`) | T12, C32 |
-| Static IR drop, shift at 200 MHz | 3% | 0.933% on VDD and 0.958% on VSS, tile and top added (`make check-ir-shift`); 1.03% and 1.05% in the IR maps, which add both at each cell | C32 with T12 |
-| Scan flops on one shift phase | 27% at most | 25.0% on each phase; chain files agree with the shift simulation, which passes on the final netlists | C32 with T12 |
-| Scan chains within 10% | 10% | head segments of 61 to 63 flops, tile chains of 651 and 652 | C32 with T12 |
-| Hold buffers | under 8% of cell area | tile 3.23%; top 6.68% (1,492 after the hold stage; C31: 1,835) | T12, C32 |
-| SLVT share | 35% of instances at most | tile 24.79%; top 3.20% | T12, C32 |
-| Tile clock trees | skew within the plan's 30 ps | 38.4 ps at SS in func (a miss; 33.3 ps on shift_clk_a), 23.4 ps at FF | T12 |
-| Top clock groups | skew within 30 ps in each group | 49.6, 50.2, 52.7 and 79.6 ps in top_0 to top_3 at SS (a miss; C31: 34.2 to 59.2); `signoff` port skew 85.6 ps at the credit counter (limit 62.5) and clock slew 78.3 ps at TT (limit 60) | C32 |
+| Slew, capacitance, top | Liberty limits | 47 slew pins (0.847 ns worst, a phase gate's enable) and 2 capacitance pins (C32: 72 and 6); every port has its buffer | C33 |
+| Routing overflow and DRC | 0 | tile: clean, `signoff` drc, lvs and routing pass; top: 176 overflows after the global route, 23 router markers and 6 LVS shorts at the tiles' edges (C32: 11 markers and the west pins' supply shorts, now gone); `signoff` drc passes | T13, C33 |
+| Static IR drop, func | top 1.9% at the workload's power (3% at 1.25 x peak in all) | tile and top pass `signoff` ir (C32: 2.20% and 2.28%, before the 5.4 um M5 straps); our IR maps at 1.25 x peak, run on C32: 3.14% on VDD and 3.16% on VSS (a miss; `runs/ir_maps.rst`), not yet run on C33 | T12, C33, C32 |
+| Static IR drop, shift at 200 MHz | 3% | 0.932% on VDD and 0.957% on VSS, tile and top added (`make check-ir-shift`) | C33 with T13 |
+| Scan flops on one shift phase | 27% at most | 25.0% on each phase; the scan shift simulation passes on the final netlists | C33 with T13 |
+| Scan chains within 10% | 10% | head segments of 61 to 63 flops, tile chains of 651 and 652 | C33 with T13 |
+| Hold buffers | under 8% of cell area | tile 3.23%; top 9.61% (3,814 cells; a miss, from the hold margins of 25 ps in shift and 15 ps in func; C32: 6.68%) | T13, C33 |
+| SLVT share | 35% of instances at most | tile 24.79%; top 1.33% | T13, C33 |
+| Tile clock trees | skew within the plan's 30 ps | 38.4 ps at SS in func (a miss; 33.3 ps on shift_clk_a), 23.4 ps at FF | T13 (T12's tree) |
+| Top clock groups | skew within 30 ps in each group | 54.1, 111.3, 41.7 and 84.1 ps in top_0 to top_3 at SS (a miss; C32: 49.6 to 79.6); `signoff` port skew 79.8 ps at result bus 2 (limit 62.5; C32: 85.6 at the credit counter) and clock slew 115.6 ps at TT (limit 60; C32: 78.3) | C33 |
 | Dispatch rate | 6.0 a cycle | 6.000 | workload run |
 | Issue rate | 8.0 a cycle | 8.000 | workload run |
-| Clock-domain crossings | every crossing listed and of its scheme | tile 2 of 2 and top 8 of 8 in their `signoff` runs | T12, C32 |
+| Clock-domain crossings | every crossing listed and of its scheme | tile 2 of 2 and top 8 of 8 in their `signoff` runs | T13, C33 |
 | Coverage | 90% of lines and branches | 100% and 100% (cluster); mutants pass at both levels | `signoff` runs on the frozen RTL |
 | Die area | goals of 7,058 and 78,757 um2 | 7,057.5 and 78,756.5 um2 | both outlines |
 
@@ -39,16 +39,16 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 
 - Specification, plan, integration notes (pins, budgets, supply, clocks, resets, scan protocol, crossings, power), register map with reset values and reads in core reset, design review and verification notes in `doc/`; RTL freeze declared with both outlines.
 - Full-size RTL of both levels, `ENTRIES` = 13; self-checking testbench and reference model (twelve runs pass, mutant bars met, 100% line and branch coverage), part of CI; constraints of both levels in func and shift.
-- Tile: the whole flow to GDS and views (run T12): the wake compare beside its pins, 20 ps of setup margin ahead of routing, a clean detailed route, threshold swaps on the routed wires, a stage that splits every net over the slew limit on the routed database and routes only the changed nets again; `signoff` passes every check but slack. A stage that repairs the grant loop's legs by logic changes on the routed database (`eco_setup`), not yet in the flow's path.
-- Top: routed to GDS and run through `signoff` in both modes (run C32): the spine grid through M5 and M6 straps with spread V6 cuts (drc passes), the synchronizer and phase-counter clock branches, the branch balance inside each clock group, the tile master's M6 obstructions back for the detailed route (macros passes), a buffer at every port placed under its pin, 20% slew and capacitance margin at the global route, threshold swaps on the routed wires, and shift constraints that cut the scan flops' D pins and the tiles' functional pins with their reasons. The detailed route on ten threads takes about an hour.
+- Tile: the whole flow to GDS and views, signed off (run T13): the wake compare beside its pins, 20 ps of setup margin ahead of routing, a clean detailed route, threshold swaps on the routed wires, a stage that splits every net over the slew limit on the routed database and routes only the changed nets again, and a stage that repairs the grant loop's and wake inputs' last setup misses by logic changes on the routed database, with its checker in strips; `signoff` reads SIGNOFF PASS.
+- Top: routed to GDS and run through `signoff` in both modes (runs C32 and C33): the spine grid through M5 straps every 5.4 um per net and M6 straps with spread V6 cuts (drc and ir pass), west pins clear of the M6 straps, the synchronizer and detour clock branches from a hub buffer, the branch balance inside each clock group, leaf clusters of ten, the tile master's M6 obstructions back for the detailed route (macros passes), a buffer at every port placed under its pin, 30% slew and capacitance margin at the global route, threshold swaps on the routed wires for setup and slower swaps for hold, and shift constraints that cut the scan flops' D pins and the tiles' functional pins with their reasons. The detailed route on ten threads takes 65 to 77 minutes and up to 37 GB.
 - Hand-off: `make views` writes GDS, LEF (the cluster's with its M9 straps as supply pins), Liberty at SS, TT and FF (a session each), netlists, SPEF and standalone SDC of both levels, and flat timing reads them; `make scan-chains` writes the 32 chains as DEF SCANCHAINS and a table; `make ir-maps` draws the IR maps of both modes; `make cluster-congestion-picture` draws the top's congestion by layer.
-- Our own checks, each seen failing on its bad case: scan shift simulation through every chain, four-state reset run, layout figures (hold buffers, SLVT, utilization, skew within each clock group, insertion delay, clock slew), shift-mode IR, IR maps, scan chain definitions, views, floorplan targets; flat timing of the final levels in each mode and corner. `make signoff` runs them after the command. On C32 with T12: floorplan, scan shift, scan chains and shift IR pass; layout figures miss on skew and one clock slew; the IR maps miss in functional mode; flat timing misses as in the targets.
+- Our own checks, each seen failing on its bad case: scan shift simulation through every chain, four-state reset run, layout figures (hold buffers, SLVT, utilization, skew within each clock group, insertion delay, clock slew), shift-mode IR, IR maps, scan chain definitions, views, floorplan targets; flat timing of the final levels in each mode and corner. `make signoff` runs them after the command. On C33 with T13: floorplan, scan shift (RESULT PASS), scan chains and shift IR pass; layout figures miss on the top's hold-buffer share (9.61%) and group skew and on the tile's skew (38.4 ps); flat timing and the IR maps were not run on C33 in this session (C32 with T12 in the targets).
 
 ## Open work
 
-- Tile (T12): setup at the grant outputs and wake pins in `signoff`; the routed setup stage (+4.7 and -4.5 ps in its own timing) needs its checks to finish within memory, and the wake leg 4.5 ps more. Clock skew 38.4 ps at SS against 30; flat timing leaves no loop margin to derive a larger figure from.
-- Top (C32): IR in the spine (2.20% and 2.28% against 1.9%); the west-edge pins on the M6 straps (fixed in the pin stage, not yet run) and the 11 router markers at the tiles' edges; slew and capacitance on the spine's long nets; hold on scan hops after routing; the port skew of top_3's credit counter and the result stage's clock slew; setup into the lanes from the dispatch ports. A hold repair and a route of the marker nets on the routed database (both behind settings) left 24 markers among the frozen wires and are off. Horizontal capacity (M4, M6) is full across the middle of the spine.
-- Flat: the grant loop between the end tiles (-5.5 ps) and setup into tile 4's dispatch value registers (-50.3 ps), where the tile's view reads 44 ps better than its netlist.
+- Top (C33): hold at FF (-26.9 ps, scan hops into result bus 2, whose leaves are clocked 80 ps late) and the hold-buffer share (9.61% after the raised hold margins); setup from core_rst_n to the issue_disable synchronizers (-38.2 ps); clock slew at TT behind top_3's BUFx4 branch delay buffers, each driving a whole leaf; the phase gates' enable wires, long since the gates moved to their muxes; the 23 router markers and 6 shorts at the tiles' edges. C32's layout remains better on setup, hold and skew; C33's grid, pin and credit-counter fixes are to be kept. The second global route moved hold by 52 ps against the first on C33 and was not examined.
+- Tile (T13): clock skew 38.4 ps at SS against the plan's 30 ps (our layout figure, not a sign-off item).
+- Flat: the grant loop between the end tiles (-5.5 ps on C32 with T12) and setup into tile 4's dispatch value registers (-50.3 ps), where the tile's view read 44 ps better than its netlist; not yet run with T13's tiles.
 - Three surviving cluster mutants, listed in `doc/verification.rst`.
 
 ## Layout of the repository
