@@ -16,9 +16,9 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 | Slew, capacitance, tile | Liberty limits | every pin within its limits in `signoff` | T13 |
 | Setup, func, SS, top alone | 0 ps | -38.2 ps in `signoff` (223 endpoints, core_rst_n through the reset tree to the issue_disable synchronizers; C32: -6.4 ps); -84.1 ps on the routed wires before threshold swaps | C33 |
 | Hold, FF | 0 ps | tile +4.4 ps in `signoff`; top -26.9 ps in func and in shift (22 scan hops into result bus 2) in `signoff` (C32: -1.1 and -13.5 ps) | T13, C33 |
-| Grant loop, flat, SS | 0 ps | -5.5 ps, tile 0 to tile 7, the other 63 pairs met; +21.5 ps with C27's top | C32 with T12 |
-| Issue path, flat, SS | 0 ps | +413.6 ps | C32 with T12 |
-| Whole design, flat | 0 ps | setup -50.3 ps at SS into tile 4's dispatch value registers (func), +344.9 ps in shift; hold -1.1 ps (func) and -13.5 ps (shift) at FF | C32 with T12 |
+| Grant loop, flat, SS | 0 ps | +1.8 ps at worst, tile 0 to tile 7 (tile 0 to tile 3 +5.9 ps); all 64 pairs meet (C32 with T12: -5.5 ps) | C33 with T13 |
+| Issue path, flat, SS | 0 ps | +423.2 ps | C33 with T13 |
+| Whole design, flat | 0 ps | setup -92.4 ps at SS into tile 0's dispatch value registers from lane 4's select register (func; C32: -50.3 ps), +331.4 ps in shift; hold -26.9 ps (func) and -2.2 ps (shift) at FF | C33 with T13 |
 | Slew, capacitance, top | Liberty limits | 47 slew pins (0.847 ns worst, a phase gate's enable) and 2 capacitance pins (C32: 72 and 6); every port has its buffer | C33 |
 | Routing overflow and DRC | 0 | tile: clean, `signoff` drc, lvs and routing pass; top: 176 overflows after the global route, 23 router markers and 6 LVS shorts at the tiles' edges (C32: 11 markers and the west pins' supply shorts, now gone); `signoff` drc passes | T13, C33 |
 | Static IR drop, func | top 1.9% at the workload's power (3% at 1.25 x peak in all) | tile and top pass `signoff` ir (C32: 2.20% and 2.28%, before the 5.4 um M5 straps); our IR maps at 1.25 x peak, run on C32: 3.14% on VDD and 3.16% on VSS (a miss; `runs/ir_maps.rst`), not yet run on C33 | T12, C33, C32 |
@@ -42,13 +42,13 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 - Tile: the whole flow to GDS and views, signed off (run T13): the wake compare beside its pins, 20 ps of setup margin ahead of routing, a clean detailed route, threshold swaps on the routed wires, a stage that splits every net over the slew limit on the routed database and routes only the changed nets again, and a stage that repairs the grant loop's and wake inputs' last setup misses by logic changes on the routed database, with its checker in strips; `signoff` reads SIGNOFF PASS.
 - Top: routed to GDS and run through `signoff` in both modes (runs C32 and C33): the spine grid through M5 straps every 5.4 um per net and M6 straps with spread V6 cuts (drc and ir pass), west pins clear of the M6 straps, the synchronizer and detour clock branches from a hub buffer, the branch balance inside each clock group, leaf clusters of ten, the tile master's M6 obstructions back for the detailed route (macros passes), a buffer at every port placed under its pin, 30% slew and capacitance margin at the global route, threshold swaps on the routed wires for setup and slower swaps for hold, and shift constraints that cut the scan flops' D pins and the tiles' functional pins with their reasons. The detailed route on ten threads takes 65 to 77 minutes and up to 37 GB.
 - Hand-off: `make views` writes GDS, LEF (the cluster's with its M9 straps as supply pins), Liberty at SS, TT and FF (a session each), netlists, SPEF and standalone SDC of both levels, and flat timing reads them; `make scan-chains` writes the 32 chains as DEF SCANCHAINS and a table; `make ir-maps` draws the IR maps of both modes; `make cluster-congestion-picture` draws the top's congestion by layer.
-- Our own checks, each seen failing on its bad case: scan shift simulation through every chain, four-state reset run, layout figures (hold buffers, SLVT, utilization, skew within each clock group, insertion delay, clock slew), shift-mode IR, IR maps, scan chain definitions, views, floorplan targets; flat timing of the final levels in each mode and corner. `make signoff` runs them after the command. On C33 with T13: floorplan, scan shift (RESULT PASS), scan chains and shift IR pass; layout figures miss on the top's hold-buffer share (9.61%) and group skew and on the tile's skew (38.4 ps); flat timing and the IR maps were not run on C33 in this session (C32 with T12 in the targets).
+- Our own checks, each seen failing on its bad case: scan shift simulation through every chain, four-state reset run, layout figures (hold buffers, SLVT, utilization, skew within each clock group, insertion delay, clock slew), shift-mode IR, IR maps, scan chain definitions, views, floorplan targets; flat timing of the final levels in each mode and corner. `make signoff` runs them after the command. On C33 with T13: floorplan, scan shift (RESULT PASS), scan chains and shift IR pass; layout figures miss on the top's hold-buffer share (9.61%) and group skew and on the tile's skew (38.4 ps); flat timing meets the grant loop (+1.8 ps) and misses func setup (-92.4 ps) and hold at FF (-26.9 ps in func, -2.2 ps in shift); the IR maps were not redrawn on C33 (C32's in the targets).
 
 ## Open work
 
 - Top (C33): hold at FF (-26.9 ps, scan hops into result bus 2, whose leaves are clocked 80 ps late) and the hold-buffer share (9.61% after the raised hold margins); setup from core_rst_n to the issue_disable synchronizers (-38.2 ps); clock slew at TT behind top_3's BUFx4 branch delay buffers, each driving a whole leaf; the phase gates' enable wires, long since the gates moved to their muxes; the 23 router markers and 6 shorts at the tiles' edges. C32's layout remains better on setup, hold and skew; C33's grid, pin and credit-counter fixes are to be kept. The second global route moved hold by 52 ps against the first on C33 and was not examined.
 - Tile (T13): clock skew 38.4 ps at SS against the plan's 30 ps (our layout figure, not a sign-off item).
-- Flat: the grant loop between the end tiles (-5.5 ps on C32 with T12) and setup into tile 4's dispatch value registers (-50.3 ps), where the tile's view read 44 ps better than its netlist; not yet run with T13's tiles.
+- Flat (C33 with T13): the grant loop meets in all 64 pairs (+1.8 ps at worst, tile 0 to 7), with no margin from which to derive a tile skew figure larger than 30 ps; setup into the tiles' dispatch value registers (-92.4 ps into tile 0), where the tile's view read 44 ps better than its netlist on C32; hold at FF as in `signoff`.
 - Three surviving cluster mutants, listed in `doc/verification.rst`.
 
 ## Layout of the repository
@@ -75,4 +75,4 @@ The flow needs OpenROAD (with its GUI, run on an offscreen display for the heat 
 - `make` rebuilds both levels from the committed files to GDS. Each stage reruns only when the content of its inputs changes.
 - `make signoff` builds both levels to GDS, runs `signoff` on the tile and then on the cluster, builds the hand-off views and the scan chain definitions, and then runs our own checks (flat timing of both levels from the views in each mode and corner, floorplan targets, scan shift simulation at both levels, four-state reset run, layout figures, shift-mode IR, IR maps of both modes), each also on its bad case. Only SIGNOFF PASS counts for the command's steps.
 - `make ci` is the test command. It runs `signoff` on the sources (lock, design, bench, coverage, mutants) at both levels, both levels through global placement and scan stitching with their constraint checks, early sign-off of both levels, and the floorplan target check, and prints a count of passed and failed steps.
-- `.ci/run` installs what CI needs and calls `make ci`. `make ci` has passed from clean clones with an empty HOME at every commit that changed the flow since 0def1c9 (9 steps passed, 0 failed, 21.5 to 30 minutes), last at commit 499aeee with every flow change of runs C31 and C32 (29 minutes); the later commits change only records.
+- `.ci/run` installs what CI needs and calls `make ci`. `make ci` has passed from clean clones with an empty HOME at every commit that changed the flow since 0def1c9 (9 steps passed, 0 failed, 21.5 to 30 minutes), last at commit 7857ee2 with every flow change of runs C33 and T13 (9 passed, 0 failed, 33 minutes); the later commits change only records and pending rows.
