@@ -312,7 +312,7 @@ A second run of the scan shift simulation on the same netlists (718 s) gave the 
 Not signed off
 --------------
 
-Neither level is signed off. The tile's run (T12) reads SIGNOFF OPEN, with slack alone open, and the top's (C32, on T12's views) SIGNOFF OPEN with 22 checks passing. These misses stand in ``signoff/pending`` with their causes:
+The tile is signed off: its run T13 reads SIGNOFF PASS with 27 checks. The top is not: its run C33 (on T12's views to the route, T13's from the repair stage) reads 23 checks passing in ``signoff``, and these misses stand in ``signoff/pending`` with their causes:
 
 .. list-table::
    :header-rows: 1
@@ -320,29 +320,23 @@ Neither level is signed off. The tile's run (T12) reads SIGNOFF OPEN, with slack
    * - Level, check
      - Figure
      - Cause
-   * - tile, slack
-     - setup at SS -12.8 ps at the grant outputs and -5.3 ps at the wake pins (T12)
-     - The routed wires read 25 to 60 ps worse than the global route's estimate. A repair by logic changes on the routed tile reached +4.7 and -4.5 ps in its own timing, but its check ran out of the memory it was given and it is not in the flow's path.
    * - top, slack
-     - setup at SS -6.4 ps in ``func`` (4 endpoints), hold at FF -1.1 ps in ``func`` and -13.5 ps in ``shift`` (C32)
-     - Dispatch source-tag ports through their new port buffers to the lanes' value registers; the hold misses are scan hops that no repair after the detailed route fixes yet.
+     - setup at SS -38.2 ps in ``func`` (223 endpoints); hold at FF -26.9 ps in ``func`` and ``shift`` (22 endpoints) (C33)
+     - The reset port's tree, through long-wire buffers, to the issue_disable synchronizers, now clocked at the groups' mean; the hold misses are scan hops into result bus 2, whose leaves are clocked 80 ps late. C32 read -6.4, -1.1 and -13.5 ps.
    * - top, electrical
-     - 72 pins over the 0.32 ns slew limit, 6 over their capacitance limit (C32)
-     - Placement repair buffers on the spine's long nets; every port has its buffer.
+     - 47 pins over the 0.32 ns slew limit, 2 over their capacitance limit (C33)
+     - The phase gates' enables, long since the gates stand at their clock muxes, and buffers on the spine's long nets; every port has its buffer.
    * - top, routing and lvs
-     - 11 router markers at the tiles' edges, ten shorts of west-edge pins with M6 supply straps, 3 LVS short groups (C32)
-     - The spine's M6 straps reach the die's west edge under six pins; the pin stage now keeps clear of them, but no top has been built with it.
+     - 23 router markers and 6 LVS shorts at the tiles' edges (C33)
+     - The top's wires at the tiles' pins; the west pins' shorts to the M6 supply straps are gone since C33.
    * - top, clocks
-     - port skew 85.6 ps at SS (limit 62.5 ps) at the credit counter's registers, clock slew up to 78.3 ps at TT (limit 60 ps) at the result stage's registers (C32)
-     - top_3's tree is late against the other groups, and the result stage's leaf nets are long.
-   * - top, ir
-     - 2.20% on VDD and 2.28% on VSS (limit 1.9%) (C32)
-     - The spine grid with rails to M5 straps and four M6 strap pairs, which ended the V6 spacing markers, drops more than the stacked grid did.
+     - port skew 79.8 ps at SS (limit 62.5 ps) at result bus 2's tag registers, clock slew up to 115.6 ps at TT (limit 60 ps) at top_3's registers (C33)
+     - Result bus 2's leaves after routing; top_3's branch delay buffers drive whole leaves.
    * - both, flat timing
-     - grant loop -5.5 ps at SS from tile 0 to tile 7; setup -50.3 ps at SS into tile 4's dispatch value registers; hold -1.1 ps and -13.5 ps at FF (C32 with T12)
-     - The trunks between the end tiles; the tile's view reads its dispatch value pins about 44 ps better than its netlist.
-   * - both, clock skew
-     - tile 38.4 ps at SS (T12); top 49.6 to 79.6 ps within its groups (C32); limit 30 ps
-     - Our layout-figure check. The routed clock wires add 10 to 30 ps to each group over the tree stage's estimate.
+     - grant loop +1.8 ps at worst (meets); setup -92.4 ps at SS into tile 0's dispatch value registers; hold -26.9 ps at FF in ``func`` (C33 with T13)
+     - The crossbar into the tiles' dispatch value pins, where the tile's view read about 44 ps better than its netlist on C32; the hold misses as in slack.
+   * - both, clock skew and hold buffers
+     - tile 38.4 ps at SS (T13); top 41.7 to 111.3 ps within its groups, hold buffers 9.61% of the top's cell area (C33); limits 30 ps and 8%
+     - Our layout-figure checks. The routed clock wires add to each group's spread over the tree stage's estimate; the hold margins of C33 raised the buffer count.
 
-The top's ``drc`` and ``macros`` checks pass since run C32.
+The top's ``drc`` and ``macros`` checks pass since run C32, and its ``ir`` and ``levels`` since C33.
