@@ -573,7 +573,7 @@ Every run that reached a stage and decided something is listed here, in order. T
    * - C33
      - cluster, C32 with M5 spine straps every 5.4 um, leaf clusters of ten, phase gates at their muxes, top_3's detours on direct branches, hold margins 25/15 ps, 30% slew margin at the global route; T12's views to the route, T13's from the repair stage
      - fc4ec18 (flow), 7857ee2 (repair stage)
-     - detailed route (76.6 min, after a first attempt killed by its memory limit), repair by 333 threshold swaps and 49 slower swaps for hold, fill, GDS, ``signoff`` (23 checks passing; FAIL only on the IR row that no longer applied, removed at 7a74cd4), own checks
+     - detailed route (76.6 min, after a first attempt killed by its memory limit), repair by 333 threshold swaps and 49 slower swaps for hold, fill, GDS, ``signoff`` (SIGNOFF OPEN, 24 checks passing, at 7a74cd4; a first run failed only on the IR row that no longer applied), flat timing, own checks
      - -36.6 after the second global route; -84.1 routed; -10.8 after swaps (flow), -38.2 in ``signoff`` (223 endpoints)
      - -18.0 (flow)
      - -37.5 after the second global route; -24.6 (flow), -26.9 in ``signoff``

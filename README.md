@@ -4,7 +4,7 @@ Nowata-RS is the integer scheduler of one core: a data-capture reservation-stati
 
 ![Routed top, run C33, with the tiles' abstracts](runs/rs_cluster_routed.png)
 
-**Status: not signed off.** The tile is signed off; the cluster top is open. The tile of record is run T13 (T12's routed tile through the setup stage on its routed database, commits 423a793 and a5f4f3a): `signoff` reads **SIGNOFF PASS rs_tile, 27 checks** (configuration at e017fc5; setup at SS +3.9 ps, hold at FF +4.4 ps; `runs/tile_signoff.rst`). The top of record is run C33 (flow at fc4ec18, repair stage at 7857ee2; T12's views through the detailed route, T13's from the repair stage on): `signoff` on its final layout read 23 checks passing and failed only on the IR pending row, under which nothing failed any more (configuration at 7857ee2); ir, drc, macros and levels pass. Open, each with its row in `signoff/pending`: slack (setup -38.2 ps at SS, reset port to the issue_disable synchronizers; hold -26.9 ps at FF in both modes, scan hops into result bus 2), clocks (port skew 79.8 ps at result bus 2, clock slew 115.6 ps at TT behind top_3's branch delay buffers), electrical (47 slew pins, the worst a phase gate's enable, and 2 capacitance pins), routing and lvs (23 router markers and 6 shorts at the tiles' edges) (`runs/cluster_route.rst`). C33 fixed C32's IR drop, the west pins' supply shorts and the credit counter's port skew, and is worse than C32 (run C32, flow 9e0916e) on setup (-6.4 ps), hold (-1.1 and -13.5 ps), clock skew, hold-buffer share and router markers (11). A second `signoff` run of C33 with the IR row removed was started at commit 7a74cd4 and had not finished when these records were written. Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
+**Status: not signed off.** The tile is signed off; the cluster top is open. The tile of record is run T13 (T12's routed tile through the setup stage on its routed database, commits 423a793 and a5f4f3a): `signoff` reads **SIGNOFF PASS rs_tile, 27 checks** (configuration at e017fc5; setup at SS +3.9 ps, hold at FF +4.4 ps; `runs/tile_signoff.rst`). The top of record is run C33 (flow at fc4ec18, repair stage at 7857ee2; T12's views through the detailed route, T13's from the repair stage on): `signoff` on its final layout reads **SIGNOFF OPEN rs_cluster, 24 checks passing** (configuration at 7a74cd4; a first run at 7857ee2 had failed only on the IR pending row, under which nothing failed any more); ir, drc, macros and levels pass. Open, each with its row in `signoff/pending`: slack (setup -38.2 ps at SS, reset port to the issue_disable synchronizers; hold -26.9 ps at FF in both modes, scan hops into result bus 2), clocks (port skew 79.8 ps at result bus 2, clock slew 115.6 ps at TT behind top_3's branch delay buffers), electrical (47 slew pins, the worst a phase gate's enable, and 2 capacitance pins), routing and lvs (23 router markers and 6 shorts at the tiles' edges) (`runs/cluster_route.rst`). C33 fixed C32's IR drop, the west pins' supply shorts and the credit counter's port skew, and is worse than C32 (run C32, flow 9e0916e) on setup (-6.4 ps), hold (-1.1 and -13.5 ps), clock skew, hold-buffer share and router markers (11). Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
 
 RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). The outlines are 107.568 x 65.610 um for the tile and 460.080 x 171.180 um for the cluster, within the specification's die-area goals. The placed cluster with its chains is in `runs/rs_cluster_placed.png` (run C9), and the global-route congestion by layer and the placement density of run C33 in `runs/rs_cluster_congestion.png` and `runs/rs_cluster_density.png`: M4 and M6, the horizontal layers, are full across the middle of the spine.
 
