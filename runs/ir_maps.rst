@@ -1,6 +1,24 @@
 IR maps
 =======
 
+IR maps of C33 with T13
+-----------------------
+
+``make ir-maps`` on the final databases of run C33 (top) and run T13 (tile), in the main build, at commit 7857ee2 (the report's run line reads "final databases of build/"). The four pictures in this folder (``ir_func_vdd.png``, ``ir_func_vss.png``, ``ir_shift_vdd.png``, ``ir_shift_vss.png``) are now these. The target passes in both modes::
+
+    Static IR maps of the cluster, tile and top drops added at each cell, limit 3.00% per rail
+    func: functional mode at 1.25 x the peak workload's power; TT, 0.700 V; top 29.177 mW, busiest tile 9.468 mW; drops scaled by 1.25
+    shift: scan shift at 200 MHz with random scan data; TT, 0.700 V; top 8.563 mW, busiest tile 5.906 mW; drops scaled by 1.0
+    databases: top build/rs_cluster/final.odb, tile build/rs_tile/final.odb
+    mode  rail  worst %     mV  tile %  top %  bound %  at (um)         cell                                        result
+    func  VDD     2.227  15.59   0.308  1.919    2.421  (286.5, 49.1)   u_tile_6/FILLER_180_952                     pass
+    func  VSS     2.232  15.63   0.329  1.904    2.351  (51.6, 49.4)    u_tile_4/place5478                          pass
+    shift VDD     1.032   7.22   0.093  0.939    1.051  (404.9, 47.5)   u_tile_7/clkbuf_0_entry\[3\].u_entry.fields_b_clkpass
+    shift VSS     1.051   7.35   0.101  0.949    1.061  (51.3, 49.4)    u_tile_4/place5461                          pass
+    ir_maps: PASS
+
+The M5 spine straps every 5.4 um per net (C33's grid stage) took the functional worst from 3.14% and 3.16% (C32, all the top's, at the result stage's clock buffers on the spine's south side) to 2.23% and 2.23%, now at cells inside the south tiles, where the top's grid (1.92% and 1.90% at 1.25 x) and the tile's own drop add. Sign-off's ir check passes on C33 at the workload's power. Shift mode is unchanged at 1.03% and 1.05%.
+
 IR maps of C32 with T12
 -----------------------
 

@@ -21,8 +21,8 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 | Whole design, flat | 0 ps | setup -92.4 ps at SS into tile 0's dispatch value registers from lane 4's select register (func; C32: -50.3 ps), +331.4 ps in shift; hold -26.9 ps (func) and -2.2 ps (shift) at FF | C33 with T13 |
 | Slew, capacitance, top | Liberty limits | 47 slew pins (0.847 ns worst, a phase gate's enable) and 2 capacitance pins (C32: 72 and 6); every port has its buffer | C33 |
 | Routing overflow and DRC | 0 | tile: clean, `signoff` drc, lvs and routing pass; top: 176 overflows after the global route, 23 router markers and 6 LVS shorts at the tiles' edges (C32: 11 markers and the west pins' supply shorts, now gone); `signoff` drc passes | T13, C33 |
-| Static IR drop, func | top 1.9% at the workload's power (3% at 1.25 x peak in all) | tile and top pass `signoff` ir (C32: 2.20% and 2.28%, before the 5.4 um M5 straps); our IR maps at 1.25 x peak, run on C32: 3.14% on VDD and 3.16% on VSS (a miss; `runs/ir_maps.rst`), not yet run on C33 | T12, C33, C32 |
-| Static IR drop, shift at 200 MHz | 3% | 0.932% on VDD and 0.957% on VSS, tile and top added (`make check-ir-shift`) | C33 with T13 |
+| Static IR drop, func | top 1.9% at the workload's power (3% at 1.25 x peak in all) | tile and top pass `signoff` ir (C32: 2.20% and 2.28%, before the 5.4 um M5 straps); our IR maps at 1.25 x peak with tile and top added: 2.23% on VDD and 2.23% on VSS (C32: 3.14% and 3.16%; `runs/ir_maps.rst`) | T13, C33 |
+| Static IR drop, shift at 200 MHz | 3% | 0.932% on VDD and 0.957% on VSS, tile and top added (`make check-ir-shift`); 1.03% and 1.05% in the IR maps, which add both at each cell | C33 with T13 |
 | Scan flops on one shift phase | 27% at most | 25.0% on each phase; the scan shift simulation passes on the final netlists | C33 with T13 |
 | Scan chains within 10% | 10% | head segments of 61 to 63 flops, tile chains of 651 and 652 | C33 with T13 |
 | Hold buffers | under 8% of cell area | tile 3.23%; top 9.61% (3,814 cells; a miss, from the hold margins of 25 ps in shift and 15 ps in func; C32: 6.68%) | T13, C33 |
@@ -42,7 +42,7 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 - Tile: the whole flow to GDS and views, signed off (run T13): the wake compare beside its pins, 20 ps of setup margin ahead of routing, a clean detailed route, threshold swaps on the routed wires, a stage that splits every net over the slew limit on the routed database and routes only the changed nets again, and a stage that repairs the grant loop's and wake inputs' last setup misses by logic changes on the routed database, with its checker in strips; `signoff` reads SIGNOFF PASS.
 - Top: routed to GDS and run through `signoff` in both modes (runs C32 and C33): the spine grid through M5 straps every 5.4 um per net and M6 straps with spread V6 cuts (drc and ir pass), west pins clear of the M6 straps, the synchronizer and detour clock branches from a hub buffer, the branch balance inside each clock group, leaf clusters of ten, the tile master's M6 obstructions back for the detailed route (macros passes), a buffer at every port placed under its pin, 30% slew and capacitance margin at the global route, threshold swaps on the routed wires for setup and slower swaps for hold, and shift constraints that cut the scan flops' D pins and the tiles' functional pins with their reasons. The detailed route on ten threads takes 65 to 77 minutes and up to 37 GB.
 - Hand-off: `make views` writes GDS, LEF (the cluster's with its M9 straps as supply pins), Liberty at SS, TT and FF (a session each), netlists, SPEF and standalone SDC of both levels, and flat timing reads them; `make scan-chains` writes the 32 chains as DEF SCANCHAINS and a table; `make ir-maps` draws the IR maps of both modes; `make cluster-congestion-picture` draws the top's congestion by layer.
-- Our own checks, each seen failing on its bad case: scan shift simulation through every chain, four-state reset run, layout figures (hold buffers, SLVT, utilization, skew within each clock group, insertion delay, clock slew), shift-mode IR, IR maps, scan chain definitions, views, floorplan targets; flat timing of the final levels in each mode and corner. `make signoff` runs them after the command. On C33 with T13: floorplan, scan shift (RESULT PASS), scan chains and shift IR pass; layout figures miss on the top's hold-buffer share (9.61%) and group skew and on the tile's skew (38.4 ps); flat timing meets the grant loop (+1.8 ps) and misses func setup (-92.4 ps) and hold at FF (-26.9 ps in func, -2.2 ps in shift); the IR maps were not redrawn on C33 (C32's in the targets).
+- Our own checks, each seen failing on its bad case: scan shift simulation through every chain, four-state reset run, layout figures (hold buffers, SLVT, utilization, skew within each clock group, insertion delay, clock slew), shift-mode IR, IR maps, scan chain definitions, views, floorplan targets; flat timing of the final levels in each mode and corner. `make signoff` runs them after the command. On C33 with T13: floorplan, scan shift (RESULT PASS), scan chains and shift IR pass; layout figures miss on the top's hold-buffer share (9.61%) and group skew and on the tile's skew (38.4 ps); flat timing meets the grant loop (+1.8 ps) and misses func setup (-92.4 ps) and hold at FF (-26.9 ps in func, -2.2 ps in shift); the IR maps pass in both modes (2.23% in func at 1.25 x peak, 1.05% in shift).
 
 ## Open work
 
