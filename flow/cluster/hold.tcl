@@ -12,12 +12,12 @@ set block [ord::get_db_block]
 set reports $::env(CLUSTER_BUILD)/reports
 
 # HOLD REPAIR
-# One mode a session, shift first and then func, at FF. In shift mode the paths from the top's head
-# segments into the tile chains cross two trees on one phase. The margin is 25 ps in shift and
-# 15 ps in func: with 10 ps in both, the routed top of run C32 missed hold by 13.5 ps in shift
-# (scan hops among the AHB registers) and 1.1 ps in func (scan hops between lane value registers),
-# and shift mode has no later hold repair. Scan hops carry hundreds of ps of setup slack.
-set hold_margin [dict get {shift 25 func 15} $mode]
+# One mode a session, shift first and then func, at FF with 10 ps of margin. In shift mode the paths
+# from the top's head segments into the tile chains cross two trees on one phase. Run C33 took 25 ps
+# in shift and 15 ps in func, after C32's routed hold misses of 13.5 and 1.1 ps: the hold buffers
+# rose to 9.61% of the cell area (limit 8%; C32 6.68%) and the routed top still missed by 26.9 ps,
+# at registers that its clock tree had placed late, so the margins are back at 10 ps.
+set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin -setup_margin 30 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
