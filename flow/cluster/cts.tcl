@@ -238,21 +238,8 @@ proc add_delay {group key count} {
       set loads [list [get_pins [$inst getName]/CLK]]
       lassign [$inst getLocation] x y
     } else {
-      # In front of the leaf's own buffer when that buffer drives this branch alone, so that a
-      # BUFx4 drives one input; on C33 the delay buffers stood in front of the registers, each
-      # driving a whole leaf, and gave up to 115.6 ps of clock slew at TT (limit 60)
-      set flops [lmap pin [branch_pins $group $key] {get_pins [get_full_name $pin]}]
-      set leaf [$block findNet $name]
-      set leaf_driver [$leaf getFirstOutput]
-      if {$leaf_driver ne "NULL" && [string match BUF* [[[$leaf_driver getInst] getMaster] getName]]
-          && [llength [$leaf getITerms]] == [llength $flops] + 1} {
-        set leaf_buffer [$leaf_driver getInst]
-        set loads [list [get_pins [$leaf_buffer getName]/A]]
-        lassign [$leaf_buffer getLocation] x y
-      } else {
-        set loads $flops
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getLocation] x y
-      }
+      set loads [lmap pin [branch_pins $group $key] {get_pins [get_full_name $pin]}]
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getLocation] x y
     }
     set net [get_full_name [get_nets -of_objects [lindex $loads 0]]]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $loads \
