@@ -47,6 +47,7 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 ## Open work
 
 - Top (C33): hold at FF (-26.9 ps, scan hops into result bus 2, whose leaves are clocked 80 ps late) and the hold-buffer share (9.61% after the raised hold margins); setup from core_rst_n to the issue_disable synchronizers (-38.2 ps); clock slew at TT behind top_3's BUFx4 branch delay buffers, each driving a whole leaf; the phase gates' enable wires, long since the gates moved to their muxes; the 23 router markers and 6 shorts at the tiles' edges. C32's layout remains better on setup, hold and skew; C33's grid, pin and credit-counter fixes are to be kept. The second global route moved hold by 52 ps against the first on C33 and was not examined.
+- Next top run (C34, started after C33's records at commit 003df93, to the global route only; `runs/cluster_route.rst`): the hold margins back at 10 ps, test_mode released for the global route's repair so that the phase gates' enables are buffered, and T13's views from the start. A first C34 tree with the branch delay buffers in front of the leaves' own buffers delayed top_0 and top_2 by about 150 ps (cause not read) and was reverted.
 - Tile (T13): clock skew 38.4 ps at SS against the plan's 30 ps (our layout figure, not a sign-off item).
 - Flat (C33 with T13): the grant loop meets in all 64 pairs (+1.8 ps at worst, tile 0 to 7), with no margin from which to derive a tile skew figure larger than 30 ps; setup into the tiles' dispatch value registers (-92.4 ps into tile 0), where the tile's view read 44 ps better than its netlist on C32; hold at FF as in `signoff`.
 - Three surviving cluster mutants, listed in `doc/verification.rst`.
@@ -75,4 +76,4 @@ The flow needs OpenROAD (with its GUI, run on an offscreen display for the heat 
 - `make` rebuilds both levels from the committed files to GDS. Each stage reruns only when the content of its inputs changes.
 - `make signoff` builds both levels to GDS, runs `signoff` on the tile and then on the cluster, builds the hand-off views and the scan chain definitions, and then runs our own checks (flat timing of both levels from the views in each mode and corner, floorplan targets, scan shift simulation at both levels, four-state reset run, layout figures, shift-mode IR, IR maps of both modes), each also on its bad case. Only SIGNOFF PASS counts for the command's steps.
 - `make ci` is the test command. It runs `signoff` on the sources (lock, design, bench, coverage, mutants) at both levels, both levels through global placement and scan stitching with their constraint checks, early sign-off of both levels, and the floorplan target check, and prints a count of passed and failed steps.
-- `.ci/run` installs what CI needs and calls `make ci`. `make ci` has passed from clean clones with an empty HOME at every commit that changed the flow since 0def1c9 (9 steps passed, 0 failed, 21.5 to 30 minutes), last at commit 7857ee2 with every flow change of runs C33 and T13 (9 passed, 0 failed, 33 minutes); the later commits change only records and pending rows.
+- `.ci/run` installs what CI needs and calls `make ci`. `make ci` has passed from clean clones with an empty HOME at every commit that changed the flow since 0def1c9 (9 steps passed, 0 failed, 21.5 to 30 minutes), last at commit 8f6c751 (9 passed, 0 failed, 26 minutes; at 7857ee2, with every flow change of runs C33 and T13, 33 minutes); the later commits change the tree stage, which CI does not run, and records.
