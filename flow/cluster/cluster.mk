@@ -78,7 +78,7 @@ cluster-place: $(CLUSTER_STAMPS)/report.stamp
 
 # CLOCK TREE AND HOLD
 # The tree and func repair, then hold repair in shift mode and again in func mode on one database
-$(eval $(call cluster_stage,cts,detail_place,-i $(CLUSTER_TILE_TREE)_SS.txt -i $(CLUSTER_TILE_TREE)_FF.txt))
+$(eval $(call cluster_stage,cts,detail_place,-i $(CLUSTER_TILE_TREE)_SS.txt -i $(CLUSTER_TILE_TREE)_FF.txt -i flow/cluster/clock_groups.tcl))
 
 $(CLUSTER_STAMPS)/hold.stamp: $(CLUSTER_STAMPS)/cts.stamp FORCE
 	@$(CLUSTER_STAGE) $@ -i $< -i flow/cluster/hold.tcl -i constraints/rs_cluster_shift.sdc $(CLUSTER_COMMON) \
@@ -98,7 +98,7 @@ cluster-cts: $(CLUSTER_STAMPS)/hold.stamp
 CLUSTER_ROUTE_PASS ?= clean
 CLUSTER_ROUTE_END_ITER ?= 20
 $(CLUSTER_STAMPS)/global_route.stamp: $(CLUSTER_STAMPS)/hold.stamp FORCE
-	@$(CLUSTER_STAGE) $@ -i $< -i flow/cluster/global_route.tcl $(CLUSTER_COMMON) -s "CLUSTER_ROUTE_PASS=$(CLUSTER_ROUTE_PASS)" \
+	@$(CLUSTER_STAGE) $@ -i $< -i flow/cluster/global_route.tcl -i flow/cluster/clock_groups.tcl $(CLUSTER_COMMON) -s "CLUSTER_ROUTE_PASS=$(CLUSTER_ROUTE_PASS)" \
 	  -o $(CLUSTER)/global_route.odb \
 	  -- env CLUSTER_ROUTE_PASS=$(CLUSTER_ROUTE_PASS) $(CLUSTER_OPENROAD) flow/cluster/global_route.tcl
 $(CLUSTER_STAMPS)/detail_route.stamp: $(CLUSTER_STAMPS)/global_route.stamp FORCE

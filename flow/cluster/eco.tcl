@@ -145,6 +145,93 @@ if {$::env(CLUSTER_ECO_HOLD)} {
   figures "after hold repair, changed nets estimated"
 }
 
+# SLEW BY THRESHOLD SWAPS
+# A driver whose net misses the slew limit at SS (its output or any of its loads) is swapped to the
+# fastest threshold of the same outline (R or L to SL), which keeps every wire, as the setup swaps
+# do. C33's routed top kept 47 such pins in sign-off (the worst 0.847 ns), 26 of them outputs of the
+# placement's buffers that drive the tiles' dispatch value pins (BUFx2 and BUFx3 in L and R, of
+# those read). On C33's final layout with its extraction this step swapped 552 drivers and left 19
+# of the 50 pins over 320 ps that this session counts, the rest on long wires to the loads, with
+# setup and hold unchanged (a probe outside the flow). The limit is
+# taken 10% under the library's 320 ps for the check, since sign-off's extraction is not this one,
+# by a limit on the design, which then also reaches the tiles' input pins; those are passed over,
+# and the design's limit is raised out of the way after the check, so that the library's count. Up to
+# three rounds, since a faster driver also sharpens the slew at the next stage's input.
+proc faster_master {master} {
+  if {[regsub {_ASAP7_75t_(R|L)$} [$master getName] {_ASAP7_75t_SL} faster]} {
+    set faster_master [[ord::get_db] findMaster $faster]
+    if {$faster_master ne "NULL" && [$faster_master getWidth] == [$master getWidth]} {
+      return $faster_master
+    }
+  }
+  return NULL
+}
+# The drivers of the nets with a pin over the limit, from the report of the slew checks (this
+# OpenSTA lists violating pins to no Tcl call); a pin is looked up in the database under its
+# reported name, or with its brackets escaped as the netlist's instance names have them.
+proc slew_drivers {report} {
+  global block
+  report_check_types -max_slew -violators > $report
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set drivers [dict create]
+  foreach line $lines {
+    if {![string match "*VIOLATED*" $line]} continue
+    if {![regexp {^\s*(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)\s*$} $line -> pin]} {
+      error "Slew report line not understood: $line"
+    }
+    # A port: its net's driver inside the top, if any
+    if {![regexp {^(.+)/([^/]+)$} $pin -> name term]} {
+      set bterm [$block findBTerm $pin]
+      if {$bterm eq "NULL"} {
+        error "Slew report names the port $pin, which is not in the database"
+      }
+      set driver [[$bterm getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict set drivers [[$driver getInst] getName] [$driver getInst]
+      }
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\[ \\[ \] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "Slew report names $name, which is not in the database"
+    }
+    # A tile's input pin: the tile's Liberty gives it no slew limit, only the design's below does
+    if {[[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm $term]
+    if {$iterm eq "NULL"} {
+      error "Slew report names the pin $term of $name, which is not in the database"
+    }
+    if {[$iterm getNet] eq "NULL"} continue
+    set driver [expr {[$iterm isOutputSignal] ? $iterm : [[$iterm getNet] getFirstOutput]}]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    dict set drivers [$driver_inst getName] $driver_inst
+  }
+  return $drivers
+}
+set slew_swapped [dict create]
+set_max_transition 288 [current_design]
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers [dict create]
+  dict for {name inst} [slew_drivers $reports/eco_slew_$round.rpt] {
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [dict exists $slew_swapped $name]} continue
+    if {[faster_master [$inst getMaster]] eq "NULL"} continue
+    dict set drivers $name $inst
+  }
+  if {![dict size $drivers]} break
+  dict for {name inst} $drivers {
+    $inst swapMaster [faster_master [$inst getMaster]]
+    dict set slew_swapped $name 1
+  }
+}
+set_max_transition 100000 [current_design]
+figures "after slew swaps ([dict size $slew_swapped] drivers made faster, checked at 288 ps)"
+
 # SLEW, CAPACITANCE AND HOLD
 # Not repaired here, since the router cannot route the nets that those repairs change among the
 # frozen wires. On C27 repair_design buffered 221 nets and resized 138 cells, nearly all on the
@@ -214,7 +301,8 @@ if {$::env(CLUSTER_ECO_HOLD_SWAPS)} {
         set cell [get_cells -quiet -of_objects $pin]
         if {$cell eq ""} continue
         set inst [sta::sta_to_db_inst $cell]
-        if {$inst eq "NULL" || [dict exists $hold_swapped [$inst getName]]} continue
+        # A driver made faster for its slew keeps its threshold
+        if {$inst eq "NULL" || [dict exists $hold_swapped [$inst getName]] || [dict exists $slew_swapped [$inst getName]]} continue
         set master [$inst getMaster]
         if {[$master isBlock] || [$master isSequential] || [slower_master $master] eq "NULL"} continue
         set setup_slack [get_property $pin slack_max]

@@ -64,6 +64,9 @@ puts $summary "Overflow: $overflow"
 puts $summary "Wire length: $wire_length um"
 puts $summary [format "func before repair: setup at SS worst %.1f ps, total %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 puts $summary [format "func before repair: hold at FF worst %.1f ps, total %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+# The tree on the routed estimate, against the tree stage's figures on the placement's
+source flow/cluster/clock_groups.tcl
+report_clock_groups $summary "clock before repair"
 if {$overflow > $overflow_limit && !$first_pass} {
   close $summary
   write_db $::env(CLUSTER_BUILD)/global_route_failed.odb
@@ -101,6 +104,7 @@ estimate_parasitics -global_routing
 puts $summary "Overflow after repair: $overflow"
 puts $summary [format "func after repair: setup at SS worst %.1f ps, total %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 puts $summary [format "func after repair: hold at FF worst %.1f ps, total %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+report_clock_groups $summary "clock after repair"
 close $summary
 puts [exec cat $reports/global_route.txt]
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $reports/global_route_setup.rpt
