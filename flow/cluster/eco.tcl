@@ -123,6 +123,109 @@ foreach net [$block getNets] {
 global_route -start_incremental -allow_congestion
 set setup_margin 10
 
+# CLOCK BY THRESHOLD SWAPS
+# The routed clock arrives at the top's registers unlike the tree stage's estimate: on C33 result
+# bus 2's registers came 80 ps after the mean, where sign-off's port skew allows 62.5 ps. Buffers
+# and clock gates of the tree are swapped one threshold step on the extracted wires, which keeps
+# every wire: faster (R to L to SL) above registers that arrive late, slower (SL to L to R) above
+# early ones, where the cell drives a single input (slowed leaf drivers gave up to 165 ps of
+# clock slew at SS in a first probe on C33's final layout). A cell is swapped when the mean arrival at SS of all the registers below it lies more
+# than 15 ps from the mean of all the top's registers, the lowest such cell on a register's path
+# first and each cell once; up to four rounds, measured again after each.
+source flow/cluster/clock_groups.tcl
+proc vt_step {master direction} {
+  set name [$master getName]
+  set steps [expr {$direction eq "faster" ? {R L L SL} : {SL L L R}}]
+  foreach {from to} $steps {
+    if {[regsub "_ASAP7_75t_${from}\$" $name "_ASAP7_75t_$to" other] && $other ne $name} {
+      set other_master [[ord::get_db] findMaster $other]
+      if {$other_master ne "NULL" && [$other_master getWidth] == [$master getWidth]} {
+        return $other_master
+      }
+      return NULL
+    }
+  }
+  return NULL
+}
+proc clock_cells_above {iterm} {
+  set cells {}
+  while {1} {
+    set output [[$iterm getNet] getFirstOutput]
+    if {$output eq "NULL"} break
+    set driver [$output getInst]
+    if {[string match *u_clock_mux_* [$driver getName]]} break
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set iterm [$driver findITerm A]
+    } elseif {[string match ICG* $master]} {
+      set iterm [$driver findITerm CLK]
+    } else {
+      error "[$driver getName] ($master) on a clock path is neither a buffer nor a clock gate"
+    }
+    lappend cells $driver
+  }
+  return $cells
+}
+proc output_loads {cell} {
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+    }
+  }
+  return 0
+}
+set clock_registers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  if {![string match top_* [clock_mux_of $clock]]} continue
+  lappend clock_registers [list $inst [get_pins [$inst getName]/CLK] [clock_cells_above $clock]]
+}
+if {![llength $clock_registers]} {
+  error "No registers behind the top's clock muxes"
+}
+set clock_swapped [dict create]
+for {set round 1} {$round <= 4} {incr round} {
+  set arrivals [dict create]
+  set total 0.0
+  foreach register $clock_registers {
+    lassign $register inst pin cells
+    set arrival [get_property $pin arrival_max_rise]
+    set total [expr {$total + $arrival}]
+    foreach cell $cells {
+      dict lappend arrivals [$cell getName] $arrival
+    }
+  }
+  set mean [expr {$total / [llength $clock_registers]}]
+  set chosen [dict create]
+  foreach register $clock_registers {
+    lassign $register inst pin cells
+    foreach cell $cells {
+      set values [dict get $arrivals [$cell getName]]
+      set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
+      if {abs($offset) <= 15.0} break
+      if {[dict exists $clock_swapped [$cell getName]]} continue
+      set direction [expr {$offset > 0 ? "faster" : "slower"}]
+      # A slower cell also gives a slower edge: only cells that drive one input are slowed
+      if {$direction eq "slower" && [output_loads $cell] > 1} continue
+      set other [vt_step [$cell getMaster] $direction]
+      if {$other eq "NULL" || [$cell isDoNotTouch]} continue
+      dict set chosen [$cell getName] [list $cell $other]
+      break
+    }
+  }
+  if {![dict size $chosen]} break
+  dict for {name choice} $chosen {
+    lassign $choice cell other
+    $cell swapMaster $other
+    dict set clock_swapped $name 1
+  }
+  report_line [format "Clock round %d: mean %.1f ps at SS, %d cells swapped" $round $mean [dict size $chosen]]
+}
+figures "after clock threshold swaps ([dict size $clock_swapped] cells)"
+
 # Threshold swaps keep every wire, so they go first. Hold cells keep their delay: without the
 # hold on them the swaps also turned four HB4xp67 into BUFx4, a new cell whose ten nets then had
 # to be routed again.
@@ -324,6 +427,13 @@ if {$::env(CLUSTER_ECO_HOLD_SWAPS)} {
   }
   figures "after $round hold rounds of threshold swaps ([dict size $hold_swapped] cells slowed)"
 }
+# The cells slowed for hold, which the setup swaps at the slow corner alone then leave alone
+set file [open $build/eco_hold_swaps.txt w]
+puts $file "# Cells slowed for hold by flow/cluster/eco.tcl, kept by eco_slow.tcl"
+if {$::env(CLUSTER_ECO_HOLD_SWAPS)} {
+  foreach name [lsort [dict keys $hold_swapped]] { puts $file $name }
+}
+close $file
 
 # LEGALIZE
 # Unchanged and swapped cells are held, so that only new and resized cells move.

@@ -5,7 +5,7 @@ load_stage $::env(CLUSTER_BUILD)/hold.odb $mode
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* ICG*}
 # The kit's delay cells serve hold repair, as in the tree stage
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
-# The clock keeps the platform's wire estimate, as the tree stage's balance has it since run C35
+set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
