@@ -132,6 +132,7 @@ set setup_margin 10
 # clock slew at SS in a first probe on C33's final layout). A cell is swapped when the mean arrival at SS of all the registers below it lies more
 # than 15 ps from the mean of all the top's registers, the lowest such cell on a register's path
 # first and each cell once; up to four rounds, measured again after each.
+# Its variables keep clear of the names that the stage's state before repair uses (cells, terminals).
 source flow/cluster/clock_groups.tcl
 proc vt_step {master direction} {
   set name [$master getName]
@@ -148,7 +149,7 @@ proc vt_step {master direction} {
   return NULL
 }
 proc clock_cells_above {iterm} {
-  set cells {}
+  set above {}
   while {1} {
     set output [[$iterm getNet] getFirstOutput]
     if {$output eq "NULL"} break
@@ -162,9 +163,9 @@ proc clock_cells_above {iterm} {
     } else {
       error "[$driver getName] ($master) on a clock path is neither a buffer nor a clock gate"
     }
-    lappend cells $driver
+    lappend above $driver
   }
-  return $cells
+  return $above
 }
 proc output_loads {cell} {
   foreach iterm [$cell getITerms] {
@@ -191,18 +192,18 @@ for {set round 1} {$round <= 4} {incr round} {
   set arrivals [dict create]
   set total 0.0
   foreach register $clock_registers {
-    lassign $register inst pin cells
+    lassign $register register_inst pin path_cells
     set arrival [get_property $pin arrival_max_rise]
     set total [expr {$total + $arrival}]
-    foreach cell $cells {
+    foreach cell $path_cells {
       dict lappend arrivals [$cell getName] $arrival
     }
   }
   set mean [expr {$total / [llength $clock_registers]}]
   set chosen [dict create]
   foreach register $clock_registers {
-    lassign $register inst pin cells
-    foreach cell $cells {
+    lassign $register register_inst pin path_cells
+    foreach cell $path_cells {
       set values [dict get $arrivals [$cell getName]]
       set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
       if {abs($offset) <= 15.0} break
