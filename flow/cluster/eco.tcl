@@ -360,7 +360,8 @@ unset_dont_touch [get_cells hold*]
 # With CLUSTER_ECO_HOLD_SWAPS = 1 (the default), hold at FF is repaired by slowing cells on the
 # failing paths one threshold step (SL to L, L to R), which keeps every wire, as the setup swaps
 # do. Delay cells among the frozen wires shorted on C32 (above). Each round takes the worst path to
-# every failing endpoint and swaps the combinational cell on it whose output has the most setup
+# every failing endpoint and swaps the cell on it (a register launching a scan hop too: on C34 the
+# hold misses left were such hops, with no other cell on them) whose output has the most setup
 # slack at SS, if that slack is at least 30 ps (a step costs a few ps at SS); a cell is swapped
 # once. Rounds stop when hold meets, when no path has a cell left to swap, or after 40 rounds.
 if {$::env(CLUSTER_ECO_HOLD_SWAPS) ni {0 1}} {
@@ -408,7 +409,9 @@ if {$::env(CLUSTER_ECO_HOLD_SWAPS)} {
         # A driver made faster for its slew keeps its threshold
         if {$inst eq "NULL" || [dict exists $hold_swapped [$inst getName]] || [dict exists $slew_swapped [$inst getName]]} continue
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master isSequential] || [slower_master $master] eq "NULL"} continue
+        # A register that launches a scan hop is a candidate too (its QN drives the next SI by
+        # a wire alone); clock gates are not
+        if {[$master isBlock] || [string match ICG* [$master getName]] || [slower_master $master] eq "NULL"} continue
         set setup_slack [get_property $pin slack_max]
         if {![string is double -strict $setup_slack]} continue
         if {$setup_slack >= $best_slack} {

@@ -14,6 +14,7 @@ set_thread_count $::env(CLUSTER_ECO_THREADS)
 set build $::env(CLUSTER_BUILD)
 set reports $build/reports
 set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/cluster/eco_common.tcl
 # The slow corner of flow/cluster/load.tcl's libraries
 foreach vt {L R SL} {
   foreach family [list AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
@@ -57,6 +58,17 @@ close $file
 # in a first run of this session) unless its incremental mode is open. It is not closed, since
 # closing it drops the wires of the nets on swapped cells; the database is written with every
 # wire as read.
+# The router's callbacks drop the wires of every net on a swapped cell (C34's first run of this
+# session left the 21 nets of its 7 swaps without wires, which sign-off's parasitics and lvs
+# found open), so every wire and its guides are recorded first and written back after the repair,
+# as in the repair stage.
+set wires [dict create]
+set guides [dict create]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  dict set wires [$net getName] [wire_ops $net]
+  dict set guides [$net getName] [guide_records $net]
+}
 global_route -start_incremental -allow_congestion
 est::set_parasitics_src placement
 proc slow_figures {label} {
@@ -94,4 +106,19 @@ if {[llength [[ord::get_db_block] getInsts]] != [dict size $masters]} {
 slow_figures "after $swaps threshold swaps ([llength $kept] cells slowed for hold kept)"
 unset_dont_touch [get_cells hold*]
 foreach inst $kept { $inst setDoNotTouch 0 }
+set restored 0
+dict for {name ops} $wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "The net $name is gone after the setup repair at the slow corner"
+  }
+  if {[$net getWire] eq "NULL" || [wire_ops $net] ne $ops} {
+    write_wire $net $ops ROUTED
+    restore_guides $net [dict get $guides $name]
+    incr restored
+  }
+}
+set file [open $reports/eco.txt a]
+puts $file "Wires written back after the setup repair at the slow corner: $restored"
+close $file
 write_db $build/eco_repair.odb
