@@ -312,7 +312,7 @@ A second run of the scan shift simulation on the same netlists (718 s) gave the 
 Not signed off
 --------------
 
-The tile is signed off: its run T13 reads SIGNOFF PASS with 27 checks. The top is not: its run C33 (on T12's views to the route, T13's from the repair stage) reads SIGNOFF OPEN in ``signoff`` with 24 checks passing, and these misses stand in ``signoff/pending`` with their causes:
+The tile is signed off: its run T13 reads SIGNOFF PASS with 27 checks. The top is not: its run C34 (on T13's views) reads SIGNOFF OPEN in ``signoff`` with 24 checks passing, and these misses stand in ``signoff/pending`` with their causes:
 
 .. list-table::
    :header-rows: 1
@@ -321,22 +321,22 @@ The tile is signed off: its run T13 reads SIGNOFF PASS with 27 checks. The top i
      - Figure
      - Cause
    * - top, slack
-     - setup at SS -38.2 ps in ``func`` (223 endpoints); hold at FF -26.9 ps in ``func`` and ``shift`` (22 endpoints) (C33)
-     - The reset port's tree, through long-wire buffers, to the issue_disable synchronizers, now clocked at the groups' mean; the hold misses are scan hops into result bus 2, whose leaves are clocked 80 ps late. C32 read -6.4, -1.1 and -13.5 ps.
+     - setup at SS -45.0 ps in ``func`` (11 endpoints); hold at FF -5.0 ps in ``func`` (8 endpoints) and -10.8 ps in ``shift`` (5 endpoints) (C34)
+     - The dispatch source-tag compare into lane 0's value registers, already SLVT throughout; hold from the dispatch value ports into lane 1, and scan hops in the AHB registers in shift mode. C33 read -38.2 ps on 223 endpoints and -26.9 ps.
    * - top, electrical
-     - 47 pins over the 0.32 ns slew limit, 2 over their capacitance limit (C33)
-     - The phase gates' enables, long since the gates stand at their clock muxes, and buffers on the spine's long nets; every port has its buffer.
+     - 35 pins over the 0.32 ns slew limit, none over its capacitance limit (C34)
+     - Long wires whose drivers are already SLVT, among them scan_en's wire to a phase gate; every port has its buffer.
    * - top, routing and lvs
-     - 23 router markers and 6 LVS shorts at the tiles' edges (C33)
-     - The top's wires at the tiles' pins; the west pins' shorts to the M6 supply straps are gone since C33.
+     - 8 router markers and 5 LVS shorts at the tiles' edges (C34)
+     - The top's wires at the tiles' pins, six of the markers M6 shorts between two top nets.
    * - top, clocks
-     - port skew 79.8 ps at SS (limit 62.5 ps) at result bus 2's tag registers, clock slew up to 115.6 ps at TT (limit 60 ps) at top_3's registers (C33)
-     - Result bus 2's leaves after routing; top_3's branch delay buffers drive whole leaves.
+     - port skew 65.3 ps at SS (limit 62.5 ps) at one register of top_3, clock slew up to 261 ps at TT (limit 60 ps) there, 58 clock pins over 60 ps (C34)
+     - top_3's ungated leaves each hang on a BUFx4 delay buffer of the branch balance placed at its first register; one such leaf spreads over the die's east part.
    * - both, flat timing
      - grant loop +1.8 ps at worst (meets); setup -92.4 ps at SS into tile 0's dispatch value registers; hold -26.9 ps at FF in ``func`` (C33 with T13)
      - The crossbar into the tiles' dispatch value pins, where the tile's view read about 44 ps better than its netlist on C32; the hold misses as in slack.
-   * - both, clock skew and hold buffers
-     - tile 38.4 ps at SS (T13); top 41.7 to 111.3 ps within its groups, hold buffers 9.61% of the top's cell area (C33); limits 30 ps and 8%
-     - Our layout-figure checks. The routed clock wires add to each group's spread over the tree stage's estimate; the hold margins of C33 raised the buffer count.
+   * - both, clock skew
+     - tile 38.4 ps at SS (T13); top 32.1 to 94.5 ps within its groups (C34); limit 30 ps; the top's hold buffers are 5.95% of its cell area (limit 8%)
+     - Our layout-figure checks. The routed clock wires add to each group's spread over the tree stage's estimate; top_3's spread is its delay-buffered leaves.
 
 The top's ``drc`` and ``macros`` checks pass since run C32, and its ``ir`` and ``levels`` since C33.

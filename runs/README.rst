@@ -584,15 +584,27 @@ Every run that reached a stage and decided something is listed here, in order. T
      - ``cluster_route.rst``
    * - C34
      - cluster, C33 with hold margins back at 10 ps, test_mode released for the global route's repair, on T13's views
-     - 8f6c751, 003df93
-     - global route with repair (a first tree, with branch delay buffers ahead of the leaf buffers, stopped and reverted)
-     - -43.9 after the second global route
-     - -394.5
-     - -1.7 after the second global route
+     - 8f6c751, 003df93 (flow); 53de6f7 (repair stage)
+     - detailed route (61.4 min), repair stage three times (threshold swaps for setup, clock, slew and hold; setup swaps at the slow corner alone), fill, GDS, ``signoff`` (SIGNOFF OPEN, 24 checks passing, at 53de6f7; a run on the second repair's layout failed on 21 open nets), own checks
+     - -43.9 after the second global route; -124.3 routed; -45.0 in ``signoff`` (11 endpoints)
+     - -0.11 ns in ``signoff``
+     - -1.7 after the second global route; -5.0 (func) and -10.8 (shift) in ``signoff``
      - 164 after repair
+     - 8 router markers, 5 LVS shorts
+     -
+     -
+     - ``cluster_route.rst``
+   * - C35p
+     - probe from C34's detailed placement (outside make): the tree's balance and the repairs with the platform's clock wire estimate, branch delay buffers in front of each leaf's own buffer
+     - 571c0b6
+     - tree, hold, global route; stopped there
+     - -97.4 after the second global route
+     -
+     - -28.8 after the second global route
+     - 175 after repair
      -
      -
      -
      - ``cluster_route.rst``
 
-The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts, ``rs_tile_routed.png`` the routed tile of run T12 after its repair and slew stages, drawn from its final DEF by ``flow/tile/image.py``, and ``rs_cluster_routed.png`` the routed top of run C33 with the tiles' abstracts, drawn by ``make cluster-picture``, and ``rs_cluster_congestion.png`` and ``rs_cluster_density.png`` run C33's global-route usage on M3 to M7 and its placement density, drawn by ``make cluster-congestion-picture``. The IR maps ``ir_*.png`` are described in ``ir_maps.rst``. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.
+The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts, ``rs_tile_routed.png`` the routed tile of run T12 after its repair and slew stages, drawn from its final DEF by ``flow/tile/image.py``, and ``rs_cluster_routed.png`` the routed top of run C34 with the tiles' abstracts, drawn by ``make cluster-picture``, and ``rs_cluster_congestion.png`` and ``rs_cluster_density.png`` run C34's global-route usage on M3 to M7 and its placement density, drawn by ``make cluster-congestion-picture``. The IR maps ``ir_*.png`` are described in ``ir_maps.rst``. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.

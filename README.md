@@ -2,11 +2,11 @@
 
 Nowata-RS is the integer scheduler of one core: a data-capture reservation-station cluster in ASAP7 at 800 MHz. Rename sends up to six operations a cycle, eight scheduler tiles hold them until their operands are present, and each tile issues one operation a cycle to its own execution port. The cluster is built as eight placements of one hardened tile (`rs_tile`, 13 entries) and the cluster top (`rs_cluster`: dispatch router, result-bus stage, grant network, AHB-Lite registers and the staggered scan shift clocks).
 
-![Routed top, run C33, with the tiles' abstracts](runs/rs_cluster_routed.png)
+![Routed top, run C34, with the tiles' abstracts](runs/rs_cluster_routed.png)
 
-**Status: not signed off.** The tile is signed off; the cluster top is open. The tile of record is run T13 (T12's routed tile through the setup stage on its routed database, commits 423a793 and a5f4f3a): `signoff` reads **SIGNOFF PASS rs_tile, 27 checks** (configuration at e017fc5; setup at SS +3.9 ps, hold at FF +4.4 ps; `runs/tile_signoff.rst`). The top of record is run C33 (flow at fc4ec18, repair stage at 7857ee2; T12's views through the detailed route, T13's from the repair stage on): `signoff` on its final layout reads **SIGNOFF OPEN rs_cluster, 24 checks passing** (configuration at 7a74cd4; a first run at 7857ee2 had failed only on the IR pending row, under which nothing failed any more); ir, drc, macros and levels pass. Open, each with its row in `signoff/pending`: slack (setup -38.2 ps at SS, reset port to the issue_disable synchronizers; hold -26.9 ps at FF in both modes, scan hops into result bus 2), clocks (port skew 79.8 ps at result bus 2, clock slew 115.6 ps at TT behind top_3's branch delay buffers), electrical (47 slew pins, the worst a phase gate's enable, and 2 capacitance pins), routing and lvs (23 router markers and 6 shorts at the tiles' edges) (`runs/cluster_route.rst`). C33 fixed C32's IR drop, the west pins' supply shorts and the credit counter's port skew, and is worse than C32 (run C32, flow 9e0916e) on setup (-6.4 ps), hold (-1.1 and -13.5 ps), clock skew, hold-buffer share and router markers (11). Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
+**Status: not signed off.** The tile is signed off; the cluster top is open. The tile of record is run T13 (T12's routed tile through the setup stage on its routed database, commits 423a793 and a5f4f3a): `signoff` reads **SIGNOFF PASS rs_tile, 27 checks** (configuration at e017fc5; setup at SS +3.9 ps, hold at FF +4.4 ps; `runs/tile_signoff.rst`). The top of record is run C34 (flow at 8f6c751 and 003df93 through the detailed route, on T13's views; repair stage at 53de6f7): `signoff` on its final layout reads **SIGNOFF OPEN rs_cluster, 24 checks passing** (configuration at 53de6f7, whose pending rows were still C33's, `--record`); ir, drc, macros, levels, parasitics and power pass. Open, each with its row in `signoff/pending`: slack (setup -45.0 ps at SS on 11 endpoints, a dispatch source-tag port into lane 0's value registers; hold -5.0 ps at FF in func and -10.8 ps in shift), clocks (port skew 65.3 ps and clock slew 261 ps at TT at one register of top_3, behind a delay buffer that drives a spread leaf; 58 clock pins over 60 ps at TT), electrical (35 slew pins, none over its capacitance limit), routing and lvs (8 router markers and 5 shorts at the tiles' edges) (`runs/cluster_route.rst`). Against C33, C34 cut the failing setup endpoints from 223 to 11, hold from -26.9 to -5.0 and -10.8 ps, the router markers from 23 to 8 and the port skew from 79.8 to 65.3 ps, and brought the hold-buffer share under its limit (5.95%). Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
 
-RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). The outlines are 107.568 x 65.610 um for the tile and 460.080 x 171.180 um for the cluster, within the specification's die-area goals. The placed cluster with its chains is in `runs/rs_cluster_placed.png` (run C9), and the global-route congestion by layer and the placement density of run C33 in `runs/rs_cluster_congestion.png` and `runs/rs_cluster_density.png`: M4 and M6, the horizontal layers, are full across the middle of the spine.
+RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). The outlines are 107.568 x 65.610 um for the tile and 460.080 x 171.180 um for the cluster, within the specification's die-area goals. The placed cluster with its chains is in `runs/rs_cluster_placed.png` (run C9), and the global-route congestion by layer and the placement density of run C34 in `runs/rs_cluster_congestion.png` and `runs/rs_cluster_density.png`: M4 and M6, the horizontal layers, are full across the middle of the spine.
 
 ## Targets
 
@@ -14,24 +14,24 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 |---|---|---|---|
 | Setup, func, SS, tile | 0 ps | +3.9 ps in `signoff` (T12: -12.8 ps at the grant outputs, -5.3 ps at the wake pins) | T13 |
 | Slew, capacitance, tile | Liberty limits | every pin within its limits in `signoff` | T13 |
-| Setup, func, SS, top alone | 0 ps | -38.2 ps in `signoff` (223 endpoints, core_rst_n through the reset tree to the issue_disable synchronizers; C32: -6.4 ps); -84.1 ps on the routed wires before threshold swaps | C33 |
-| Hold, FF | 0 ps | tile +4.4 ps in `signoff`; top -26.9 ps in func and in shift (22 scan hops into result bus 2) in `signoff` (C32: -1.1 and -13.5 ps) | T13, C33 |
+| Setup, func, SS, top alone | 0 ps | -45.0 ps in `signoff` (11 endpoints, -0.11 ns in all; disp_src2_tag[2] through the source-tag compare into lane 0's value registers; C33: -38.2 ps on 223 endpoints); -124.3 ps on the routed wires before the repair stage's threshold swaps | C34 |
+| Hold, FF | 0 ps | tile +4.4 ps in `signoff`; top -5.0 ps in func (8 endpoints, dispatch value ports into lane 1) and -10.8 ps in shift (5 scan hops in the AHB registers) in `signoff` (C33: -26.9 ps in both) | T13, C34 |
 | Grant loop, flat, SS | 0 ps | +1.8 ps at worst, tile 0 to tile 7 (tile 0 to tile 3 +5.9 ps); all 64 pairs meet (C32 with T12: -5.5 ps) | C33 with T13 |
 | Issue path, flat, SS | 0 ps | +423.2 ps | C33 with T13 |
 | Whole design, flat | 0 ps | setup -92.4 ps at SS into tile 0's dispatch value registers from lane 4's select register (func; C32: -50.3 ps), +331.4 ps in shift; hold -26.9 ps (func) and -2.2 ps (shift) at FF | C33 with T13 |
-| Slew, capacitance, top | Liberty limits | 47 slew pins (0.847 ns worst, a phase gate's enable) and 2 capacitance pins (C32: 72 and 6); every port has its buffer | C33 |
-| Routing overflow and DRC | 0 | tile: clean, `signoff` drc, lvs and routing pass; top: 176 overflows after the global route, 23 router markers and 6 LVS shorts at the tiles' edges (C32: 11 markers and the west pins' supply shorts, now gone); `signoff` drc passes | T13, C33 |
+| Slew, capacitance, top | Liberty limits | 35 slew pins (0.411 ns worst, scan_en at a phase gate) and no capacitance pin over (C33: 47 and 2); every port has its buffer | C34 |
+| Routing overflow and DRC | 0 | tile: clean, `signoff` drc, lvs and routing pass; top: 164 overflows after the global route, 8 router markers and 5 LVS shorts at the tiles' edges (C33: 23 and 6); `signoff` drc passes | T13, C34 |
 | Static IR drop, func | top 1.9% at the workload's power (3% at 1.25 x peak in all) | tile and top pass `signoff` ir (C32: 2.20% and 2.28%, before the 5.4 um M5 straps); our IR maps at 1.25 x peak with tile and top added: 2.23% on VDD and 2.23% on VSS (C32: 3.14% and 3.16%; `runs/ir_maps.rst`) | T13, C33 |
-| Static IR drop, shift at 200 MHz | 3% | 0.932% on VDD and 0.957% on VSS, tile and top added (`make check-ir-shift`); 1.03% and 1.05% in the IR maps, which add both at each cell | C33 with T13 |
-| Scan flops on one shift phase | 27% at most | 25.0% on each phase; the scan shift simulation passes on the final netlists | C33 with T13 |
-| Scan chains within 10% | 10% | head segments of 61 to 63 flops, tile chains of 651 and 652 | C33 with T13 |
-| Hold buffers | under 8% of cell area | tile 3.23%; top 9.61% (3,814 cells; a miss, from the hold margins of 25 ps in shift and 15 ps in func; C32: 6.68%) | T13, C33 |
-| SLVT share | 35% of instances at most | tile 24.79%; top 1.33% | T13, C33 |
+| Static IR drop, shift at 200 MHz | 3% | 0.846% on VDD and 0.856% on VSS, tile and top added (`make check-ir-shift`; C33: 0.932% and 0.957%) | C34 with T13 |
+| Scan flops on one shift phase | 27% at most | 25.0% on each phase; the scan shift simulation passes on the final netlists | C34 with T13 |
+| Scan chains within 10% | 10% | head segments of 61 to 63 flops, tile chains of 651 and 652 | C34 with T13 |
+| Hold buffers | under 8% of cell area | tile 3.23%; top 5.95% (C33: 9.61%, a miss) | T13, C34 |
+| SLVT share | 35% of instances at most | tile 24.79%; top 5.08% | T13, C34 |
 | Tile clock trees | skew within the plan's 30 ps | 38.4 ps at SS in func (a miss; 33.3 ps on shift_clk_a), 23.4 ps at FF | T13 (T12's tree) |
-| Top clock groups | skew within 30 ps in each group | 54.1, 111.3, 41.7 and 84.1 ps in top_0 to top_3 at SS (a miss; C32: 49.6 to 79.6); `signoff` port skew 79.8 ps at result bus 2 (limit 62.5; C32: 85.6 at the credit counter) and clock slew 115.6 ps at TT (limit 60; C32: 78.3) | C33 |
+| Top clock groups | skew within 30 ps in each group | 37.8, 32.1, 32.2 and 94.5 ps in top_0 to top_3 at SS after the repair stage's clock swaps (a miss; C33: 54.1, 111.3, 41.7, 84.1); `signoff` port skew 65.3 ps at one register of top_3 (limit 62.5; C33: 79.8 at result bus 2) and clock slew 261 ps at TT there, 58 pins over 60 ps | C34 |
 | Dispatch rate | 6.0 a cycle | 6.000 | workload run |
 | Issue rate | 8.0 a cycle | 8.000 | workload run |
-| Clock-domain crossings | every crossing listed and of its scheme | tile 2 of 2 and top 8 of 8 in their `signoff` runs | T13, C33 |
+| Clock-domain crossings | every crossing listed and of its scheme | tile 2 of 2 and top 8 of 8 in their `signoff` runs | T13, C34 |
 | Coverage | 90% of lines and branches | 100% and 100% (cluster); mutants pass at both levels | `signoff` runs on the frozen RTL |
 | Die area | goals of 7,058 and 78,757 um2 | 7,057.5 and 78,756.5 um2 | both outlines |
 
@@ -40,16 +40,16 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 - Specification, plan, integration notes (pins, budgets, supply, clocks, resets, scan protocol, crossings, power), register map with reset values and reads in core reset, design review and verification notes in `doc/`; RTL freeze declared with both outlines.
 - Full-size RTL of both levels, `ENTRIES` = 13; self-checking testbench and reference model (twelve runs pass, mutant bars met, 100% line and branch coverage), part of CI; constraints of both levels in func and shift.
 - Tile: the whole flow to GDS and views, signed off (run T13): the wake compare beside its pins, 20 ps of setup margin ahead of routing, a clean detailed route, threshold swaps on the routed wires, a stage that splits every net over the slew limit on the routed database and routes only the changed nets again, and a stage that repairs the grant loop's and wake inputs' last setup misses by logic changes on the routed database, with its checker in strips; `signoff` reads SIGNOFF PASS.
-- Top: routed to GDS and run through `signoff` in both modes (runs C32 and C33): the spine grid through M5 straps every 5.4 um per net and M6 straps with spread V6 cuts (drc and ir pass), west pins clear of the M6 straps, the synchronizer and detour clock branches from a hub buffer, the branch balance inside each clock group, leaf clusters of ten, the tile master's M6 obstructions back for the detailed route (macros passes), a buffer at every port placed under its pin, 30% slew and capacitance margin at the global route, threshold swaps on the routed wires for setup and slower swaps for hold, and shift constraints that cut the scan flops' D pins and the tiles' functional pins with their reasons. The detailed route on ten threads takes 65 to 77 minutes and up to 37 GB.
+- Top: routed to GDS and run through `signoff` in both modes (runs C32 to C34): the spine grid through M5 straps every 5.4 um per net and M6 straps with spread V6 cuts (drc and ir pass), west pins clear of the M6 straps, the synchronizer and detour clock branches from a hub buffer, the branch balance inside each clock group, leaf clusters of ten, the tile master's M6 obstructions back for the detailed route (macros passes), a buffer at every port placed under its pin, 30% slew and capacitance margin at the global route, and shift constraints that cut the scan flops' D pins and the tiles' functional pins with their reasons. The repair stage on the routed database keeps every wire: threshold swaps for setup (again in a session with the slow corner alone, as sign-off times it), for the clock tree towards the mean arrival, for slow drivers of slew misses, and slower swaps for hold; the hold-buffer share is back under 8%. The detailed route on ten threads takes 61 to 77 minutes and up to 37.6 GB.
 - Hand-off: `make views` writes GDS, LEF (the cluster's with its M9 straps as supply pins), Liberty at SS, TT and FF (a session each), netlists, SPEF and standalone SDC of both levels, and flat timing reads them; `make scan-chains` writes the 32 chains as DEF SCANCHAINS and a table; `make ir-maps` draws the IR maps of both modes; `make cluster-congestion-picture` draws the top's congestion by layer.
 - Our own checks, each seen failing on its bad case: scan shift simulation through every chain, four-state reset run, layout figures (hold buffers, SLVT, utilization, skew within each clock group, insertion delay, clock slew), shift-mode IR, IR maps, scan chain definitions, views, floorplan targets; flat timing of the final levels in each mode and corner. `make signoff` runs them after the command. On C33 with T13: floorplan, scan shift (RESULT PASS), scan chains and shift IR pass; layout figures miss on the top's hold-buffer share (9.61%) and group skew and on the tile's skew (38.4 ps); flat timing meets the grant loop (+1.8 ps) and misses func setup (-92.4 ps) and hold at FF (-26.9 ps in func, -2.2 ps in shift); the IR maps pass in both modes (2.23% in func at 1.25 x peak, 1.05% in shift).
 
 ## Open work
 
-- Top (C33): hold at FF (-26.9 ps, scan hops into result bus 2, whose leaves are clocked 80 ps late) and the hold-buffer share (9.61% after the raised hold margins); setup from core_rst_n to the issue_disable synchronizers (-38.2 ps); clock slew at TT behind top_3's BUFx4 branch delay buffers, each driving a whole leaf; the phase gates' enable wires, long since the gates moved to their muxes; the 23 router markers and 6 shorts at the tiles' edges. C32's layout remains better on setup, hold and skew; C33's grid, pin and credit-counter fixes are to be kept. The second global route moved hold by 52 ps against the first on C33 and was not examined.
-- Next top run (C34, started after C33's records at commit 003df93, to the global route only; `runs/cluster_route.rst`): the hold margins back at 10 ps, test_mode released for the global route's repair so that the phase gates' enables are buffered, and T13's views from the start. A first C34 tree with the branch delay buffers in front of the leaves' own buffers delayed top_0 and top_2 by about 150 ps (cause not read) and was reverted.
+- Top (C34): setup on 11 endpoints from the dispatch source-tag ports into lane 0's value registers (-45.0 ps; every cell on the path is already SLVT, so it needs sizing or buffering on the routed database); hold -5.0 ps in func and -10.8 ps in shift (the repair stage's hold swaps are timed in func only); top_3's ungated leaves, each driven by a BUFx4 delay buffer standing at its first register (one spread leaf gives the port-skew miss, 65.3 ps, and 261 ps of clock slew at TT; 58 clock pins over 60 ps); 35 slew pins on long wires whose drivers are already SLVT; the 8 router markers and 5 shorts at the tiles' edges.
+- Next top run: the branch delay buffers in front of each leaf's own buffer (the first C34 tree's 150 ps fault is found and fixed in a probe, C35p, not yet in the flow), the issue_disable synchronizers' reset path, and the repair stage's hold swaps in shift mode.
 - Tile (T13): clock skew 38.4 ps at SS against the plan's 30 ps (our layout figure, not a sign-off item).
-- Flat (C33 with T13): the grant loop meets in all 64 pairs (+1.8 ps at worst, tile 0 to 7), with no margin from which to derive a tile skew figure larger than 30 ps; setup into the tiles' dispatch value registers (-92.4 ps into tile 0), where the tile's view read 44 ps better than its netlist on C32; hold at FF as in `signoff`.
+- Flat: see the targets table; the tile's Liberty read about 44 ps better than its netlist at the dispatch value pins on C32.
 - Three surviving cluster mutants, listed in `doc/verification.rst`.
 
 ## Layout of the repository
