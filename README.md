@@ -16,13 +16,13 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 | Slew, capacitance, tile | Liberty limits | every pin within its limits in `signoff` | T13 |
 | Setup, func, SS, top alone | 0 ps | -45.0 ps in `signoff` (11 endpoints, -0.11 ns in all; disp_src2_tag[2] through the source-tag compare into lane 0's value registers; C33: -38.2 ps on 223 endpoints); -124.3 ps on the routed wires before the repair stage's threshold swaps | C34 |
 | Hold, FF | 0 ps | tile +4.4 ps in `signoff`; top -5.0 ps in func (8 endpoints, dispatch value ports into lane 1) and -10.8 ps in shift (5 scan hops in the AHB registers) in `signoff` (C33: -26.9 ps in both) | T13, C34 |
-| Grant loop, flat, SS | 0 ps | +1.8 ps at worst, tile 0 to tile 7 (tile 0 to tile 3 +5.9 ps); all 64 pairs meet (C32 with T12: -5.5 ps) | C33 with T13 |
-| Issue path, flat, SS | 0 ps | +423.2 ps | C33 with T13 |
-| Whole design, flat | 0 ps | setup -92.4 ps at SS into tile 0's dispatch value registers from lane 4's select register (func; C32: -50.3 ps), +331.4 ps in shift; hold -26.9 ps (func) and -2.2 ps (shift) at FF | C33 with T13 |
+| Grant loop, flat, SS | 0 ps | +26.7 ps at worst; all 64 pairs meet (C33: +1.8 ps) | C34 with T13 |
+| Issue path, flat, SS | 0 ps | +397.0 ps | C34 with T13 |
+| Whole design, flat | 0 ps | setup -74.7 ps at SS into tile 0's dispatch value registers from lane 5's select register (func; C33: -92.4 ps), +462.6 ps in shift; hold -5.4 ps (func) and -10.8 ps (shift) at FF | C34 with T13 |
 | Slew, capacitance, top | Liberty limits | 35 slew pins (0.411 ns worst, scan_en at a phase gate) and no capacitance pin over (C33: 47 and 2); every port has its buffer | C34 |
 | Routing overflow and DRC | 0 | tile: clean, `signoff` drc, lvs and routing pass; top: 164 overflows after the global route, 8 router markers and 5 LVS shorts at the tiles' edges (C33: 23 and 6); `signoff` drc passes | T13, C34 |
-| Static IR drop, func | top 1.9% at the workload's power (3% at 1.25 x peak in all) | tile and top pass `signoff` ir (C32: 2.20% and 2.28%, before the 5.4 um M5 straps); our IR maps at 1.25 x peak with tile and top added: 2.23% on VDD and 2.23% on VSS (C32: 3.14% and 3.16%; `runs/ir_maps.rst`) | T13, C33 |
-| Static IR drop, shift at 200 MHz | 3% | 0.846% on VDD and 0.856% on VSS, tile and top added (`make check-ir-shift`; C33: 0.932% and 0.957%) | C34 with T13 |
+| Static IR drop, func | top 1.9% at the workload's power (3% at 1.25 x peak in all) | tile and top pass `signoff` ir; our IR maps at 1.25 x peak with tile and top added: 2.23% on VDD and 2.23% on VSS (C33 the same; C32: 3.14% and 3.16%; `runs/ir_maps.rst`) | T13, C34 |
+| Static IR drop, shift at 200 MHz | 3% | 0.932% on VDD and 0.957% on VSS, tile and top added (`make check-ir-shift`; the top's part 0.846% and 0.856%; C33 read the same totals); 1.05% and 1.06% in the IR maps, which add both at each cell | C34 with T13 |
 | Scan flops on one shift phase | 27% at most | 25.0% on each phase; the scan shift simulation passes on the final netlists | C34 with T13 |
 | Scan chains within 10% | 10% | head segments of 61 to 63 flops, tile chains of 651 and 652 | C34 with T13 |
 | Hold buffers | under 8% of cell area | tile 3.23%; top 5.95% (C33: 9.61%, a miss) | T13, C34 |
@@ -42,7 +42,7 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 - Tile: the whole flow to GDS and views, signed off (run T13): the wake compare beside its pins, 20 ps of setup margin ahead of routing, a clean detailed route, threshold swaps on the routed wires, a stage that splits every net over the slew limit on the routed database and routes only the changed nets again, and a stage that repairs the grant loop's and wake inputs' last setup misses by logic changes on the routed database, with its checker in strips; `signoff` reads SIGNOFF PASS.
 - Top: routed to GDS and run through `signoff` in both modes (runs C32 to C34): the spine grid through M5 straps every 5.4 um per net and M6 straps with spread V6 cuts (drc and ir pass), west pins clear of the M6 straps, the synchronizer and detour clock branches from a hub buffer, the branch balance inside each clock group, leaf clusters of ten, the tile master's M6 obstructions back for the detailed route (macros passes), a buffer at every port placed under its pin, 30% slew and capacitance margin at the global route, and shift constraints that cut the scan flops' D pins and the tiles' functional pins with their reasons. The repair stage on the routed database keeps every wire: threshold swaps for setup (again in a session with the slow corner alone, as sign-off times it), for the clock tree towards the mean arrival, for slow drivers of slew misses, and slower swaps for hold; the hold-buffer share is back under 8%. The detailed route on ten threads takes 61 to 77 minutes and up to 37.6 GB.
 - Hand-off: `make views` writes GDS, LEF (the cluster's with its M9 straps as supply pins), Liberty at SS, TT and FF (a session each), netlists, SPEF and standalone SDC of both levels, and flat timing reads them; `make scan-chains` writes the 32 chains as DEF SCANCHAINS and a table; `make ir-maps` draws the IR maps of both modes; `make cluster-congestion-picture` draws the top's congestion by layer.
-- Our own checks, each seen failing on its bad case: scan shift simulation through every chain, four-state reset run, layout figures (hold buffers, SLVT, utilization, skew within each clock group, insertion delay, clock slew), shift-mode IR, IR maps, scan chain definitions, views, floorplan targets; flat timing of the final levels in each mode and corner. `make signoff` runs them after the command. On C33 with T13: floorplan, scan shift (RESULT PASS), scan chains and shift IR pass; layout figures miss on the top's hold-buffer share (9.61%) and group skew and on the tile's skew (38.4 ps); flat timing meets the grant loop (+1.8 ps) and misses func setup (-92.4 ps) and hold at FF (-26.9 ps in func, -2.2 ps in shift); the IR maps pass in both modes (2.23% in func at 1.25 x peak, 1.05% in shift).
+- Our own checks, each seen failing on its bad case: scan shift simulation through every chain, four-state reset run, layout figures (hold buffers, SLVT, utilization, skew within each clock group, insertion delay, clock slew), shift-mode IR, IR maps, scan chain definitions, views, floorplan targets; flat timing of the final levels in each mode and corner. `make signoff` runs them after the command. On C34 with T13: floorplan, scan shift (RESULT PASS), scan chains, shift IR (0.932% and 0.957%) and the IR maps (2.23% in func at 1.25 x peak, 1.06% in shift) pass; layout figures pass the hold-buffer and SLVT shares and miss on group skew (top_3 94.5 ps) and on the tile's skew (38.4 ps); flat timing meets the grant loop (+26.7 ps) and misses func setup (-74.7 ps) and hold at FF (-5.4 ps in func, -10.8 ps in shift).
 
 ## Open work
 
