@@ -227,8 +227,40 @@ proc add_delay {group key count} {
       set loads [list [get_pins [$inst getName]/CLK]]
       lassign [$inst getLocation] x y
     } else {
-      set loads [lmap pin [branch_pins $group $key] {get_pins [get_full_name $pin]}]
-      lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getLocation] x y
+      # In front of the leaf's own buffer when that buffer drives this branch alone (the builder's
+      # dummy loads, clkload*, aside), so that a BUFx4 drives one input; on C34 the delay buffers
+      # stood in front of the registers, each driving a whole leaf, and one such leaf of top_3
+      # gave 261 ps of clock slew at TT in sign-off (limit 60) and its port-skew miss. Otherwise in
+      # front of the registers, at their middle. The leaf is the registers' net as it is now: after
+      # a buffer in front of the registers it is no longer the net that names the branch, and on
+      # that net the clock gates left behind passed for the branch's loads in a first C34 tree,
+      # which then delayed the gated registers of top_0 and top_2 by about 150 ps.
+      set flops [lmap pin [branch_pins $group $key] {get_pins [get_full_name $pin]}]
+      set leaf [[sta::sta_to_db_pin [lindex $flops 0]] getNet]
+      set leaf_driver [$leaf getFirstOutput]
+      set other_loads 0
+      foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+        incr other_loads
+      }
+      incr other_loads -[llength $flops]
+      if {$leaf_driver ne "NULL" && [string match BUF* [[[$leaf_driver getInst] getMaster] getName]]
+          && $other_loads == 0} {
+        set leaf_buffer [$leaf_driver getInst]
+        set loads [list [get_pins [$leaf_buffer getName]/A]]
+        lassign [$leaf_buffer getLocation] x y
+      } else {
+        set loads $flops
+        set x 0
+        set y 0
+        foreach pin $flops {
+          lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] flop_x flop_y
+          incr x $flop_x
+          incr y $flop_y
+        }
+        set x [expr {$x / [llength $flops]}]
+        set y [expr {$y / [llength $flops]}]
+      }
     }
     set net [get_full_name [get_nets -of_objects [lindex $loads 0]]]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $loads \
