@@ -47,7 +47,7 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 ## Open work
 
 - Top (C34): setup on 11 endpoints from the dispatch source-tag ports into lane 0's value registers (-45.0 ps; every cell on the path is already SLVT, so it needs sizing or buffering on the routed database); hold -5.0 ps in func and -10.8 ps in shift (the repair stage's hold swaps are timed in func only); top_3's ungated leaves, each driven by a BUFx4 delay buffer standing at its first register (one spread leaf gives the port-skew miss, 65.3 ps, and 261 ps of clock slew at TT; 58 clock pins over 60 ps); 35 slew pins on long wires whose drivers are already SLVT; the 8 router markers and 5 shorts at the tiles' edges.
-- Next top run: the branch delay buffers in front of each leaf's own buffer (the first C34 tree's 150 ps fault is found and fixed in a probe, C35p, not yet in the flow), and hold swaps in the repair stage in shift mode and with the fast corner alone (on C34 the two-corner session read hold +0.2 ps where sign-off reads -5.0 ps). The reset port's path to the issue_disable synchronizers, C33's worst, meets on C34.
+- Next top run, C35 (commit b3416a0, at its global route): the branch delay buffers in front of each leaf's own buffer (top_3's skew 46.0 ps on the routed estimate, C34: 114), setup -3.3 ps and hold -33.8 ps after the second global route (top_1 and top_2 about 30 ps later than the other groups after that route, not examined); its detailed route, repair and sign-off are not run. The repair stage still needs hold swaps in shift mode and with the fast corner alone (on C34 the two-corner session read hold +0.2 ps where sign-off reads -5.0 ps). The reset port's path to the issue_disable synchronizers, C33's worst, meets on C34.
 - Tile (T13): clock skew 38.4 ps at SS against the plan's 30 ps (our layout figure, not a sign-off item).
 - Flat: see the targets table; the tile's Liberty read about 44 ps better than its netlist at the dispatch value pins on C32.
 - Three surviving cluster mutants, listed in `doc/verification.rst`.
