@@ -108,8 +108,11 @@ $(CLUSTER_STAMPS)/detail_route.stamp: $(CLUSTER_STAMPS)/global_route.stamp FORCE
 
 # ECO
 # Repair on the routed wires in one session, threshold swaps for setup in a session with the slow
-# corner alone (flow/cluster/eco_slow.tcl says why), and a route of only the changed nets in the next,
-# with the router's checker over the die before and after, each time in a session of its own.
+# corner alone (flow/cluster/eco_slow.tcl says why), sizing for setup, slew and capacitance at the
+# slow corner alone (eco_size.tcl), clock slew at the typical corner alone (eco_clock.tcl), hold
+# buffers on the scan hops at the fast corner alone in shift mode (eco_shift.tcl), and a route of
+# only the changed nets in the next, with the router's checker over the die before and after, each
+# time in a session of its own.
 # CLUSTER_ECO_MOVES = swaps repairs setup by threshold swaps, which keep every wire; all adds
 # sizing and buffering and routes the nets that they change (flow/cluster/eco.tcl says why swaps
 # is the default). The stage times the top against the tile views in CLUSTER_ECO_TILE_VIEWS, so
@@ -127,21 +130,27 @@ CLUSTER_ECO_HOLD_SWAPS ?= 1
 CLUSTER_ECO_MARKER_NETS ?= 0
 CLUSTER_ECO_ROUTE_END_ITER ?= 10
 CLUSTER_ECO_TILE_VIEWS ?= $(CLUSTER_TILE_VIEWS)
-CLUSTER_ECO_LIBS := $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_SS.lib $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_FF.lib
+CLUSTER_ECO_LIBS := $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_SS.lib $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_FF.lib \
+                    $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_TT.lib
 CLUSTER_ECO_ENV := env CLUSTER_ECO_THREADS=$(CLUSTER_ECO_THREADS) CLUSTER_ECO_MOVES=$(CLUSTER_ECO_MOVES) CLUSTER_ECO_HOLD=$(CLUSTER_ECO_HOLD) \
                    CLUSTER_ECO_HOLD_SWAPS=$(CLUSTER_ECO_HOLD_SWAPS) \
                    CLUSTER_ECO_MARKER_NETS=$(CLUSTER_ECO_MARKER_NETS) \
                    CLUSTER_ECO_ROUTE_END_ITER=$(CLUSTER_ECO_ROUTE_END_ITER) \
-                   CLUSTER_TILE_LIB=$(word 1,$(CLUSTER_ECO_LIBS)) CLUSTER_TILE_LIB_FF=$(word 2,$(CLUSTER_ECO_LIBS))
+                   CLUSTER_TILE_LIB=$(word 1,$(CLUSTER_ECO_LIBS)) CLUSTER_TILE_LIB_FF=$(word 2,$(CLUSTER_ECO_LIBS)) \
+                   CLUSTER_TILE_LIB_TT=$(word 3,$(CLUSTER_ECO_LIBS))
 $(CLUSTER_STAMPS)/eco.stamp: $(CLUSTER_STAMPS)/detail_route.stamp FORCE
 	@$(CLUSTER_STAGE) $@ -i $< -i flow/cluster/eco.tcl -i flow/cluster/eco_route.tcl -i flow/cluster/eco_common.tcl \
 	  -i flow/cluster/eco_frozen_route.tcl -i flow/cluster/eco_markers.tcl -i flow/cluster/eco_slow.tcl \
+	  -i flow/cluster/eco_size.tcl -i flow/cluster/eco_clock.tcl -i flow/cluster/eco_shift.tcl \
 	  -i flow/cluster/clock_groups.tcl $(CLUSTER_COMMON) $(addprefix -i ,$(CLUSTER_ECO_LIBS)) \
 	  -s "CLUSTER_ECO_MOVES=$(CLUSTER_ECO_MOVES)" -s "CLUSTER_ECO_HOLD_SWAPS=$(CLUSTER_ECO_HOLD_SWAPS)" -s "CLUSTER_ECO_ROUTE_END_ITER=$(CLUSTER_ECO_ROUTE_END_ITER)" \
 	  -o $(CLUSTER)/eco.odb -o $(CLUSTER)/reports/eco.txt \
 	  -- sh -c "$(CLUSTER_ECO_ENV) CLUSTER_ECO_MARKERS=before $(CLUSTER_OPENROAD) flow/cluster/eco_markers.tcl && \
 	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco.tcl && \
 	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_slow.tcl && \
+	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_size.tcl && \
+	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_clock.tcl && \
+	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_shift.tcl && \
 	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_route.tcl && \
 	            $(CLUSTER_ECO_ENV) CLUSTER_ECO_MARKERS=after $(CLUSTER_OPENROAD) flow/cluster/eco_markers.tcl"
 

@@ -101,11 +101,6 @@ if {[llength [$block getRSegs]] || [llength [$block getCapNodes]] || [llength [$
 }
 
 # STATE BEFORE REPAIR
-proc net_terminals {net} {
-  set terminals [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-  lappend terminals {*}[lmap bterm [$net getBTerms] {$bterm getName}]
-  return [lsort $terminals]
-}
 set cells [dict create]
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
@@ -261,63 +256,6 @@ if {$::env(CLUSTER_ECO_HOLD)} {
 # by a limit on the design, which then also reaches the tiles' input pins; those are passed over,
 # and the design's limit is raised out of the way after the check, so that the library's count. Up to
 # three rounds, since a faster driver also sharpens the slew at the next stage's input.
-proc faster_master {master} {
-  if {[regsub {_ASAP7_75t_(R|L)$} [$master getName] {_ASAP7_75t_SL} faster]} {
-    set faster_master [[ord::get_db] findMaster $faster]
-    if {$faster_master ne "NULL" && [$faster_master getWidth] == [$master getWidth]} {
-      return $faster_master
-    }
-  }
-  return NULL
-}
-# The drivers of the nets with a pin over the limit, from the report of the slew checks (this
-# OpenSTA lists violating pins to no Tcl call); a pin is looked up in the database under its
-# reported name, or with its brackets escaped as the netlist's instance names have them.
-proc slew_drivers {report} {
-  global block
-  report_check_types -max_slew -violators > $report
-  set file [open $report]
-  set lines [split [read $file] "\n"]
-  close $file
-  set drivers [dict create]
-  foreach line $lines {
-    if {![string match "*VIOLATED*" $line]} continue
-    if {![regexp {^\s*(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)\s*$} $line -> pin]} {
-      error "Slew report line not understood: $line"
-    }
-    # A port: its net's driver inside the top, if any
-    if {![regexp {^(.+)/([^/]+)$} $pin -> name term]} {
-      set bterm [$block findBTerm $pin]
-      if {$bterm eq "NULL"} {
-        error "Slew report names the port $pin, which is not in the database"
-      }
-      set driver [[$bterm getNet] getFirstOutput]
-      if {$driver ne "NULL"} {
-        dict set drivers [[$driver getInst] getName] [$driver getInst]
-      }
-      continue
-    }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\[ \\[ \] \\]} $name]]
-    }
-    if {$inst eq "NULL"} {
-      error "Slew report names $name, which is not in the database"
-    }
-    # A tile's input pin: the tile's Liberty gives it no slew limit, only the design's below does
-    if {[[$inst getMaster] isBlock]} continue
-    set iterm [$inst findITerm $term]
-    if {$iterm eq "NULL"} {
-      error "Slew report names the pin $term of $name, which is not in the database"
-    }
-    if {[$iterm getNet] eq "NULL"} continue
-    set driver [expr {[$iterm isOutputSignal] ? $iterm : [[$iterm getNet] getFirstOutput]}]
-    if {$driver eq "NULL"} continue
-    set driver_inst [$driver getInst]
-    dict set drivers [$driver_inst getName] $driver_inst
-  }
-  return $drivers
-}
 set slew_swapped [dict create]
 set_max_transition 288 [current_design]
 for {set round 1} {$round <= 3} {incr round} {
@@ -439,83 +377,13 @@ if {$::env(CLUSTER_ECO_HOLD_SWAPS)} {
 }
 close $file
 
-# LEGALIZE
-# Unchanged and swapped cells are held, so that only new and resized cells move.
-proc threshold_swap {old new} {
-  expr {[regsub {_ASAP7_75t_(L|R|SL)$} [$old getName] {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} [$new getName] {}]
-        && [$old getWidth] == [$new getWidth]}
-}
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[threshold_swap [lindex [dict get $cells $name] 0] [$inst getMaster]]} {
-    $inst setPlacementStatus FIRM
-    lappend held $inst
-  }
-}
-detailed_placement
-check_placement -verbose
-foreach inst $held { $inst setPlacementStatus PLACED }
-global_connect
-global_route -end_incremental -allow_congestion
-
-# CHANGED CELLS
-# A threshold swap keeps the outline and pins, so its wires stay. Any other change of master, a
-# move or a new cell takes its nets to the router.
-set swaps 0
-set changed {}
-set added 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells $name]} {
-    lappend changed $inst
-    incr added
-    continue
-  }
-  lassign [dict get $cells $name] master location orient
-  set swap [threshold_swap $master [$inst getMaster]]
-  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-    if {$swap} {
-      error "Legalization moved $name, which was held"
-    }
-    lappend changed $inst
-  } elseif {$master ne [$inst getMaster]} {
-    if {$swap} {
-      incr swaps
-    } else {
-      lappend changed $inst
-    }
-  }
-}
-set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
-
-# NETS TO ROUTE
-# New nets, nets whose pins changed and nets on moved or resized cells
-set reroute [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $terminals $name] || [dict get $terminals $name] ne [net_terminals $net]} {
-    dict set reroute $name 1
-  }
-}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set reroute [$net getName] 1
-    }
-  }
-}
-
 # NETS OF THE ROUTER'S MARKERS
 # The detailed route stops after a fixed number of passes, with markers left (run C31: 14, every one
 # on M5 or M6 within 0.2 um of a tile's edge, where the top's wires reach the tile's pins). With
 # CLUSTER_ECO_MARKER_NETS = 1, each signal net that one of the router's last markers names is
 # routed again here, with every other wire frozen, so that the router has the marker's area to
 # itself. Off by default (flow/cluster/cluster.mk says why).
-set marker_nets 0
+set marker_nets {}
 set file [open $reports/route_drc.rpt]
 set lines [expr {$::env(CLUSTER_ECO_MARKER_NETS) ? [split [read $file] "\n"] : {}}]
 foreach line $lines {
@@ -526,85 +394,13 @@ foreach line $lines {
     if {$net eq "NULL"} {
       error "A router marker names the net $name, which is not in the database"
     }
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $reroute $name]} continue
-    dict set reroute $name 1
-    incr marker_nets
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || $name in $marker_nets} continue
+    lappend marker_nets $name
   }
 }
 close $file
 
-# NETS OVER CHANGED CELLS
-# Pin access for a new or moved cell does not see the wires above it. In the tile's scan-enable
-# stage new nets were shorted to frozen M2 wires that crossed a new buffer. Here the frozen wires
-# are special shapes that the router checks against, so only a net with M1 wire over a changed
-# cell (or within 30 nm, the M1 spacing and half width) is routed again. On C27, M1 and M2 within
-# 50 nm sent 1,815 more nets to the router, 78 of them clock nets, and M1 alone 254.
-set halo [ord::microns_to_dbu 0.03]
-set cell_areas [lmap inst $changed {
-  set box [$inst getBBox]
-  list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
-}]
-set covering 0
-dict for {name ops} $wires {
-  if {[dict exists $reroute $name] || [$block findNet $name] eq "NULL"} continue
-  set over 0
-  foreach box [wire_boxes $ops {M1}] {
-    lassign $box x1 y1 x2 y2
-    foreach area $cell_areas {
-      lassign $area area_x1 area_y1 area_x2 area_y2
-      if {$x2 >= $area_x1 && $x1 <= $area_x2 && $y2 >= $area_y1 && $y1 <= $area_y2} {
-        set over 1
-        break
-      }
-    }
-    if {$over} break
-  }
-  if {$over} {
-    dict set reroute $name 1
-    incr covering
-  }
-}
-
-# Every other net gets its recorded wire back, and the nets to route lose theirs.
-set restored 0
-dict for {name ops} $wires {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [dict exists $reroute $name]} continue
-  if {[$net getWire] eq "NULL" || [wire_ops $net] ne $ops} {
-    write_wire $net $ops ROUTED
-    incr restored
-  }
-  restore_guides $net [dict get $guides $name]
-}
-set clock_nets {}
-dict for {name value} $reroute {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    dict unset reroute $name
-    continue
-  }
-  if {[llength [$net getGuides]] == 0} {
-    error "$name has no guides from the incremental global route"
-  }
-  if {[$net getSigType] eq "CLOCK"} { lappend clock_nets $name }
-}
-report_line "Cells: $added added, $removed removed, [llength $changed] new, moved or resized, $swaps threshold swaps"
-report_line "Nets to route: [dict size $reroute] ($marker_nets named by the router's markers, $covering over changed cells, [llength $clock_nets] clock nets); $restored wires put back after the incremental global route"
-
-# PIN ACCESS
-# Computed here for the new and resized cells while every net is still a plain net, and written
-# with the database. The route stage reads it back: the router's own pin access crashed on the
-# frozen database as it wrote the access points (free() in dbITerm::setAccessPoint), and a call
-# in the route's own session held 5 GB more through the route.
-if {[dict size $reroute]} {
-  pin_access
-}
-
-set file [open $build/eco_nets.txt w]
-puts $file "# Nets that the repair stage changed, written by flow/cluster/eco.tcl for eco_route.tcl"
-foreach name [lsort [dict keys $reroute]] { puts $file $name }
-close $file
+# COMMIT
+# New and resized cells legalized, their nets listed to route, every other wire put back
+eco_commit [dict create cells $cells terminals $terminals wires $wires guides $guides] $marker_nets 1
 report_line "Run time of the repair: [expr {[clock seconds] - $start}] s"
-write_db $build/eco_repair.odb
-

@@ -152,3 +152,377 @@ proc restore_guides {net records} {
     $guide setIsJumper $jumper
   }
 }
+
+# STATE BEFORE A SESSION'S CELL CHANGES
+proc net_terminals {net} {
+  set terminals [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  lappend terminals {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+  return [lsort $terminals]
+}
+
+# Each cell's master and place, each net's terminals, and the wire and guides of each signal net.
+# A session records it before its first change, with every wire as routed.
+proc eco_snapshot {} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+  }
+  set terminals [dict create]
+  set wires [dict create]
+  set guides [dict create]
+  foreach net [$block getNets] {
+    dict set terminals [$net getName] [net_terminals $net]
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set guides [$net getName] [guide_records $net]
+    if {[$net getWire] ne "NULL"} {
+      dict set wires [$net getName] [wire_ops $net]
+    }
+  }
+  return [dict create cells $cells terminals $terminals wires $wires guides $guides]
+}
+
+# A threshold swap keeps the outline and pins, and so every wire
+proc threshold_swap {old new} {
+  expr {[regsub {_ASAP7_75t_(L|R|SL)$} [$old getName] {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} [$new getName] {}]
+        && [$old getWidth] == [$new getWidth]}
+}
+
+# CELL CHANGES COMMITTED
+# Legalizes a session's new and resized cells, sends the nets that they change to the router and
+# gives every other net its recorded wire and guides back, then writes the database and the list of
+# nets to route. The global router's incremental mode must be open since before the first change.
+# extra names more nets to route; with fresh = 0 the nets that an earlier session of the stage
+# listed, which still have no wire, stay on the list with their guides.
+proc eco_commit {snapshot extra fresh} {
+  set block [ord::get_db_block]
+  set cells [dict get $snapshot cells]
+  set terminals [dict get $snapshot terminals]
+  set wires [dict get $snapshot wires]
+  set guides [dict get $snapshot guides]
+  set start [clock seconds]
+
+  # LEGALIZE
+  # Unchanged and swapped cells are held where they stand, so that only new, resized and moved
+  # cells move.
+  set held {}
+  set held_names [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [dict get $cells $name] master location orient
+    if {[threshold_swap $master [$inst getMaster]] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+      dict set held_names $name 1
+    }
+  }
+  detailed_placement
+  check_placement -verbose
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  global_connect
+  global_route -end_incremental -allow_congestion
+
+  # CHANGED CELLS
+  # Any change of master other than a threshold swap, a move or a new cell takes its nets to the
+  # router.
+  set swaps 0
+  set changed {}
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+      lappend changed $inst
+      incr added
+      continue
+    }
+    lassign [dict get $cells $name] master location orient
+    set swap [threshold_swap $master [$inst getMaster]]
+    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+      if {[dict exists $held_names $name]} {
+        error "Legalization moved $name, which was held"
+      }
+      lappend changed $inst
+    } elseif {$master ne [$inst getMaster]} {
+      if {$swap} {
+        incr swaps
+      } else {
+        lappend changed $inst
+      }
+    }
+  }
+  set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
+
+  # NETS TO ROUTE
+  # New nets, nets whose pins changed and nets on moved or resized cells
+  set reroute [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $terminals $name] || [dict get $terminals $name] ne [net_terminals $net]} {
+      dict set reroute $name 1
+    }
+  }
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set reroute [$net getName] 1
+      }
+    }
+  }
+  foreach name $extra {
+    dict set reroute $name 1
+  }
+
+  # NETS OVER CHANGED CELLS
+  # Pin access for a new or moved cell does not see the wires above it. In the tile's scan-enable
+  # stage new nets were shorted to frozen M2 wires that crossed a new buffer. Here the frozen wires
+  # are special shapes that the router checks against, so only a net with M1 wire over a changed
+  # cell (or within 30 nm, the M1 spacing and half width) is routed again. On C27, M1 and M2 within
+  # 50 nm sent 1,815 more nets to the router, 78 of them clock nets, and M1 alone 254.
+  set halo [ord::microns_to_dbu 0.03]
+  set cell_areas [lmap inst $changed {
+    set box [$inst getBBox]
+    list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+  }]
+  set covering 0
+  dict for {name ops} $wires {
+    if {[dict exists $reroute $name] || [$block findNet $name] eq "NULL"} continue
+    set over 0
+    foreach box [wire_boxes $ops {M1}] {
+      lassign $box x1 y1 x2 y2
+      foreach area $cell_areas {
+        lassign $area area_x1 area_y1 area_x2 area_y2
+        if {$x2 >= $area_x1 && $x1 <= $area_x2 && $y2 >= $area_y1 && $y1 <= $area_y2} {
+          set over 1
+          break
+        }
+      }
+      if {$over} break
+    }
+    if {$over} {
+      dict set reroute $name 1
+      incr covering
+    }
+  }
+
+  # NETS THAT AN EARLIER SESSION LISTED
+  set listed {}
+  if {!$fresh} {
+    set file [open $::build/eco_nets.txt]
+    foreach line [split [read $file] "\n"] {
+      if {$line eq "" || [string index $line 0] eq "#"} continue
+      lappend listed $line
+    }
+    close $file
+  }
+
+  # Every other net gets its recorded wire and guides back, and the nets to route lose theirs.
+  set restored 0
+  dict for {name ops} $wires {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $reroute $name]} continue
+    if {[$net getWire] eq "NULL" || [wire_ops $net] ne $ops} {
+      write_wire $net $ops ROUTED
+      incr restored
+    }
+    restore_guides $net [dict get $guides $name]
+  }
+  foreach name $listed {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $reroute $name]} continue
+    if {[$net getWire] ne "NULL"} {
+      error "The net $name, listed to route by an earlier session, has a wire"
+    }
+    restore_guides $net [dict get $guides $name]
+    dict set reroute $name 1
+  }
+  set clock_nets {}
+  dict for {name value} $reroute {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      dict unset reroute $name
+      continue
+    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      dict unset reroute $name
+      continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+      error "$name has no guides from the incremental global route"
+    }
+    if {[$net getSigType] eq "CLOCK"} { lappend clock_nets $name }
+  }
+  report_line "Cells: $added added, $removed removed, [llength $changed] new, moved or resized, $swaps threshold swaps"
+  report_line "Nets to route: [dict size $reroute] ([llength $extra] named by the router's markers or the session, [llength $listed] listed before, $covering over changed cells, [llength $clock_nets] clock nets); $restored wires put back after the incremental global route"
+
+  # PIN ACCESS
+  # Computed here for the new and resized cells while every net is still a plain net, and written
+  # with the database. The route stage reads it back: the router's own pin access crashed on the
+  # frozen database as it wrote the access points (free() in dbITerm::setAccessPoint), and a call
+  # in the route's own session held 5 GB more through the route.
+  if {[dict size $reroute]} {
+    pin_access
+  }
+
+  set file [open $::build/eco_nets.txt w]
+  puts $file "# Nets that the repair stage changed, written by flow/cluster/eco_common.tcl for eco_route.tcl"
+  foreach name [lsort [dict keys $reroute]] { puts $file $name }
+  close $file
+  report_line "Run time of the commit: [expr {[clock seconds] - $start}] s"
+  write_db $::build/eco_repair.odb
+}
+
+# ONE-CORNER SESSIONS
+# Sign-off times each corner in a session of its own, and the port budgets' reference register is
+# then the one nearest the mean clock arrival at that corner alone (flow/cluster/eco_slow.tcl says
+# what two corners gave). The repair stage's later sessions load one corner of flow/cluster/load.tcl's
+# libraries, the tile's view at that corner, the repair stage's database and the routed extraction
+# that the repair stage wrote before its changes, and one mode's constraints with scan_en held as
+# sign-off holds it.
+proc eco_load_corner {corner tile_lib mode} {
+  foreach vt {L R SL} {
+    foreach family [list AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
+                         OA_${vt}VT_SS_nldm_211120.lib.gz SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
+                         SEQ_${vt}VT_SS_nldm_220123.lib] {
+      read_liberty $::platform/lib/NLDM/asap7sc7p5t_[string map [list _SS_ _${corner}_] $family]
+    }
+  }
+  read_liberty $tile_lib
+  read_db $::build/eco_repair.odb
+  source $::platform/setRC.tcl
+  read_spef $::build/eco_before.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/rs_cluster_$mode.sdc
+  read_sdc constraints/rs_cluster_scan.sdc
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+  # The SDC asked for arrivals before the extraction's loads were final; read it again
+  read_spef $::build/eco_before.spef
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* ICG*}
+}
+
+# FASTER AND STRONGER DRIVERS
+# The fastest threshold of the same outline (R or L to SL)
+proc faster_master {master} {
+  if {[regsub {_ASAP7_75t_(R|L)$} [$master getName] {_ASAP7_75t_SL} faster]} {
+    set faster_master [[ord::get_db] findMaster $faster]
+    if {$faster_master ne "NULL" && [$faster_master getWidth] == [$master getWidth]} {
+      return $faster_master
+    }
+  }
+  return NULL
+}
+# The drivers of the nets with a pin over the limit (slew, or capacitance with -max_capacitance), from the report of the slew checks (this
+# OpenSTA lists violating pins to no Tcl call); a pin is looked up in the database under its
+# reported name, or with its brackets escaped as the netlist's instance names have them.
+proc slew_drivers {report {check -max_slew}} {
+  set block [ord::get_db_block]
+  report_check_types $check -violators > $report
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set drivers [dict create]
+  foreach line $lines {
+    if {![string match "*VIOLATED*" $line]} continue
+    if {![regexp {^\s*(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)\s*$} $line -> pin]} {
+      error "Slew report line not understood: $line"
+    }
+    # A port: its net's driver inside the top, if any
+    if {![regexp {^(.+)/([^/]+)$} $pin -> name term]} {
+      set bterm [$block findBTerm $pin]
+      if {$bterm eq "NULL"} {
+        error "Slew report names the port $pin, which is not in the database"
+      }
+      set driver [[$bterm getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict set drivers [[$driver getInst] getName] [$driver getInst]
+      }
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\[ \\[ \] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "Slew report names $name, which is not in the database"
+    }
+    # A tile's input pin: the tile's Liberty gives it no slew limit, only the design's below does
+    if {[[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm $term]
+    if {$iterm eq "NULL"} {
+      error "Slew report names the pin $term of $name, which is not in the database"
+    }
+    if {[$iterm getNet] eq "NULL"} continue
+    set driver [expr {[$iterm isOutputSignal] ? $iterm : [[$iterm getNet] getFirstOutput]}]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    dict set drivers [$driver_inst getName] $driver_inst
+  }
+  return $drivers
+}
+
+# The cells that the repair stage slowed for hold keep their cell in later sessions. Returns those
+# held here, for release_hold_swaps.
+proc keep_hold_swaps {} {
+  set block [ord::get_db_block]
+  set kept {}
+  set file [open $::build/eco_hold_swaps.txt]
+  foreach line [split [read $file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set inst [$block findInst $line]
+    if {$inst eq "NULL"} {
+      error "The cell $line, slowed for hold, is not in the database"
+    }
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend kept $inst
+    }
+  }
+  close $file
+  return $kept
+}
+proc release_hold_swaps {kept} {
+  foreach inst $kept { $inst setDoNotTouch 0 }
+}
+
+# The next stronger cell of the same family and threshold (BUFx4 to BUFx5, AO21x1 to AO21x2), with
+# the same pins; fractional drives (x1p5, xp67) are not used
+proc stronger_master {master} {
+  if {![regexp {^(.+?)x(\d+)(p\d+)?(f?)_ASAP7_75t_(L|R|SL)$} [$master getName] -> family drive fraction fast vt]} {
+    return NULL
+  }
+  set own [expr {$drive + ($fraction eq "" ? 0.0 : "0.[string range $fraction 1 end]")}]
+  set best NULL
+  set best_drive 0
+  foreach library [[ord::get_db] getLibs] {
+    foreach other [$library getMasters] {
+      if {![regexp {^(.+?)x(\d+)(p\d+)?(f?)_ASAP7_75t_(L|R|SL)$} [$other getName] -> other_family other_drive other_fraction other_fast other_vt]} continue
+      if {$other_family ne $family || $other_vt ne $vt || $other_fraction ne ""} continue
+      if {[llength [$other getMTerms]] != [llength [$master getMTerms]]} continue
+      if {$other_drive <= $own} continue
+      if {$best eq "NULL" || $other_drive < $best_drive} {
+        set best $other
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}
+
+# Opens a one-corner session of the repair stage: the libraries, database, extraction and
+# constraints (eco_load_corner), the state before its changes (eco_snapshot, which it returns), and
+# the global router's incremental mode, which must be open before the first change, with changed
+# nets estimated from placement.
+proc eco_session {corner tile_lib mode} {
+  suppress_message STA 1212
+  suppress_message STA 1111
+  set_thread_count $::env(CLUSTER_ECO_THREADS)
+  eco_load_corner $corner $tile_lib $mode
+  set snapshot [eco_snapshot]
+  global_route -start_incremental -allow_congestion
+  est::set_parasitics_src placement
+  return $snapshot
+}

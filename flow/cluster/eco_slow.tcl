@@ -15,45 +15,11 @@ set build $::env(CLUSTER_BUILD)
 set reports $build/reports
 set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/cluster/eco_common.tcl
-# The slow corner of flow/cluster/load.tcl's libraries
-foreach vt {L R SL} {
-  foreach family [list AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
-                       OA_${vt}VT_SS_nldm_211120.lib.gz SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
-                       SEQ_${vt}VT_SS_nldm_220123.lib] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$family
-  }
-}
-read_liberty $::env(CLUSTER_TILE_LIB)
-read_db $build/eco_repair.odb
-# The repair asks for wire values, though swaps change no wire
-source $platform/setRC.tcl
-read_spef $build/eco_before.spef
-set ::clock_tree_built 1
-read_sdc constraints/rs_cluster_func.sdc
-read_sdc constraints/rs_cluster_scan.sdc
-# Held low, as in the repair stage and in sign-off's func mode
-set_case_analysis 0 [get_ports scan_en]
-set_propagated_clock [all_clocks]
-# The SDC asked for arrivals before the extraction's loads were final; read it again
-read_spef $build/eco_before.spef
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* ICG*}
+eco_load_corner SS $::env(CLUSTER_TILE_LIB) func
 set_dont_touch [get_cells hold*]
 # The cells that the repair stage slowed for hold keep their threshold
 set block [ord::get_db_block]
-set kept {}
-set file [open $build/eco_hold_swaps.txt]
-foreach line [split [read $file] "\n"] {
-  if {$line eq "" || [string index $line 0] eq "#"} continue
-  set inst [$block findInst $line]
-  if {$inst eq "NULL"} {
-    error "The cell $line, slowed for hold, is not in the database"
-  }
-  if {![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend kept $inst
-  }
-}
-close $file
+set kept [keep_hold_swaps]
 # As in the repair stage: the global router's callbacks follow every change and crash (signal 11
 # in a first run of this session) unless its incremental mode is open. It is not closed, since
 # closing it drops the wires of the nets on swapped cells; the database is written with every
@@ -105,7 +71,7 @@ if {[llength [[ord::get_db_block] getInsts]] != [dict size $masters]} {
 }
 slow_figures "after $swaps threshold swaps ([llength $kept] cells slowed for hold kept)"
 unset_dont_touch [get_cells hold*]
-foreach inst $kept { $inst setDoNotTouch 0 }
+release_hold_swaps $kept
 set restored 0
 dict for {name ops} $wires {
   set net [$block findNet $name]
