@@ -51,37 +51,6 @@ if {$top_rects != 8 * $m6_rects} {
 }
 puts "Tile master M6 obstructions: $m6_rects; top copies removed: $top_rects"
 
-# PIN STRIPS
-# Between the abstract's last M6 obstruction and the tile's edge that faces the spine lies a strip
-# 0.252 um deep over the tile's M3 and M5 pins, open on M6, where the router ran the top's wires
-# sideways from pin to pin: every short left after C35's detailed route (six, between two top nets)
-# and C34's lay on its M6 tracks (y = 65.488 and 105.616 um). The top blocks M6 over the strip of
-# each tile, so that a top wire reaches a pin from the channel on M3 or M5, as it does everywhere
-# else; the tile has no M6 shape there. The obstructions stay in the top.
-set obstruction_top 0
-foreach box [$master getObstructions] {
-  if {[$box getTechLayer] eq $m6} {
-    set obstruction_top [expr {max($obstruction_top, [$box yMax])}]
-  }
-}
-set height [$master getHeight]
-if {$obstruction_top <= 0 || $height - $obstruction_top > [ord::microns_to_dbu 1.0]} {
-  error "The tile's M6 obstructions end [expr {$height - $obstruction_top}] units short of its edge, not a pin strip"
-}
-set strips 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getMaster] ne $master} continue
-  set box [$inst getBBox]
-  switch -- [$inst getOrient] {
-    R0 - MY { set y1 [expr {[$box yMin] + $obstruction_top}]; set y2 [$box yMax] }
-    MX - R180 { set y1 [$box yMin]; set y2 [expr {[$box yMax] - $obstruction_top}] }
-    default { error "No pin strip for [$inst getName] in [$inst getOrient]" }
-  }
-  odb::dbObstruction_create [ord::get_db_block] $m6 [$box xMin] $y1 [$box xMax] $y2
-  incr strips
-}
-puts "Pin strip obstructions on M6: $strips, [ord::dbu_to_microns [expr {$height - $obstruction_top}]] um deep"
-
 utl::teeStringBegin
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $::env(CLUSTER_ROUTE_END_ITER) -verbose 1
