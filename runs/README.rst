@@ -609,12 +609,24 @@ Every run that reached a stage and decided something is listed here, in order. T
    * - C35
      - cluster, C34 with the branch delay buffers in front of each leaf's own buffer
      - b3416a0
-     - tree, hold, global route (the detailed route not yet started)
-     - -3.3 after the second global route
-     - -6.0
-     - -33.8 after the second global route
+     - tree, hold, global route, detailed route (75.3 min), repair stage (threshold swaps), fill, GDS, ``signoff`` (SIGNOFF OPEN, 24 checks passing, at 4b36e3c), layout figures
+     - -3.3 after the second global route; -72.6 routed; -28.4 in ``signoff`` (3 endpoints)
+     - -0.029 ns in ``signoff``
+     - -33.8 after the second global route; func meets in ``signoff``, shift -21.3 at FF
      - 174 after repair
+     - 10 router markers, 6 LVS shorts
      -
+     -
+     - ``cluster_route.rst``
+   * - C36p
+     - probe: C35's global route with M6 blocked over the tiles' pin strips for the detailed route
+     - 7af6b14 (reverted by 1da4657)
+     - detailed route, stopped after five passes
+     -
+     -
+     -
+     -
+     - 7,088 router markers after the fifth pass (C35: 100)
      -
      -
      - ``cluster_route.rst``

@@ -277,10 +277,12 @@ proc eco_commit {snapshot extra fresh} {
 
   # NETS OVER CHANGED CELLS
   # Pin access for a new or moved cell does not see the wires above it. In the tile's scan-enable
-  # stage new nets were shorted to frozen M2 wires that crossed a new buffer. Here the frozen wires
-  # are special shapes that the router checks against, so only a net with M1 wire over a changed
-  # cell (or within 30 nm, the M1 spacing and half width) is routed again. On C27, M1 and M2 within
-  # 50 nm sent 1,815 more nets to the router, 78 of them clock nets, and M1 alone 254.
+  # stage new nets were shorted to frozen M2 wires that crossed a new buffer. A net with M1 or M2
+  # wire over a changed cell (or within 30 nm, the M1 spacing and half width) is routed again. On
+  # C27, M1 and M2 within 50 nm sent 1,815 more nets to the router, 78 of them clock nets, and M1
+  # alone 254; but with M1 alone the route of 80 nets after C35's new repairs stood at 17 markers
+  # after its ninth pass, every one on M2 at the moved clock buffers and new tie cells, mostly
+  # shorts between a routed net and a frozen one.
   set halo [ord::microns_to_dbu 0.03]
   set cell_areas [lmap inst $changed {
     set box [$inst getBBox]
@@ -290,7 +292,7 @@ proc eco_commit {snapshot extra fresh} {
   dict for {name ops} $wires {
     if {[dict exists $reroute $name] || [$block findNet $name] eq "NULL"} continue
     set over 0
-    foreach box [wire_boxes $ops {M1}] {
+    foreach box [wire_boxes $ops {M1 M2}] {
       lassign $box x1 y1 x2 y2
       foreach area $cell_areas {
         lassign $area area_x1 area_y1 area_x2 area_y2
