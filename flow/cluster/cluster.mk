@@ -129,15 +129,13 @@ CLUSTER_ECO_HOLD ?= 0
 CLUSTER_ECO_HOLD_SWAPS ?= 1
 CLUSTER_ECO_MARKER_NETS ?= 0
 CLUSTER_ECO_ROUTE_END_ITER ?= 10
-# Passes of each further attempt on the nets that the route's last markers name (eco_frozen_route.tcl)
-CLUSTER_ECO_ROUTE_RETRY_ITER ?= 5
 CLUSTER_ECO_TILE_VIEWS ?= $(CLUSTER_TILE_VIEWS)
 CLUSTER_ECO_LIBS := $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_SS.lib $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_FF.lib \
                     $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_TT.lib
 CLUSTER_ECO_ENV := env CLUSTER_ECO_THREADS=$(CLUSTER_ECO_THREADS) CLUSTER_ECO_MOVES=$(CLUSTER_ECO_MOVES) CLUSTER_ECO_HOLD=$(CLUSTER_ECO_HOLD) \
                    CLUSTER_ECO_HOLD_SWAPS=$(CLUSTER_ECO_HOLD_SWAPS) \
                    CLUSTER_ECO_MARKER_NETS=$(CLUSTER_ECO_MARKER_NETS) \
-                   CLUSTER_ECO_ROUTE_END_ITER=$(CLUSTER_ECO_ROUTE_END_ITER) CLUSTER_ECO_ROUTE_RETRY_ITER=$(CLUSTER_ECO_ROUTE_RETRY_ITER) \
+                   CLUSTER_ECO_ROUTE_END_ITER=$(CLUSTER_ECO_ROUTE_END_ITER) \
                    CLUSTER_TILE_LIB=$(word 1,$(CLUSTER_ECO_LIBS)) CLUSTER_TILE_LIB_FF=$(word 2,$(CLUSTER_ECO_LIBS)) \
                    CLUSTER_TILE_LIB_TT=$(word 3,$(CLUSTER_ECO_LIBS))
 $(CLUSTER_STAMPS)/eco.stamp: $(CLUSTER_STAMPS)/detail_route.stamp FORCE
@@ -145,7 +143,7 @@ $(CLUSTER_STAMPS)/eco.stamp: $(CLUSTER_STAMPS)/detail_route.stamp FORCE
 	  -i flow/cluster/eco_frozen_route.tcl -i flow/cluster/eco_markers.tcl -i flow/cluster/eco_slow.tcl \
 	  -i flow/cluster/eco_size.tcl -i flow/cluster/eco_clock.tcl -i flow/cluster/eco_shift.tcl \
 	  -i flow/cluster/clock_groups.tcl $(CLUSTER_COMMON) $(addprefix -i ,$(CLUSTER_ECO_LIBS)) \
-	  -s "CLUSTER_ECO_MOVES=$(CLUSTER_ECO_MOVES)" -s "CLUSTER_ECO_HOLD_SWAPS=$(CLUSTER_ECO_HOLD_SWAPS)" -s "CLUSTER_ECO_ROUTE_END_ITER=$(CLUSTER_ECO_ROUTE_END_ITER)" -s "CLUSTER_ECO_ROUTE_RETRY_ITER=$(CLUSTER_ECO_ROUTE_RETRY_ITER)" \
+	  -s "CLUSTER_ECO_MOVES=$(CLUSTER_ECO_MOVES)" -s "CLUSTER_ECO_HOLD_SWAPS=$(CLUSTER_ECO_HOLD_SWAPS)" -s "CLUSTER_ECO_ROUTE_END_ITER=$(CLUSTER_ECO_ROUTE_END_ITER)" \
 	  -o $(CLUSTER)/eco.odb -o $(CLUSTER)/reports/eco.txt \
 	  -- sh -c "$(CLUSTER_ECO_ENV) CLUSTER_ECO_MARKERS=before $(CLUSTER_OPENROAD) flow/cluster/eco_markers.tcl && \
 	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco.tcl && \

@@ -63,82 +63,54 @@ proc freeze {net ops} {
   }
   $net setSigType GROUND
 }
-# ATTEMPTS
-# A route that ends with markers is tried again for the routed nets that its last markers name,
-# with every other wire frozen, once more, with CLUSTER_ECO_ROUTE_RETRY_ITER passes:
-# after C35's new repairs the route of 252 nets ended at one M3 sliver short between one of them
-# and a tile pin (3,951, 195, 99, 40, 39, 39, 1, 1, 1, 1 markers), which a fresh route of that net
-# alone among the others' wires can take another way.
-set attempt 1
-set passes $::env(CLUSTER_ECO_ROUTE_END_ITER)
-while {1} {
-  set frozen [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set ops [wire_ops $net]
-    dict set frozen [$net getName] [list [$net getSigType] $ops [guide_records $net]]
-    freeze $net $ops
-    $net clearGuides
-  }
+set frozen [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set ops [wire_ops $net]
+  dict set frozen [$net getName] [list [$net getSigType] $ops [guide_records $net]]
+  freeze $net $ops
+  $net clearGuides
+}
 
-  # DETAILED ROUTE
-  # The router reads the repair stage's pin access. Its first two passes go over the whole die and
-  # later ones only where markers stand. On three test nets it took six passes, the last a
-  # stubborn-tile pass at 11.5 GB (327, 56, 15, 8, 8, 0 markers); with the frozen nets as signal
-  # nets such a pass took 19.6 GB. The route therefore stops after CLUSTER_ECO_ROUTE_END_ITER.
-  utl::teeStringBegin
-  detailed_route -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 1 -no_pin_access \
-    -droute_end_iter $passes -verbose 1
-  set messages [utl::teeStringEnd]
+# DETAILED ROUTE
+# The router reads the repair stage's pin access. Its first two passes go over the whole die and
+# later ones only where markers stand. On three test nets it took six passes, the last a
+# stubborn-tile pass at 11.5 GB (327, 56, 15, 8, 8, 0 markers); with the frozen nets as signal
+# nets such a pass took 19.6 GB. The route therefore stops after CLUSTER_ECO_ROUTE_END_ITER.
+utl::teeStringBegin
+detailed_route -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 1 -no_pin_access \
+  -droute_end_iter $::env(CLUSTER_ECO_ROUTE_END_ITER) -verbose 1
+set messages [utl::teeStringEnd]
 
-  # THAW
-  dict for {name record} $frozen {
-    lassign $record type ops guides
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      error "The router wrote a wire on the frozen net $name"
-    }
-    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
-    $net clearSpecial
-    $net setSigType $type
-    write_wire $net $ops ROUTED
-    restore_guides $net $guides
+# THAW
+dict for {name record} $frozen {
+  lassign $record type ops guides
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    error "The router wrote a wire on the frozen net $name"
   }
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  $net clearSpecial
+  $net setSigType $type
+  write_wire $net $ops ROUTED
+  restore_guides $net $guides
+}
 
-  set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
-  if {$violations eq ""} {
-    error "No violation count in the router's log"
-  }
-  if {$violations == 0 || $attempt >= 2} break
-  set file [open $reports/eco_route_drc.rpt]
-  set again {}
-  foreach line [split [read $file] "\n"] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    foreach source [split [string trim $sources]] {
-      if {[regexp {^net:(.+)$} $source -> name] && $name in $reroute && $name ni $again} {
-        lappend again $name
-      }
-    }
-  }
-  close $file
-  if {![llength $again]} break
-  report_line "Router markers after attempt $attempt: $violations; routed again: [join $again {, }]"
-  foreach name $again {
-    set net [$block findNet $name]
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr attempt
-  set passes $::env(CLUSTER_ECO_ROUTE_RETRY_ITER)
+set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
+if {$violations eq ""} {
+  error "No violation count in the router's log"
 }
 
 # ROUTE CHECKS
-# A net left without a wire stops the stage. Markers left after the last attempt stay, as the
+# A net left without a wire stops the stage. Markers left after the route stay, as the
 # detailed route's do (flow/cluster/detail_route.tcl), listed here and in the router's report, for
 # sign-off's routing and lvs checks to judge: on C35's database a route of the one net that kept an
 # M3 sliver short at tile 5's pin row among the frozen wires found another sliver short 0.3 um away
-# (3, 2, 2, 1, 1, 1, 1 markers), and a further attempt at it 4 to 2.
+# (3, 2, 2, 1, 1, 1, 1 markers). A second route in the same session for the nets of the markers
+# left is not possible: the router wrote a wire on a net that the second route had frozen (one that
+# the first route had routed), as if from the first call's state.
 set unrouted [lmap name $reroute {expr {[[$block findNet $name] getWire] eq "NULL" ? $name : [continue]}}]
-report_line "Router markers after the route of [llength $reroute] nets in $attempt attempts: $violations; [llength $unrouted] nets without a wire"
+report_line "Router markers after the route of [llength $reroute] nets: $violations; [llength $unrouted] nets without a wire"
 if {[llength $unrouted]} {
   write_db $build/eco_failed.odb
   error "The route left [llength $unrouted] nets without a wire"
