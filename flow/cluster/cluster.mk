@@ -129,6 +129,14 @@ CLUSTER_ECO_HOLD ?= 0
 CLUSTER_ECO_HOLD_SWAPS ?= 1
 CLUSTER_ECO_MARKER_NETS ?= 0
 CLUSTER_ECO_ROUTE_END_ITER ?= 10
+# The later sessions, each on or off: sizing for setup, slew and capacitance (eco_size.tcl) and hold
+# buffers on the scan hops in shift mode (eco_shift.tcl) are on; the clock-slew repair (eco_clock.tcl)
+# is off: on run C36 its 18 moved leaf drivers, timed on their old wires until routed, left setup at
+# -26.7 ps with -459 ps in all and hold at -13.5 ps after the route (C35: -30.2, -35.0 and +4.9 ps),
+# and the checker found 10 new markers, most of them on the moved leaves' clock nets.
+CLUSTER_ECO_SIZE ?= 1
+CLUSTER_ECO_CLOCK ?= 0
+CLUSTER_ECO_SHIFT ?= 1
 CLUSTER_ECO_TILE_VIEWS ?= $(CLUSTER_TILE_VIEWS)
 CLUSTER_ECO_LIBS := $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_SS.lib $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_FF.lib \
                     $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_TT.lib
@@ -136,6 +144,7 @@ CLUSTER_ECO_ENV := env CLUSTER_ECO_THREADS=$(CLUSTER_ECO_THREADS) CLUSTER_ECO_MO
                    CLUSTER_ECO_HOLD_SWAPS=$(CLUSTER_ECO_HOLD_SWAPS) \
                    CLUSTER_ECO_MARKER_NETS=$(CLUSTER_ECO_MARKER_NETS) \
                    CLUSTER_ECO_ROUTE_END_ITER=$(CLUSTER_ECO_ROUTE_END_ITER) \
+                   CLUSTER_ECO_SIZE=$(CLUSTER_ECO_SIZE) CLUSTER_ECO_CLOCK=$(CLUSTER_ECO_CLOCK) CLUSTER_ECO_SHIFT=$(CLUSTER_ECO_SHIFT) \
                    CLUSTER_TILE_LIB=$(word 1,$(CLUSTER_ECO_LIBS)) CLUSTER_TILE_LIB_FF=$(word 2,$(CLUSTER_ECO_LIBS)) \
                    CLUSTER_TILE_LIB_TT=$(word 3,$(CLUSTER_ECO_LIBS))
 $(CLUSTER_STAMPS)/eco.stamp: $(CLUSTER_STAMPS)/detail_route.stamp FORCE
@@ -143,7 +152,7 @@ $(CLUSTER_STAMPS)/eco.stamp: $(CLUSTER_STAMPS)/detail_route.stamp FORCE
 	  -i flow/cluster/eco_frozen_route.tcl -i flow/cluster/eco_markers.tcl -i flow/cluster/eco_slow.tcl \
 	  -i flow/cluster/eco_size.tcl -i flow/cluster/eco_clock.tcl -i flow/cluster/eco_shift.tcl \
 	  -i flow/cluster/clock_groups.tcl $(CLUSTER_COMMON) $(addprefix -i ,$(CLUSTER_ECO_LIBS)) \
-	  -s "CLUSTER_ECO_MOVES=$(CLUSTER_ECO_MOVES)" -s "CLUSTER_ECO_HOLD_SWAPS=$(CLUSTER_ECO_HOLD_SWAPS)" -s "CLUSTER_ECO_ROUTE_END_ITER=$(CLUSTER_ECO_ROUTE_END_ITER)" \
+	  -s "CLUSTER_ECO_MOVES=$(CLUSTER_ECO_MOVES)" -s "CLUSTER_ECO_HOLD_SWAPS=$(CLUSTER_ECO_HOLD_SWAPS)" -s "CLUSTER_ECO_ROUTE_END_ITER=$(CLUSTER_ECO_ROUTE_END_ITER)" -s "CLUSTER_ECO_SIZE=$(CLUSTER_ECO_SIZE) CLUSTER_ECO_CLOCK=$(CLUSTER_ECO_CLOCK) CLUSTER_ECO_SHIFT=$(CLUSTER_ECO_SHIFT)" \
 	  -o $(CLUSTER)/eco.odb -o $(CLUSTER)/reports/eco.txt \
 	  -- sh -c "$(CLUSTER_ECO_ENV) CLUSTER_ECO_MARKERS=before $(CLUSTER_OPENROAD) flow/cluster/eco_markers.tcl && \
 	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco.tcl && \

@@ -18,6 +18,13 @@ set build $::env(CLUSTER_BUILD)
 set reports $build/reports
 set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/cluster/eco_common.tcl
+if {$::env(CLUSTER_ECO_CLOCK) ni {0 1}} {
+  error "CLUSTER_ECO_CLOCK is $::env(CLUSTER_ECO_CLOCK), not 0 or 1"
+}
+if {!$::env(CLUSTER_ECO_CLOCK)} {
+  report_line "No clock slew repair at the typical corner alone (CLUSTER_ECO_CLOCK = 0)"
+  exit
+}
 set snapshot [eco_session TT $::env(CLUSTER_TILE_LIB_TT) func]
 set block [ord::get_db_block]
 

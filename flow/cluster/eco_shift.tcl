@@ -13,6 +13,13 @@ set build $::env(CLUSTER_BUILD)
 set reports $build/reports
 set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/cluster/eco_common.tcl
+if {$::env(CLUSTER_ECO_SHIFT) ni {0 1}} {
+  error "CLUSTER_ECO_SHIFT is $::env(CLUSTER_ECO_SHIFT), not 0 or 1"
+}
+if {!$::env(CLUSTER_ECO_SHIFT)} {
+  report_line "No scan-hop hold buffers at the fast corner alone (CLUSTER_ECO_SHIFT = 0)"
+  exit
+}
 set snapshot [eco_session FF $::env(CLUSTER_TILE_LIB_FF) shift]
 set block [ord::get_db_block]
 

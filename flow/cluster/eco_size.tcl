@@ -11,6 +11,13 @@ set build $::env(CLUSTER_BUILD)
 set reports $build/reports
 set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/cluster/eco_common.tcl
+if {$::env(CLUSTER_ECO_SIZE) ni {0 1}} {
+  error "CLUSTER_ECO_SIZE is $::env(CLUSTER_ECO_SIZE), not 0 or 1"
+}
+if {!$::env(CLUSTER_ECO_SIZE)} {
+  report_line "No sizing at the slow corner alone (CLUSTER_ECO_SIZE = 0)"
+  exit
+}
 set snapshot [eco_session SS $::env(CLUSTER_TILE_LIB) func]
 set block [ord::get_db_block]
 set_dont_touch [get_cells hold*]
