@@ -312,7 +312,7 @@ A second run of the scan shift simulation on the same netlists (718 s) gave the 
 Not signed off
 --------------
 
-The tile is signed off: its run T13 reads SIGNOFF PASS with 27 checks. The top is not: its run C34 (on T13's views) reads SIGNOFF OPEN in ``signoff`` with 24 checks passing, and these misses stand in ``signoff/pending`` with their causes:
+The tile is signed off: its run T13 reads SIGNOFF PASS with 27 checks. The top is not: its run C35 (on T13's views) reads SIGNOFF OPEN in ``signoff`` with 24 checks passing, and these misses stand in ``signoff/pending`` with their causes:
 
 .. list-table::
    :header-rows: 1
@@ -321,22 +321,22 @@ The tile is signed off: its run T13 reads SIGNOFF PASS with 27 checks. The top i
      - Figure
      - Cause
    * - top, slack
-     - setup at SS -45.0 ps in ``func`` (11 endpoints); hold at FF -5.0 ps in ``func`` (8 endpoints) and -10.8 ps in ``shift`` (5 endpoints) (C34)
-     - The dispatch source-tag compare into lane 0's value registers, already SLVT throughout; hold from the dispatch value ports into lane 1, and scan hops in the AHB registers in shift mode. C33 read -38.2 ps on 223 endpoints and -26.9 ps.
+     - setup at SS -28.4 ps in ``func`` (3 endpoints); hold meets in ``func``; hold at FF -21.3 ps in ``shift`` (5 endpoints) (C35)
+     - The dispatch source-tag compare into lane 0's value registers, already SLVT throughout; scan hops in the AHB registers in shift mode. C34 read -45.0 ps on 11 endpoints, and -5.0 and -10.8 ps of hold.
    * - top, electrical
-     - 35 pins over the 0.32 ns slew limit, none over its capacitance limit (C34)
-     - Long wires whose drivers are already SLVT, among them scan_en's wire to a phase gate; every port has its buffer.
+     - 9 pins over the 0.32 ns slew limit at SS, one pin 1% over its capacitance limit (C35)
+     - Long wires: a grant trunk hop of 118 um, a tie cell's net to the phase gates. The tiles' input pins carry no slew limit in their Liberty, and the top's dispatch value nets reach them with up to 1.09 ns at SS, which no check of ``signoff`` counts.
    * - top, routing and lvs
-     - 8 router markers and 5 LVS shorts at the tiles' edges (C34)
-     - The top's wires at the tiles' pins, six of the markers M6 shorts between two top nets.
+     - 6 shorts between top nets on M6 over the tiles' pin strips (C35); the routing row's DRC item did not run on C35
+     - The router runs the top's wires sideways from pin to pin on the strip's one M6 track.
    * - top, clocks
-     - port skew 65.3 ps at SS (limit 62.5 ps) at one register of top_3, clock slew up to 261 ps at TT (limit 60 ps) there, 58 clock pins over 60 ps (C34)
-     - top_3's ungated leaves each hang on a BUFx4 delay buffer of the branch balance placed at its first register; one such leaf spreads over the die's east part.
+     - the port skew passes; clock slew up to 146.5 ps at TT (limit 60 ps), 58 register clock pins over (C35)
+     - top_3 leaves spread over up to 139 um, result-bus leaf drivers at one end of their rows, the phase counter's buffer 60 um from its flops.
    * - both, flat timing
-     - grant loop +1.8 ps at worst (meets); setup -92.4 ps at SS into tile 0's dispatch value registers; hold -26.9 ps at FF in ``func`` (C33 with T13)
-     - The crossbar into the tiles' dispatch value pins, where the tile's view read about 44 ps better than its netlist on C32; the hold misses as in slack.
+     - grant loop +26.7 ps at worst (meets); setup -74.7 ps at SS into tile 0's dispatch value registers; hold -5.4 ps (``func``) and -10.8 ps (``shift``) at FF (C34 with T13)
+     - The crossbar into the tiles' dispatch value pins, with the transitions above; the hold misses as in slack.
    * - both, clock skew
-     - tile 38.4 ps at SS (T13); top 32.1 to 94.5 ps within its groups (C34); limit 30 ps; the top's hold buffers are 5.95% of its cell area (limit 8%)
-     - Our layout-figure checks. The routed clock wires add to each group's spread over the tree stage's estimate; top_3's spread is its delay-buffered leaves.
+     - tile 38.4 ps at SS (T13); top 27.3 to 45.3 ps within its groups (C35); limit 30 ps; the top's hold buffers are 6.69% of its cell area (limit 8%)
+     - Our layout-figure checks. The routed clock wires add to each group's spread over the tree stage's estimate.
 
 The top's ``drc`` and ``macros`` checks pass since run C32, and its ``ir`` and ``levels`` since C33.

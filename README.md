@@ -46,10 +46,12 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 
 ## Open work
 
-- Top (C34): setup on 11 endpoints from the dispatch source-tag ports into lane 0's value registers (-45.0 ps; every cell on the path is already SLVT, so it needs sizing or buffering on the routed database); hold -5.0 ps in func and -10.8 ps in shift (the repair stage's hold swaps are timed in func only); top_3's ungated leaves, each driven by a BUFx4 delay buffer standing at its first register (one spread leaf gives the port-skew miss, 65.3 ps, and 261 ps of clock slew at TT; 58 clock pins over 60 ps); 35 slew pins on long wires whose drivers are already SLVT; the 8 router markers and 5 shorts at the tiles' edges.
-- Next top run, C35 (commit b3416a0, at its global route): the branch delay buffers in front of each leaf's own buffer (top_3's skew 46.0 ps on the routed estimate, C34: 114), setup -3.3 ps and hold -33.8 ps after the second global route (top_1 and top_2 about 30 ps later than the other groups after that route, not examined); its detailed route, repair and sign-off are not run. The repair stage still needs hold swaps in shift mode and with the fast corner alone (on C34 the two-corner session read hold +0.2 ps where sign-off reads -5.0 ps). The reset port's path to the issue_disable synchronizers, C33's worst, meets on C34.
+- Top (C35): setup on 3 endpoints from a dispatch source-tag port into lane 0's value registers (-28.4 ps, every cell already SLVT) and hold on 5 scan hops in shift (-21.3 ps at FF). The repair stage's new sizing and scan-hop sessions meet both on the repair stage's own figures; their first complete run with sign-off is C37 (see `runs/cluster_route.rst`).
+- Clock slew at TT (58 register clock pins over 60 ps, 146.5 ps worst): top_3's leaves that the tree builder spread over up to 139 um, result-bus leaf drivers at one end of their rows and the phase counter's buffer 60 um from its flops. Repaired on the routed database (C36) it moved the clock arrivals that the other repairs stand on; the fix belongs in the tree stage (clustering of top_3's sparse registers, leaf drivers at the middle of their loads, one buffer per cluster of the phase counter's loads) and needs a new top run from the tree stage.
+- Routing and lvs: 6 M6 shorts between top nets over the tiles' pin strips. Neither blocking the strips for the detailed route (7,088 M5 spacing markers, C36p) nor routing the marker nets again with their track blocked (28 markers) cleared them; the pin rows' access (pins at 0.24 um average pitch under the spine's M5 straps) needs another answer, for example the top's M5 straps further from the tiles' edges or the pins' order.
+- Electrical: a grant trunk hop of 118 um (0.361 ns at SS) that the grant stage's repeater spacing leaves; the tiles' input pins, which their Liberty leaves without a slew limit, see up to 1.09 ns on the dispatch value nets, which no `signoff` check counts but flat timing does: the repair stages should carry a limit on those pins.
 - Tile (T13): clock skew 38.4 ps at SS against the plan's 30 ps (our layout figure, not a sign-off item).
-- Flat: see the targets table; the tile's Liberty read about 44 ps better than its netlist at the dispatch value pins on C32.
+- Flat: see the targets table (C34 with T13; not run on C35).
 - Three surviving cluster mutants, listed in `doc/verification.rst`.
 
 ## Layout of the repository
