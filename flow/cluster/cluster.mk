@@ -129,14 +129,17 @@ CLUSTER_ECO_HOLD ?= 0
 CLUSTER_ECO_HOLD_SWAPS ?= 1
 CLUSTER_ECO_MARKER_NETS ?= 0
 CLUSTER_ECO_ROUTE_END_ITER ?= 10
-# The later sessions, each on or off: sizing for setup, slew and capacitance (eco_size.tcl) and hold
-# buffers on the scan hops in shift mode (eco_shift.tcl) are on; the clock-slew repair (eco_clock.tcl)
-# is off: on run C36 its 18 moved leaf drivers, timed on their old wires until routed, left setup at
-# -26.7 ps with -459 ps in all and hold at -13.5 ps after the route (C35: -30.2, -35.0 and +4.9 ps),
-# and the checker found 10 new markers, most of them on the moved leaves' clock nets.
-CLUSTER_ECO_SIZE ?= 1
+# The later sessions, each on or off, all off by default: sizing for setup, slew and capacitance
+# (eco_size.tcl), the clock-slew repair (eco_clock.tcl) and hold buffers on the scan hops in shift
+# mode (eco_shift.tcl). With all three (run C36) setup after the route read -26.7 ps with -459 ps in
+# all and hold -13.5 ps (C35's stage: -30.2 ps, -35.0 ps and +4.9 ps, two corners loaded), the 18
+# moved leaf drivers having moved the clock arrivals; without the clock session (run C37) -26.3 ps,
+# -383.9 ps in all and +4.9 ps, the 66 nets routed again for their M2 over changed cells among the
+# worse. Both left one M3 sliver short at tile 5's pin row and new checker markers (10 and 8), and
+# the stage stopped on them.
+CLUSTER_ECO_SIZE ?= 0
 CLUSTER_ECO_CLOCK ?= 0
-CLUSTER_ECO_SHIFT ?= 1
+CLUSTER_ECO_SHIFT ?= 0
 CLUSTER_ECO_TILE_VIEWS ?= $(CLUSTER_TILE_VIEWS)
 CLUSTER_ECO_LIBS := $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_SS.lib $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_FF.lib \
                     $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_TT.lib
