@@ -642,5 +642,17 @@ Every run that reached a stage and decided something is listed here, in order. T
      -
      -
      - ``cluster_route.rst``
+   * - C37
+     - cluster, C35's detailed route through the repair stage with the sizing and scan-hop sessions
+     - 4eeef5a (repair stage)
+     - repair stage, stopped on 8 new checker markers; no fill, no ``signoff``
+     - -26.3 after the repair's route (two corners loaded)
+     - -383.9
+     - +4.9 after the repair's route
+     -
+     - 1 marker left by the repair's route, 8 new checker markers
+     -
+     -
+     - ``cluster_route.rst``
 
 The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts, ``rs_tile_routed.png`` the routed tile of run T12 after its repair and slew stages, drawn from its final DEF by ``flow/tile/image.py``, and ``rs_cluster_routed.png`` the routed top of run C34 with the tiles' abstracts, drawn by ``make cluster-picture``, and ``rs_cluster_congestion.png`` and ``rs_cluster_density.png`` run C34's global-route usage on M3 to M7 and its placement density, drawn by ``make cluster-congestion-picture``. The IR maps ``ir_*.png`` are described in ``ir_maps.rst``. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.
