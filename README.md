@@ -40,13 +40,13 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 - Specification, plan, integration notes (pins, budgets, supply, clocks, resets, scan protocol, crossings, power), register map with reset values and reads in core reset, design review and verification notes in `doc/`; RTL freeze declared with both outlines.
 - Full-size RTL of both levels, `ENTRIES` = 13; self-checking testbench and reference model (twelve runs pass, mutant bars met, 100% line and branch coverage), part of CI; constraints of both levels in func and shift.
 - Tile: the whole flow to GDS and views, signed off (run T13): the wake compare beside its pins, 20 ps of setup margin ahead of routing, a clean detailed route, threshold swaps on the routed wires, a stage that splits every net over the slew limit on the routed database and routes only the changed nets again, and a stage that repairs the grant loop's and wake inputs' last setup misses by logic changes on the routed database, with its checker in strips; `signoff` reads SIGNOFF PASS.
-- Top: routed to GDS and run through `signoff` in both modes (runs C32 to C34): the spine grid through M5 straps every 5.4 um per net and M6 straps with spread V6 cuts (drc and ir pass), west pins clear of the M6 straps, the synchronizer and detour clock branches from a hub buffer, the branch balance inside each clock group, leaf clusters of ten, the tile master's M6 obstructions back for the detailed route (macros passes), a buffer at every port placed under its pin, 30% slew and capacitance margin at the global route, and shift constraints that cut the scan flops' D pins and the tiles' functional pins with their reasons. The repair stage on the routed database keeps every wire: threshold swaps for setup (again in a session with the slow corner alone, as sign-off times it), for the clock tree towards the mean arrival, for slow drivers of slew misses, and slower swaps for hold; the hold-buffer share is back under 8%. The detailed route on ten threads takes 61 to 77 minutes and up to 37.6 GB. Since run C36 the repair stage also has sessions with one corner loaded each, as sign-off times them, whose changes a shared step legalizes and routes again among the frozen wires: sizing for setup, slew and capacitance at SS and hold buffers on failing scan hops at FF in shift (on by default), and a clock-slew repair at TT that moves leaf drivers and far registers (off by default, see C36 in `runs/cluster_route.rst`).
+- Top: routed to GDS and run through `signoff` in both modes (runs C32 to C34): the spine grid through M5 straps every 5.4 um per net and M6 straps with spread V6 cuts (drc and ir pass), west pins clear of the M6 straps, the synchronizer and detour clock branches from a hub buffer, the branch balance inside each clock group, leaf clusters of ten, the tile master's M6 obstructions back for the detailed route (macros passes), a buffer at every port placed under its pin, 30% slew and capacitance margin at the global route, and shift constraints that cut the scan flops' D pins and the tiles' functional pins with their reasons. The repair stage on the routed database keeps every wire: threshold swaps for setup (again in a session with the slow corner alone, as sign-off times it), for the clock tree towards the mean arrival, for slow drivers of slew misses, and slower swaps for hold; the hold-buffer share is back under 8%. The detailed route on ten threads takes 61 to 77 minutes and up to 37.6 GB. Since run C36 the repair stage also has sessions with one corner loaded each, as sign-off times them, whose changes a shared step legalizes and routes again among the frozen wires: sizing for setup, slew and capacitance at SS, a clock-slew repair at TT that moves leaf drivers and far registers, and hold buffers on failing scan hops at FF in shift. They are off by default: in runs C36 and C37 the route of the changed nets cost more setup than the sizing gained and left new checker markers (`runs/cluster_route.rst`).
 - Hand-off: `make views` writes GDS, LEF (the cluster's with its M9 straps as supply pins), Liberty at SS, TT and FF (a session each), netlists, SPEF and standalone SDC of both levels, and flat timing reads them; `make scan-chains` writes the 32 chains as DEF SCANCHAINS and a table; `make ir-maps` draws the IR maps of both modes; `make cluster-congestion-picture` draws the top's congestion by layer.
 - Our own checks, each seen failing on its bad case: scan shift simulation through every chain, four-state reset run, layout figures (hold buffers, SLVT, utilization, skew within each clock group, insertion delay, clock slew), shift-mode IR, IR maps, scan chain definitions, views, floorplan targets; flat timing of the final levels in each mode and corner. `make signoff` runs them after the command. On C34 with T13: floorplan, scan shift (RESULT PASS), scan chains, shift IR (0.932% and 0.957%) and the IR maps (2.23% in func at 1.25 x peak, 1.06% in shift) pass; layout figures pass the hold-buffer and SLVT shares and miss on group skew (top_3 94.5 ps) and on the tile's skew (38.4 ps); flat timing meets the grant loop (+26.7 ps) and misses func setup (-74.7 ps) and hold at FF (-5.4 ps in func, -10.8 ps in shift).
 
 ## Open work
 
-- Top (C35): setup on 3 endpoints from a dispatch source-tag port into lane 0's value registers (-28.4 ps, every cell already SLVT) and hold on 5 scan hops in shift (-21.3 ps at FF). The repair stage's new sizing and scan-hop sessions meet both on the repair stage's own figures; their first complete run with sign-off is C37 (see `runs/cluster_route.rst`).
+- Top (C35): setup on 3 endpoints from a dispatch source-tag port into lane 0's value registers (-28.4 ps, every cell already SLVT) and hold on 5 scan hops in shift (-21.3 ps at FF). The repair stage's sizing and scan-hop sessions meet both at their own corner (6 cells sized, 5 hold buffers), but in runs C36 and C37 the route of the changed nets and of the nets with M2 over the changed cells among the frozen wires took setup to -26.3 ps with -383.9 ps in all and left 8 new checker markers and a sliver short at a tile's pin row, and the stage stopped; they are off by default until the route changes only the changed cells' own nets.
 - Clock slew at TT (58 register clock pins over 60 ps, 146.5 ps worst): top_3's leaves that the tree builder spread over up to 139 um, result-bus leaf drivers at one end of their rows and the phase counter's buffer 60 um from its flops. Repaired on the routed database (C36) it moved the clock arrivals that the other repairs stand on; the fix belongs in the tree stage (clustering of top_3's sparse registers, leaf drivers at the middle of their loads, one buffer per cluster of the phase counter's loads) and needs a new top run from the tree stage.
 - Routing and lvs: 6 M6 shorts between top nets over the tiles' pin strips. Neither blocking the strips for the detailed route (7,088 M5 spacing markers, C36p) nor routing the marker nets again with their track blocked (28 markers) cleared them; the pin rows' access (pins at 0.24 um average pitch under the spine's M5 straps) needs another answer, for example the top's M5 straps further from the tiles' edges or the pins' order.
 - Electrical: a grant trunk hop of 118 um (0.361 ns at SS) that the grant stage's repeater spacing leaves; the tiles' input pins, which their Liberty leaves without a slew limit, see up to 1.09 ns on the dispatch value nets, which no `signoff` check counts but flat timing does: the repair stages should carry a limit on those pins.
