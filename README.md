@@ -4,7 +4,7 @@ Nowata-RS is the integer scheduler of one core: a data-capture reservation-stati
 
 ![Routed top, run C35, with the tiles' abstracts](runs/rs_cluster_routed.png)
 
-**Status: not signed off.** The tile is signed off; the cluster top is open. The tile of record is run T13 (T12's routed tile through the setup stage on its routed database, commits 423a793 and a5f4f3a): `signoff` reads **SIGNOFF PASS rs_tile, 27 checks** (configuration at e017fc5; setup at SS +3.9 ps, hold at FF +4.4 ps; `runs/tile_signoff.rst`). The top of record is run C35 (flow at b3416a0 through the repair stage, on T13's views): `signoff` on its final layout reads **SIGNOFF OPEN rs_cluster, 24 checks passing** (configuration at 4b36e3c, `--record`); ir, drc, macros, levels, parasitics, power and the port skew pass, and hold in func mode meets. Open, each with its row in `signoff/pending`: slack (setup -28.4 ps at SS on 3 endpoints, a dispatch source-tag port into lane 0's value registers; hold -21.3 ps at FF in shift on 5 scan hops of the AHB registers), clocks (clock slew up to 146.5 ps at TT, 58 register clock pins over 60 ps), electrical (9 slew pins at SS and one pin 1% over its capacitance limit), routing and lvs (6 M6 shorts between top nets over the tiles' pin strips; the routing row's DRC item was stopped by the memory limit of that run) (`runs/cluster_route.rst`). Against C34, C35 cut the setup misses from 11 endpoints (-45.0 ps) to 3 (-28.4 ps), met func hold and the port skew, and cut the slew pins from 35 to 9. Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
+**Status: not signed off.** The tile is signed off; the cluster top is open. The tile of record is run T13 (T12's routed tile through the setup stage on its routed database, commits 423a793 and a5f4f3a): `signoff` reads **SIGNOFF PASS rs_tile, 27 checks** (configuration at e017fc5; setup at SS +3.9 ps, hold at FF +4.4 ps; `runs/tile_signoff.rst`). The top of record is run C35 (flow at b3416a0 through the repair stage, on T13's views): `signoff` on its final layout reads **SIGNOFF OPEN rs_cluster, 24 checks passing** (configuration at 4b36e3c, `--record`); ir, drc, macros, levels, parasitics, power and the port skew pass, and hold in func mode meets. Open, each with its row in `signoff/pending`: slack (setup -28.4 ps at SS on 3 endpoints, a dispatch source-tag port into lane 0's value registers; hold -21.3 ps at FF in shift on 5 scan hops of the AHB registers), clocks (clock slew up to 146.5 ps at TT, 58 register clock pins over 60 ps), electrical (9 slew pins at SS and one pin 1% over its capacitance limit), routing and lvs (6 M6 shorts between top nets over the tiles' pin strips, 4 M5 spacing markers at two tiles' pins) (`runs/cluster_route.rst`). The flow at ecaa5b0 gives the same final layout again, and `signoff` on it (configuration at 5bab1f7) reads the same, with the routing row's DRC item, which the first run's memory limit had stopped. Against C34, C35 cut the setup misses from 11 endpoints (-45.0 ps) to 3 (-28.4 ps), met func hold and the port skew, and cut the slew pins from 35 to 9. Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
 
 RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). The outlines are 107.568 x 65.610 um for the tile and 460.080 x 171.180 um for the cluster, within the specification's die-area goals. The placed cluster with its chains is in `runs/rs_cluster_placed.png` (run C9), and the global-route congestion by layer and the placement density of run C35 in `runs/rs_cluster_congestion.png` and `runs/rs_cluster_density.png`: M4 and M6, the horizontal layers, are full across the middle of the spine.
 
@@ -16,15 +16,15 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 | Slew, capacitance, tile | Liberty limits | every pin within its limits in `signoff` | T13 |
 | Setup, func, SS, top alone | 0 ps | -28.4 ps in `signoff` (3 endpoints, -0.029 ns in all; disp_src2_tag[2] through the source-tag compare into lane 0's value registers; C34: -45.0 ps on 11); -72.6 ps on the routed wires before the repair stage's threshold swaps | C35 |
 | Hold, FF | 0 ps | tile +4.4 ps in `signoff`; top meets in func and misses by 21.3 ps in shift (5 scan hops in the AHB registers; -2.9 ps at TT) in `signoff` (C34: -5.0 and -10.8 ps) | T13, C35 |
-| Grant loop, flat, SS | 0 ps | +26.7 ps at worst; all 64 pairs meet (C33: +1.8 ps) | C34 with T13 |
-| Issue path, flat, SS | 0 ps | +397.0 ps | C34 with T13 |
-| Whole design, flat | 0 ps | setup -74.7 ps at SS into tile 0's dispatch value registers from lane 5's select register (func; C33: -92.4 ps), +462.6 ps in shift; hold -5.4 ps (func) and -10.8 ps (shift) at FF | C34 with T13 |
+| Grant loop, flat, SS | 0 ps | +17.3 ps at worst; all 64 pairs meet (C34: +26.7 ps) | C35 with T13 |
+| Issue path, flat, SS | 0 ps | +398.2 ps | C35 with T13 |
+| Whole design, flat | 0 ps | setup -90.6 ps at SS into tile 0's dispatch value registers from lane 2's select register (func; C34: -74.7 ps), +452.4 ps in shift; hold +4.4 ps (func) and -21.3 ps (shift) at FF | C35 with T13 |
 | Slew, capacitance, top | Liberty limits | 9 slew pins at SS (0.382 ns worst; a grant trunk hop of 118 um, 0.361 ns; a tie cell's 187 um net to the phase gates' SE pins) and one pin at 46.6 fF against 46.08 fF in `signoff` (C34: 35 and none); the tiles' input pins, which their Liberty leaves without a limit, see up to 1.09 ns on the dispatch value nets | C35 |
-| Routing overflow and DRC | 0 | tile: clean, `signoff` drc, lvs and routing pass; top: 174 overflows after the global route, 10 router markers, 6 shorts in `signoff` routing and lvs, all M6 between top nets over the tiles' pin strips (C34: 8 and 5); `signoff` drc passes | T13, C35 |
+| Routing overflow and DRC | 0 | tile: clean, `signoff` drc, lvs and routing pass; top: 174 overflows after the global route, 10 router markers; in `signoff` routing 6 M6 shorts between top nets over the tiles' pin strips and 4 M5 spacing markers at the pins of tiles 2 and 6, and 6 lvs shorts (C34: 8 and 5); `signoff` drc passes | T13, C35 |
 | Static IR drop, func | top 1.9% at the workload's power (3% at 1.25 x peak in all) | tile and top pass `signoff` ir; our IR maps at 1.25 x peak with tile and top added: 2.23% on VDD and 2.23% on VSS (C33 the same; C32: 3.14% and 3.16%; `runs/ir_maps.rst`) | T13, C34 |
-| Static IR drop, shift at 200 MHz | 3% | 0.932% on VDD and 0.957% on VSS, tile and top added (`make check-ir-shift`; the top's part 0.846% and 0.856%; C33 read the same totals); 1.05% and 1.06% in the IR maps, which add both at each cell | C34 with T13 |
-| Scan flops on one shift phase | 27% at most | 25.0% on each phase; the scan shift simulation passes on the final netlists | C34 with T13 |
-| Scan chains within 10% | 10% | head segments of 61 to 63 flops, tile chains of 651 and 652 | C34 with T13 |
+| Static IR drop, shift at 200 MHz | 3% | 0.932% on VDD and 0.957% on VSS, tile and top added (`make check-ir-shift`; the top's part 0.846% and 0.856%; C34 read the same); 1.05% and 1.06% in C34's IR maps, which add both at each cell | C35 with T13; IR maps C34 |
+| Scan flops on one shift phase | 27% at most | 25.0% on each phase; the scan shift simulation passes on the final netlists | C35 with T13 |
+| Scan chains within 10% | 10% | head segments of 61 to 63 flops, tile chains of 651 and 652 | C35 with T13 |
 | Hold buffers | under 8% of cell area | tile 3.23%; top 6.69% (C34: 5.95%) | T13, C35 |
 | SLVT share | 35% of instances at most | tile 24.79%; top 3.97% | T13, C35 |
 | Tile clock trees | skew within the plan's 30 ps | 38.4 ps at SS in func (a miss; 33.3 ps on shift_clk_a), 23.4 ps at FF | T13 (T12's tree) |
@@ -51,7 +51,7 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 - Routing and lvs: 6 M6 shorts between top nets over the tiles' pin strips. Neither blocking the strips for the detailed route (7,088 M5 spacing markers, C36p) nor routing the marker nets again with their track blocked (28 markers) cleared them; the pin rows' access (pins at 0.24 um average pitch under the spine's M5 straps) needs another answer, for example the top's M5 straps further from the tiles' edges or the pins' order.
 - Electrical: a grant trunk hop of 118 um (0.361 ns at SS) that the grant stage's repeater spacing leaves; the tiles' input pins, which their Liberty leaves without a slew limit, see up to 1.09 ns on the dispatch value nets, which no `signoff` check counts but flat timing does: the repair stages should carry a limit on those pins.
 - Tile (T13): clock skew 38.4 ps at SS against the plan's 30 ps (our layout figure, not a sign-off item).
-- Flat: see the targets table (C34 with T13; not run on C35).
+- Flat: func setup -90.6 ps into tile 0's dispatch value registers (the transitions at the tiles' pins above) and shift hold -21.3 ps (the scan hops).
 - Three surviving cluster mutants, listed in `doc/verification.rst`.
 
 ## Layout of the repository
