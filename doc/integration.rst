@@ -327,13 +327,13 @@ The tile is signed off: its run T13 reads SIGNOFF PASS with 27 checks. The top i
      - 9 pins over the 0.32 ns slew limit at SS, one pin 1% over its capacitance limit (C35)
      - Long wires: a grant trunk hop of 118 um, a tie cell's net to the phase gates. The tiles' input pins carry no slew limit in their Liberty, and the top's dispatch value nets reach them with up to 1.09 ns at SS, which no check of ``signoff`` counts.
    * - top, routing and lvs
-     - 6 shorts between top nets on M6 over the tiles' pin strips (C35); the routing row's DRC item did not run on C35
+     - 6 shorts between top nets on M6 over the tiles' pin strips and 4 M5 spacing markers at the pins of tiles 2 and 6 (C35)
      - The router runs the top's wires sideways from pin to pin on the strip's one M6 track.
    * - top, clocks
      - the port skew passes; clock slew up to 146.5 ps at TT (limit 60 ps), 58 register clock pins over (C35)
      - top_3 leaves spread over up to 139 um, result-bus leaf drivers at one end of their rows, the phase counter's buffer 60 um from its flops.
    * - both, flat timing
-     - grant loop +26.7 ps at worst (meets); setup -74.7 ps at SS into tile 0's dispatch value registers; hold -5.4 ps (``func``) and -10.8 ps (``shift``) at FF (C34 with T13)
+     - grant loop +17.3 ps at worst (meets); setup -90.6 ps at SS into tile 0's dispatch value registers; hold +4.4 ps (``func``) and -21.3 ps (``shift``) at FF (C35 with T13)
      - The crossbar into the tiles' dispatch value pins, with the transitions above; the hold misses as in slack.
    * - both, clock skew
      - tile 38.4 ps at SS (T13); top 27.3 to 45.3 ps within its groups (C35); limit 30 ps; the top's hold buffers are 6.69% of its cell area (limit 8%)

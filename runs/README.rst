@@ -609,7 +609,7 @@ Every run that reached a stage and decided something is listed here, in order. T
    * - C35
      - cluster, C34 with the branch delay buffers in front of each leaf's own buffer
      - b3416a0
-     - tree, hold, global route, detailed route (75.3 min), repair stage (threshold swaps), fill, GDS, ``signoff`` (SIGNOFF OPEN, 24 checks passing, at 4b36e3c), layout figures
+     - tree, hold, global route, detailed route (75.3 min), repair stage (threshold swaps), fill, GDS, ``signoff`` (SIGNOFF OPEN, 24 checks passing, at 4b36e3c; the same again on the flow's final layout at 5bab1f7), layout figures, own checks, flat timing
      - -3.3 after the second global route; -72.6 routed; -28.4 in ``signoff`` (3 endpoints)
      - -0.029 ns in ``signoff``
      - -33.8 after the second global route; func meets in ``signoff``, shift -21.3 at FF
