@@ -1,6 +1,25 @@
 IR maps
 =======
 
+IR maps of C35 with T13
+-----------------------
+
+``make ir-maps`` on the final databases of run C35 (top, given again by the flow at ecaa5b0) and run T13 (tile), in the main build, at commit 5bab1f7 (the report's run line reads "final databases of build/"). The four pictures in this folder now come from this run.
+
+    Static IR maps of the cluster, tile and top drops added at each cell, limit 3.00% per rail
+    run: final databases of build/
+    func: functional mode at 1.25 x the peak workload's power; TT, 0.700 V; top 29.198 mW, busiest tile 9.468 mW; drops scaled by 1.25
+    shift: scan shift at 200 MHz with random scan data; TT, 0.700 V; top 8.580 mW, busiest tile 5.906 mW; drops scaled by 1.0
+    databases: top build/rs_cluster/final.odb, tile build/rs_tile/final.odb
+    mode  rail  worst %     mV  tile %  top %  bound %  at (um)         cell                                        result
+    func  VDD     2.226  15.58   0.308  1.918    2.390  (286.5, 49.1)   u_tile_6/FILLER_180_952                     pass
+    func  VSS     2.232  15.62   0.329  1.903    2.277  (51.6, 49.4)    u_tile_4/place5478                          pass
+    shift VDD     1.031   7.22   0.093  0.938    1.051  (404.9, 47.5)   u_tile_7/clkbuf_0_entry\[3\].u_entry.fields_b_clkpass
+    shift VSS     1.050   7.35   0.101  0.949    1.061  (51.3, 49.4)    u_tile_4/place5461                          pass
+    ir_maps: PASS
+
+C35 keeps C33's grid; against C34 the figures move by at most 0.001 points at the worst cell.
+
 IR maps of C34 with T13
 -----------------------
 

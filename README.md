@@ -21,8 +21,8 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 | Whole design, flat | 0 ps | setup -90.6 ps at SS into tile 0's dispatch value registers from lane 2's select register (func; C34: -74.7 ps), +452.4 ps in shift; hold +4.4 ps (func) and -21.3 ps (shift) at FF | C35 with T13 |
 | Slew, capacitance, top | Liberty limits | 9 slew pins at SS (0.382 ns worst; a grant trunk hop of 118 um, 0.361 ns; a tie cell's 187 um net to the phase gates' SE pins) and one pin at 46.6 fF against 46.08 fF in `signoff` (C34: 35 and none); the tiles' input pins, which their Liberty leaves without a limit, see up to 1.09 ns on the dispatch value nets | C35 |
 | Routing overflow and DRC | 0 | tile: clean, `signoff` drc, lvs and routing pass; top: 174 overflows after the global route, 10 router markers; in `signoff` routing 6 M6 shorts between top nets over the tiles' pin strips and 4 M5 spacing markers at the pins of tiles 2 and 6, and 6 lvs shorts (C34: 8 and 5); `signoff` drc passes | T13, C35 |
-| Static IR drop, func | top 1.9% at the workload's power (3% at 1.25 x peak in all) | tile and top pass `signoff` ir; our IR maps at 1.25 x peak with tile and top added: 2.23% on VDD and 2.23% on VSS (C33 the same; C32: 3.14% and 3.16%; `runs/ir_maps.rst`) | T13, C34 |
-| Static IR drop, shift at 200 MHz | 3% | 0.932% on VDD and 0.957% on VSS, tile and top added (`make check-ir-shift`; the top's part 0.846% and 0.856%; C34 read the same); 1.05% and 1.06% in C34's IR maps, which add both at each cell | C35 with T13; IR maps C34 |
+| Static IR drop, func | top 1.9% at the workload's power (3% at 1.25 x peak in all) | tile and top pass `signoff` ir; our IR maps at 1.25 x peak with tile and top added: 2.23% on VDD and 2.23% on VSS (C34 the same; C32: 3.14% and 3.16%; `runs/ir_maps.rst`) | T13, C35 |
+| Static IR drop, shift at 200 MHz | 3% | 0.932% on VDD and 0.957% on VSS, tile and top added (`make check-ir-shift`; the top's part 0.846% and 0.856%; C34 read the same); 1.03% and 1.05% in the IR maps, which add both at each cell | C35 with T13 |
 | Scan flops on one shift phase | 27% at most | 25.0% on each phase; the scan shift simulation passes on the final netlists | C35 with T13 |
 | Scan chains within 10% | 10% | head segments of 61 to 63 flops, tile chains of 651 and 652 | C35 with T13 |
 | Hold buffers | under 8% of cell area | tile 3.23%; top 6.69% (C34: 5.95%) | T13, C35 |
@@ -42,7 +42,7 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 - Tile: the whole flow to GDS and views, signed off (run T13): the wake compare beside its pins, 20 ps of setup margin ahead of routing, a clean detailed route, threshold swaps on the routed wires, a stage that splits every net over the slew limit on the routed database and routes only the changed nets again, and a stage that repairs the grant loop's and wake inputs' last setup misses by logic changes on the routed database, with its checker in strips; `signoff` reads SIGNOFF PASS.
 - Top: routed to GDS and run through `signoff` in both modes (runs C32 to C34): the spine grid through M5 straps every 5.4 um per net and M6 straps with spread V6 cuts (drc and ir pass), west pins clear of the M6 straps, the synchronizer and detour clock branches from a hub buffer, the branch balance inside each clock group, leaf clusters of ten, the tile master's M6 obstructions back for the detailed route (macros passes), a buffer at every port placed under its pin, 30% slew and capacitance margin at the global route, and shift constraints that cut the scan flops' D pins and the tiles' functional pins with their reasons. The repair stage on the routed database keeps every wire: threshold swaps for setup (again in a session with the slow corner alone, as sign-off times it), for the clock tree towards the mean arrival, for slow drivers of slew misses, and slower swaps for hold; the hold-buffer share is back under 8%. The detailed route on ten threads takes 61 to 77 minutes and up to 37.6 GB. Since run C36 the repair stage also has sessions with one corner loaded each, as sign-off times them, whose changes a shared step legalizes and routes again among the frozen wires: sizing for setup, slew and capacitance at SS, a clock-slew repair at TT that moves leaf drivers and far registers, and hold buffers on failing scan hops at FF in shift. They are off by default: in runs C36 and C37 the route of the changed nets cost more setup than the sizing gained and left new checker markers (`runs/cluster_route.rst`).
 - Hand-off: `make views` writes GDS, LEF (the cluster's with its M9 straps as supply pins), Liberty at SS, TT and FF (a session each), netlists, SPEF and standalone SDC of both levels, and flat timing reads them; `make scan-chains` writes the 32 chains as DEF SCANCHAINS and a table; `make ir-maps` draws the IR maps of both modes; `make cluster-congestion-picture` draws the top's congestion by layer.
-- Our own checks, each seen failing on its bad case: scan shift simulation through every chain, four-state reset run, layout figures (hold buffers, SLVT, utilization, skew within each clock group, insertion delay, clock slew), shift-mode IR, IR maps, scan chain definitions, views, floorplan targets; flat timing of the final levels in each mode and corner. `make signoff` runs them after the command. On C34 with T13: floorplan, scan shift (RESULT PASS), scan chains, shift IR (0.932% and 0.957%) and the IR maps (2.23% in func at 1.25 x peak, 1.06% in shift) pass; layout figures pass the hold-buffer and SLVT shares and miss on group skew (top_3 94.5 ps) and on the tile's skew (38.4 ps); flat timing meets the grant loop (+26.7 ps) and misses func setup (-74.7 ps) and hold at FF (-5.4 ps in func, -10.8 ps in shift).
+- Our own checks, each seen failing on its bad case: scan shift simulation through every chain, four-state reset run, layout figures (hold buffers, SLVT, utilization, skew within each clock group, insertion delay, clock slew), shift-mode IR, IR maps, scan chain definitions, views, floorplan targets; flat timing of the final levels in each mode and corner. `make signoff` runs them after the command. On C35 with T13 (the flow's final layout at ecaa5b0): floorplan, scan shift (RESULT PASS), scan chains, shift IR (0.932% and 0.957%) and the IR maps (2.23% in func at 1.25 x peak, 1.05% in shift) pass; layout figures pass the hold-buffer and SLVT shares and miss on group skew (top_3 45.3 ps) and on the tile's skew (38.4 ps); flat timing meets the grant loop (+17.3 ps) and func hold (+4.4 ps) and misses func setup (-90.6 ps) and shift hold at FF (-21.3 ps).
 
 ## Open work
 
