@@ -330,6 +330,8 @@ The tile's port budgets follow this table and are revised from flat timing. They
 
 We later moved another 20 ps of the top's leg to the tile, 10 ps to each leg. The tile's own timing of each of its legs takes the full 30 ps of setup uncertainty, while the loop through both levels takes it once. The routed tile T11 missed its legs by 40.0 and 36.5 ps, while the loop through the top on C23's global route, with the tile's extracted views, kept +42.0 ps (runs/cluster_route.rst). The grant loop is the first path that we check after placement, in flat timing across both levels, because each tile can pass alone while the loop fails.
 
+The 30 ps of skew between tiles first stood in our layout check as the limit on each tile's own skew (its latest flop against its earliest, at SS). The routed tiles T11 to T13 read 35.4 to 38.4 ps. Flat timing of the grant loop counts what that skew costs: it times the loop through the tiles' own netlists and extraction and the top's, with both levels' clock trees and 5% derate. On run C35 with tile T13, whose own skew is 38.4 ps, the loop keeps +17.3 ps in every one of the 64 tile pairs (runs/cluster_route.rst), so the tile could take about 55 ps of skew before the loop fails. The layout check now holds the tile's own skew to 45 ps, which keeps 10 ps of that slack; the loop in flat timing stays the check that binds, and the top's clock groups keep 30 ps.
+
 Tile size
 ---------
 

@@ -19,7 +19,9 @@ check-reset-x-bad:
 # LAYOUT METRICS
 # Hold-buffer and SLVT shares are the specification's targets. The tile's utilization band is the
 # plan's 52% start and the floorplan check's placed ceiling. The plan's grant-loop margin counts on
-# about 30 ps of skew and about 300 ps of tree, which stand here as the skew and insertion limits.
+# about 30 ps of skew and about 300 ps of tree, which stand here as the top's skew limit and the
+# tile's insertion limit. The tile's own skew limit, 45 ps, is derived in the plan (Timing budget)
+# from flat timing of the grant loop with both levels' trees and derate.
 # The plan gives no utilization or insertion delay for the top, so those are reported, not judged.
 # The top's skew is judged within each of its clock groups. Its synchronizers and shift phase
 # counter stand outside the groups and have no skew limit, so they are reported only.
@@ -29,7 +31,8 @@ METRICS_TILE_VIEWS ?= build/rs_tile/abstract
 METRICS_BUILD ?= build/metrics
 METRICS_OPENROAD := openroad -no_init -exit -threads 2
 METRICS_LIMITS := METRICS_HOLD_SHARE_MAX=8 METRICS_SLVT_SHARE_MAX=35 METRICS_SKEW_MAX_PS=30
-METRICS_TILE_LIMITS := $(METRICS_LIMITS) METRICS_UTILIZATION_MIN=50 METRICS_UTILIZATION_MAX=62 METRICS_INSERTION_MAX_PS=300
+METRICS_TILE_LIMITS := $(METRICS_LIMITS) METRICS_UTILIZATION_MIN=50 METRICS_UTILIZATION_MAX=62 METRICS_INSERTION_MAX_PS=300 \
+                       METRICS_SKEW_MAX_PS=45
 METRICS_CLUSTER_VIEWS := CLUSTER_TILE_LIB=$(abspath $(METRICS_TILE_VIEWS))/rs_tile_SS.lib \
                          CLUSTER_TILE_LIB_FF=$(abspath $(METRICS_TILE_VIEWS))/rs_tile_FF.lib
 
