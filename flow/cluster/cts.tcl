@@ -106,7 +106,18 @@ foreach pin [concat [get_pins {u_shift_clocks.phase_count*/CLK}] [get_pins {u_sh
 if {[dict size $phase_loads] == 0} {
   error "No phase counter or phase gate clock pins found"
 }
+# The flops and the gates each get their own buffer: the gates stand at the middle of their clock
+# muxes, and with one buffer for both the phase counter's flops saw 94 ps of clock slew at TT on the
+# routed top of run C35, on a net 119 um wide (limit 60 ps).
+set phase_split [dict create]
 dict for {net pins} $phase_loads {
+  foreach pin $pins {
+    set kind [expr {[string match *u_icg* [get_full_name $pin]] ? "gates" : "flops"}]
+    dict lappend phase_split [list $net $kind] $pin
+  }
+}
+dict for {key pins} $phase_split {
+  set net [lindex $key 0]
   set x 0.0
   set y 0.0
   foreach pin $pins {
@@ -118,8 +129,119 @@ dict for {net pins} $phase_loads {
     -buffer_name clock_phase_ -net_name clock_phase_net_ \
     -location [list [ord::dbu_to_microns [expr {round($x / [llength $pins])}]] \
                     [ord::dbu_to_microns [expr {round($y / [llength $pins])}]]]
-  puts "Phase counter buffer on $net: [llength $pins] clock pins"
+  puts "Phase counter buffer on $net for the [lindex $key 1]: [llength $pins] clock pins"
 }
+
+# LEAF SPREAD
+# The builder's leaf clusters do not always keep to their 25 um: on the routed top of run C35 two
+# top_3 leaves spread over 117 and 139 um (146.5 ps of clock slew at TT, sign-off allows 60), and
+# the result buses' gated leaves had their BUFx12f at one end of a 50 to 56 um row of registers
+# (60 to 69 ps). A leaf of registers over 45 um is cut into runs of at most 25 um and 10 registers
+# along its longer side, each driven by the leaf's driver or by a copy of it. The branch balance
+# below then counts each run as a leaf of its own.
+set spread_count 0
+proc centroid {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+proc spread_leaf {net {driver_master ""}} {
+  global block spread_count
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} { return none }
+  set driver [$output getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} { return none }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]
+        || [[$iterm getMTerm] getName] ne "CLK"} {
+      return none
+    }
+    lappend loads $iterm
+  }
+  if {[llength $loads] < 2} { return none }
+  set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span [expr {max($dx, $dy)}]
+  set result none
+  if {$driver_master ne "" && $span > [ord::microns_to_dbu 30.0]} {
+    $driver swapMaster [[ord::get_db] findMaster $driver_master]
+    set result upsized
+  }
+  if {$span <= [ord::microns_to_dbu 45.0]} { return $result }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -integer -index 0 [lmap iterm $loads {
+    list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
+  set runs {}
+  set run {}
+  set start 0
+  foreach row $sorted {
+    lassign $row position iterm
+    if {[llength $run] && ($position - $start > [ord::microns_to_dbu 25.0] || [llength $run] >= 10)} {
+      lappend runs $run
+      set run {}
+    }
+    if {![llength $run]} { set start $position }
+    lappend run $iterm
+  }
+  lappend runs $run
+  # The run nearest the driver keeps it where it stands; each further run gets a copy of the driver
+  # on the same input net at its middle, so that no run is clocked through one more buffer than the
+  # rest of its branch and no driver moves away from the net above it. (With a buffer below the
+  # driver for each run the first tree of run C38 read 42.6 to 49.9 ps of skew in top_0 to top_2
+  # at SS, against 19.0 to 22.3 ps without the spread; with every leaf driver over 30 um moved to
+  # the middle of its registers the second read 64 to 81 ps on the global route's wires.)
+  lassign [$driver getLocation] driver_x driver_y
+  set nearest 0
+  set best -1
+  set index 0
+  foreach run $runs {
+    lassign [centroid [lmap iterm $run {$iterm getInst}]] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set nearest $index
+    }
+    incr index
+  }
+  set input [[$driver findITerm A] getNet]
+  foreach run [lreplace $runs $nearest $nearest] {
+    set buffer [odb::dbInst_create $block [$driver getMaster] clock_spread_$spread_count]
+    $buffer setLocation {*}[centroid [lmap iterm $run {$iterm getInst}]]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    set run_net [odb::dbNet_create $block clock_spread_net_$spread_count]
+    $run_net setSigType CLOCK
+    [$buffer findITerm Y] connect $run_net
+    foreach iterm $run {
+      $iterm disconnect
+      $iterm connect $run_net
+    }
+    incr spread_count
+  }
+  return "split into [llength $runs]"
+}
+set spread_split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![regexp {^(clknet|clock)_} [$net getName]]} continue
+  set result [spread_leaf $net]
+  if {$result eq "none"} continue
+  puts "Leaf spread on [$net getName]: $result"
+  incr spread_split
+}
+puts "Leaf spread: $spread_split leaves split, $spread_count driver copies"
+global_connect
+detailed_placement
+estimate_parasitics -placement
 
 # BRANCH BALANCE
 # Inside each top group the tree builder leaves its branches apart. In run C28 the result buses'
@@ -579,6 +701,69 @@ foreach round {first correction} {
   estimate_parasitics -placement
 }
 
+# The end of each direct branch: its last buffer, a BUFx4, drove a detour leaf of 10 registers over
+# 68 um on the routed top of run C35 (71.6 ps of clock slew at TT), so over 30 um it becomes a
+# BUFx12f, and over 45 um its registers are cut into runs as in LEAF SPREAD.
+dict for {branch end} $sync_ends {
+  set flop_net [[[$block findInst [lindex $end 1]] findITerm CLK] getNet]
+  set result [spread_leaf $flop_net BUFx12f_ASAP7_75t_L]
+  if {$result ne "none"} {
+    puts "Direct branch $branch end: $result"
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# FABRIC BRANCH
+# In shift mode the AHB slave's registers take shift_clk_3 through the fabric clock mux, as top_3's
+# registers take it through theirs, and the scan chains hop between the two. Below its mux the fabric
+# tree had two buffers where top_3 has its balance buffers and about five levels: on the routed top
+# of run C35 the hop from u_acknowledge_sync.q into u_request_sync.q launched 198 ps ahead of its
+# capture, 167 ps of it below the two muxes, and missed hold by 21.3 ps at FF in shift behind three
+# hold buffers. In func mode fabric_clk is asynchronous to core_clk, its crossings are bounded
+# without clock latency and its port budgets count from its mean arrival, so a later fabric tree
+# costs nothing there. Buffers after the fabric mux bring the delay below it to top_3's, with one
+# correction as in BALANCE.
+proc below_mux {mux} {
+  global block
+  set at_mux [get_property [get_pins u_shift_clocks.u_clock_mux_$mux.u_mux/Y] arrival_max_rise]
+  set values {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [clock_mux_of $clock] ne $mux} continue
+    lappend values [expr {[get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $at_mux}]
+  }
+  if {![llength $values]} {
+    error "No registers behind the $mux clock mux"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set fabric_before [below_mux fabric]
+set fabric_target [below_mux top_3]
+set fabric_count [expr {max(0, int(round(($fabric_target - $fabric_before) / 25.0)))}]
+set fabric_buffers [balance_group fabric $fabric_count]
+detailed_placement
+estimate_parasitics -placement
+set fabric_after [below_mux fabric]
+if {$fabric_count > 0} {
+  set measured [expr {max(15.0, ($fabric_after - $fabric_before) / $fabric_count)}]
+  set correction [expr {int(round(($fabric_target - $fabric_after) / $measured))}]
+  if {$correction > 0} {
+    balance_group fabric $correction
+  } elseif {$correction < 0} {
+    remove_buffers {*}[get_cells [lrange $fabric_buffers 0 [expr {min(-$correction, $fabric_count) - 1}]]]
+  }
+  incr fabric_count $correction
+  detailed_placement
+  estimate_parasitics -placement
+}
+set fabric_final [below_mux fabric]
+puts [format "Fabric branch: %.1f ps below its mux, top_3 %.1f ps; %d buffers, %.1f ps after" \
+  $fabric_before $fabric_target $fabric_count $fabric_final]
+
 # INSERTION DELAY AND SKEW
 set report [open $reports/cts_func.txt w]
 foreach corner {SS FF} {
@@ -593,6 +778,9 @@ foreach pin [get_pins {u_tile_*/clk_a u_tile_*/clk_b}] {
     [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
 }
 puts $report "Balance buffers: $balance_buffers, branch delay buffers: $delay_buffers"
+puts $report "Leaf spread: $spread_split leaves split, $spread_count driver copies"
+puts $report [format "Fabric branch: %.1f ps below its mux against top_3's %.1f ps at SS, %d buffers" \
+  $fabric_final $fabric_target $fabric_count]
 
 # PORT BUDGETS
 # The budgets count from the mean clock arrival, so the SDC is read again once the tree stands

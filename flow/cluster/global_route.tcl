@@ -1,6 +1,17 @@
 source flow/cluster/load.tcl
 set ::clock_tree_built 1
-load_stage $::env(CLUSTER_BUILD)/hold.odb
+# The port budgets count from the register nearest the mean clock arrival, chosen as the SDC is
+# read. Read before any parasitics, as load_stage reads it, the choice fell in run C38 on a lane 2
+# register that the global route's wires then clocked 47 ps after the mean, and every port path's
+# repair here counted from it. The placement's estimate stands before the SDC is read.
+read_db $::env(CLUSTER_BUILD)/hold.odb
+source $::platform/setRC.tcl
+set_routing_layers -signal $::signal_layers -clock $::clock_layers
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_sdc constraints/rs_cluster_func.sdc
+read_sdc constraints/rs_cluster_scan.sdc
+set_max_transition 320 [current_design]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* ICG*}
 set block [ord::get_db_block]
 set reports $::env(CLUSTER_BUILD)/reports
@@ -88,7 +99,9 @@ if {$overflow > $overflow_limit && !$first_pass} {
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 30 -cap_margin 30
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# Setup keeps 15 ps for the detailed route: run C35 read -3.3 ps after this stage and -28.4 ps on
+# the routed extraction, at the dispatch tag inputs into lane 0 (5 ps of margin until then).
+repair_timing -setup -setup_margin 15 -repair_tns 100
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 20
 detailed_placement

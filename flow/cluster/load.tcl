@@ -31,4 +31,9 @@ proc load_stage {odb {mode func}} {
   read_sdc constraints/rs_cluster_scan.sdc
   source $::platform/setRC.tcl
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  # The tile's Liberty gives its input pins no slew limit, so without a limit on the design the
+  # repairs left the nets into the tiles' dispatch value pins with up to 1.09 ns of transition at SS
+  # on the routed top of run C35, which flat timing then read as a 90.6 ps setup miss inside tile 0.
+  # The kit's own limit, 320 ps, now holds at every pin, the tiles' inputs among them.
+  set_max_transition 320 [current_design]
 }
