@@ -312,7 +312,7 @@ A second run of the scan shift simulation on the same netlists (718 s) gave the 
 Not signed off
 --------------
 
-The tile is signed off: its run T13 reads SIGNOFF PASS with 27 checks. The top is not: its run C35 (on T13's views) reads SIGNOFF OPEN in ``signoff`` with 24 checks passing, and these misses stand in ``signoff/pending`` with their causes:
+The tile is signed off: its run T13 reads SIGNOFF PASS with 27 checks. The top is not: its run C38 (on T13's views) reads SIGNOFF OPEN in ``signoff`` with 24 checks passing, and these misses stand in ``signoff/pending`` with their causes:
 
 .. list-table::
    :header-rows: 1
@@ -321,22 +321,22 @@ The tile is signed off: its run T13 reads SIGNOFF PASS with 27 checks. The top i
      - Figure
      - Cause
    * - top, slack
-     - setup at SS -28.4 ps in ``func`` (3 endpoints); hold meets in ``func``; hold at FF -21.3 ps in ``shift`` (5 endpoints) (C35)
-     - The dispatch source-tag compare into lane 0's value registers, already SLVT throughout; scan hops in the AHB registers in shift mode. C34 read -45.0 ps on 11 endpoints, and -5.0 and -10.8 ps of hold.
+     - setup meets; hold at FF -13.0 ps in ``func`` (19 endpoints) and -12.9 ps in ``shift`` (2 endpoints) (C38)
+     - The result buses' registers at the far ends of their rows, clocked late by the tree stage's driver copies: the result inputs into bus 2's value registers and one scan hop into them. C35 read setup -28.4 ps and hold -21.3 ps in shift.
    * - top, electrical
-     - 9 pins over the 0.32 ns slew limit at SS, one pin 1% over its capacitance limit (C35)
-     - Long wires: a grant trunk hop of 118 um, a tie cell's net to the phase gates. The tiles' input pins carry no slew limit in their Liberty, and the top's dispatch value nets reach them with up to 1.09 ns at SS, which no check of ``signoff`` counts.
+     - 49 pins over the 0.32 ns slew limit at SS, no capacitance pin (C38)
+     - Crossbar cells behind placement buffers with 11 to 20 loads, and one grant trunk hop. The tiles' input pins, which carry no slew limit in their Liberty, now have the kit's 320 ps in the flow: 9 over at SS, 430 ps at worst (C35: 1.09 ns); no check of ``signoff`` counts them.
    * - top, routing and lvs
-     - 6 shorts between top nets on M6 over the tiles' pin strips and 4 M5 spacing markers at the pins of tiles 2 and 6 (C35)
+     - 2 shorts between top nets on M6 over the tiles' pin strips, 9 spacing and end-of-line markers at the tiles' edges (C38)
      - The router runs the top's wires sideways from pin to pin on the strip's one M6 track.
    * - top, clocks
-     - the port skew passes; clock slew up to 146.5 ps at TT (limit 60 ps), 58 register clock pins over (C35)
-     - top_3 leaves spread over up to 139 um, result-bus leaf drivers at one end of their rows, the phase counter's buffer 60 um from its flops.
+     - the port skew passes; clock slew up to 65.4 ps at TT (limit 60 ps), 16 register clock pins over, all on the result buses (C38)
+     - The result buses' rows of registers along the spine's south side.
    * - both, flat timing
-     - grant loop +17.3 ps at worst (meets); setup -90.6 ps at SS into tile 0's dispatch value registers; hold +4.4 ps (``func``) and -21.3 ps (``shift``) at FF (C35 with T13)
-     - The crossbar into the tiles' dispatch value pins, with the transitions above; the hold misses as in slack.
-   * - both, clock skew
-     - tile 38.4 ps at SS (T13); top 27.3 to 45.3 ps within its groups (C35); limit 30 ps; the top's hold buffers are 6.69% of its cell area (limit 8%)
-     - Our layout-figure checks. The routed clock wires add to each group's spread over the tree stage's estimate.
+     - grant loop -33.3 ps (tile 0 to tile 7) and -23.4 ps (tile 0 to tile 3); hold -13.2 ps (``func``) and +0.4 ps (``shift``) at FF (C38 with T13)
+     - One trunk hop of tile 0's grant_tag[3], 184.3 ps between two repeaters against about 97 ps for the hops beside it; the hold miss as in slack.
+   * - top, clock skew
+     - 35.4, 64.3, 45.1 and 28.1 ps within top_0 to top_3 at SS (C38); limit 30 ps; the top's hold buffers are 5.62% of its cell area (limit 8%)
+     - Our layout-figure check; the result buses' rows make both ends of top_0 to top_2. The tile's skew, 38.4 ps at SS (T13), meets the plan's 45 ps.
 
 The top's ``drc`` and ``macros`` checks pass since run C32, and its ``ir`` and ``levels`` since C33.

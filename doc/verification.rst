@@ -105,7 +105,7 @@ These cover what ``signoff`` does not measure. Each exits non-zero on a miss and
      - 9 of 9 reset orders and phases pass; two planted unreset flops fail it. Icarus cannot elaborate one bit-select in ``rs_issue_stage``, so the runner compiles a copy with that line in an equal form and checks that only that line differs.
    * - Layout figures: hold-buffer area, SLVT share, utilization, skew, insertion delay and clock-tree slew at SS and FF in both modes
      - ``check-metrics-tile``, ``check-metrics-cluster``
-     - Tile after hold repair: passes (hold buffers 2.97%, SLVT 29.6%, skew 29.6 ps at SS). Final tile (run T10): passes in both modes at SS and FF (hold buffers 2.99%, SLVT 29.4%, skew 27.3 ps and insertion 217.5 ps at SS). Not run on a final cluster. Skew (30 ps) and insertion delay (300 ps) limits come from the plan's loop margin.
+     - Tile after hold repair: passes (hold buffers 2.97%, SLVT 29.6%, skew 29.6 ps at SS). Final tile (run T10): passes in both modes at SS and FF (hold buffers 2.99%, SLVT 29.4%, skew 27.3 ps and insertion 217.5 ps at SS). Not run on a final cluster. The insertion delay limit (300 ps) and the top's skew limit (30 ps) come from the plan's loop margin; the tile's skew limit (45 ps) is derived in the plan from flat timing of the grant loop. On T13's final tile (at cee5ab0) the check passes in both modes at SS and FF, skew 38.4 ps at SS in func.
    * - Shift-mode static IR, tile and top drops added per rail
      - ``check-ir-shift``
      - On development databases: VDD 3.02% (over), VSS 1.03%. Final tile alone (``check-ir-shift-tile``, run T10): VDD 0.094%, VSS 0.093%. The sum with a final cluster has not run. Activity is statistical (0.5 per shift cycle at each scan flop), not taken from the scan shift simulation.

@@ -654,5 +654,29 @@ Every run that reached a stage and decided something is listed here, in order. T
      -
      -
      - ``cluster_route.rst``
+   * - C38
+     - cluster: a 320 ps slew limit on the design (the tiles' input pins), one tie cell per load, phase counter flops and gates on buffers of their own, leaves over 45 um split among copies of their driver, the fabric tree delayed to top_3's depth, 15 ps setup margin and the port-budget reference on placement parasitics at the global route (two earlier trees stopped at the global route, see the record)
+     - a457b9f
+     - floorplan to GDS (detailed route 42.7 min), ``signoff`` (SIGNOFF OPEN, 24 checks passing), layout figures, own checks, flat timing, IR maps
+     - -13.4 after the second global route; -70.8 routed; +5.0 in ``signoff`` (setup meets)
+     - 0 in ``signoff``
+     - -34.1 after the second global route; -13.0 (func) and -12.9 (shift) at FF in ``signoff``
+     - 188 after repair
+     - 11 router markers, 2 LVS shorts
+     -
+     - 4,068.2
+     - ``cluster_route.rst``
+   * - C39p
+     - probe from C38's detailed placement (outside make): the leaf spread on top_3's leaves alone
+     - a457b9f + probe script
+     - tree and the first global route, stopped there
+     - -26.7 on the first global route (load_stage's reference register)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``cluster_route.rst``
 
-The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts, ``rs_tile_routed.png`` the routed tile of run T12 after its repair and slew stages, drawn from its final DEF by ``flow/tile/image.py``, and ``rs_cluster_routed.png`` the routed top of run C34 with the tiles' abstracts, drawn by ``make cluster-picture``, and ``rs_cluster_congestion.png`` and ``rs_cluster_density.png`` run C34's global-route usage on M3 to M7 and its placement density, drawn by ``make cluster-congestion-picture``. The IR maps ``ir_*.png`` are described in ``ir_maps.rst``. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.
+The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts, ``rs_tile_routed.png`` the routed tile of run T12 after its repair and slew stages, drawn from its final DEF by ``flow/tile/image.py``, and ``rs_cluster_routed.png`` the routed top of run C38 with the tiles' abstracts, drawn by ``make cluster-picture``, and ``rs_cluster_congestion.png`` and ``rs_cluster_density.png`` run C38's global-route usage on M3 to M7 and its placement density, drawn by ``make cluster-congestion-picture``. The IR maps ``ir_*.png`` are described in ``ir_maps.rst``. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.
