@@ -394,6 +394,80 @@ proc add_delay {group key count} {
   return $added
 }
 
+# LEAF BALANCE
+# The branch balance below moves each clock gate's registers as a whole, and inside a gate's branch
+# the leaves still part: on the routed top of run C38 each result bus's registers stood up to 70 ps
+# apart, and the late ones missed hold at FF by 13.0 ps on the result inputs, while top_3, whose
+# leaves are balanced one by one, read 28.1 ps of skew. First, each leaf under a clock gate gets
+# delay buffers in front of its own driver until its mean meets the latest leaf of the same gate,
+# at most three, counted at 25 ps a buffer and corrected once from the delay that they added; the
+# branch balance then brings the gates' branches and the ungated leaves together. (Balanced after
+# the branch balance instead, to the latest gated leaf of each group, the gated leaves moved and
+# left the ungated ones about 20 ps early: no gain in skew after the tree.)
+set leaf_keys [dict create]
+set gate_index [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock [$inst findITerm CLK]
+  set mux [clock_mux_of $clock]
+  if {![string match top_* $mux]} continue
+  if {[regexp {u_issue_disable_sync} [$inst getName]]} continue
+  if {[dict exists $detour_flops [$inst getName]]} continue
+  set gate [clock_gate_of $clock]
+  if {$gate eq ""} continue
+  if {![dict exists $gate_index [$gate getName]]} {
+    dict set gate_index [$gate getName] [dict size $gate_index]
+  }
+  set group leaf_${mux}_[dict get $gate_index [$gate getName]]
+  dict lappend branches $group [list net [[$clock getNet] getName]] [$inst getName]/CLK
+  dict set leaf_keys $group 1
+}
+set leaf_buffers [dict create]
+set leaf_targets [dict create]
+set leaf_delays 0
+foreach round {first correction} {
+  estimate_parasitics -placement
+  foreach group [dict keys $leaf_keys] {
+    set keys {}
+    foreach {branch pin} [dict get $branches $group] {
+      if {$branch ni $keys} { lappend keys $branch }
+    }
+    if {$round eq "first"} {
+      dict set leaf_targets $group [tcl::mathfunc::max {*}[lmap key $keys {mean_of [branch_pins $group $key]}]]
+    }
+    set target [dict get $leaf_targets $group]
+    foreach key $keys {
+      set mean [mean_of [branch_pins $group $key]]
+      set step 25.0
+      if {$round eq "correction"} {
+        if {![dict exists $leaf_buffers $group $key]} continue
+        lassign [dict get $leaf_buffers $group $key] before buffers
+        set step [expr {max(15.0, ($mean - $before) / [llength $buffers])}]
+      }
+      set count [expr {int(round(($target - $mean) / $step))}]
+      if {$round eq "first"} {
+        set count [expr {min(3, max(0, $count))}]
+      }
+      if {$count > 0} {
+        set added [add_delay $group $key $count]
+        if {$round eq "first"} {
+          dict set leaf_buffers $group $key [list $mean $added]
+        }
+        incr leaf_delays $count
+      } elseif {$count < 0 && $round eq "correction"} {
+        set count [expr {max($count, -[llength $buffers])}]
+        remove_buffers {*}[get_cells [lrange $buffers 0 [expr {-$count - 1}]]]
+        incr leaf_delays $count
+      }
+    }
+  }
+  detailed_placement
+}
+foreach group [dict keys $leaf_keys] {
+  dict unset branches $group
+}
+puts "Leaf balance: $leaf_delays delay buffers under [dict size $leaf_keys] clock gates"
+
 set branch_buffers [dict create]
 set ungated_targets [dict create]
 set delay_buffers 0
@@ -778,7 +852,7 @@ foreach pin [get_pins {u_tile_*/clk_a u_tile_*/clk_b}] {
     [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
 }
 puts $report "Balance buffers: $balance_buffers, branch delay buffers: $delay_buffers"
-puts $report "Leaf spread: $spread_split leaves split, $spread_count driver copies"
+puts $report "Leaf spread: $spread_split leaves split, $spread_count driver copies; leaf balance: $leaf_delays delay buffers"
 puts $report [format "Fabric branch: %.1f ps below its mux against top_3's %.1f ps at SS, %d buffers" \
   $fabric_final $fabric_target $fabric_count]
 
