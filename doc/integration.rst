@@ -312,7 +312,7 @@ A second run of the scan shift simulation on the same netlists (718 s) gave the 
 Not signed off
 --------------
 
-The tile is signed off: its run T13 reads SIGNOFF PASS with 27 checks. The top is not: its run C38 (on T13's views) reads SIGNOFF OPEN in ``signoff`` with 24 checks passing, and these misses stand in ``signoff/pending`` with their causes:
+The tile is signed off: its run T13 reads SIGNOFF PASS with 27 checks. The top is not: its run C39 (on T13's views) reads SIGNOFF OPEN in ``signoff`` with 24 checks passing, and these misses stand in ``signoff/pending`` with their causes:
 
 .. list-table::
    :header-rows: 1
@@ -321,22 +321,22 @@ The tile is signed off: its run T13 reads SIGNOFF PASS with 27 checks. The top i
      - Figure
      - Cause
    * - top, slack
-     - setup meets; hold at FF -13.0 ps in ``func`` (19 endpoints) and -12.9 ps in ``shift`` (2 endpoints) (C38)
-     - The result buses' registers at the far ends of their rows, clocked late by the tree stage's driver copies: the result inputs into bus 2's value registers and one scan hop into them. C35 read setup -28.4 ps and hold -21.3 ps in shift.
+     - setup meets; hold -6.3 ps at FF in ``func`` (27 endpoints; -2.6 ps at SS) and -16.5 ps at FF in ``shift`` (3 endpoints) (C39)
+     - The dispatch source-tag inputs into lanes 0 and 1; an AHB scan hop in shift mode. C35 read setup -28.4 ps and hold -21.3 ps in shift.
    * - top, electrical
-     - 49 pins over the 0.32 ns slew limit at SS, no capacitance pin (C38)
-     - Crossbar cells behind placement buffers with 11 to 20 loads, and one grant trunk hop. The tiles' input pins, which carry no slew limit in their Liberty, now have the kit's 320 ps in the flow: 9 over at SS, 430 ps at worst (C35: 1.09 ns); no check of ``signoff`` counts them.
+     - 28 pins over the 0.32 ns slew limit at SS, no capacitance pin (C39)
+     - Crossbar cells behind placement buffers with 11 to 20 loads. The tiles' input pins, which carry no slew limit in their Liberty, have the kit's 320 ps in the flow (C35: up to 1.09 ns at SS); no check of ``signoff`` counts them.
    * - top, routing and lvs
-     - 2 shorts between top nets on M6 over the tiles' pin strips, 9 spacing and end-of-line markers at the tiles' edges (C38)
-     - The router runs the top's wires sideways from pin to pin on the strip's one M6 track.
+     - 5 shorts between top nets on M6 over the tiles' pin strips, 10 M5 spacing markers at the tiles' pins (C39)
+     - The router runs the top's wires sideways from pin to pin on the strips' M6 tracks.
    * - top, clocks
-     - the port skew passes; clock slew up to 65.4 ps at TT (limit 60 ps), 16 register clock pins over, all on the result buses (C38)
+     - the port skew passes; clock slew up to 63.8 ps at TT (limit 60 ps), 12 register clock pins over, all on the result buses (C39)
      - The result buses' rows of registers along the spine's south side.
    * - both, flat timing
-     - grant loop -33.3 ps (tile 0 to tile 7) and -23.4 ps (tile 0 to tile 3); hold -13.2 ps (``func``) and +0.4 ps (``shift``) at FF (C38 with T13)
-     - One trunk hop of tile 0's grant_tag[3], 184.3 ps between two repeaters against about 97 ps for the hops beside it; the hold miss as in slack.
+     - grant loop +21.3 ps at worst (meets); setup -21.2 ps at SS into tile 3's dispatch value registers; hold -6.3 ps (``func``) and -16.5 ps (``shift``) at FF (C39 with T13)
+     - The crossbar into the tiles' dispatch value pins; the hold misses as in slack.
    * - top, clock skew
-     - 35.4, 64.3, 45.1 and 28.1 ps within top_0 to top_3 at SS (C38); limit 30 ps; the top's hold buffers are 5.62% of its cell area (limit 8%)
-     - Our layout-figure check; the result buses' rows make both ends of top_0 to top_2. The tile's skew, 38.4 ps at SS (T13), meets the plan's 45 ps.
+     - 41.6, 34.6, 34.0 and 33.0 ps within top_0 to top_3 at SS (C39); limit 30 ps; the top's hold buffers are 4.90% of its cell area (limit 8%)
+     - Our layout-figure check. The tile's skew, 38.4 ps at SS (T13), meets the plan's 45 ps.
 
 The top's ``drc`` and ``macros`` checks pass since run C32, and its ``ir`` and ``levels`` since C33.

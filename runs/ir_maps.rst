@@ -1,10 +1,27 @@
 IR maps
 =======
 
+IR maps of C39 with T13
+-----------------------
+
+``make ir-maps`` on the final databases of run C39 (top, flow at 9bff1a4) and run T13 (tile), in the main build (the report's run line reads "final databases of build/"). The four pictures in this folder now come from this run::
+
+    Static IR maps of the cluster, tile and top drops added at each cell, limit 3.00% per rail
+    run: final databases of build/
+    func: functional mode at 1.25 x the peak workload's power; TT, 0.700 V; top 30.488 mW, busiest tile 9.468 mW; drops scaled by 1.25
+    shift: scan shift at 200 MHz with random scan data; TT, 0.700 V; top 8.944 mW, busiest tile 5.906 mW; drops scaled by 1.0
+    databases: top build/rs_cluster/final.odb, tile build/rs_tile/final.odb
+    mode  rail  worst %     mV  tile %  top %  bound %  at (um)         cell                                        result
+    func  VDD     2.237  15.66   0.308  1.928    2.491  (286.5, 49.1)   u_tile_6/FILLER_180_952                     pass
+    func  VSS     2.238  15.67   0.329  1.909    2.384  (51.6, 49.4)    u_tile_4/place5478                          pass
+    shift VDD     1.032   7.22   0.093  0.939    1.052  (404.9, 47.5)   u_tile_7/clkbuf_0_entry\[3\].u_entry.fields_b_clkpass
+    shift VSS     1.052   7.36   0.101  0.950    1.062  (51.3, 49.4)    u_tile_4/place5461                          pass
+    ir_maps: PASS
+
 IR maps of C38 with T13
 -----------------------
 
-``make ir-maps`` on the final databases of run C38 (top, flow at a457b9f) and run T13 (tile), in the main build (the report's run line reads "final databases of build/"). The four pictures in this folder now come from this run::
+``make ir-maps`` on the final databases of run C38 (top, flow at a457b9f) and run T13 (tile), in the main build (the report's run line reads "final databases of build/"). The four pictures in this folder came from this run until C39::
 
     Static IR maps of the cluster, tile and top drops added at each cell, limit 3.00% per rail
     run: final databases of build/
