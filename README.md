@@ -4,7 +4,7 @@ Nowata-RS is the integer scheduler of one core: a data-capture reservation-stati
 
 ![Routed top, run C39, with the tiles' abstracts](runs/rs_cluster_routed.png)
 
-**Status: not signed off.** The tile is signed off; the cluster top is open. The tile of record is run T13 (T12's routed tile through the setup stage on its routed database, commits 423a793 and a5f4f3a): `signoff` reads **SIGNOFF PASS rs_tile, 27 checks** (configuration at e017fc5; setup at SS +3.9 ps, hold at FF +4.4 ps; `runs/tile_signoff.rst`). The top of record is run C39 (flow at 9bff1a4: a457b9f from the floorplan and the tree stage's leaf balance; on T13's views): `signoff` on its final layout reads **SIGNOFF OPEN rs_cluster, 24 checks passing** (configuration at 9bff1a4, `--record`); ir, drc, macros, levels, parasitics, power and the port skew pass, and setup meets in every mode and corner (+11.4 ps). Open, each with its row in `signoff/pending`: slack (hold -6.3 ps at FF in func on 27 dispatch source-tag inputs, -2.6 ps at SS; -16.5 ps at FF in shift on 3 endpoints of an AHB scan hop), clocks (clock slew up to 63.8 ps at TT, 12 register clock pins over 60 ps, all on the result buses), electrical (28 slew pins at SS, 0.475 ns worst, in the dispatch crossbar), routing and lvs (5 M6 shorts between top nets over the tiles' pin strips, 10 M5 spacing markers at the tiles' pins) (`runs/cluster_route.rst`). Against C35 (the top of record at the start of this work), C38 and C39 met setup (C35: -28.4 ps), cut the clock pins over 60 ps from 58 to 12, gave the narrowest clock groups so far (worst 41.6 ps; C35: 45.3 ps) and took the tiles' dispatch value pins from 1.09 ns of slew to the kit's limit in the flow; flat timing's grant loop meets (+21.3 ps) and its func setup miss fell from -90.6 to -21.2 ps. They lost func hold (C35 met it) and gained slew pins (9 to 28). Run C38 (flow at a457b9f) read the same SIGNOFF OPEN with other figures (hold -13.0 ps, 49 slew pins, 2 shorts, grant loop -33.3 ps). Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
+**Status: not signed off.** The tile is signed off; the cluster top is open. The tile of record is run T13 (T12's routed tile through the setup stage on its routed database, commits 423a793 and a5f4f3a): `signoff` reads **SIGNOFF PASS rs_tile, 27 checks** (configuration at e017fc5; setup at SS +3.9 ps, hold at FF +4.4 ps; `runs/tile_signoff.rst`). The top of record is run C39 (flow at 9bff1a4: a457b9f from the floorplan and the tree stage's leaf balance; on T13's views): `signoff` on its final layout reads **SIGNOFF OPEN rs_cluster, 24 checks passing** (configuration at 9bff1a4, `--record`); ir, drc, macros, levels, parasitics, power and the port skew pass, and setup meets in every mode and corner (+11.4 ps). Open, each with its row in `signoff/pending`: slack (hold -6.3 ps at FF in func on 27 dispatch source-tag inputs, -2.6 ps at SS; -16.5 ps at FF in shift on 3 endpoints of an AHB scan hop), clocks (clock slew up to 63.8 ps at TT, 12 register clock pins over 60 ps, all on the result buses), electrical (28 slew pins at SS, 0.475 ns worst, in the dispatch crossbar), routing and lvs (5 M6 shorts between top nets over the tiles' pin strips, 10 M5 spacing markers at the tiles' pins) (`runs/cluster_route.rst`). Against C35 (the top of record at the start of this work), C38 and C39 met setup (C35: -28.4 ps), cut the clock pins over 60 ps from 58 to 12, gave the narrowest clock groups so far (worst 41.6 ps; C35: 45.3 ps) and gave the tiles' input pins the kit's slew limit in the flow (C35: up to 1.09 ns; on C38's final layout 9 pins over, 430 ps at worst; not measured on C39); flat timing's grant loop meets (+21.3 ps) and its func setup miss fell from -90.6 to -21.2 ps. They lost func hold (C35 met it) and gained slew pins (9 to 28). Run C38 (flow at a457b9f) read the same SIGNOFF OPEN with other figures (hold -13.0 ps, 49 slew pins, 2 shorts, grant loop -33.3 ps). Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
 
 RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). The outlines are 107.568 x 65.610 um for the tile and 460.080 x 171.180 um for the cluster, within the specification's die-area goals. The placed cluster with its chains is in `runs/rs_cluster_placed.png` (run C9), and the global-route congestion by layer and the placement density of run C39 in `runs/rs_cluster_congestion.png` and `runs/rs_cluster_density.png`: M4 and M6, the horizontal layers, are full across the middle of the spine.
 
