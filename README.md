@@ -47,7 +47,7 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 ## Open work
 
 - Top (C39), hold: the dispatch source-tag inputs into lanes 0 and 1 (-6.3 ps at FF in func, 27 endpoints; -2.6 ps at SS) and an AHB scan hop (-16.5 ps at FF in shift, 3 endpoints), which met in C38 behind the delayed fabric tree. The repair stage's slower threshold swaps left -0.5 ps on its own two-corner timing; hold buffers on the routed database need a route of only the changed cells' own nets.
-- Clock slew at TT: 12 register clock pins over 60 ps (63.8 ps worst), all on the result buses, whose registers stand in rows of about 220 um along the spine's south side; without the tree stage's driver copies they read 109 ps at SS on the first global route (probe C39p). A tree built per bus row is the next answer.
+- Clock slew at TT: 12 register clock pins over 60 ps (63.8 ps worst), on three result-bus leaves whose driver the tree stage's leaf spread left at one end of a 52 to 57 um net, up to about 30 um from the run of registers that it kept; moving the kept driver to its run's middle is the next step (without the spread the result buses read 109 ps at SS on the first global route, probe C39p).
 - Electrical: 28 slew pins at SS (0.475 ns), crossbar cells behind SLVT placement buffers with 11 to 20 loads, which the repair stage's threshold swaps cannot strengthen; its sizing session routes the changes among the frozen wires and left new markers in C36 and C37. Stronger drivers or split loads belong in the global route's repair or in a repair stage that routes only the changed cells' own nets.
 - Grant trunks: in C38 one trunk hop of tile 0's grant_tag[3] routed at 184.3 ps against about 97 ps for its neighbours and the loop missed by 33.3 ps; C39's loop meets (+21.3 ps), but the grant stage holds the trunk nets, so a long-routed hop is repaired by nothing.
 - Routing and lvs: 5 M6 shorts between top nets over the tiles' pin strips and 10 M5 spacing markers at the tiles' pins (C38: 2 shorts, C35: 6). Neither blocking the strips for the detailed route (7,088 M5 spacing markers, C36p) nor routing the marker nets again with their track blocked (28 markers) cleared them, and the spine's M5 straps are not the cause (a probe on C35); the pin rows' access (pins at 0.24 um average pitch) needs another answer, for example the tile pins' order or spacing in a new tile run.
