@@ -690,5 +690,17 @@ Every run that reached a stage and decided something is listed here, in order. T
      -
      - 4,044.1
      - ``cluster_route.rst``
+   * - C40p
+     - probe from C39's detailed placement (outside make): the leaf spread's kept driver moved to its run's middle
+     - 9bff1a4 + probe script
+     - tree and the first global route, stopped there
+     - -101.1 on the first global route (load_stage's reference register)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``cluster_route.rst``
 
 The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts, ``rs_tile_routed.png`` the routed tile of run T12 after its repair and slew stages, drawn from its final DEF by ``flow/tile/image.py``, and ``rs_cluster_routed.png`` the routed top of run C39 with the tiles' abstracts, drawn by ``make cluster-picture``, and ``rs_cluster_congestion.png`` and ``rs_cluster_density.png`` run C39's global-route usage on M3 to M7 and its placement density, drawn by ``make cluster-congestion-picture``. The IR maps ``ir_*.png`` are described in ``ir_maps.rst``. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.

@@ -47,7 +47,7 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 ## Open work
 
 - Top (C39), hold: the dispatch source-tag inputs into lanes 0 and 1 (-6.3 ps at FF in func, 27 endpoints; -2.6 ps at SS) and an AHB scan hop (-16.5 ps at FF in shift, 3 endpoints), which met in C38 behind the delayed fabric tree. The repair stage's slower threshold swaps left -0.5 ps on its own two-corner timing; hold buffers on the routed database need a route of only the changed cells' own nets.
-- Clock slew at TT: 12 register clock pins over 60 ps (63.8 ps worst), on three result-bus leaves whose driver the tree stage's leaf spread left at one end of a 52 to 57 um net, up to about 30 um from the run of registers that it kept; moving the kept driver to its run's middle is the next step (without the spread the result buses read 109 ps at SS on the first global route, probe C39p).
+- Clock slew at TT: 12 register clock pins over 60 ps (63.8 ps worst), on three result-bus leaves whose driver the tree stage's leaf spread left at one end of a 52 to 57 um net, up to about 30 um from the run of registers that it kept; moving the kept driver to its run's middle gave mixed figures on the first global route in a probe (C40p: result-bus clock slew at SS up to 97.2, 66.8 and 80.1 ps in top_0 to top_2 against C39's 88.2, 59.4 and 116.8 ps), and without the spread the result buses read 109 ps at SS (probe C39p); a tree built per bus row is the next answer.
 - Electrical: 28 slew pins at SS (0.475 ns), crossbar cells behind SLVT placement buffers with 11 to 20 loads, which the repair stage's threshold swaps cannot strengthen; its sizing session routes the changes among the frozen wires and left new markers in C36 and C37. Stronger drivers or split loads belong in the global route's repair or in a repair stage that routes only the changed cells' own nets.
 - Grant trunks: in C38 one trunk hop of tile 0's grant_tag[3] routed at 184.3 ps against about 97 ps for its neighbours and the loop missed by 33.3 ps; C39's loop meets (+21.3 ps), but the grant stage holds the trunk nets, so a long-routed hop is repaired by nothing.
 - Routing and lvs: 5 M6 shorts between top nets over the tiles' pin strips and 10 M5 spacing markers at the tiles' pins (C38: 2 shorts, C35: 6). Neither blocking the strips for the detailed route (7,088 M5 spacing markers, C36p) nor routing the marker nets again with their track blocked (28 markers) cleared them, and the spine's M5 straps are not the cause (a probe on C35); the pin rows' access (pins at 0.24 um average pitch) needs another answer, for example the tile pins' order or spacing in a new tile run.
@@ -79,4 +79,4 @@ The flow needs OpenROAD (with its GUI, run on an offscreen display for the heat 
 - `make` rebuilds both levels from the committed files to GDS. Each stage reruns only when the content of its inputs changes.
 - `make signoff` builds both levels to GDS, runs `signoff` on the tile and then on the cluster, builds the hand-off views and the scan chain definitions, and then runs our own checks (flat timing of both levels from the views in each mode and corner, floorplan targets, scan shift simulation at both levels, four-state reset run, layout figures, shift-mode IR, IR maps of both modes), each also on its bad case. Only SIGNOFF PASS counts for the command's steps.
 - `make ci` is the test command. It runs `signoff` on the sources (lock, design, bench, coverage, mutants) at both levels, both levels through global placement and scan stitching with their constraint checks, early sign-off of both levels, and the floorplan target check, and prints a count of passed and failed steps.
-- `.ci/run` installs what CI needs and calls `make ci`. `make ci` has passed from clean clones with an empty HOME at every commit that changed the flow since 0def1c9 (9 steps passed, 0 failed, 21.5 to 34 minutes), and at aaed0d4 (9 passed, 0 failed, 28 minutes); the later commits change the tree stage (which CI does not run), the records and this README.
+- `.ci/run` installs what CI needs and calls `make ci`. `make ci` has passed from clean clones with an empty HOME at every commit that changed the flow since 0def1c9 (9 steps passed, 0 failed, 21.5 to 34 minutes), and at aaed0d4 and d98ab2b (9 passed, 0 failed, 21 to 28 minutes); the later commits change the records and this README.
