@@ -49,6 +49,7 @@ step "floorplan check fails on its bad case" make check-floorplan-bad
 step "views check fails on its bad case" make views-bad
 step "scan chain check fails on its bad case" make scan-chains-bad
 step "IR maps fail on their bad case" make ir-maps-bad
+step "flat timing checks fail on their bad case" make cluster-flat-final-bad
 
 echo "signoff: ${failures[*]:-}"
 echo "$passed passed, $failed failed"

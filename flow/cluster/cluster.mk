@@ -297,3 +297,19 @@ cluster-flat-final: views
 	  grep -h "^flat \|Error" $(CLUSTER)/flat_final_$${mode}_$$corner.log || status=1; \
 	done; done; \
 	grep -h "worst" $(CLUSTER)/reports/flat_final_func_*.rpt; exit $$status
+
+# A gated flop with scan enable held high, as the hand-off constraints hold it in shift mode, and a
+# port with no output delay must fail the flat session's checks; the freed session must pass
+FLAT_BAD := tests/cases/flat_shift_bad
+.PHONY: cluster-flat-final-bad
+cluster-flat-final-bad:
+	@mkdir -p $(CLUSTER); \
+	run_case() { FLAT_CASE_SDC=$$1 FLAT_CASE_FREE=$$2 sta -no_init -exit -threads 1 $(FLAT_BAD)/run.tcl \
+	  < /dev/null > $(CLUSTER)/flat_bad_$$3.log 2>&1; }; \
+	run_case gated_shift.sdc 0 held; held=$$?; \
+	run_case no_output_delay.sdc 1 open; open=$$?; \
+	run_case gated_shift.sdc 1 free; free=$$?; \
+	grep -h "^flat\|Error" $(CLUSTER)/flat_bad_held.log $(CLUSTER)/flat_bad_open.log $(CLUSTER)/flat_bad_free.log; \
+	test $$held -ne 0 && grep -q "1 of 3 registers launch on no clock, first u_gated" $(CLUSTER)/flat_bad_held.log && \
+	test $$open -ne 0 && grep -q "1 unconstrained endpoints, first scan_out" $(CLUSTER)/flat_bad_open.log && \
+	test $$free -eq 0 && grep -q "flat case clean" $(CLUSTER)/flat_bad_free.log

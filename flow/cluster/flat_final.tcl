@@ -16,6 +16,7 @@ foreach vt {L R SL} {
 # BOTH LEVELS
 # The hand-off views: netlists, the corner's parasitics with one SPEF for each tile copy, and the
 # mode's constraints as written out, which hold scan enable and test mode as sign-off holds them
+# (scan enable is freed below in shift mode)
 set views $::env(FLAT_VIEWS)
 read_verilog $views/rs_tile/rs_tile.v
 read_verilog $views/rs_cluster/rs_cluster.v
@@ -68,9 +69,16 @@ if {$tile_pin_warnings} {
   set_false_path -to [concat $tile_d_pins $tile_enables]
   puts "flat: $tile_pin_warnings tile pin endpoints of the shift constraints cut as [llength $tile_d_pins] tile scan flop D pins and [llength $tile_enables] tile clock gate enables"
 }
+source flow/cluster/flat_checks.tcl
+if {$mode eq "shift"} {
+  flat_free_scan_enable
+}
 set_propagated_clock [all_clocks]
 
 set report [open $::env(CLUSTER_BUILD)/reports/flat_final_${mode}_$corner.rpt w]
+foreach line [flat_check_clocked] {
+  puts $report $line
+}
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 if {$setup eq "" || $hold eq ""} {
