@@ -163,6 +163,7 @@ package rs_model_pkg;
     logic [31:0] hrdata_held;
     logic        fabric_checks;
     core_read_t  core_read;
+    int          read_cycles_max;   // data-phase bound, raised by a test that slows the core clock
     logic [63:0] last_core_read_end;
     logic [63:0] last_fabric_reset;
     logic [63:0] last_flag_edge;
@@ -190,6 +191,7 @@ package rs_model_pkg;
       hrdata_held = 32'd0;
       fabric_checks = 1'b0;
       core_read = '0;
+      read_cycles_max = READ_CYCLES_MAX;
       last_core_read_end = 0;
       last_fabric_reset = 0;
       last_flag_edge = 0;
@@ -689,7 +691,7 @@ package rs_model_pkg;
       end
       if (hreadyout !== 1'b1) begin
         if (forced_end) fail($sformatf("read of %h still waiting with the core-reset flag set, fabric cycle %0d", addr, f));
-        if (f - start >= READ_CYCLES_MAX) fail($sformatf("read of %h still waiting after %0d fabric cycles of data phase", addr, f - start));
+        if (f - start >= read_cycles_max) fail($sformatf("read of %h still waiting after %0d fabric cycles of data phase", addr, f - start));
         if (hrdata !== hrdata_held) fail($sformatf("ahb_hrdata changed during wait states, fabric cycle %0d", f));
         return;
       end
@@ -698,6 +700,8 @@ package rs_model_pkg;
       // Core cycles that overlap the address and data phases
       first_cycle = core_count_at[(start - 1) % HISTORY] + 1;
       last_cycle = core_count_at[f % HISTORY] + 1;
+      // Before the falling core edge the history of the last cycle is not written yet and holds an old lap
+      if (last_cycle > last_edge + 1) last_cycle = last_edge + 1;
       found = 1'b0;
       back = ({addr[11:2], 2'b00} == ADDR_ERROR) ? 2 : 0;
       for (logic [63:0] k = first_cycle - back; k <= last_cycle; k++) begin
@@ -711,6 +715,10 @@ package rs_model_pkg;
         found = 1'b1;
       end
       if (!found) begin
+        // The mismatch goes first, since a summary quotes the first line that names an error
+        fail($sformatf("read of %h returned %h; core cycles %0d to %0d hold %h to %h%s", addr, hrdata,
+                       first_cycle, last_cycle, core_register_value(history[first_cycle % HISTORY], addr),
+                       core_register_value(history[last_cycle % HISTORY], addr), zero_ok ? " or zero" : ""));
         for (logic [63:0] k = first_cycle - back; k <= last_cycle; k++) begin
           counters_t c;
           c = history[k % HISTORY];
@@ -718,9 +726,6 @@ package rs_model_pkg;
                    c.occupancy[0], c.occupancy[1], c.occupancy[2], c.occupancy[3], c.occupancy[4], c.occupancy[5],
                    c.occupancy[6], c.occupancy[7]);
         end
-        fail($sformatf("read of %h returned %h; core cycles %0d to %0d hold %h to %h%s", addr, hrdata,
-                       first_cycle, last_cycle, core_register_value(history[first_cycle % HISTORY], addr),
-                       core_register_value(history[last_cycle % HISTORY], addr), zero_ok ? " or zero" : ""));
       end
 
       // Duration of a read with the handshake idle and no reset nearby

@@ -108,6 +108,7 @@ module rs_cluster_tb;
   real          fabric_start;
   logic [63:0]  core_edges;
   logic [63:0]  fabric_edges;
+  real          core_rise_time;
 
   // CORE-SIDE STATE
   lane_t        lanes_now [LANES];
@@ -121,6 +122,7 @@ module rs_cluster_tb;
   logic [63:0]  core_reset_mark;
   logic [63:0]  last_e0;
   logic [63:0]  last_core_fall;
+  real          core_fall_time;
   int           core_resets_done;
   logic [11:0]  core_release_reads [$];
   logic         core_reset_during_wait;
@@ -131,6 +133,7 @@ module rs_cluster_tb;
   int           fabric_low_edges;
   int           fabric_resets_done;
   logic [63:0]  last_f0;
+  logic [63:0]  last_fabric_fall;   // first edge that samples fabric_rst_n low
   transfer_t    fabric_release_transfers [$];
 
   // TEST MODE INTERVAL
@@ -190,6 +193,7 @@ module rs_cluster_tb;
       core_held = 1'b0;
       core_clk = 1'b1;
       core_edges = core_edges + 1;
+      core_rise_time = $realtime;
       #(core_half);
       core_clk = 1'b0;
       #(core_half);
@@ -369,6 +373,7 @@ module rs_cluster_tb;
       core_reset_mark = fabric_edges;
       core_reset_request = 1'b0;
       last_core_fall = k + 1;
+      core_fall_time = $realtime;
       if (master.data_ours() && ahb_hreadyout === 1'b0 && is_core_register(master.data_phase.addr))
         core_reset_during_wait = 1'b1;
     end else if (!rst_now) begin
@@ -451,6 +456,7 @@ module rs_cluster_tb;
       rst_next = 1'b0;
       fabric_low_edges = 0;
       fabric_reset_request = 1'b0;
+      last_fabric_fall = fabric_edges + 1;
     end else if (!fabric_rst_n) begin
       rst_next = 1'b0;
       if (fabric_low_edges >= 4) begin
@@ -1127,7 +1133,7 @@ module rs_cluster_tb;
     check_credits();
   endtask
 
-  // Each reset alone in each cycle of a counter read
+  // Each reset alone in each cycle of a counter read, then reads across a fabric reset
   task automatic test_handshake();
     completion_t completion;
     randomize_traffic();
@@ -1161,7 +1167,227 @@ module rs_cluster_tb;
       ahb_read(random_core_register(), completion);
       ahb_read(ADDR_CYCLES, completion);
     end
+    late_core_reset_sweep();
+    cut_read_sweep();
     check_credits();
+  endtask
+
+  // HANDSHAKE ACROSS A FABRIC RESET
+
+  // Both resets at their minimum length, core_rst_n falling delay fabric cycles after the first edge that
+  // samples fabric_rst_n low, and counter reads back to back from the first fabric cycle after the fabric reset
+  task automatic late_core_reset_round(int delay, output real phase, output int checked);
+    logic [31:0] ids [$];
+    completion_t completion;
+    real         edge_time;
+    int          core_done;
+    int          fabric_done;
+    int          tile;
+
+    checked = 0;
+    while (master.busy()) @(fabric_tick);
+    tile = $urandom_range(7);
+    for (int n = 0; n < 8; n++) begin
+      logic [11:0] addr;
+      transfer_t   transfer;
+      case (n % 4)
+        0: addr = ADDR_OCC_SUM + 12'(4 * tile);
+        1: addr = ADDR_CYCLES;
+        2: addr = ADDR_OCCUPANCY + 12'(4 * tile);
+        default: addr = ADDR_ERROR;
+      endcase
+      transfer = release_transfer(1'b0, addr, 32'd0);
+      ids.push_back(transfer.id);
+      fabric_release_transfers.push_back(transfer);
+    end
+
+    // Fabric reset, then the core reset after the chosen edge
+    core_done = core_resets_done;
+    fabric_done = fabric_resets_done;
+    fabric_reset_request = 1'b1;
+    while (fabric_reset_request) @(fabric_tick);
+    do @(posedge fabric_clk); while (fabric_edges < last_fabric_fall + 64'(delay));
+    edge_time = $realtime;
+    core_reset_request = 1'b1;
+    while (core_reset_request) @(core_tick);
+    phase = core_fall_time - edge_time;
+    while (core_resets_done == core_done || fabric_resets_done == fabric_done) @(core_tick);
+
+    // The model checks each value against its read's window
+    foreach (ids[n]) begin
+      wait_done(ids[n], completion);
+      if (n == 0 && completion.start != last_fabric_fall + 4)
+        fail($sformatf("first read after the fabric reset took its address phase at fabric edge %0d, not %0d",
+                       completion.start, last_fabric_fall + 4));
+      if (!completion.abandoned) checked++;
+    end
+  endtask
+
+  // The core reset's fall is binned in fifths of a core cycle after its fabric edge, and the rounds go on
+  // until every bin of every delay is reached, since the two clocks drift by only 6 ps a fabric cycle.
+  // A stale acknowledge shifts every later read of its round, so the sweep stops at its first failing round.
+  task automatic late_core_reset_sweep();
+    int   hits [3][5];
+    int   rounds;
+    int   reads;
+    int   errors;
+    logic covered;
+
+    foreach (hits[d, b]) hits[d][b] = 0;
+    rounds = 0;
+    reads = 0;
+    covered = 1'b0;
+    errors = total_errors();
+    for (int round = 0; round < 90 && !covered && total_errors() == errors; round++) begin
+      real phase;
+      int  checked;
+      int  bin;
+      if (round % 6 == 0) randomize_traffic();
+      wait_core($urandom_range(60, 20));
+      late_core_reset_round(round % 3, phase, checked);
+      bin = int'($floor(phase * 5.0 / (2.0 * core_half)));
+      if (bin < 0 || bin > 4) fail($sformatf("core reset fell %0.3f ns after its fabric edge", phase));
+      else hits[round % 3][bin]++;
+      rounds++;
+      reads += checked;
+      if (total_errors() != errors) begin
+        fail($sformatf("round %0d failed: core_rst_n fell %0.3f ns after fabric edge %0d, the fabric reset's first plus %0d",
+                       round, phase, last_fabric_fall + 64'(round % 3), round % 3));
+      end else if (round % 3 == 2) begin
+        covered = 1'b1;
+        foreach (hits[d, b]) if (hits[d][b] == 0) covered = 1'b0;
+      end
+    end
+    $display("handshake: core reset 0 to 2 fabric cycles into a fabric reset, %0d rounds, %0d reads checked", rounds, reads);
+    for (int d = 0; d < 3; d++) begin
+      $display("  delay %0d: rounds by fifth of a core cycle after the fabric edge %0d %0d %0d %0d %0d", d,
+               hits[d][0], hits[d][1], hits[d][2], hits[d][3], hits[d][4]);
+    end
+    if (total_errors() == errors && !covered) fail("core reset phases not all reached");
+    if (reads < 8 * rounds) fail($sformatf("only %0d of %0d reads after the resets completed", reads, 8 * rounds));
+  endtask
+
+  // Moves the core clock by stretching one half period, so that it rises phase ns after the fabric edge ahead
+  // edges from now; returns the number of the present fabric edge and the time of the core edge
+  task automatic align_core_clock(real phase, int ahead, output logic [63:0] present, output real target);
+    real half;
+    real shift;
+
+    half = core_half;
+    @(posedge fabric_clk);
+    present = fabric_edges;
+    target = $realtime + $itor(ahead) * 2.0 * fabric_half + phase;
+    shift = target - (core_rise_time + 2.0 * half);
+    shift = shift - 2.0 * half * $floor(shift / (2.0 * half));
+    core_half = half + shift;
+    @(core_clk);
+    core_half = half;
+  endtask
+
+  // A counter read cut by a fabric reset that first samples low cut fabric cycles after the read's address phase,
+  // and a read of another register in the first fabric cycle after the reset
+  task automatic cut_read_round(logic [11:0] first_addr, logic [11:0] next_addr, int cut, real phase,
+                                output logic was_cut, output int checked);
+    completion_t completion;
+    transfer_t   next;
+    logic [31:0] id;
+    logic [63:0] present;
+    logic [63:0] start;
+    real         target;
+    real         slip;
+
+    checked = 0;
+    while (master.busy()) @(fabric_tick);
+    wait_fabric(16);
+    align_core_clock(phase, 6, present, target);
+    start = present + 6;
+    while (fabric_edges < present + 4) @(fabric_tick);
+    id = master.push(1'b0, first_addr, 32'd0, 1'b1);
+    next = release_transfer(1'b0, next_addr, 32'd0);
+    fabric_release_transfers.push_back(next);
+    while (fabric_edges < start + 64'(cut) - 2) @(fabric_tick);
+    fabric_reset_request = 1'b1;
+
+    wait_done(id, completion);
+    if (completion.start != start) fail($sformatf("cut read took its address phase at fabric edge %0d, not %0d", completion.start, start));
+    slip = core_rise_time - target;
+    slip = slip - 2.0 * core_half * $floor(slip / (2.0 * core_half) + 0.5);
+    if (slip > 0.001 || slip < -0.001) fail($sformatf("core clock %0.4f ns off its phase", slip));
+    was_cut = completion.abandoned;
+    if (!was_cut) checked++;
+    wait_done(next.id, completion);
+    if (last_fabric_fall != start + 64'(cut))
+      fail($sformatf("fabric reset first sampled at edge %0d, not %0d", last_fabric_fall, start + 64'(cut)));
+    if (completion.start != last_fabric_fall + 4)
+      fail($sformatf("read after the fabric reset took its address phase at fabric edge %0d, not %0d",
+                     completion.start, last_fabric_fall + 4));
+    if (!completion.abandoned) checked++;
+  endtask
+
+  localparam int CUT_PHASES = 8;
+  localparam int CUT_LAST   = 12;
+
+  // Core clock at 5 ns, so that the core side may still hold a cut read's request when the fabric reset ends
+  task automatic cut_read_sweep();
+    real rated_half;
+    int  cuts [CUT_LAST + 1];
+    int  rounds;
+    int  reads;
+    int  errors;
+    real phase;
+
+    rated_half = core_half;
+    core_half = 2.5;
+    // The 8-cycle bound on the data phase holds at the rated clocks, so at this core clock a read need only end
+    model.read_cycles_max = 40;
+    foreach (cuts[n]) cuts[n] = 0;
+    rounds = 0;
+    reads = 0;
+    errors = total_errors();
+    randomize_traffic();
+    wait_core(20);
+    for (int p = 0; p < CUT_PHASES && total_errors() == errors; p++) begin
+      for (int cut = 1; cut <= CUT_LAST && total_errors() == errors; cut++) begin
+        logic [11:0] first_addr;
+        logic [11:0] next_addr;
+        logic [11:0] occupancy;
+        logic [11:0] occ_sum;
+        logic        was_cut;
+        int          checked;
+        occupancy = ADDR_OCCUPANCY + 12'(4 * $urandom_range(7));
+        occ_sum = ADDR_OCC_SUM + 12'(4 * $urandom_range(7));
+        case ((p + cut) % 4)
+          0: begin first_addr = occupancy; next_addr = ADDR_CYCLES; end
+          1: begin first_addr = ADDR_CYCLES; next_addr = occ_sum; end
+          2: begin first_addr = occ_sum; next_addr = ADDR_ERROR; end
+          default: begin first_addr = ADDR_ERROR; next_addr = occupancy; end
+        endcase
+        if (cut % 4 == 0) randomize_traffic();
+
+        // The 0.1 ps keeps core edges off the fabric edges, which sit on 0.3 ps
+        phase = $itor(p) * 5.0 / $itor(CUT_PHASES) + 0.0001;
+        cut_read_round(first_addr, next_addr, cut, phase, was_cut, checked);
+        if (was_cut) cuts[cut]++;
+        rounds++;
+        reads += checked;
+        if (total_errors() != errors) begin
+          string outcome;
+          outcome = was_cut ? "cut" : "not cut";
+          fail($sformatf("round %0d failed: read of %h %s by a fabric reset %0d fabric cycles after its address phase, core edges %0.3f ns after that phase, then a read of %h",
+                         rounds - 1, first_addr, outcome, cut, phase, next_addr));
+        end
+      end
+    end
+    core_half = rated_half;
+    wait_fabric(20);
+    model.read_cycles_max = READ_CYCLES_MAX;
+
+    $display("handshake: counter reads cut by a fabric reset at a 5 ns core clock, %0d of %0d rounds, %0d reads checked",
+             rounds, CUT_PHASES * CUT_LAST, reads);
+    $display("  cut reads by fabric cycle of the data phase, of %0d core phases: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+             CUT_PHASES, cuts[1], cuts[2], cuts[3], cuts[4], cuts[5], cuts[6], cuts[7], cuts[8], cuts[9], cuts[10],
+             cuts[11], cuts[12]);
+    if (rounds == CUT_PHASES * CUT_LAST && cuts[1] != CUT_PHASES) fail($sformatf("a fabric reset in the first data cycle cut only %0d reads", cuts[1]));
   endtask
 
   // Accesses in the first cycle after each reset
@@ -1321,6 +1547,9 @@ module rs_cluster_tb;
     fabric_low_edges = 0;
     fabric_resets_done = 0;
     last_f0 = 0;
+    last_fabric_fall = 0;
+    core_fall_time = 0.0;
+    core_rise_time = 0.0;
     dispatch_first = '1;
     dispatch_last = 0;
     dispatch_count = 0;
