@@ -48,7 +48,7 @@ First review
    * - R7
      - The AHB slave could not see the core reset. A read during a long core reset stalled the bus, a core reset just before the fabric side sampled the held data tore the read, and a fabric reset alone left a stale acknowledge that completed the next read with old data.
      - high
-     - A core-reset flag in the fabric domain ends core-domain reads with zero data (made synchronous under S2). The handshake is four-phase and raises a request only while the synchronized acknowledge is low. The held data and the acknowledge synchronizer have no reset.
+     - A core-reset flag in the fabric domain ends core-domain reads with zero data and holds the request low (made synchronous under S2). The handshake is four-phase. A request stays high until its acknowledge is seen, even when its read has ended, and a new one is raised only while the synchronized acknowledge is low. The held data and the fabric side's two synchronizers have no reset.
      - resets, handshake
    * - R8
      - With a release synchronizer on the bus reset, the slave was still in reset at the master's first address phase after reset. A write was lost and a read returned zero with OKAY.

@@ -79,13 +79,13 @@ Clocks and resets
    * - ``fabric_clk``
      - 400 MHz AHB clock, asynchronous to ``core_clk``
    * - ``core_rst_n``
-     - Active low, released synchronously to ``core_clk``, at least 8 ``core_clk`` cycles and 4 ``fabric_clk`` cycles long with both clocks running
+     - Active low, released synchronously to ``core_clk``
    * - ``fabric_rst_n``
-     - The bus's HRESETn, released synchronously to ``fabric_clk``, at least 4 ``fabric_clk`` cycles long with ``fabric_clk`` running
+     - The bus's HRESETn, released synchronously to ``fabric_clk``
 
 ``core_clk`` and ``fabric_clk`` are asynchronous to each other, and the block needs no phase or frequency relation between them. The four shift phases are made inside the block from ``core_clk``. ``fabric_clk`` is not used in shift mode.
 
-Every register in the block resets synchronously, so the clocks must run during reset. The eight core cycles clear the reset pipeline to the tiles, the core side of the register read handshake and the synchronizers. The four fabric cycles in the core reset let the fabric side's two-flop synchronizer see the core reset before it ends, so that a register read that is waiting on the core domain is always released. The effect of each reset alone is given in the Interface specification (Resets).
+Every register in the block resets synchronously, so the clocks must run during reset. The minimum length of each reset and the effect of each reset alone are given in the Interface specification (Resets). The core edges of the core reset clear the reset pipeline to the tiles, the core side of the register read handshake and the synchronizers, and its fabric edges let the core-reset flag drop the read request before the core side leaves reset.
 
 The two resets need no order. Either can be asserted alone or with the other, and released before or after it. The AHB slave takes a transfer in the first fabric cycle after ``fabric_rst_n`` rises, and reads of the core-domain registers return zero until the core-reset flag clears after the core reset ends (Interface specification, AHB-Lite registers). Rename must be out of reset by edge E2 after the core reset ends (Rename's obligations below).
 
@@ -195,16 +195,16 @@ Every crossing inside the block is between ``core_clk`` and ``fabric_clk`` in th
      - Two-flop synchronizer beside each tile
    * - ``core_rst_n``
      - port to fabric
-     - Two-flop synchronizer, the core-reset flag
+     - Two-flop synchronizer with no reset, the core-reset flag
    * - Read request
      - fabric to core
-     - Two-flop synchronizer, raised only while the synchronized acknowledge is low
+     - Two-flop synchronizer, raised only while the synchronized acknowledge is low and held until the acknowledge is seen
    * - Read acknowledge
      - core to fabric
      - Two-flop synchronizer with no reset
    * - Read address
      - fabric to core
-     - Held while the request is high
+     - Loaded only as the request rises, held until the acknowledge has fallen
    * - Read data
      - core to fabric
      - Held register, loaded only on a new request and read on the synchronized acknowledge

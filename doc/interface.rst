@@ -118,7 +118,7 @@ Lane ``i`` of a dispatch bus occupies bits ``[i*W +: W]``, where ``W`` is the wi
      - 72 each
      - out
      - ``core_clk``
-     - Tags, 9 bits a port
+     - Tags as dispatched, 9 bits a port
    * - ``issue_src1_bypass``, ``issue_src2_bypass``
      - 8 each
      - out
@@ -180,6 +180,7 @@ The dispatch router accepts at most one operation for each tile in a cycle:
 
 - If two or more valid lanes name one tile in a cycle, the lowest of them is taken and the others are dropped. The tile's bit in ``ERROR.conflict`` is set.
 - The router keeps its own count of the credits that rename holds for each tile, with the same rules as rename. A lane that is taken for a tile with no credit left is dropped, and the tile's bit in ``ERROR.no_credit`` is set.
+- Each ``ERROR`` bit is set at the edge that ends the cycle in which the lane is dropped.
 
 A dropped operation has no other effect. Because every accepted operation spends a credit and every credit stands for an entry that is free or will be freed before the operation is written, an accepted operation always finds a free entry.
 
@@ -253,12 +254,13 @@ The issue register loads each operand as follows:
 
 A chain of dependent single-cycle operations therefore issues back to back, in any tiles: a producer picked in cycle ``g`` wakes its consumer at edge ``g``, and the consumer can be picked in cycle ``g+1``.
 
-When ``issue_valid[t]`` is low, the other fields of issue port ``t`` hold the values of the last operation issued on that port. They are zero after core reset. A tile can still pick in the first cycle of its reset, so in the two cycles after the second edge at which ``core_rst_n`` is sampled low these fields may show that operation, with ``issue_valid`` low. From the fourth such edge on they are zero.
+When ``issue_valid[t]`` is low, the other fields of issue port ``t`` hold the values of the last operation issued on that port. They are zero after core reset. A pick in the cycle that ends at the first edge at which ``core_rst_n`` is sampled low is issued normally. A tile can still pick in the first cycle of its reset, so in the two cycles after the second edge at which ``core_rst_n`` is sampled low these fields may show that operation, with ``issue_valid`` low. From the fourth such edge on they are zero.
 
 Execution's obligations
 -----------------------
 
 - A result is on the result ports at most once for each produced value, and no two buses carry one tag in the same cycle. An operation with opcode bit 6 set produces no result.
+- A result is on the result ports no earlier than the cycle after its producer was on the issue port.
 - A single-cycle operation (bit 7 low) on the issue port in cycle ``k`` has its value available by bypass from cycle ``k+1`` on.
 - Execution supplies an operand whose bypass flag is set by its source tag. It must hold each value for this from the cycle after its producer was on the issue port up to and including the cycle after that value was on a result port. The cluster issues no operand with a bypass flag outside that window. An execution stack that keeps values no longer than this is enough.
 
@@ -294,7 +296,7 @@ The slave decodes ``ahb_haddr[11:2]``. Every access is a 32-bit access to one wo
      - [0] core reset seen (the synchronized core-reset flag)
      - RO
      - fabric
-     - 0 at fabric reset
+     - Follows ``core_rst_n``, also through fabric reset
      - 1, once the flag is set
    * - 0x008
      - ``ERROR``
@@ -327,15 +329,15 @@ The slave decodes ``ahb_haddr[11:2]``. Every access is a 32-bit access to one wo
 
 The last column holds while the core-reset flag (``STATUS[0]``) is set, as given under Resets, and a read of a core-domain register then completes with no wait state.
 
-Unused bits read as zero. Other offsets read as zero and ignore writes. Writes to read-only registers are ignored.
+Unused bits read as zero. Other offsets read as zero with no wait state and ignore writes. Writes to read-only registers are ignored.
 
 ``CYCLES`` and ``OCC_SUM`` wrap at 2\ :sup:`32`. ``CYCLES`` is zero in the cycle after E0 and rises by one each core cycle. In each cycle, ``OCC_SUM[t]`` adds the occupancy of tile ``t`` of the previous cycle. The occupancy of a tile in a cycle is the number of its valid entries: an entry counts from the cycle after its write to the cycle of its pick.
 
-Fabric-domain registers are read with no wait state. ``ahb_hrdata`` is a register: it changes only at the edge that starts the data phase in which a read completes, and holds until the next read completes. A read in the cycle after a write to the same register returns the written data. A write takes effect at the end of its data phase.
+Writes, and reads of fabric-domain registers, take no wait state. ``ahb_hrdata`` is a register: it changes only at the edge that starts the last cycle of a read's data phase, the cycle in which ``ahb_hreadyout`` is high, and holds until the next read completes. A read in the cycle after a write to the same register returns the written data. A write takes effect at the end of its data phase.
 
-A read of a core-domain register holds ``ahb_hreadyout`` low while the slave fetches the value from the core domain by a four-phase request and acknowledge handshake. The value is that of one core cycle between the read's address phase and the end of its data phase. Its data phase lasts at most 8 fabric cycles. The slave raises a request only while its synchronized acknowledge is low, so a read never completes on the acknowledge of an earlier one.
+A read of a core-domain register holds ``ahb_hreadyout`` low while the slave fetches the value from the core domain by a four-phase request and acknowledge handshake. The value is that of one core cycle between the read's address phase and the end of its data phase. Its data phase lasts at most 8 ``core_clk`` cycles plus 8 ``fabric_clk`` cycles, and at most 12 ``core_clk`` cycles plus 9 ``fabric_clk`` cycles for the first such read after a fabric reset that ended one. A request stays high until its acknowledge has been seen, whatever happens to the read that raised it, and the slave raises a new request only once the synchronized acknowledge is low again. So a read never completes on the acknowledge of an earlier one, and the read address never changes while the core side may load data.
 
-``ISSUE_DISABLE[t]`` reaches tile ``t`` through a two-flop synchronizer. A write that ends at a fabric edge stops or restarts picks from the second to the fourth core edge after it.
+``ISSUE_DISABLE[t]`` reaches tile ``t`` through a two-flop synchronizer. A write that ends at a fabric edge stops or restarts picks from the cycle that ends at the second, third or fourth core edge after it.
 
 Resets
 ------
@@ -350,17 +352,17 @@ Resets
      - Clears
      - Leaves alone
    * - ``core_rst_n``
-     - 8 ``core_clk`` cycles and 4 ``fabric_clk`` cycles, with both clocks running
-     - every entry, dispatch and issue register, lane and result registers, credit counts, ``ERROR``, ``CYCLES``, ``OCCUPANCY``, ``OCC_SUM``, the core side of the handshake; ``issue_valid`` and ``disp_credit`` are low from the second edge after ``core_rst_n`` is first sampled low
+     - Sampled low at 8 ``core_clk`` edges and at 4 ``fabric_clk`` edges, with both clocks running
+     - every entry, dispatch and issue register, lane and result registers, credit counts, ``ERROR``, ``CYCLES``, ``OCCUPANCY``, ``OCC_SUM``, the core side of the handshake and, through the core-reset flag, the read request; ``issue_valid`` and ``disp_credit`` are low from the second edge after ``core_rst_n`` is first sampled low
      - ``ISSUE_DISABLE``, ``ahb_hrdata``
    * - ``fabric_rst_n``
-     - 4 ``fabric_clk`` cycles, with ``fabric_clk`` running
-     - ``ISSUE_DISABLE`` (the tiles see it low within four core edges), ``ahb_hrdata``, the fabric side of the handshake, the core-reset flag, and any read in progress; ``ahb_hreadyout`` is high from the first fabric edge at which ``fabric_rst_n`` is sampled low
-     - all core-domain state and traffic
+     - Sampled low at 4 ``fabric_clk`` edges
+     - ``ISSUE_DISABLE`` (the tiles see it low within four core edges), ``ahb_hrdata``, and any read in progress; ``ahb_hreadyout`` is high from the first fabric edge at which ``fabric_rst_n`` is sampled low
+     - the read request, which finishes its handshake, the core-reset flag, and all core-domain state and traffic
 
-A core reset alone is seen by the fabric side through a two-flop synchronizer of ``core_rst_n``, which sets the core-reset flag (``STATUS[0]``) at the second or third fabric edge after ``core_rst_n`` falls. While the flag is set, a read of a core-domain register completes at once with zero data, and a read that is waiting for the core domain ends with zero data. The flag clears at the second or third fabric edge after ``core_rst_n`` rises. Fabric reset clears the flag, which then follows ``core_rst_n`` in the same way. A core-domain read that starts in the first two fabric cycles after a fabric reset, while the core is still in reset, waits until the flag is set and then ends with zero data.
+The fabric side sees the core reset through a two-flop synchronizer of ``core_rst_n`` with no reset, which sets the core-reset flag (``STATUS[0]``) at the second or third fabric edge after ``core_rst_n`` falls and clears it at the second or third fabric edge after ``core_rst_n`` rises. While the flag is set, a read of a core-domain register completes at once with zero data, a read that is waiting for the core domain ends with zero data, and the read request is held low. The four fabric edges of the core reset let the flag drop the request before the core side leaves reset. At power-up, ``core_rst_n`` must therefore be asserted for its minimum length with ``fabric_clk`` running.
 
-A fabric reset alone leaves a core-side acknowledge that may still be high. The slave waits for it to fall before it raises a new request, so the next read returns fresh data.
+A fabric reset ends any read in progress but leaves a raised request high until its acknowledge has been seen. The next core-domain read waits until that acknowledge has fallen and then raises a request of its own, so it returns a value from its own window.
 
 The AHB slave takes a transfer in the first fabric cycle after ``fabric_rst_n`` rises. Rename may send operations from the first cycle in which it holds a credit. The result ports are sampled at every edge from E0 on.
 
@@ -395,7 +397,7 @@ When requests meet
    * - Core reset during a core-register read
      - The read ends with zero data once the flag is set
    * - Fabric reset during a core-register read
-     - The read is abandoned; the next read waits for the old acknowledge to fall
+     - The read is abandoned and its request finishes its handshake; the next core-register read waits for it
    * - A read of a fabric register in the cycle after a write to it
      - Returns the written data
 
@@ -423,7 +425,7 @@ The tile is placed eight times. Its pins are on the long edge that faces the spi
      - Reset, active low, synchronous, one register stage after ``core_rst_n``
    * - ``disp_valid``, ``disp_opcode[7:0]``, ``disp_dst_tag[8:0]``, ``disp_src1_tag[8:0]``, ``disp_src1_ready``, ``disp_src1_value[63:0]``, ``disp_src2_tag[8:0]``, ``disp_src2_ready``, ``disp_src2_value[63:0]``
      - in
-     - Operation from the crossbar, in cycle ``c+1``
+     - Operation from the crossbar, in cycle ``c+1``. It may come from the cycle after the ``credit_return`` that it spends, with every registered result up to the previous cycle folded in.
    * - ``result_valid[5:0]``, ``result_tag[53:0]``, ``result_value[383:0]``
      - in
      - Registered result buses
@@ -441,7 +443,7 @@ The tile is placed eight times. Its pins are on the long edge that faces the spi
      - Stop picks in this cycle
    * - ``credit_return``
      - out
-     - One credit in each cycle in which it is high
+     - One credit in each cycle in which it is high, low while ``rst_n`` is low
    * - ``occupancy[4:0]``
      - out
      - Number of valid entries

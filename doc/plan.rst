@@ -86,8 +86,8 @@ The top (``rs_cluster``) sits in the spine:
 - ``rs_dispatch_router`` has six lane registers with the result compare on their inputs. Each holds an operation for exactly one cycle, with no buffering, ahead of a 6-to-8 crossbar at the middle of the spine. The router keeps a credit count per tile in step with rename. When two lanes name one tile it takes the lowest, it drops a lane without a credit, and it records both in ``ERROR``. It passes each tile's ``credit_return`` to ``disp_credit`` through one register.
 - ``rs_result_stage`` registers the six result buses and drives them along the spine to all eight tiles through repeaters. The registers may be duplicated for each half of the spine if the fanout needs it.
 - The grant network is wires and repeaters only, from every tile's ``grant_`` pins to every tile's ``wake_`` pins.
-- ``rs_ahb_regs`` is the AHB-Lite slave in the fabric domain, at the west end of the spine. The ``ISSUE_DISABLE`` bits reach the tiles through two-flop synchronizers. The counters and ``ERROR`` are in the core domain and are read through a four-phase request and acknowledge handshake with held data. The slave inserts wait states while the handshake runs. The held-data register and the acknowledge synchronizer have no reset, so a reset of either domain alone cannot tear a read or leave a stale acknowledge.
-- The core-reset flag is an ordinary two-flop ``fabric_clk`` synchronizer of ``core_rst_n``, which fabric reset sets. While it is set, core-domain reads end at once with zero data.
+- ``rs_ahb_regs`` is the AHB-Lite slave in the fabric domain, at the west end of the spine. The ``ISSUE_DISABLE`` bits reach the tiles through two-flop synchronizers. The counters and ``ERROR`` are in the core domain and are read through a four-phase request and acknowledge handshake with held data. The slave inserts wait states while the handshake runs. A request stays high until its acknowledge is seen, whatever happens to the read that raised it. The held-data register and both synchronizers of the handshake's fabric side have no reset, so a reset of either domain alone cannot tear a read or leave a stale acknowledge.
+- The core-reset flag is an ordinary two-flop ``fabric_clk`` synchronizer of ``core_rst_n`` with no reset, so fabric reset leaves it alone. While it is set, core-domain reads end at once with zero data and the read request is held low.
 - ``rs_shift_clocks`` holds the shift clock generator and the 21 clock muxes, described under Clocks and modes.
 - Every flop resets synchronously, because no ASAP7 scan flop has an asynchronous reset. The core reset reaches each tile's ``rst_n`` through one register stage placed near that tile. The AHB slave takes ``fabric_rst_n`` directly as HRESETn, with no release synchronizer, so it leaves reset on the same edge as the bus master.
 

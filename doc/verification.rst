@@ -37,7 +37,7 @@ The figures below come from ``signoff run --only design,bench`` at commit 0ebc55
      - Consumers woken by grant and held back by older entries until their producer's result is queued (S3)
      - pass
    * - ``handshake``
-     - Each reset alone in each cycle of a counter read (R7, S2)
+     - Each reset alone in each cycle of a counter read; both resets at their minimum lengths with the core reset falling 0 to 2 fabric cycles into the fabric reset, and counter reads back to back from the first cycle after it (27 rounds, 216 reads); at a 5 ns core clock, a counter read cut by a fabric reset in each of its first 12 data cycles at 8 core clock phases, and a read of another register in the first cycle after the reset (96 rounds) (R7, S2)
      - pass
    * - ``bus_reset``
      - AHB write and read in the first cycle after ``fabric_rst_n`` rises, and a fabric reset inside a long core reset (R8)
@@ -49,7 +49,7 @@ The figures below come from ``signoff run --only design,bench`` at commit 0ebc55
      - Every register and counter, unused offsets, write then read of one register
      - pass
 
-The twelve runs take 4.7 s of simulation together. The power window is the workload run's release window, between the ``power_start_ns`` and ``power_end_ns`` figures (686.25 to 711.25 ns).
+The twelve runs take 5.7 s together. The power window is the workload run's release window, between the ``power_start_ns`` and ``power_end_ns`` figures (686.25 to 711.25 ns).
 
 Mutants and coverage
 --------------------

@@ -8,7 +8,11 @@ package rs_model_pkg;
   localparam int BUSES   = 6;
   localparam int ENTRIES = 13;
   localparam int HISTORY = 1024;
-  localparam int READ_CYCLES_MAX = 8;     // data phase of a core-domain read, fabric cycles
+  // Data phase of a core-domain read, as core and fabric cycles, and after a fabric reset that ended one
+  localparam int READ_CORE_CYCLES = 8;
+  localparam int READ_FABRIC_CYCLES = 8;
+  localparam int CUT_READ_CORE_CYCLES = 12;
+  localparam int CUT_READ_FABRIC_CYCLES = 9;
 
   // REGISTER OFFSETS
   localparam logic [11:0] ADDR_ISSUE_DISABLE = 12'h000;
@@ -157,13 +161,14 @@ package rs_model_pkg;
     logic        flag1;
     int          edges_since_fall;
     int          edges_since_rise;
-    int          edges_since_release;
     logic        core_level;
     logic        fabric_reset_prev;
     logic [31:0] hrdata_held;
     logic        fabric_checks;
     core_read_t  core_read;
-    int          read_cycles_max;   // data-phase bound, raised by a test that slows the core clock
+    real         core_period_ns;
+    real         fabric_period_ns;
+    logic        read_cut;          // a fabric reset ended a core-domain read since the last one completed
     logic [63:0] last_core_read_end;
     logic [63:0] last_fabric_reset;
     logic [63:0] last_flag_edge;
@@ -185,13 +190,14 @@ package rs_model_pkg;
       flag1 = 1'b1;
       edges_since_fall = 0;
       edges_since_rise = 0;
-      edges_since_release = 0;
       core_level = 1'b0;
       fabric_reset_prev = 1'b1;
       hrdata_held = 32'd0;
       fabric_checks = 1'b0;
       core_read = '0;
-      read_cycles_max = READ_CYCLES_MAX;
+      core_period_ns = 1.25;
+      fabric_period_ns = 2.5;
+      read_cut = 1'b0;
       last_core_read_end = 0;
       last_fabric_reset = 0;
       last_flag_edge = 0;
@@ -574,26 +580,17 @@ package rs_model_pkg;
         else if (edges_since_fall < 1000) edges_since_fall++;
       end
       core_level = core_rst_level;
-      if (!rst_n) begin
-        edges_since_release = 0;
-        flag0 = 1'b1;
-        flag1 = 1'b0;
+      // The flag's synchronizer has no reset, so fabric reset leaves the flag alone
+      if (!core_rst_level) begin
+        if (edges_since_fall >= 3) begin
+          flag0 = 1'b0;
+          flag1 = 1'b1;
+        end else if (edges_since_fall == 2) flag1 = 1'b1;
       end else begin
-        int settled;
-        if (edges_since_release < 1000) edges_since_release++;
-        if (!core_rst_level) begin
-          settled = edges_since_fall < edges_since_release ? edges_since_fall : edges_since_release;
-          if (settled >= 3) begin
-            flag0 = 1'b0;
-            flag1 = 1'b1;
-          end else if (settled == 2) flag1 = 1'b1;
-        end else begin
-          settled = edges_since_rise < edges_since_release ? edges_since_rise : edges_since_release;
-          if (settled >= 3) begin
-            flag0 = 1'b1;
-            flag1 = 1'b0;
-          end else if (settled == 2) flag0 = 1'b1;
-        end
+        if (edges_since_rise >= 3) begin
+          flag0 = 1'b1;
+          flag1 = 1'b0;
+        end else if (edges_since_rise == 2) flag0 = 1'b1;
       end
       flag_can0[f % HISTORY] = flag0;
       flag_can1[f % HISTORY] = flag1;
@@ -607,6 +604,7 @@ package rs_model_pkg;
           if (fabric_reset_prev && hreadyout !== 1'b1) fail($sformatf("ahb_hreadyout low after an edge with fabric_rst_n low, fabric cycle %0d", f));
           if (fabric_reset_prev && hrdata !== 32'd0) fail($sformatf("ahb_hrdata %h not cleared by fabric reset, fabric cycle %0d", hrdata, f));
           if (dphase_valid) abandoned = 1'b1;
+          if (dphase_valid && !dphase_write && is_core_register(dphase_addr)) read_cut = 1'b1;
         end else if (dphase_valid) begin
           if (!dphase_write && is_core_register(dphase_addr)) begin
             check_core_read(f, hreadyout, hrdata, dphase_addr, dphase_start, completed);
@@ -673,6 +671,14 @@ package rs_model_pkg;
       end
     endfunction
 
+    // Whole fabric cycles of data phase that the read may still be waiting after
+    function int read_cycles_limit();
+      real bound_ns;
+      if (read_cut) bound_ns = CUT_READ_CORE_CYCLES * core_period_ns + CUT_READ_FABRIC_CYCLES * fabric_period_ns;
+      else bound_ns = READ_CORE_CYCLES * core_period_ns + READ_FABRIC_CYCLES * fabric_period_ns;
+      return int'($ceil(bound_ns / fabric_period_ns));
+    endfunction
+
     // CORE-DOMAIN READ, ONE FABRIC CYCLE OF ITS DATA PHASE
     function void check_core_read(logic [63:0] f, logic hreadyout, logic [31:0] hrdata, logic [11:0] addr,
                                   logic [63:0] start, output logic completed);
@@ -691,7 +697,7 @@ package rs_model_pkg;
       end
       if (hreadyout !== 1'b1) begin
         if (forced_end) fail($sformatf("read of %h still waiting with the core-reset flag set, fabric cycle %0d", addr, f));
-        if (f - start >= read_cycles_max) fail($sformatf("read of %h still waiting after %0d fabric cycles of data phase", addr, f - start));
+        if (f - start >= read_cycles_limit()) fail($sformatf("read of %h still waiting after %0d fabric cycles of data phase", addr, f - start));
         if (hrdata !== hrdata_held) fail($sformatf("ahb_hrdata changed during wait states, fabric cycle %0d", f));
         return;
       end
@@ -738,6 +744,7 @@ package rs_model_pkg;
         if (wait_cycles > read_wait_max) read_wait_max = wait_cycles;
       end
       last_core_read_end = f;
+      read_cut = 1'b0;
     endfunction
 
   endclass

@@ -72,12 +72,12 @@ reason = "issue disable bits, each through a two-flop core_clk synchronizer besi
 scheme = "synchroniser"
 from = ["core_rst_n"]
 to = ["u_ahb_regs.u_slave.u_core_reset_sync.meta"]
-reason = "core reset into the fabric domain's core-reset flag, a two-flop fabric_clk synchronizer cleared by fabric reset; in the core domain it is a synchronous input"
+reason = "core reset into the fabric domain's core-reset flag, a two-flop fabric_clk synchronizer with no reset; in the core domain it is a synchronous input"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_regs.u_slave.read_request"]
-reason = "request of the four-phase read handshake, raised only while the synchronized acknowledge is low"
+reason = "request of the four-phase read handshake, raised only while the synchronized acknowledge is low and held until the acknowledge is seen"
 
 [[crossing]]
 scheme = "synchroniser"

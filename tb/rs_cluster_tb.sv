@@ -1338,8 +1338,7 @@ module rs_cluster_tb;
 
     rated_half = core_half;
     core_half = 2.5;
-    // The 8-cycle bound on the data phase holds at the rated clocks, so at this core clock a read need only end
-    model.read_cycles_max = 40;
+    model.core_period_ns = 2.0 * core_half;
     foreach (cuts[n]) cuts[n] = 0;
     rounds = 0;
     reads = 0;
@@ -1380,7 +1379,7 @@ module rs_cluster_tb;
     end
     core_half = rated_half;
     wait_fabric(20);
-    model.read_cycles_max = READ_CYCLES_MAX;
+    model.core_period_ns = 2.0 * core_half;
 
     $display("handshake: counter reads cut by a fabric reset at a 5 ns core clock, %0d of %0d rounds, %0d reads checked",
              rounds, CUT_PHASES * CUT_LAST, reads);
@@ -1595,6 +1594,8 @@ module rs_cluster_tb;
 
     // Power-on reset of both domains
     while (core_resets_done == 0 || fabric_resets_done == 0) @(core_tick);
+    model.core_period_ns = 2.0 * core_half;
+    model.fabric_period_ns = 2.0 * fabric_half;
     core_reset_extra = 0;
     wait_core(4);
 

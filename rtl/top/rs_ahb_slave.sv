@@ -35,8 +35,11 @@ module rs_ahb_slave (
   logic        acknowledge;
   logic        write_issue_disable;  // data phase of an ISSUE_DISABLE write
   logic        waiting;
+  logic        requested;            // the waiting read's own request is out
+  logic        raise_request;
   logic        complete_core_read;
   logic        abandon_core_read;
+  logic [4:0]  held_address;
   logic [7:0]  issue_disable_next;
   logic [31:0] fabric_read_data;
 
@@ -54,14 +57,11 @@ module rs_ahb_slave (
   assign start_core_read = read_transfer && select_core && !core_reset_flag;
 
   // CORE RESET FLAG
-  // The flag is taken after the synchronizer, so no gate sits ahead of its first flop.
-  // Fabric reset clears the flag, so a core read in the first cycle after it is served;
-  // a core that is still in reset is seen two edges later and ends that read with zero.
-  rs_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_core_reset_sync (
+  // No reset, so that the flag follows core_rst_n through a fabric reset and clears the
+  // request while the core side is held in reset.
+  rs_sync u_core_reset_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (core_rst_n),
     .q     (core_running)
   );
@@ -91,33 +91,52 @@ module rs_ahb_slave (
   end
 
   // CORE READ HANDSHAKE
-  // A request is raised only while the synchronized acknowledge is low, so a read never ends on an earlier acknowledge.
-  assign complete_core_read = read_request && acknowledge && !core_reset_flag;
+  // The request is never withdrawn before its acknowledge has risen, and a new one is raised
+  // only once that acknowledge has fallen, so a reset of either domain cannot leave a stale
+  // acknowledge or change the address under the core side. Fabric reset ends the read but
+  // leaves the request to finish its handshake. Only the core-reset flag clears it, while
+  // the core side is held in reset.
+  assign raise_request = !read_request && !acknowledge && (start_core_read || (waiting && !requested));
+
+  assign complete_core_read = requested && read_request && acknowledge && !core_reset_flag;
 
   assign abandon_core_read = waiting && core_reset_flag;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      waiting <= 1'b0;
+    if (core_reset_flag) begin
       read_request <= 1'b0;
-    end else if (core_reset_flag) begin
-      waiting <= 1'b0;
+    end else if (read_request && acknowledge) begin
       read_request <= 1'b0;
-    end else if (start_core_read) begin
-      waiting <= 1'b1;
-      read_request <= !acknowledge;
-    end else if (complete_core_read) begin
-      waiting <= 1'b0;
-      read_request <= 1'b0;
-    end else if (waiting && !acknowledge) begin
+    end else if (rst_n && raise_request) begin
       read_request <= 1'b1;
     end
   end
 
-  // No reset, because the core domain looks at the address only while the request is high.
+  always_ff @(posedge clk) begin
+    if (!rst_n || core_reset_flag) begin
+      waiting <= 1'b0;
+      requested <= 1'b0;
+    end else if (start_core_read) begin
+      waiting <= 1'b1;
+      requested <= raise_request;
+    end else if (complete_core_read) begin
+      waiting <= 1'b0;
+      requested <= 1'b0;
+    end else if (raise_request) begin
+      requested <= 1'b1;
+    end
+  end
+
+  // No reset, because the core side looks at the address only while the request is high.
   always_ff @(posedge clk) begin
     if (start_core_read) begin
-      read_address <= haddr_word[4:0];
+      held_address <= haddr_word[4:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && raise_request) begin
+      read_address <= start_core_read ? haddr_word[4:0] : held_address;
     end
   end
 
