@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by working concrete cases through it and recomputing its budgets. Each fault that a review showed is listed below with its failing case, its severity, the fix that the design now carries, and the test or run that is to cover it. Testbench runs are named as in ``design.json``, and all of them pass at commit 0ebc55a. Layout runs are named as in the runs table. Where a covering run has not been made yet, the entry says so.
+The plan was reviewed by working concrete cases through it and recomputing its budgets. Each fault that a review showed is listed below with its failing case, its severity, the fix that the design now carries, and the test or run that is to cover it. Testbench runs are named as in ``design.json``, and all of them pass at commit 2ed4f99. Layout runs are named as in the runs table. Where a covering run has not been made yet, the entry says so.
 
 First review
 ------------

@@ -454,7 +454,7 @@ The tile is placed eight times. Its pins are on the long edge that faces the spi
 RTL freeze
 ----------
 
-The RTL is frozen at commit 5b78883, the last commit that changed ``rtl/``, with ``ENTRIES`` = 13. Later RTL changes need a reason from a report, a review or a failing test. The 52% starting utilization gave these outlines, which are fixed from here on:
+The RTL is frozen at commit 2ed4f99, the last commit that changed ``rtl/`` (the register read handshake in ``rs_ahb_slave``, after a failing test), with ``ENTRIES`` = 13. The tile's RTL is unchanged since commit 5b78883. Later RTL changes need a reason from a report, a review or a failing test. The 52% starting utilization gave these outlines, which are fixed from here on:
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,7 @@ The tile is tested where it stands, as ``u_tile_0`` and its seven copies, by the
 Runs
 ----
 
-The figures below come from ``signoff run --only design,bench`` at commit 0ebc55a.
+The figures below come from ``signoff run --only design,bench`` at commit 2ed4f99.
 
 .. list-table::
    :header-rows: 1

@@ -4,9 +4,9 @@ Nowata-RS is the integer scheduler of one core: a data-capture reservation-stati
 
 ![Routed top, run C39, with the tiles' abstracts](runs/rs_cluster_routed.png)
 
-**Status: not signed off.** The tile is signed off; the cluster top is open. The tile of record is run T13 (T12's routed tile through the setup stage on its routed database, commits 423a793 and a5f4f3a): `signoff` reads **SIGNOFF PASS rs_tile, 27 checks** (configuration at e017fc5; setup at SS +3.9 ps, hold at FF +4.4 ps; `runs/tile_signoff.rst`). The top of record is run C39 (flow at 9bff1a4: a457b9f from the floorplan and the tree stage's leaf balance; on T13's views): `signoff` on its final layout reads **SIGNOFF OPEN rs_cluster, 24 checks passing** (configuration at 9bff1a4, `--record`); ir, drc, macros, levels, parasitics, power and the port skew pass, and setup meets in every mode and corner (+11.4 ps). Open, each with its row in `signoff/pending`: slack (hold -6.3 ps at FF in func on 27 dispatch source-tag inputs, -2.6 ps at SS; -16.5 ps at FF in shift on 3 endpoints of an AHB scan hop), clocks (clock slew up to 63.8 ps at TT, 12 register clock pins over 60 ps, all on the result buses), electrical (28 slew pins at SS, 0.475 ns worst, in the dispatch crossbar), routing and lvs (5 M6 shorts between top nets over the tiles' pin strips, 10 M5 spacing markers at the tiles' pins) (`runs/cluster_route.rst`). Against C35 (the top of record at the start of this work), C38 and C39 met setup (C35: -28.4 ps), cut the clock pins over 60 ps from 58 to 12, gave the narrowest clock groups so far (worst 41.6 ps; C35: 45.3 ps) and gave the tiles' input pins the kit's slew limit in the flow (C35: up to 1.09 ns; on C38's final layout 9 pins over, 430 ps at worst; not measured on C39); flat timing's grant loop meets (+21.3 ps) and its func setup miss fell from -90.6 to -21.2 ps. They lost func hold (C35 met it) and gained slew pins (9 to 28). Run C38 (flow at a457b9f) read the same SIGNOFF OPEN with other figures (hold -13.0 ps, 49 slew pins, 2 shorts, grant loop -33.3 ps). Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 0ebc55a.
+**Status: not signed off.** The tile is signed off; the cluster top is open. The tile of record is run T13 (T12's routed tile through the setup stage on its routed database, commits 423a793 and a5f4f3a): `signoff` reads **SIGNOFF PASS rs_tile, 27 checks** (configuration at e017fc5; setup at SS +3.9 ps, hold at FF +4.4 ps; `runs/tile_signoff.rst`). The top of record is run C39 (flow at 9bff1a4: a457b9f from the floorplan and the tree stage's leaf balance; on T13's views): `signoff` on its final layout reads **SIGNOFF OPEN rs_cluster, 24 checks passing** (configuration at 9bff1a4, `--record`); ir, drc, macros, levels, parasitics, power and the port skew pass, and setup meets in every mode and corner (+11.4 ps). Open, each with its row in `signoff/pending`: slack (hold -6.3 ps at FF in func on 27 dispatch source-tag inputs, -2.6 ps at SS; -16.5 ps at FF in shift on 3 endpoints of an AHB scan hop), clocks (clock slew up to 63.8 ps at TT, 12 register clock pins over 60 ps, all on the result buses), electrical (28 slew pins at SS, 0.475 ns worst, in the dispatch crossbar), routing and lvs (5 M6 shorts between top nets over the tiles' pin strips, 10 M5 spacing markers at the tiles' pins) (`runs/cluster_route.rst`). Against C35 (the top of record at the start of this work), C38 and C39 met setup (C35: -28.4 ps), cut the clock pins over 60 ps from 58 to 12, gave the narrowest clock groups so far (worst 41.6 ps; C35: 45.3 ps) and gave the tiles' input pins the kit's slew limit in the flow (C35: up to 1.09 ns; on C38's final layout 9 pins over, 430 ps at worst; not measured on C39); flat timing's grant loop meets (+21.3 ps) and its func setup miss fell from -90.6 to -21.2 ps. They lost func hold (C35 met it) and gained slew pins (9 to 28). Run C38 (flow at a457b9f) read the same SIGNOFF OPEN with other figures (hold -13.0 ps, 49 slew pins, 2 shorts, grant loop -33.3 ps). Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 2ed4f99. The top's RTL changed at 2ed4f99 (the register read handshake, after a failing test); C39 and every figure of the top below were built from the RTL before it, and no layout of the mended top has been made yet. The tile is not affected.
 
-RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). The outlines are 107.568 x 65.610 um for the tile and 460.080 x 171.180 um for the cluster, within the specification's die-area goals. The placed cluster with its chains is in `runs/rs_cluster_placed.png` (run C9), and the global-route congestion by layer and the placement density of run C39 in `runs/rs_cluster_congestion.png` and `runs/rs_cluster_density.png`: M4 and M6, the horizontal layers, are full across the middle of the spine.
+RTL is frozen at commit 2ed4f99 (see the interface specification, RTL freeze); the tile's RTL is unchanged since 5b78883. The outlines are 107.568 x 65.610 um for the tile and 460.080 x 171.180 um for the cluster, within the specification's die-area goals. The placed cluster with its chains is in `runs/rs_cluster_placed.png` (run C9), and the global-route congestion by layer and the placement density of run C39 in `runs/rs_cluster_congestion.png` and `runs/rs_cluster_density.png`: M4 and M6, the horizontal layers, are full across the middle of the spine.
 
 ## Targets
 
@@ -18,7 +18,7 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 | Hold, FF | 0 ps | tile +4.4 ps in `signoff`; top -6.3 ps in func (27 endpoints, the dispatch source-tag inputs into lanes 0 and 1; -2.6 ps at SS) and -16.5 ps in shift (3 endpoints, an AHB scan hop) in `signoff` (C38: -13.0 and -12.9 ps; C35: met in func, -21.3 ps in shift) | T13, C39 |
 | Grant loop, flat, SS | 0 ps | +21.3 ps at worst; all 64 pairs meet (C38: -33.3 ps in one trunk hop; C35: +17.3 ps) | C39 with T13 |
 | Issue path, flat, SS | 0 ps | +343.6 ps | C39 with T13 |
-| Whole design, flat | 0 ps | setup -21.2 ps at SS from lane 3's select register into tile 3's dispatch value register (func; C35: -90.6 ps on such a path), +477.1 ps in shift; hold -3.0 ps at SS and -6.3 ps at FF (func), -16.5 ps at FF (shift) | C39 with T13 |
+| Whole design, flat | 0 ps | setup -21.2 ps at SS from lane 3's select register into tile 3's dispatch value register (func; C35: -90.6 ps on such a path), +477.1 ps in shift; hold -3.0 ps at SS and -6.3 ps at FF (func), -16.5 ps at FF (shift). The shift figures come from a session that held scan_en high and so left every flop behind a clock gate unclocked; the session now frees scan_en and fails on an unclocked register or unconstrained endpoint, and has not run on a layout since | C39 with T13 |
 | Slew, capacitance, top | Liberty limits | 28 slew pins at SS (0.475 ns worst, crossbar cells behind placement buffers with 11 to 20 loads), no capacitance pin in `signoff` (C38: 49; C35: 9 and one); the tiles' input pins, which their Liberty leaves without a limit, carry 320 ps in the flow since C38 (C35: up to 1.09 ns) | C39 |
 | Routing overflow and DRC | 0 | tile: clean, `signoff` drc, lvs and routing pass; top: 190 overflows after the global route, 15 router markers; in `signoff` routing 5 M6 shorts between top nets over the tiles' pin strips and 10 M5 spacing markers at the tiles' pins, and 5 lvs shorts (C38: 2 shorts; C35: 6); `signoff` drc passes | T13, C39 |
 | Static IR drop, func | top 1.9% at the workload's power (3% at 1.25 x peak in all) | tile and top pass `signoff` ir; our IR maps at 1.25 x peak with tile and top added: 2.24% on VDD and 2.24% on VSS (C38: 2.26% and 2.24%; C35: 2.23% and 2.23%; `runs/ir_maps.rst`) | T13, C39 |
@@ -46,6 +46,7 @@ RTL is frozen at commit 5b78883 (see the interface specification, RTL freeze). T
 
 ## Open work
 
+- The mended register read handshake (2ed4f99) is in the RTL and the testbench only. A new top run on T13's views, its `signoff`, flat timing (shift mode with scan_en free) and our own checks are still to be made, and the top's `signoff/pending` rows are then to be keyed to the items that fail.
 - Top (C39), hold: the dispatch source-tag inputs into lanes 0 and 1 (-6.3 ps at FF in func, 27 endpoints; -2.6 ps at SS) and an AHB scan hop (-16.5 ps at FF in shift, 3 endpoints), which met in C38 behind the delayed fabric tree. The repair stage's slower threshold swaps left -0.5 ps on its own two-corner timing; hold buffers on the routed database need a route of only the changed cells' own nets.
 - Clock slew at TT: 12 register clock pins over 60 ps (63.8 ps worst), on three result-bus leaves whose driver the tree stage's leaf spread left at one end of a 52 to 57 um net, up to about 30 um from the run of registers that it kept; moving the kept driver to its run's middle gave mixed figures on the first global route in a probe (C40p: result-bus clock slew at SS up to 97.2, 66.8 and 80.1 ps in top_0 to top_2 against C39's 88.2, 59.4 and 116.8 ps), and without the spread the result buses read 109 ps at SS (probe C39p); a tree built per bus row is the next answer.
 - Electrical: 28 slew pins at SS (0.475 ns), crossbar cells behind SLVT placement buffers with 11 to 20 loads, which the repair stage's threshold swaps cannot strengthen; its sizing session routes the changes among the frozen wires and left new markers in C36 and C37. Stronger drivers or split loads belong in the global route's repair or in a repair stage that routes only the changed cells' own nets.
