@@ -87,7 +87,7 @@ reason = "acknowledge of the four-phase read handshake"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.u_slave.read_address"]
-reason = "read address, held while the request is high; the core's held-data register loads only on the synchronized request"
+reason = "read address, loaded only as the request rises and held until its acknowledge has fallen; the core's held-data register loads only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
