@@ -80,4 +80,4 @@ The flow needs OpenROAD (with its GUI, run on an offscreen display for the heat 
 - `make` rebuilds both levels from the committed files to GDS. Each stage reruns only when the content of its inputs changes.
 - `make signoff` builds both levels to GDS, runs `signoff` on the tile and then on the cluster, builds the hand-off views and the scan chain definitions, and then runs our own checks (flat timing of both levels from the views in each mode and corner, floorplan targets, scan shift simulation at both levels, four-state reset run, layout figures, shift-mode IR, IR maps of both modes), each also on its bad case. Only SIGNOFF PASS counts for the command's steps.
 - `make ci` is the test command. It runs `signoff` on the sources (lock, design, bench, coverage, mutants) at both levels, both levels through global placement and scan stitching with their constraint checks, early sign-off of both levels, and the floorplan target check, and prints a count of passed and failed steps.
-- `.ci/run` installs what CI needs and calls `make ci`. `make ci` has passed from clean clones with an empty HOME at every commit that changed the flow since 0def1c9 (9 steps passed, 0 failed, 21.5 to 34 minutes), and at aaed0d4 and d98ab2b (9 passed, 0 failed, 21 to 28 minutes); the later commits change the records and this README.
+- `.ci/run` installs what CI needs and calls `make ci`. `make ci` has passed from clean clones with an empty HOME at every commit that changed the flow since 0def1c9 (9 steps passed, 0 failed, 21.5 to 34 minutes), and at aaed0d4, d98ab2b and 5bb76af (9 passed, 0 failed, 21 to 35 minutes; 5bb76af holds the mended read handshake, its testbench cases and the flat timing check); the later commits change a reason in the sign-off configuration, the records and this README.
