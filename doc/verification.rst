@@ -85,6 +85,9 @@ Limits of the bench
 - ``scan_out`` is not checked, since it changes once scan is inserted.
 - Two result buses with one tag in a cycle are tested only for multi-cycle producers.
 - Test mode is checked only for the clearing of ``issue_valid``. Scan shift is left to the scan shift simulation.
+- The model accepts zero from a core-register read whenever the core-reset flag may have been set between the edge before its address phase and its end, although a read with wait states shows that the flag was clear at its address phase.
+- A run stops after 20 mismatches, so one failing section can hide later ones. The two handshake sweeps stop at their first failing round for that reason.
+- The fabric clock drifts 6 ps a cycle against the core clock, so a short run meets few phase pairs. The first handshake sweep bins the core reset's phase for the rated clocks. Run with a core period of 3.25 or 5 ns (outside ``signoff``, at 2ed4f99), it fails only that bin check, with all 720 read values right, and at 10 ns it overruns the watchdog. Other clock ratios rest on the sweep at a 5 ns core clock.
 
 Our own checks
 --------------
