@@ -46,7 +46,7 @@ RTL is frozen at commit 2ed4f99 (see the interface specification, RTL freeze); t
 
 ## Open work
 
-- The mended register read handshake (2ed4f99) is in the RTL and the testbench only. A new top run on T13's views, its `signoff`, flat timing (shift mode with scan_en free) and our own checks are still to be made, and the top's `signoff/pending` rows are then to be keyed to the items that fail.
+- The mended register read handshake (2ed4f99) is in the RTL and the testbench only. A new top run on T13's views, its `signoff`, flat timing (shift mode with scan_en free) and our own checks are still to be made, and the top's `signoff/pending` rows are then to be keyed to the items that fail. The tile was rebuilt from the committed files on a new machine for that run and repeated T12's and T13's figures at every stage through the setup stage, abstract and GDS (`runs/tile_signoff.rst`).
 - Top (C39), hold: the dispatch source-tag inputs into lanes 0 and 1 (-6.3 ps at FF in func, 27 endpoints; -2.6 ps at SS) and an AHB scan hop (-16.5 ps at FF in shift, 3 endpoints), which met in C38 behind the delayed fabric tree. The repair stage's slower threshold swaps left -0.5 ps on its own two-corner timing; hold buffers on the routed database need a route of only the changed cells' own nets.
 - Clock slew at TT: 12 register clock pins over 60 ps (63.8 ps worst), on three result-bus leaves whose driver the tree stage's leaf spread left at one end of a 52 to 57 um net, up to about 30 um from the run of registers that it kept; moving the kept driver to its run's middle gave mixed figures on the first global route in a probe (C40p: result-bus clock slew at SS up to 97.2, 66.8 and 80.1 ps in top_0 to top_2 against C39's 88.2, 59.4 and 116.8 ps), and without the spread the result buses read 109 ps at SS (probe C39p); a tree built per bus row is the next answer.
 - Electrical: 28 slew pins at SS (0.475 ns), crossbar cells behind SLVT placement buffers with 11 to 20 loads, which the repair stage's threshold swaps cannot strengthen; its sizing session routes the changes among the frozen wires and left new markers in C36 and C37. Stronger drivers or split loads belong in the global route's repair or in a repair stage that routes only the changed cells' own nets.
