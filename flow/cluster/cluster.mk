@@ -109,7 +109,8 @@ $(CLUSTER_STAMPS)/detail_route.stamp: $(CLUSTER_STAMPS)/global_route.stamp FORCE
 # ECO
 # Repair on the routed wires in one session, threshold swaps for setup in a session with the slow
 # corner alone (flow/cluster/eco_slow.tcl says why), sizing for setup, slew and capacitance at the
-# slow corner alone (eco_size.tcl), clock slew at the typical corner alone (eco_clock.tcl), hold
+# slow corner alone (eco_size.tcl), hold by threshold swaps with one corner and mode loaded each
+# (eco_hold.tcl), clock slew at the typical corner alone (eco_clock.tcl), hold
 # buffers on the scan hops at the fast corner alone in shift mode (eco_shift.tcl), and a route of
 # only the changed nets in the next, with the router's checker over the die before and after, each
 # time in a session of its own.
@@ -137,6 +138,10 @@ CLUSTER_ECO_ROUTE_END_ITER ?= 10
 # -383.9 ps in all and +4.9 ps, the 66 nets routed again for their M2 over changed cells among the
 # worse. Both left one M3 sliver short at tile 5's pin row and new checker markers (10 and 8), and
 # the stage stopped on them.
+# Hold by threshold swaps with one corner and one mode loaded, as sign-off times them
+# (flow/cluster/eco_hold.tcl says why), a session each, after the setup swaps at the slow corner
+# alone; CORNER:MODE pairs, in order. Empty for none.
+CLUSTER_ECO_HOLD_SESSIONS ?= FF:func FF:shift TT:func SS:func TT:shift SS:shift
 CLUSTER_ECO_SIZE ?= 0
 CLUSTER_ECO_CLOCK ?= 0
 CLUSTER_ECO_SHIFT ?= 0
@@ -153,13 +158,18 @@ CLUSTER_ECO_ENV := env CLUSTER_ECO_THREADS=$(CLUSTER_ECO_THREADS) CLUSTER_ECO_MO
 $(CLUSTER_STAMPS)/eco.stamp: $(CLUSTER_STAMPS)/detail_route.stamp FORCE
 	@$(CLUSTER_STAGE) $@ -i $< -i flow/cluster/eco.tcl -i flow/cluster/eco_route.tcl -i flow/cluster/eco_common.tcl \
 	  -i flow/cluster/eco_frozen_route.tcl -i flow/cluster/eco_markers.tcl -i flow/cluster/eco_slow.tcl \
-	  -i flow/cluster/eco_size.tcl -i flow/cluster/eco_clock.tcl -i flow/cluster/eco_shift.tcl \
+	  -i flow/cluster/eco_hold.tcl -i flow/cluster/eco_size.tcl -i flow/cluster/eco_clock.tcl -i flow/cluster/eco_shift.tcl \
 	  -i flow/cluster/clock_groups.tcl $(CLUSTER_COMMON) $(addprefix -i ,$(CLUSTER_ECO_LIBS)) \
 	  -s "CLUSTER_ECO_MOVES=$(CLUSTER_ECO_MOVES)" -s "CLUSTER_ECO_HOLD_SWAPS=$(CLUSTER_ECO_HOLD_SWAPS)" -s "CLUSTER_ECO_ROUTE_END_ITER=$(CLUSTER_ECO_ROUTE_END_ITER)" -s "CLUSTER_ECO_SIZE=$(CLUSTER_ECO_SIZE) CLUSTER_ECO_CLOCK=$(CLUSTER_ECO_CLOCK) CLUSTER_ECO_SHIFT=$(CLUSTER_ECO_SHIFT)" \
+	  -s "CLUSTER_ECO_HOLD_SESSIONS=$(CLUSTER_ECO_HOLD_SESSIONS)" \
 	  -o $(CLUSTER)/eco.odb -o $(CLUSTER)/reports/eco.txt \
 	  -- sh -c "$(CLUSTER_ECO_ENV) CLUSTER_ECO_MARKERS=before $(CLUSTER_OPENROAD) flow/cluster/eco_markers.tcl && \
 	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco.tcl && \
 	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_slow.tcl && \
+	            for session in $(CLUSTER_ECO_HOLD_SESSIONS); do \
+	              $(CLUSTER_ECO_ENV) CLUSTER_HOLD_CORNER=\$${session%%:*} CLUSTER_HOLD_MODE=\$${session#*:} \
+	                $(CLUSTER_OPENROAD) flow/cluster/eco_hold.tcl || exit 1; \
+	            done && \
 	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_size.tcl && \
 	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_clock.tcl && \
 	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_shift.tcl && \

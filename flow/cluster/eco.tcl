@@ -296,79 +296,24 @@ unset_dont_touch [get_cells hold*]
 
 # HOLD BY THRESHOLD SWAPS
 # With CLUSTER_ECO_HOLD_SWAPS = 1 (the default), hold at FF is repaired by slowing cells on the
-# failing paths one threshold step (SL to L, L to R), which keeps every wire, as the setup swaps
-# do. Delay cells among the frozen wires shorted on C32 (above). Each round takes the worst path to
-# every failing endpoint and swaps the cell on it (a register launching a scan hop too: on C34 the
-# hold misses left were such hops, with no other cell on them) whose output has the most setup
-# slack at SS, if that slack is at least 30 ps (a step costs a few ps at SS); a cell is swapped
-# once. Rounds stop when hold meets, when no path has a cell left to swap, or after 40 rounds.
+# failing paths one threshold step (hold_swap_rounds in eco_common.tcl), which keeps every wire, as
+# the setup swaps do; delay cells among the frozen wires shorted on C32 (above). On C34 the hold
+# misses left were scan hops with no cell on them but the launching register. Drivers made faster
+# for their slew keep their threshold. Both corners are loaded here; the one-corner sessions of
+# eco_hold.tcl follow.
 if {$::env(CLUSTER_ECO_HOLD_SWAPS) ni {0 1}} {
   error "CLUSTER_ECO_HOLD_SWAPS is $::env(CLUSTER_ECO_HOLD_SWAPS), not 0 or 1"
 }
 if {$::env(CLUSTER_ECO_HOLD_SWAPS)} {
-  proc slower_master {master} {
-    set name [$master getName]
-    if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] || [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]} {
-      set slower_master [[ord::get_db] findMaster $slower]
-      if {$slower_master ne "NULL" && [$slower_master getWidth] == [$master getWidth]} {
-        return $slower_master
-      }
-    }
-    return NULL
-  }
-  set hold_swapped [dict create]
-  for {set round 1} {$round <= 40} {incr round} {
-    set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
-    if {![llength $ends]} break
-    # The output pins of each path are read first, and the cells chosen and swapped afterwards: any
-    # other timing query, and any swap, changes the search under the path ends still to be read
-    # (OpenSTA crashed in PathExpanded when a setup slack was read between two of them). Pins are
-    # netlist objects and stay valid.
-    set path_pins {}
-    foreach end $ends {
-      set outputs {}
-      foreach point [get_property $end points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] eq "output"} {
-          lappend outputs $pin
-        }
-      }
-      lappend path_pins $outputs
-    }
-    set chosen [dict create]
-    foreach outputs $path_pins {
-      set best ""
-      set best_slack 30.0
-      foreach pin $outputs {
-        # A port on the path has no cell
-        set cell [get_cells -quiet -of_objects $pin]
-        if {$cell eq ""} continue
-        set inst [sta::sta_to_db_inst $cell]
-        # A driver made faster for its slew keeps its threshold
-        if {$inst eq "NULL" || [dict exists $hold_swapped [$inst getName]] || [dict exists $slew_swapped [$inst getName]]} continue
-        set master [$inst getMaster]
-        # A register that launches a scan hop is a candidate too (its QN drives the next SI by
-        # a wire alone); clock gates are not
-        if {[$master isBlock] || [string match ICG* [$master getName]] || [slower_master $master] eq "NULL"} continue
-        set setup_slack [get_property $pin slack_max]
-        if {![string is double -strict $setup_slack]} continue
-        if {$setup_slack >= $best_slack} {
-          set best $inst
-          set best_slack $setup_slack
-        }
-      }
-      if {$best ne ""} {
-        dict set chosen [$best getName] $best
-      }
-    }
-    if {![dict size $chosen]} break
-    dict for {name inst} $chosen {
-      $inst swapMaster [slower_master [$inst getMaster]]
-      dict set hold_swapped $name 1
-    }
-  }
+  proc pin_setup_slack {pin} { get_property $pin slack_max }
+  lassign [hold_swap_rounds pin_setup_slack $slew_swapped 0] round hold_swapped
   figures "after $round hold rounds of threshold swaps ([dict size $hold_swapped] cells slowed)"
 }
+# The drivers made faster for their slew, which the one-corner hold sessions leave alone
+set file [open $build/eco_slew_swaps.txt w]
+puts $file "# Drivers made faster for slew by flow/cluster/eco.tcl, never slowed for hold"
+foreach name [lsort [dict keys $slew_swapped]] { puts $file $name }
+close $file
 # The cells slowed for hold, which the setup swaps at the slow corner alone then leave alone
 set file [open $build/eco_hold_swaps.txt w]
 puts $file "# Cells slowed for hold by flow/cluster/eco.tcl, kept by eco_slow.tcl"

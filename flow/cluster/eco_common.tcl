@@ -528,3 +528,110 @@ proc eco_session {corner tile_lib mode} {
   est::set_parasitics_src placement
   return $snapshot
 }
+
+# HOLD BY THRESHOLD SWAPS
+# The next slower threshold of the same outline (SL to L, L to R)
+proc slower_master {master} {
+  set name [$master getName]
+  if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] || [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]} {
+    set slower_master [[ord::get_db] findMaster $slower]
+    if {$slower_master ne "NULL" && [$slower_master getWidth] == [$master getWidth]} {
+      return $slower_master
+    }
+  }
+  return NULL
+}
+# Rounds of slower threshold swaps on the paths that miss hold by more than margin (ps) in the
+# session's timing. Each round takes the worst path to every failing endpoint and swaps the cell on
+# it (a register launching a scan hop too: its QN drives the next SI by a wire alone) whose output
+# has the most setup slack at SS, as the command setup_slack gives it for an output pin, if that
+# slack is at least 30 ps (a step costs a few ps at SS). A cell is swapped once; cells named in the
+# dict excluded, clock gates, the tiles and drivers of clock nets never. Rounds stop when hold
+# meets, when no path has a cell left to swap, or after 40 rounds. Returns the last round and the
+# dict of swapped cells.
+proc hold_swap_rounds {setup_slack excluded margin} {
+  set hold_swapped [dict create]
+  for {set round 1} {$round <= 40} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+    if {![llength $ends]} break
+    # The output pins of each path are read first, and the cells chosen and swapped afterwards: any
+    # other timing query, and any swap, changes the search under the path ends still to be read
+    # (OpenSTA crashed in PathExpanded when a setup slack was read between two of them). Pins are
+    # netlist objects and stay valid.
+    set path_pins {}
+    foreach end $ends {
+      set outputs {}
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+          lappend outputs $pin
+        }
+      }
+      lappend path_pins $outputs
+    }
+    set chosen [dict create]
+    foreach outputs $path_pins {
+      set best ""
+      set best_slack 30.0
+      foreach pin $outputs {
+        # A port on the path has no cell
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} continue
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [dict exists $hold_swapped [$inst getName]] || [dict exists $excluded [$inst getName]]} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]] || [slower_master $master] eq "NULL"} continue
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        if {$iterm eq "NULL" || ([$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK")} continue
+        set slack [{*}$setup_slack $pin]
+        if {![string is double -strict $slack]} continue
+        if {$slack >= $best_slack} {
+          set best $inst
+          set best_slack $slack
+        }
+      }
+      if {$best ne ""} {
+        dict set chosen [$best getName] $best
+      }
+    }
+    if {![dict size $chosen]} break
+    dict for {name inst} $chosen {
+      $inst swapMaster [slower_master [$inst getMaster]]
+      dict set hold_swapped $name 1
+    }
+  }
+  return [list $round $hold_swapped]
+}
+
+# WIRES KEPT THROUGH THRESHOLD SWAPS
+# The global router's callbacks drop the wires of every net on a swapped cell (C34's first run of
+# the slow-corner session left the 21 nets of its 7 swaps without wires, which sign-off's
+# parasitics and lvs found open), so a session that only swaps records every wire and its guides
+# first and writes them back after its swaps. Returns the records.
+proc record_wires {} {
+  set wires [dict create]
+  set guides [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    dict set wires [$net getName] [wire_ops $net]
+    dict set guides [$net getName] [guide_records $net]
+  }
+  return [list $wires $guides]
+}
+# Writes back each recorded wire that is gone or changed; returns how many
+proc restore_wires {wires guides what} {
+  set block [ord::get_db_block]
+  set restored 0
+  dict for {name ops} $wires {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "The net $name is gone after $what"
+    }
+    if {[$net getWire] eq "NULL" || [wire_ops $net] ne $ops} {
+      write_wire $net $ops ROUTED
+      restore_guides $net [dict get $guides $name]
+      incr restored
+    }
+  }
+  return $restored
+}

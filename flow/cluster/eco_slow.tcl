@@ -24,17 +24,8 @@ set kept [keep_hold_swaps]
 # in a first run of this session) unless its incremental mode is open. It is not closed, since
 # closing it drops the wires of the nets on swapped cells; the database is written with every
 # wire as read.
-# The router's callbacks drop the wires of every net on a swapped cell (C34's first run of this
-# session left the 21 nets of its 7 swaps without wires, which sign-off's parasitics and lvs
-# found open), so every wire and its guides are recorded first and written back after the repair,
-# as in the repair stage.
-set wires [dict create]
-set guides [dict create]
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  dict set wires [$net getName] [wire_ops $net]
-  dict set guides [$net getName] [guide_records $net]
-}
+# Every wire is recorded first and written back after the repair (record_wires says why).
+lassign [record_wires] wires guides
 global_route -start_incremental -allow_congestion
 est::set_parasitics_src placement
 proc slow_figures {label} {
@@ -72,19 +63,25 @@ if {[llength [[ord::get_db_block] getInsts]] != [dict size $masters]} {
 slow_figures "after $swaps threshold swaps ([llength $kept] cells slowed for hold kept)"
 unset_dont_touch [get_cells hold*]
 release_hold_swaps $kept
-set restored 0
-dict for {name ops} $wires {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "The net $name is gone after the setup repair at the slow corner"
-  }
-  if {[$net getWire] eq "NULL" || [wire_ops $net] ne $ops} {
-    write_wire $net $ops ROUTED
-    restore_guides $net [dict get $guides $name]
-    incr restored
-  }
-}
+set restored [restore_wires $wires $guides "the setup repair at the slow corner"]
 set file [open $reports/eco.txt a]
 puts $file "Wires written back after the setup repair at the slow corner: $restored"
 close $file
+
+# SETUP SLACK AT SS FOR THE ONE-CORNER HOLD SESSIONS
+# The worst setup slack at SS on each cell output, after this session's swaps, which the later
+# hold sessions (eco_hold.tcl) read, since they load another corner alone.
+set file [open $build/eco_setup_ss.txt w]
+puts $file "# Setup slack at SS (ps) on each cell output pin, written by flow/cluster/eco_slow.tcl"
+set written 0
+foreach pin [get_pins -hierarchical -filter "direction == output"] {
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack]} continue
+  puts $file "[get_full_name $pin] $slack"
+  incr written
+}
+close $file
+if {!$written} {
+  error "No setup slack at SS on any cell output"
+}
 write_db $build/eco_repair.odb
