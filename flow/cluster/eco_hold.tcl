@@ -8,9 +8,6 @@
 # rounds of threshold swaps (hold_swap_rounds), with the setup slack at SS that the slow-corner
 # session wrote for each cell output. Swaps keep every wire. A cell is slowed once in the whole
 # stage, and no driver made faster for its slew is slowed.
-suppress_message STA 1212
-suppress_message STA 1111
-set_thread_count $::env(CLUSTER_ECO_THREADS)
 set build $::env(CLUSTER_BUILD)
 set reports $build/reports
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -21,7 +18,12 @@ set tile_libs [dict create SS CLUSTER_TILE_LIB FF CLUSTER_TILE_LIB_FF TT CLUSTER
 if {![dict exists $tile_libs $corner] || $mode ni {func shift}} {
   error "No hold session for corner $corner and mode $mode"
 }
-eco_load_corner $corner $::env([dict get $tile_libs $corner]) $mode
+if {$::env(CLUSTER_ECO_HOLD_CELLS) ni {0 1}} {
+  error "CLUSTER_ECO_HOLD_CELLS is $::env(CLUSTER_ECO_HOLD_CELLS), not 0 or 1"
+}
+# The libraries, database, extraction and constraints, the state before any change, and the
+# router's incremental mode, open before the first change (eco_session)
+set snapshot [eco_session $corner $::env([dict get $tile_libs $corner]) $mode]
 set block [ord::get_db_block]
 
 # SETUP SLACK AT SS, from the slow-corner session
@@ -62,14 +64,10 @@ proc name_list {path} {
   close $file
   return $names
 }
-set excluded [dict merge [name_list $build/eco_slew_swaps.txt] [name_list $build/eco_hold_swaps.txt]]
+set slew_faster [name_list $build/eco_slew_swaps.txt]
+set excluded [dict merge $slew_faster [name_list $build/eco_hold_swaps.txt]]
 
 # SWAPS
-# As in the slow-corner session: the router's incremental mode is open before the first change and
-# every wire is written back after the last.
-lassign [record_wires] wires guides
-global_route -start_incremental -allow_congestion
-est::set_parasitics_src placement
 proc hold_figures {label} {
   report_line [format "%s, %s alone in %s mode: hold worst %.1f ps, total %.1f ps; setup worst %.1f ps" \
     $label $::corner $::mode [sta::worst_slack -min] [sta::total_negative_slack -min] [sta::worst_slack -max]]
@@ -95,10 +93,80 @@ if {[llength [$block getInsts]] != [dict size $masters]} {
 }
 hold_figures "After $round rounds and [dict size $swapped] cells slowed"
 
+# HOLD CELLS IN PLACE OF BUFFERS
+# Misses can remain where every cell on the path is already at the slowest threshold: on C41 at FF
+# in func mode, 9 endpoints (-5.7 ps) behind input ports, each path a port, its hold buffer and its
+# input buffer (BUFx2 at R, one load, 475 ps or more of setup slack at SS), whose input delay is
+# timed against an early register of another clock group. With CLUSTER_ECO_HOLD_CELLS = 1, a
+# buffer on such a path whose output has at least 150 ps of setup slack at SS is replaced by the
+# hold cell of the same width (BUFx2 by HB2xp67, BUFx3 by HB3xp67, BUFx4 by HB4xp67, at R), the
+# one with the most slack on each failing path, each buffer once (one slowed by a swap too),
+# up to three rounds. The outline is
+# the same, so nothing moves, but the pins are not, so the cell's nets (and any with M1 or M2 over
+# it) go to the router among the frozen wires (eco_commit, then eco_route.tcl).
+proc hold_cell_of {master} {
+  if {![regexp {^BUFx([234])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive]} {
+    return NULL
+  }
+  set hold [[ord::get_db] findMaster HB${drive}xp67_ASAP7_75t_R]
+  if {$hold eq "NULL" || [$hold getWidth] != [$master getWidth]} {
+    return NULL
+  }
+  return $hold
+}
+set hold_cells [dict create]
+if {$::env(CLUSTER_ECO_HOLD_CELLS)} {
+  for {set cell_round 1} {$cell_round <= 3} {incr cell_round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 2.0]
+    if {![llength $ends]} break
+    # Path pins first, changes afterwards (hold_swap_rounds says why)
+    set path_pins [lmap end $ends {
+      set outputs {}
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} { lappend outputs $pin }
+      }
+      set outputs
+    }]
+    set chosen [dict create]
+    foreach outputs $path_pins {
+      set best ""
+      set best_slack 150.0
+      foreach pin $outputs {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} continue
+        set inst [sta::sta_to_db_inst $cell]
+        # A buffer already slowed by a swap may still become a hold cell
+        if {$inst eq "NULL" || [dict exists $hold_cells [$inst getName]] || [dict exists $slew_faster [$inst getName]]} continue
+        if {[hold_cell_of [$inst getMaster]] eq "NULL"} continue
+        set slack [pin_setup_slack $pin]
+        if {$slack >= $best_slack} {
+          set best $inst
+          set best_slack $slack
+        }
+      }
+      if {$best ne ""} { dict set chosen [$best getName] $best }
+    }
+    if {![dict size $chosen]} break
+    dict for {name inst} $chosen {
+      report_line "Hold cell at $corner in $mode mode: $name [[$inst getMaster] getName] to [[hold_cell_of [$inst getMaster]] getName]"
+      $inst swapMaster [hold_cell_of [$inst getMaster]]
+      dict set hold_cells $name 1
+    }
+  }
+  hold_figures "After [dict size $hold_cells] buffers replaced by hold cells"
+}
+
 # The cells slowed here join those that later sessions keep
 set file [open $build/eco_hold_swaps.txt a]
-foreach name [lsort [dict keys $swapped]] { puts $file $name }
+foreach name [lsort [concat [dict keys $swapped] [dict keys $hold_cells]]] { puts $file $name }
 close $file
-set restored [restore_wires $wires $guides "the hold swaps at $corner"]
-report_line "Wires written back after the hold swaps at $corner in $mode mode: $restored"
-write_db $build/eco_repair.odb
+if {[dict size $hold_cells]} {
+  # Their nets to the router, every other wire back
+  eco_commit $snapshot {} 0
+} else {
+  # Threshold swaps alone: every wire back, as in the slow-corner session
+  set restored [restore_wires [dict get $snapshot wires] [dict get $snapshot guides] "the hold swaps at $corner"]
+  report_line "Wires written back after the hold swaps at $corner in $mode mode: $restored"
+  write_db $build/eco_repair.odb
+}
