@@ -312,7 +312,7 @@ A second run of the scan shift simulation on the same netlists (718 s) gave the 
 Not signed off
 --------------
 
-The tile is signed off: its run T13 reads SIGNOFF PASS with 27 checks. The top is not: its run C39 (on T13's views) reads SIGNOFF OPEN in ``signoff`` with 24 checks passing, and these misses stand in ``signoff/pending`` with their causes:
+The tile is signed off: its run T13 reads SIGNOFF PASS with 27 checks. The top is not: its run C42 (on T13's views) reads SIGNOFF OPEN in ``signoff`` with 26 checks passing, and these misses stand in ``signoff/pending``, each failing item under its own row, with their causes:
 
 .. list-table::
    :header-rows: 1
@@ -320,23 +320,20 @@ The tile is signed off: its run T13 reads SIGNOFF PASS with 27 checks. The top i
    * - Level, check
      - Figure
      - Cause
-   * - top, slack
-     - setup meets; hold -6.3 ps at FF in ``func`` (27 endpoints; -2.6 ps at SS) and -16.5 ps at FF in ``shift`` (3 endpoints) (C39)
-     - The dispatch source-tag inputs into lanes 0 and 1; an AHB scan hop in shift mode. C35 read setup -28.4 ps and hold -21.3 ps in shift.
    * - top, electrical
-     - 28 pins over the 0.32 ns slew limit at SS, no capacitance pin (C39)
-     - Crossbar cells behind placement buffers with 11 to 20 loads. The tiles' input pins, which carry no slew limit in their Liberty, have the kit's 320 ps in the flow (C35: up to 1.09 ns at SS); no check of ``signoff`` counts them.
-   * - top, routing and lvs
-     - 5 shorts between top nets on M6 over the tiles' pin strips, 10 M5 spacing markers at the tiles' pins (C39)
-     - The router runs the top's wires sideways from pin to pin on the strips' M6 tracks.
+     - 33 pins over the 0.32 ns slew limit at SS (0.378 ns worst), no capacitance pin (C42)
+     - Drivers already in SLVT with long or heavily loaded nets, which the repair stage's threshold swaps cannot strengthen. The tiles' input pins, which carry no slew limit in their Liberty, have the kit's 320 ps in the flow; no check of ``signoff`` counts them.
+   * - top, routing
+     - 12 M5 spacing markers and 2 M3 shorts between top nets and the tiles at their pin strips; lvs finds no short (C42)
+     - The router's last markers where the top's wires reach the tiles' pins.
    * - top, clocks
-     - the port skew passes; clock slew up to 63.8 ps at TT (limit 60 ps), 12 register clock pins over, all on the result buses (C39)
+     - the port skew passes; clock slew up to 72.0 ps at TT (limit 60 ps), 10 register clock pins over, all on the result buses (C42)
      - The result buses' rows of registers along the spine's south side.
    * - both, flat timing
-     - grant loop +21.3 ps at worst (meets); setup -21.2 ps at SS into tile 3's dispatch value registers; hold -6.3 ps (``func``) and -16.5 ps (``shift``) at FF (C39 with T13)
-     - The crossbar into the tiles' dispatch value pins; the hold misses as in slack.
+     - grant loop +4.2 ps at worst (meets); setup -9.3 ps at SS in ``func`` into tile 4's operand-capture gate enable and -92.7 ps at SS in ``shift`` from ``scan_en`` into the tiles' clock-gate test enables; hold meets (+1.1 ps at FF) (C42 with T13)
+     - The result-bus budget into the tiles; in shift, ``scan_en``'s input delay is given against ``shift_clk_0`` and its tree has one ``core_clk`` cycle to the next phase, although the tester changes it only with the clocks held low (Scan protocol).
    * - top, clock skew
-     - 41.6, 34.6, 34.0 and 33.0 ps within top_0 to top_3 at SS (C39); limit 30 ps; the top's hold buffers are 4.90% of its cell area (limit 8%)
+     - 50.2, 37.0, 45.1 and 42.3 ps within top_0 to top_3 at SS (C42); limit 30 ps; the top's hold buffers are 5.16% of its cell area (limit 8%)
      - Our layout-figure check. The tile's skew, 38.4 ps at SS (T13), meets the plan's 45 ps.
 
-The top's ``drc`` and ``macros`` checks pass since run C32, and its ``ir`` and ``levels`` since C33.
+Slack passes at the top since run C42 (setup +3.9 ps, hold +1.1 ps in every mode and corner), and lvs since C41. The top's ``drc`` and ``macros`` checks pass since run C32, and its ``ir`` and ``levels`` since C33.

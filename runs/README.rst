@@ -702,5 +702,29 @@ Every run that reached a stage and decided something is listed here, in order. T
      -
      -
      - ``cluster_route.rst``
+   * - C41
+     - cluster: the mended read handshake (RTL at 2ed4f99) on T13's views from the rebuilt tile; C39's flow plus the repair stage's one-corner hold sessions
+     - 33c8778
+     - synthesis to GDS (detailed route 55.4 min), ``signoff`` (SIGNOFF FAIL with C39's rows, SIGNOFF OPEN with 25 checks passing once keyed per item), layout figures, own checks, flat timing with scan_en free
+     - -37.3 after the second global route; -77.4 routed; +3.9 in ``signoff`` (setup meets)
+     - 0 in ``signoff``
+     - -27.1 after the second global route; -5.7 (func, 9 endpoints) at FF and +1.1 (shift) in ``signoff``
+     - 162 after repair
+     - 14 router markers (12 M5 spacing, 2 M3 shorts), no LVS short
+     -
+     - 3,853.1
+     - ``cluster_route.rst``
+   * - C42
+     - cluster: C41's detailed route, the repair stage again with hold cells in place of buffers where no threshold step is left
+     - 45b1a67
+     - repair stage to GDS, ``signoff`` (SIGNOFF OPEN, 26 checks passing; slack passes), layout figures, own checks, flat timing, IR maps, pictures
+     - +3.9 in ``signoff`` (setup meets)
+     - 0 in ``signoff``
+     - +1.1 at FF in ``signoff`` (hold meets in every mode and corner)
+     - 162 after repair (C41's)
+     - 14 router markers (C41's), none new; 12 M5 spacing and 2 M3 shorts in ``signoff``, no LVS short
+     -
+     - 3,853.1
+     - ``cluster_route.rst``
 
-The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts, ``rs_tile_routed.png`` the routed tile of run T12 after its repair and slew stages, drawn from its final DEF by ``flow/tile/image.py``, and ``rs_cluster_routed.png`` the routed top of run C39 with the tiles' abstracts, drawn by ``make cluster-picture``, and ``rs_cluster_congestion.png`` and ``rs_cluster_density.png`` run C39's global-route usage on M3 to M7 and its placement density, drawn by ``make cluster-congestion-picture``. The IR maps ``ir_*.png`` are described in ``ir_maps.rst``. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.
+The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts, ``rs_tile_routed.png`` the routed tile of run T12 after its repair and slew stages, drawn from its final DEF by ``flow/tile/image.py``, and ``rs_cluster_routed.png`` the routed top of run C42 with the tiles' abstracts, drawn by ``make cluster-picture``, and ``rs_cluster_congestion.png`` and ``rs_cluster_density.png`` the global-route usage of runs C41 and C42 (one global route) on M3 to M7 and its placement density, drawn by ``make cluster-congestion-picture``. The IR maps ``ir_*.png`` are described in ``ir_maps.rst``. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.

@@ -1,10 +1,29 @@
 IR maps
 =======
 
+IR maps of C42 with T13
+-----------------------
+
+``make ir-maps`` on the final databases of run C42 (top, flow at 45b1a67) and run T13 (tile), in the main build (the report's run line reads "final databases of build/"). The four pictures in this folder now come from this run::
+
+    Static IR maps of the cluster, tile and top drops added at each cell, limit 3.00% per rail
+    run: final databases of build/
+    func: functional mode at 1.25 x the peak workload's power; TT, 0.700 V; top 28.932 mW, busiest tile 9.468 mW; drops scaled by 1.25
+    shift: scan shift at 200 MHz with random scan data; TT, 0.700 V; top 8.770 mW, busiest tile 5.906 mW; drops scaled by 1.0
+    databases: top build/rs_cluster/final.odb, tile build/rs_tile/final.odb
+    mode  rail  worst %     mV  tile %  top %  bound %  at (um)         cell                                        result
+    func  VDD     2.227  15.59   0.308  1.919    2.267  (286.5, 49.1)   u_tile_6/FILLER_180_952                     pass
+    func  VSS     2.226  15.58   0.329  1.898    2.324  (51.6, 49.4)    u_tile_4/place5478                          pass
+    shift VDD     1.030   7.21   0.093  0.937    1.050  (404.9, 47.5)   u_tile_7/clkbuf_0_entry\[3\].u_entry.fields_b_clkpass
+    shift VSS     1.049   7.34   0.101  0.948    1.060  (51.3, 49.4)    u_tile_4/place5461                          pass
+    ir_maps: PASS
+
+Against C39: 0.01 points lower on each func rail and 0.002 to 0.003 lower in shift; the top's power at 1.25 x peak fell from 30.488 to 28.932 mW with the new layout. C41's maps (same worst figures to the third decimal, top 28.930 mW) were drawn too and are not kept.
+
 IR maps of C39 with T13
 -----------------------
 
-``make ir-maps`` on the final databases of run C39 (top, flow at 9bff1a4) and run T13 (tile), in the main build (the report's run line reads "final databases of build/"). The four pictures in this folder now come from this run::
+``make ir-maps`` on the final databases of run C39 (top, flow at 9bff1a4) and run T13 (tile), in the main build (the report's run line reads "final databases of build/"). The four pictures in this folder came from this run until C42::
 
     Static IR maps of the cluster, tile and top drops added at each cell, limit 3.00% per rail
     run: final databases of build/

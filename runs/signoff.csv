@@ -9,14 +9,14 @@ rs_cluster,core_area_um2,78756.5
 rs_cluster,die_area_um2,78756.5
 rs_cluster,excepted_endpoints,7687
 rs_cluster,exceptions,11
-rs_cluster,hold_slack_ns,-0.005681
+rs_cluster,hold_slack_ns,0.0011
 rs_cluster,max_delays_ns,3.0362
 rs_cluster,period_ns,1.25
-rs_cluster,power_mw,87.476
-rs_cluster,setup_slack_ns,0.003937
+rs_cluster,power_mw,87.4773
+rs_cluster,setup_slack_ns,0.003938
 rs_cluster,synth_cells,18880
 rs_cluster,timed_endpoints,14384
-rs_cluster,wire_length_um,958874
+rs_cluster,wire_length_um,958940
 rs_tile,bench_cycles,615
 rs_tile,bench_dispatch_rate,6
 rs_tile,bench_issue_rate,8
