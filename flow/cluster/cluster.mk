@@ -107,7 +107,8 @@ $(CLUSTER_STAMPS)/detail_route.stamp: $(CLUSTER_STAMPS)/global_route.stamp FORCE
 	  -- env CLUSTER_ROUTE_END_ITER=$(CLUSTER_ROUTE_END_ITER) $(CLUSTER_OPENROAD) flow/cluster/detail_route.tcl
 
 # ECO
-# Repair on the routed wires in one session, threshold swaps for setup in a session with the slow
+# The clock tree's repeaters and leaf drivers first (flow/cluster/eco_tree.tcl), routed among the
+# frozen wires in a session of their own, then repair on those routed wires in one session, threshold swaps for setup in a session with the slow
 # corner alone (flow/cluster/eco_slow.tcl says why), sizing for setup, slew and capacitance at the
 # slow corner alone (eco_size.tcl), hold by threshold swaps with one corner and mode loaded each
 # (eco_hold.tcl), clock slew at the typical corner alone (eco_clock.tcl), hold
@@ -160,7 +161,7 @@ CLUSTER_ECO_ENV := env CLUSTER_ECO_THREADS=$(CLUSTER_ECO_THREADS) CLUSTER_ECO_MO
                    CLUSTER_TILE_LIB=$(word 1,$(CLUSTER_ECO_LIBS)) CLUSTER_TILE_LIB_FF=$(word 2,$(CLUSTER_ECO_LIBS)) \
                    CLUSTER_TILE_LIB_TT=$(word 3,$(CLUSTER_ECO_LIBS))
 $(CLUSTER_STAMPS)/eco.stamp: $(CLUSTER_STAMPS)/detail_route.stamp FORCE
-	@$(CLUSTER_STAGE) $@ -i $< -i flow/cluster/eco.tcl -i flow/cluster/eco_route.tcl -i flow/cluster/eco_common.tcl \
+	@$(CLUSTER_STAGE) $@ -i $< -i flow/cluster/eco_tree.tcl -i flow/cluster/eco.tcl -i flow/cluster/eco_route.tcl -i flow/cluster/eco_common.tcl \
 	  -i flow/cluster/eco_frozen_route.tcl -i flow/cluster/eco_markers.tcl -i flow/cluster/eco_slow.tcl \
 	  -i flow/cluster/eco_hold.tcl -i flow/cluster/eco_size.tcl -i flow/cluster/eco_clock.tcl -i flow/cluster/eco_shift.tcl \
 	  -i flow/cluster/clock_groups.tcl $(CLUSTER_COMMON) $(addprefix -i ,$(CLUSTER_ECO_LIBS)) \
@@ -168,6 +169,11 @@ $(CLUSTER_STAMPS)/eco.stamp: $(CLUSTER_STAMPS)/detail_route.stamp FORCE
 	  -s "CLUSTER_ECO_HOLD_SESSIONS=$(CLUSTER_ECO_HOLD_SESSIONS) CLUSTER_ECO_HOLD_CELLS=$(CLUSTER_ECO_HOLD_CELLS)" \
 	  -o $(CLUSTER)/eco.odb -o $(CLUSTER)/reports/eco.txt \
 	  -- sh -c "$(CLUSTER_ECO_ENV) CLUSTER_ECO_MARKERS=before $(CLUSTER_OPENROAD) flow/cluster/eco_markers.tcl && \
+	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_tree.tcl && \
+	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_route.tcl && \
+	            mv $(CLUSTER)/eco.odb $(CLUSTER)/eco_tree.odb && \
+	            { test ! -f $(CLUSTER)/reports/eco_route_drc.rpt || \
+	              mv $(CLUSTER)/reports/eco_route_drc.rpt $(CLUSTER)/reports/eco_tree_route_drc.rpt; } && \
 	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco.tcl && \
 	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_slow.tcl && \
 	            for session in $(CLUSTER_ECO_HOLD_SESSIONS); do \

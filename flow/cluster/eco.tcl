@@ -3,7 +3,7 @@ source flow/cluster/eco_common.tcl
 set_thread_count $::env(CLUSTER_ECO_THREADS)
 set ::clock_tree_built 1
 set build $::env(CLUSTER_BUILD)
-load_stage $build/detail_route.odb
+load_stage $build/eco_tree.odb
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* ICG*}
 # scan_en is held low, as sign-off holds it in func mode. The flow leaves it free for the earlier
 # stages' buffering and hold repair, but here its paths to the tiles' scan_en pins sent the
@@ -52,63 +52,10 @@ foreach library [get_libs *] {
   }
 }
 
-# WIRE RECORDS
-# Extraction rewrites every routed wire, and the incremental global router drops the wires of
-# every net on a changed cell, threshold swaps included. Both are undone from a record of each
-# wire, its guides and the marks that extraction sets.
-set wires [dict create]
-set guides [dict create]
-set net_marks [dict create]
-foreach net [$block getNets] {
-  dict set net_marks [$net getName] [list [$net isWireOrdered] [$net isRCgraph] [$net isDisconnected] \
-                                          [$net isRCDisconnected] [$net isExtracted]]
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set ops [wire_ops $net]
-  foreach op $ops {
-    if {[lindex $op 0] eq "path" && [lindex $op 2] ne "ROUTED"} {
-      error "[$net getName]: a [lindex $op 2] wire, where the router writes ROUTED"
-    }
-  }
-  dict set wires [$net getName] $ops
-  dict set guides [$net getName] [guide_records $net]
-}
-set corner_count [$block getCornerCount]
-
 # ROUTED PARASITICS
-extracted_parasitics $build/eco_before.spef
-set_propagated_clock [all_clocks]
-file delete $reports/eco.txt
+# The clock tree's session (flow/cluster/eco_tree.tcl) wrote eco.txt's first lines
+set snapshot [extracted_snapshot $build/eco_before.spef]
 figures "before"
-
-# EXTRACTION UNDONE
-# OpenSTA keeps the parasitics that it has read. The database gets its wires and marks back and
-# loses the extraction's segments, as in the tile's scan-enable stage.
-dict for {name ops} $wires {
-  write_wire [$block findNet $name] $ops ROUTED
-}
-foreach net [$block getNets] {
-  $net destroyParasitics
-  lassign [dict get $net_marks [$net getName]] ordered graph disconnected rc_disconnected extracted
-  $net setWireOrdered $ordered
-  $net setRCgraph $graph
-  $net setDisconnected $disconnected
-  $net setRCDisconnected $rc_disconnected
-  $net setExtracted $extracted
-}
-$block setCornerCount $corner_count
-if {[llength [$block getRSegs]] || [llength [$block getCapNodes]] || [llength [$block getCCSegs]]} {
-  error "Extracted parasitics remain in the database"
-}
-
-# STATE BEFORE REPAIR
-set cells [dict create]
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
-}
-set terminals [dict create]
-foreach net [$block getNets] {
-  dict set terminals [$net getName] [net_terminals $net]
-}
 
 # REPAIR
 # Changed nets are estimated from placement, and every other net keeps its extracted wire. The
@@ -127,7 +74,7 @@ set setup_margin 10
 # clock slew at SS in a first probe on C33's final layout). A cell is swapped when the mean arrival at SS of all the registers below it lies more
 # than 15 ps from the mean of all the top's registers, the lowest such cell on a register's path
 # first and each cell once; up to four rounds, measured again after each.
-# Its variables keep clear of the names that the stage's state before repair uses (cells, terminals).
+# Its variables keep clear of the stage's snapshot.
 source flow/cluster/clock_groups.tcl
 proc vt_step {master direction} {
   set name [$master getName]
@@ -221,6 +168,117 @@ for {set round 1} {$round <= 4} {incr round} {
   report_line [format "Clock round %d: mean %.1f ps at SS, %d cells swapped" $round $mean [dict size $chosen]]
 }
 figures "after clock threshold swaps ([dict size $clock_swapped] cells)"
+
+# SKEW WITHIN THE GROUPS
+# The swaps above bring each branch to within 15 ps of the mean of all the top's registers, and
+# leave the spread inside each group: on C42's final layout the groups top_0 to top_3 spread over
+# 50.2, 37.0, 45.1 and 42.3 ps at SS, where the layout-figure check allows 30 ps, each group's
+# extremes a few leaves of ten registers (top_0's earliest two leaves of dispatch lane 0 at 533 to
+# 549 ps, its mean 565 ps). Here, group by group, the cell above the latest register is made one
+# threshold step faster and the cell above the earliest one step slower: the lowest cell on its
+# path not yet swapped here whose registers all arrive on that side of the group's mean, since any
+# cell above it clocks registers of the other side too. A swap is kept when the group's earliest
+# register arrives no earlier and its latest no later than before, and a cell made slower leaves
+# the registers that it drives at 50 ps of clock slew or less at SS and any other input at 150 ps
+# or less (sign-off allows 60 ps at the registers at TT; the kit's pin limit is 320 ps); otherwise
+# it is swapped back. Until neither side of a group finds a swap to keep, at most 40 steps a
+# group. The synchronizer flops (rs_sync's meta and q), on their own direct branches, are left out
+# of the groups, as the layout-figure check leaves them out, but count among the registers below a
+# cell.
+set group_members [dict create]
+set registers_below [dict create]
+foreach register $clock_registers {
+  lassign $register register_inst pin path_cells
+  foreach cell $path_cells {
+    dict lappend registers_below [$cell getName] $pin
+  }
+  if {[regexp {_sync\.(meta|q)(\$|$)} [$register_inst getName]]} continue
+  dict lappend group_members [clock_mux_of [$register_inst findITerm CLK]] $register
+}
+# The earliest and latest register of a group at SS: arrival and register each
+proc group_extremes {members} {
+  set low ""
+  set high ""
+  foreach register $members {
+    set arrival [get_property [lindex $register 1] arrival_max_rise]
+    if {$low eq "" || $arrival < [lindex $low 0]} { set low [list $arrival $register] }
+    if {$high eq "" || $arrival > [lindex $high 0]} { set high [list $arrival $register] }
+  }
+  return [list $low $high]
+}
+proc group_mean {members} {
+  set total 0.0
+  foreach register $members {
+    set total [expr {$total + [get_property [lindex $register 1] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $members]}]
+}
+# Clock slew at the inputs that a cell drives, against 50 ps at a register and 150 ps elsewhere
+proc slews_kept {cell} {
+  foreach iterm [$cell getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal]} continue
+      set load_master [[$load getInst] getMaster]
+      set pin [get_pins -quiet [[$load getInst] getName]/[[$load getMTerm] getName]]
+      if {$pin eq ""} continue
+      set slew [get_property $pin slew_max_rise]
+      if {![string is double -strict $slew]} continue
+      set register [expr {[$load_master isSequential] && ![$load_master isBlock] && ![string match ICG* [$load_master getName]]}]
+      if {$slew > ($register ? 50.0 : 150.0)} { return 0 }
+    }
+  }
+  return 1
+}
+set balance_swapped [dict create]
+set balance_tried [dict create]
+foreach group [lsort [dict keys $group_members]] {
+  set members [dict get $group_members $group]
+  lassign [group_extremes $members] low high
+  set spread_before [expr {[lindex $high 0] - [lindex $low 0]}]
+  set group_swaps 0
+  for {set step 1} {$step <= 40} {incr step} {
+    set kept 0
+    foreach side {late early} {
+      set mean [group_mean $members]
+      lassign [group_extremes $members] low high
+      set direction [expr {$side eq "late" ? "faster" : "slower"}]
+      set path_cells [lindex [if {$side eq "late"} { set high } else { set low }] 1 2]
+      foreach cell $path_cells {
+        set name [$cell getName]
+        if {[dict exists $balance_swapped $name] || [dict exists $balance_tried $name] || [$cell isDoNotTouch]} continue
+        set one_side 1
+        foreach pin [dict get $registers_below $name] {
+          set arrival [get_property $pin arrival_max_rise]
+          if {($side eq "late" && $arrival <= $mean) || ($side eq "early" && $arrival >= $mean)} {
+            set one_side 0
+            break
+          }
+        }
+        if {!$one_side} break
+        set other [vt_step [$cell getMaster] $direction]
+        if {$other eq "NULL"} continue
+        set old [$cell getMaster]
+        $cell swapMaster $other
+        lassign [group_extremes $members] new_low new_high
+        if {[lindex $new_low 0] >= [lindex $low 0] - 0.05 && [lindex $new_high 0] <= [lindex $high 0] + 0.05
+            && ($direction eq "faster" || [slews_kept $cell])} {
+          dict set balance_swapped $name [$other getName]
+          incr group_swaps
+          set kept 1
+          break
+        }
+        $cell swapMaster $old
+        dict set balance_tried $name 1
+      }
+    }
+    if {!$kept} break
+  }
+  lassign [group_extremes $members] low high
+  report_line [format "Group %s at SS: %.1f ps of skew before, %.1f ps after %d threshold swaps (%.1f to %.1f ps)" \
+    $group $spread_before [expr {[lindex $high 0] - [lindex $low 0]}] $group_swaps [lindex $low 0] [lindex $high 0]]
+}
+figures "after the swaps within the groups ([dict size $balance_swapped] cells)"
 
 # Threshold swaps keep every wire, so they go first. Hold cells keep their delay: without the
 # hold on them the swaps also turned four HB4xp67 into BUFx4, a new cell whose ten nets then had
@@ -347,5 +405,5 @@ close $file
 
 # COMMIT
 # New and resized cells legalized, their nets listed to route, every other wire put back
-eco_commit [dict create cells $cells terminals $terminals wires $wires guides $guides] $marker_nets 1
+eco_commit $snapshot $marker_nets 1
 report_line "Run time of the repair: [expr {[clock seconds] - $start}] s"

@@ -117,6 +117,64 @@ proc extracted_parasitics {spef} {
   }
 }
 
+# ROUTED SNAPSHOT
+# Extraction rewrites every routed wire, and the incremental global router drops the wires of
+# every net on a changed cell, threshold swaps included. Both are undone from a record of each
+# wire, its guides and the marks that extraction sets. Records every wire, extracts the routed
+# parasitics into spef and reads them, gives the database its wires and marks back without the
+# extraction's segments (OpenSTA keeps the parasitics that it has read), and returns the state
+# before any change (cells, terminals, wires and guides) for eco_commit.
+proc extracted_snapshot {spef} {
+  set block [ord::get_db_block]
+  set wires [dict create]
+  set guides [dict create]
+  set net_marks [dict create]
+  foreach net [$block getNets] {
+    dict set net_marks [$net getName] [list [$net isWireOrdered] [$net isRCgraph] [$net isDisconnected] \
+                                            [$net isRCDisconnected] [$net isExtracted]]
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set ops [wire_ops $net]
+    foreach op $ops {
+      if {[lindex $op 0] eq "path" && [lindex $op 2] ne "ROUTED"} {
+        error "[$net getName]: a [lindex $op 2] wire, where the router writes ROUTED"
+      }
+    }
+    dict set wires [$net getName] $ops
+    dict set guides [$net getName] [guide_records $net]
+  }
+  set corner_count [$block getCornerCount]
+
+  extracted_parasitics $spef
+  set_propagated_clock [all_clocks]
+
+  dict for {name ops} $wires {
+    write_wire [$block findNet $name] $ops ROUTED
+  }
+  foreach net [$block getNets] {
+    $net destroyParasitics
+    lassign [dict get $net_marks [$net getName]] ordered graph disconnected rc_disconnected extracted
+    $net setWireOrdered $ordered
+    $net setRCgraph $graph
+    $net setDisconnected $disconnected
+    $net setRCDisconnected $rc_disconnected
+    $net setExtracted $extracted
+  }
+  $block setCornerCount $corner_count
+  if {[llength [$block getRSegs]] || [llength [$block getCapNodes]] || [llength [$block getCCSegs]]} {
+    error "Extracted parasitics remain in the database"
+  }
+
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+  }
+  set terminals [dict create]
+  foreach net [$block getNets] {
+    dict set terminals [$net getName] [net_terminals $net]
+  }
+  return [dict create cells $cells terminals $terminals wires $wires guides $guides]
+}
+
 # FIGURES
 proc figures {label} {
   set file [open $::reports/eco.txt a]

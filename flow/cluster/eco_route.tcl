@@ -38,5 +38,9 @@ write_db $build/eco.odb
 extracted_parasitics $build/eco.spef
 set_propagated_clock [all_clocks]
 figures "after"
+source flow/cluster/clock_groups.tcl
+set file [open $reports/eco.txt a]
+report_clock_groups $file "clock after"
+close $file
 report_line "Run time of the route and extraction: [expr {[clock seconds] - $start}] s"
 puts [exec cat $reports/eco.txt]
