@@ -149,10 +149,14 @@ CLUSTER_ECO_HOLD_CELLS ?= 1
 CLUSTER_ECO_SIZE ?= 0
 CLUSTER_ECO_CLOCK ?= 0
 CLUSTER_ECO_SHIFT ?= 0
+# The checker over the die after the ECO: at new markers the nets on both sides are routed again
+# (flow/cluster/eco_marker_route.tcl) and the checker runs again, up to this many checks; new
+# markers at the last one stop the stage
+CLUSTER_ECO_MARKER_ROUNDS ?= 3
 CLUSTER_ECO_TILE_VIEWS ?= $(CLUSTER_TILE_VIEWS)
 CLUSTER_ECO_LIBS := $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_SS.lib $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_FF.lib \
                     $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_TT.lib
-CLUSTER_ECO_ENV := env CLUSTER_ECO_THREADS=$(CLUSTER_ECO_THREADS) CLUSTER_ECO_MOVES=$(CLUSTER_ECO_MOVES) CLUSTER_ECO_HOLD=$(CLUSTER_ECO_HOLD) \
+CLUSTER_ECO_ENV := env CLUSTER_ECO_THREADS=$(CLUSTER_ECO_THREADS) CLUSTER_ECO_MARKER_ROUNDS=$(CLUSTER_ECO_MARKER_ROUNDS) CLUSTER_ECO_MOVES=$(CLUSTER_ECO_MOVES) CLUSTER_ECO_HOLD=$(CLUSTER_ECO_HOLD) \
                    CLUSTER_ECO_HOLD_CELLS=$(CLUSTER_ECO_HOLD_CELLS) \
                    CLUSTER_ECO_HOLD_SWAPS=$(CLUSTER_ECO_HOLD_SWAPS) \
                    CLUSTER_ECO_MARKER_NETS=$(CLUSTER_ECO_MARKER_NETS) \
@@ -162,11 +166,12 @@ CLUSTER_ECO_ENV := env CLUSTER_ECO_THREADS=$(CLUSTER_ECO_THREADS) CLUSTER_ECO_MO
                    CLUSTER_TILE_LIB_TT=$(word 3,$(CLUSTER_ECO_LIBS))
 $(CLUSTER_STAMPS)/eco.stamp: $(CLUSTER_STAMPS)/detail_route.stamp FORCE
 	@$(CLUSTER_STAGE) $@ -i $< -i flow/cluster/eco_tree.tcl -i flow/cluster/eco.tcl -i flow/cluster/eco_route.tcl -i flow/cluster/eco_common.tcl \
-	  -i flow/cluster/eco_frozen_route.tcl -i flow/cluster/eco_markers.tcl -i flow/cluster/eco_slow.tcl \
+	  -i flow/cluster/eco_frozen_route.tcl -i flow/cluster/eco_markers.tcl -i flow/cluster/eco_marker_route.tcl -i flow/cluster/eco_slow.tcl \
 	  -i flow/cluster/eco_hold.tcl -i flow/cluster/eco_size.tcl -i flow/cluster/eco_clock.tcl -i flow/cluster/eco_shift.tcl \
 	  -i flow/cluster/clock_groups.tcl $(CLUSTER_COMMON) $(addprefix -i ,$(CLUSTER_ECO_LIBS)) \
 	  -s "CLUSTER_ECO_MOVES=$(CLUSTER_ECO_MOVES)" -s "CLUSTER_ECO_HOLD_SWAPS=$(CLUSTER_ECO_HOLD_SWAPS)" -s "CLUSTER_ECO_ROUTE_END_ITER=$(CLUSTER_ECO_ROUTE_END_ITER)" -s "CLUSTER_ECO_SIZE=$(CLUSTER_ECO_SIZE) CLUSTER_ECO_CLOCK=$(CLUSTER_ECO_CLOCK) CLUSTER_ECO_SHIFT=$(CLUSTER_ECO_SHIFT)" \
 	  -s "CLUSTER_ECO_HOLD_SESSIONS=$(CLUSTER_ECO_HOLD_SESSIONS) CLUSTER_ECO_HOLD_CELLS=$(CLUSTER_ECO_HOLD_CELLS)" \
+	  -s "CLUSTER_ECO_MARKER_ROUNDS=$(CLUSTER_ECO_MARKER_ROUNDS)" \
 	  -o $(CLUSTER)/eco.odb -o $(CLUSTER)/reports/eco.txt \
 	  -- sh -c "$(CLUSTER_ECO_ENV) CLUSTER_ECO_MARKERS=before $(CLUSTER_OPENROAD) flow/cluster/eco_markers.tcl && \
 	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_tree.tcl && \
@@ -184,7 +189,12 @@ $(CLUSTER_STAMPS)/eco.stamp: $(CLUSTER_STAMPS)/detail_route.stamp FORCE
 	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_clock.tcl && \
 	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_shift.tcl && \
 	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_route.tcl && \
-	            $(CLUSTER_ECO_ENV) CLUSTER_ECO_MARKERS=after $(CLUSTER_OPENROAD) flow/cluster/eco_markers.tcl"
+	            for round in \$$(seq 1 $(CLUSTER_ECO_MARKER_ROUNDS)); do \
+	              $(CLUSTER_ECO_ENV) CLUSTER_ECO_MARKERS=after CLUSTER_ECO_MARKER_ROUND=\$$round \
+	                $(CLUSTER_OPENROAD) flow/cluster/eco_markers.tcl || exit 1; \
+	              test -s $(CLUSTER)/eco_new_markers.txt || break; \
+	              $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_marker_route.tcl || exit 1; \
+	            done"
 
 # Fill, then the final database, DEF, netlist and parasitics
 $(CLUSTER_STAMPS)/fill.stamp: $(CLUSTER_STAMPS)/eco.stamp FORCE

@@ -176,9 +176,11 @@ figures "after clock threshold swaps ([dict size $clock_swapped] cells)"
 # extremes a few leaves of ten registers (top_0's earliest two leaves of dispatch lane 0 at 533 to
 # 549 ps, its mean 565 ps). Here, group by group, the cell above the latest register is made one
 # threshold step faster and the cell above the earliest one step slower: the lowest cell on its
-# path not yet swapped here whose registers all arrive on that side of the group's mean, since any
-# cell above it clocks registers of the other side too. A swap is kept when the group's earliest
-# register arrives no earlier and its latest no later than before, and a cell made slower leaves
+# path not yet swapped here. A swap is kept when the group's earliest register arrives no earlier
+# and its latest no later than before, the group's spread narrows by half a picosecond or more
+# where the cell also clocks registers on the other side of the group's mean (a cell above a
+# leaf's driver moves many registers; on run C44 the swaps that were allowed only below such a
+# cell left top_1 at 36.9 ps, its latest leaf with no faster step left), and a cell made slower leaves
 # the registers that it drives at 50 ps of clock slew or less at SS and any other input at 150 ps
 # or less (sign-off allows 60 ps at the registers at TT; the kit's pin limit is 320 ps); otherwise
 # it is swapped back. Until neither side of a group finds a swap to keep, at most 40 steps a
@@ -255,14 +257,14 @@ foreach group [lsort [dict keys $group_members]] {
             break
           }
         }
-        if {!$one_side} break
         set other [vt_step [$cell getMaster] $direction]
         if {$other eq "NULL"} continue
         set old [$cell getMaster]
         $cell swapMaster $other
         lassign [group_extremes $members] new_low new_high
+        set narrower [expr {([lindex $new_high 0] - [lindex $new_low 0]) < ([lindex $high 0] - [lindex $low 0]) - 0.5}]
         if {[lindex $new_low 0] >= [lindex $low 0] - 0.05 && [lindex $new_high 0] <= [lindex $high 0] + 0.05
-            && ($direction eq "faster" || [slews_kept $cell])} {
+            && ($one_side || $narrower) && ($direction eq "faster" || [slews_kept $cell])} {
           dict set balance_swapped $name [$other getName]
           incr group_swaps
           set kept 1

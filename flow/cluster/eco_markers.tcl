@@ -55,7 +55,24 @@ if {$when eq "after"} {
     puts $summary "New marker: [join $marker {; }]"
   }
   close $summary
-  if {[llength $new] || [llength $markers] > [llength $before]} {
+  # The new markers, for the route at them (flow/cluster/eco_marker_route.tcl) while checks are
+  # left (CLUSTER_ECO_MARKER_ROUND of CLUSTER_ECO_MARKER_ROUNDS); at the last check they stop the
+  # stage.
+  set file [open $build/eco_new_markers.txt w]
+  foreach marker $new {
+    puts $file [join $marker "\t"]
+  }
+  close $file
+  set round $::env(CLUSTER_ECO_MARKER_ROUND)
+  set rounds $::env(CLUSTER_ECO_MARKER_ROUNDS)
+  if {![string is integer -strict $round] || ![string is integer -strict $rounds] || $round < 1 || $round > $rounds} {
+    error "CLUSTER_ECO_MARKER_ROUND is $round and CLUSTER_ECO_MARKER_ROUNDS $rounds"
+  }
+  if {[llength $new] && $round < $rounds} {
+    set summary [open $reports/eco.txt a]
+    puts $summary "Check $round of $rounds: a route at the new markers follows"
+    close $summary
+  } elseif {[llength $new] || [llength $markers] > [llength $before]} {
     file rename -force $build/eco.odb $build/eco_failed.odb
     error "The ECO left [llength $new] new markers, [llength $markers] against [llength $before]"
   }
