@@ -4,9 +4,10 @@
 # session's 85 nets and that of the hold session's 127 nets each read 0, and the checker found 16
 # new markers at three places, end-of-line and spacing markers on M2 and M3 of two nets that the
 # tree session had routed again, and a corner spacing on M3 between a net of the hold session and a
-# frozen net. Here each net that a new marker names, and each net with a wire within 0.5 um of a
-# new marker, loses its wire and is routed again among the frozen wires, so that the nets on both
-# sides of a marker are routed together; the checker then runs again (flow/cluster/cluster.mk).
+# frozen net. Here each net that a new marker names, and each signal net with a wire near a new
+# marker (NETS TO ROUTE says how near), loses its wire and is routed again among the frozen wires,
+# so that the nets on both sides of a marker are routed together; the checker then runs again
+# (flow/cluster/cluster.mk).
 source flow/cluster/load.tcl
 source flow/cluster/eco_common.tcl
 set_thread_count $::env(CLUSTER_ECO_THREADS)
@@ -18,7 +19,7 @@ set start [clock seconds]
 
 # MARKERS
 # One a line, as flow/cluster/eco_markers.tcl writes them: rule, sources and box
-set boxes {}
+set markers {}
 set named [dict create]
 set file [open $build/eco_new_markers.txt]
 foreach line [split [read $file] "\n"] {
@@ -27,30 +28,46 @@ foreach line [split [read $file] "\n"] {
   if {![regexp {^\(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)$} $box -> x1 y1 x2 y2 layer]} {
     error "Marker box not understood: $line"
   }
-  lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}]
+  if {[[ord::get_db] getTech] eq "NULL" || [[[ord::get_db] getTech] findLayer $layer] eq "NULL"} {
+    error "Marker layer $layer not in the technology: $line"
+  }
+  lappend markers [list {*}[lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}] $layer]
   foreach source [split $sources] {
     if {[regexp {^net:(.+)$} $source -> name]} { dict set named $name 1 }
   }
 }
 close $file
-if {![llength $boxes]} {
+if {![llength $markers]} {
   error "No markers in $build/eco_new_markers.txt"
 }
 
 # NETS TO ROUTE
-# The named nets, and the nets of every cell within 5 um of a marker whose wire comes within 0.5 um
-# of it
-set halo [ord::microns_to_dbu 0.5]
+# The named nets, and the signal nets of the cells within 5 um of a marker with a wire within
+# 0.3 um of it on its layer or the next one up or down. A first form that took every net within
+# 0.5 um on any layer sent 119 nets to the router for C44's 16 markers, nine clock nets of the
+# result buses among them, whose new wires no timing session would have seen.
+set halo [ord::microns_to_dbu 0.3]
 set reach [ord::microns_to_dbu 5.0]
+proc layers_around {name} {
+  set layer [[[ord::get_db] getTech] findLayer $name]
+  set number [$layer getRoutingLevel]
+  set names {}
+  foreach other [[[ord::get_db] getTech] getLayers] {
+    if {[$other getType] eq "ROUTING" && abs([$other getRoutingLevel] - $number) <= 1} {
+      lappend names [$other getName]
+    }
+  }
+  return $names
+}
 set candidates $named
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  foreach marker $boxes {
+  foreach marker $markers {
     lassign $marker x1 y1 x2 y2
     if {[$box xMin] > $x2 + $reach || [$box xMax] < $x1 - $reach || [$box yMin] > $y2 + $reach || [$box yMax] < $y1 - $reach} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set candidates [$net getName] 1 }
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} { dict set candidates [$net getName] 1 }
     }
     break
   }
@@ -63,16 +80,19 @@ foreach name [dict keys $candidates] {
   }
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   set near [dict exists $named $name]
-  foreach wire_box [wire_boxes [wire_ops $net] {M1 M2 M3 M4 M5 M6 M7}] {
-    lassign $wire_box wx1 wy1 wx2 wy2
-    foreach marker $boxes {
-      lassign $marker x1 y1 x2 y2
-      if {$wx1 <= $x2 + $halo && $wx2 >= $x1 - $halo && $wy1 <= $y2 + $halo && $wy2 >= $y1 - $halo} {
-        set near 1
-        break
+  if {!$near} {
+    set ops [wire_ops $net]
+    foreach marker $markers {
+      lassign $marker x1 y1 x2 y2 layer
+      foreach wire_box [wire_boxes $ops [layers_around $layer]] {
+        lassign $wire_box wx1 wy1 wx2 wy2
+        if {$wx1 <= $x2 + $halo && $wx2 >= $x1 - $halo && $wy1 <= $y2 + $halo && $wy2 >= $y1 - $halo} {
+          set near 1
+          break
+        }
       }
+      if {$near} break
     }
-    if {$near} break
   }
   if {!$near} continue
   if {[llength [$net getGuides]] == 0} {
@@ -81,7 +101,7 @@ foreach name [dict keys $candidates] {
   odb::dbWire_destroy [$net getWire]
   lappend reroute $name
 }
-report_line "Route at [llength $boxes] new markers: [llength $reroute] nets ([join [lsort $reroute] {, }])"
+report_line "Route at [llength $markers] new markers: [llength $reroute] nets ([join [lsort $reroute] {, }])"
 
 # ROUTE
 source flow/cluster/eco_frozen_route.tcl
