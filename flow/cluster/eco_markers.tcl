@@ -41,16 +41,53 @@ puts "Markers $when the ECO: [llength $markers]"
 # A marker that the routed database did not have is new, and so is any growth of the count.
 if {$when eq "after"} {
   set before [read_markers $reports/eco_drc_before.rpt]
-  set new {}
+  set changed {}
   foreach marker $markers {
-    if {$marker ni $before} { lappend new $marker }
+    if {$marker ni $before} { lappend changed $marker }
   }
   set gone 0
   foreach marker $before {
     if {$marker ni $markers} { incr gone }
   }
+  # FALSE MARKERS AT THE CHECKER'S TILE EDGES
+  # The checker works the die in tiles and reports markers where a tile's edge cuts a shape that is
+  # whole: 778 of the 790 markers on C42's routed database lie within 60 nm of an edge of its
+  # 3.99 um tiles (seven gcells), and so did all 16 new markers after C44's ECO, which the router
+  # had not seen. Checked again alone, in a box of 2 um around each, three of those places showed
+  # no marker, and a short at a tile's pin strip on the same database showed again. So each marker
+  # that the routed database did not have is checked again in a 2 um box around it, and is new only
+  # if the box check finds a marker of the same rule on the same layer over it.
+  set new {}
+  set false 0
+  set index 0
+  foreach marker $changed {
+    lassign $marker type sources box
+    if {![regexp {^\(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)$} $box -> x1 y1 x2 y2 layer]} {
+      error "Marker box not understood: $box"
+    }
+    set x [expr {($x1 + $x2) / 2.0}]
+    set y [expr {($y1 + $y2) / 2.0}]
+    set box_file $reports/eco_drc_box_$index.rpt
+    drt::check_drc -box [lmap value [list [expr {$x - 1.0}] [expr {$y - 1.0}] [expr {$x + 1.0}] [expr {$y + 1.0}]] {ord::microns_to_dbu $value}] \
+      -output_file $box_file
+    set again 0
+    foreach other [read_markers $box_file] {
+      lassign $other other_type other_sources other_box
+      if {$other_type ne $type || ![regexp {^\(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)$} $other_box -> ox1 oy1 ox2 oy2 other_layer]} continue
+      if {$other_layer eq $layer && $ox1 <= $x2 && $ox2 >= $x1 && $oy1 <= $y2 && $oy2 >= $y1} {
+        set again 1
+        break
+      }
+    }
+    if {$again} {
+      lappend new $marker
+    } else {
+      incr false
+    }
+    incr index
+  }
   set summary [open $reports/eco.txt a]
-  puts $summary "Checker markers over the die: [llength $before] before, [llength $markers] after ([llength $new] new, $gone gone)"
+  puts $summary "Checker markers over the die: [llength $before] before, [llength $markers] after ([llength $changed] not on the routed database, $gone gone); checked again in a box around each, $false showed no marker there and [llength $new] are new"
   foreach marker $new {
     puts $summary "New marker: [join $marker {; }]"
   }
@@ -72,7 +109,7 @@ if {$when eq "after"} {
     set summary [open $reports/eco.txt a]
     puts $summary "Check $round of $rounds: a route at the new markers follows"
     close $summary
-  } elseif {[llength $new] || [llength $markers] > [llength $before]} {
+  } elseif {[llength $new] || [llength $markers] - $false > [llength $before]} {
     file rename -force $build/eco.odb $build/eco_failed.odb
     error "The ECO left [llength $new] new markers, [llength $markers] against [llength $before]"
   }
