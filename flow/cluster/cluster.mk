@@ -196,6 +196,22 @@ $(CLUSTER_STAMPS)/eco.stamp: $(CLUSTER_STAMPS)/detail_route.stamp FORCE
 	              $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_marker_route.tcl || exit 1; \
 	            done"
 
+# The repair stage's marker check on a bad case: the ECO's database with one M3 wire added across
+# the spine's wires (tests/cases/eco_markers_bad.tcl) must stop the check with new markers
+ECO_MARKERS_BAD := $(CLUSTER)/eco_markers_bad
+.PHONY: check-eco-markers-bad
+check-eco-markers-bad: $(CLUSTER_STAMPS)/eco.stamp
+	rm -rf $(ECO_MARKERS_BAD) && mkdir -p $(ECO_MARKERS_BAD)/reports
+	cp $(CLUSTER)/reports/eco_drc_before.rpt $(ECO_MARKERS_BAD)/reports/
+	ECO_MARKERS_BAD_IN=$(CLUSTER)/eco.odb ECO_MARKERS_BAD_OUT=$(ECO_MARKERS_BAD)/eco.odb \
+	  $(CLUSTER_OPENROAD) tests/cases/eco_markers_bad.tcl
+	! env CLUSTER_BUILD=$(ECO_MARKERS_BAD) CLUSTER_ECO_THREADS=$(CLUSTER_ECO_THREADS) CLUSTER_ECO_MARKERS=after \
+	  CLUSTER_ECO_MARKER_ROUND=1 CLUSTER_ECO_MARKER_ROUNDS=1 \
+	  $(CLUSTER_OPENROAD) flow/cluster/eco_markers.tcl > $(ECO_MARKERS_BAD)/markers.log 2>&1
+	grep -E "The ECO left [1-9][0-9]* new markers" $(ECO_MARKERS_BAD)/markers.log
+	grep "^Checker markers" $(ECO_MARKERS_BAD)/reports/eco.txt
+	@echo "check-eco-markers-bad: the added wire's shorts stop the check, as they must"
+
 # Fill, then the final database, DEF, netlist and parasitics
 $(CLUSTER_STAMPS)/fill.stamp: $(CLUSTER_STAMPS)/eco.stamp FORCE
 	@$(CLUSTER_STAGE) $@ -i $< -i flow/common/fill.tcl $(CLUSTER_COMMON) $(addprefix -i ,$(CLUSTER_ECO_LIBS)) \
