@@ -173,19 +173,15 @@ figures "after clock threshold swaps ([dict size $clock_swapped] cells)"
 # The swaps above bring each branch to within 15 ps of the mean of all the top's registers, and
 # leave the spread inside each group: on C42's final layout the groups top_0 to top_3 spread over
 # 50.2, 37.0, 45.1 and 42.3 ps at SS, where the layout-figure check allows 30 ps, each group's
-# extremes a few leaves of ten registers (top_0's earliest two leaves of dispatch lane 0 at 533 to
-# 549 ps, its mean 565 ps). Here, group by group, the cell above the latest register is made one
-# threshold step faster and the cell above the earliest one step slower: the lowest cell on its path
-# not yet swapped here. A swap is kept when the group's earliest register arrives no earlier and its
-# latest no later than before, the group's spread narrows by half a picosecond or more where the
-# cell also clocks registers on the other side of the group's mean (a cell above a leaf's driver
-# moves many registers; on run C44 the swaps that were allowed only below such a cell left top_1 at
-# 36.9 ps, its latest leaf with no faster step left), and a cell made slower leaves the registers
-# that it drives at 50 ps of clock slew or less at SS and any other input at 150 ps or less
-# (sign-off allows 60 ps at the registers at TT; the kit's pin limit is 320 ps); otherwise it is
-# swapped back, and not tried again until a swap of the group is kept (on run C45, where a cell
-# swapped back was never tried again, top_1 stopped at 35.5 ps with a slower step left on the driver
-# of its earliest leaf). Until neither side of a group finds a swap to keep, at most 40 steps a
+# extremes a few leaves of ten registers. Here, group by group, the cell above the latest register
+# is made one threshold step faster and the cell above the earliest one step slower: the lowest cell
+# on its path not yet swapped here. A swap is kept when the group's earliest register arrives no
+# earlier and its latest no later than before, the group's spread narrows by half a picosecond or
+# more where the cell also clocks registers on the other side of the group's mean, and a cell made
+# slower leaves the registers that it drives at 50 ps of clock slew or less at SS and any other
+# input at 150 ps or less (sign-off allows 60 ps at the registers at TT; the kit's pin limit is
+# 320 ps); otherwise it is swapped back, and not tried again until a swap of the group is kept, which
+# may change the extremes. Until neither side of a group finds a swap to keep, at most 40 steps a
 # group. The synchronizer flops (rs_sync's meta and q), on their own direct branches, are left out
 # of the groups, as the layout-figure check leaves them out, but count among the registers below a
 # cell.

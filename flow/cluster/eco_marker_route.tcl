@@ -1,13 +1,8 @@
 # ROUTE AT NEW CHECKER MARKERS
-# The router's own count after a route among the frozen wires (eco_frozen_route.tcl) can read zero
-# where the checker over the whole die then finds new markers: on run C44 the route of the tree
-# session's 85 nets and that of the hold session's 127 nets each read 0, and the checker found 16
-# new markers at three places, end-of-line and spacing markers on M2 and M3 of two nets that the
-# tree session had routed again, and a corner spacing on M3 between a net of the hold session and a
-# frozen net. Here each net that a new marker names, and each signal net with a wire near a new
-# marker (NETS TO ROUTE says how near), loses its wire and is routed again among the frozen wires,
-# so that the nets on both sides of a marker are routed together; the checker then runs again
-# (flow/cluster/cluster.mk).
+# A marker after the ECO that the detailed route did not have, and that its box check keeps
+# (flow/cluster/eco_markers.tcl), is met by routing again, among the frozen wires, each net that
+# it names and the signal nets near it (NETS TO ROUTE says how near), so that the nets on both
+# sides of it are routed together; the checker then runs again (flow/cluster/cluster.mk).
 source flow/cluster/load.tcl
 source flow/cluster/eco_common.tcl
 set_thread_count $::env(CLUSTER_ECO_THREADS)
@@ -43,9 +38,8 @@ if {![llength $markers]} {
 
 # NETS TO ROUTE
 # The named nets, and the signal nets of the cells within 5 um of a marker with a wire within
-# 0.3 um of it on its layer or the next one up or down. A first form that took every net within
-# 0.5 um on any layer sent 119 nets to the router for C44's 16 markers, nine clock nets of the
-# result buses among them, whose new wires no timing session would have seen.
+# 0.3 um of it on its layer or the next one up or down. Clock nets are routed again only where a
+# marker names them, since no timing session follows this route.
 set halo [ord::microns_to_dbu 0.3]
 set reach [ord::microns_to_dbu 5.0]
 proc layers_around {name} {

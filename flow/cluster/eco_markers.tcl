@@ -51,12 +51,11 @@ if {$when eq "after"} {
   }
   # FALSE MARKERS AT THE CHECKER'S TILE EDGES
   # The checker works the die in tiles and reports markers where a tile's edge cuts a shape that is
-  # whole: 778 of the 790 markers on C42's routed database lie within 60 nm of an edge of its
-  # 3.99 um tiles (seven gcells), and so did all 16 new markers after C44's ECO, which the router
-  # had not seen. Checked again alone, in a box of 2 um around each, three of those places showed
-  # no marker, and a short at a tile's pin strip on the same database showed again. So each marker
-  # that the routed database did not have is checked again in a 2 um box around it, and is new only
-  # if the box check finds a marker of the same rule on the same layer over it.
+  # whole: 778 of the 790 markers on the detailed route lie within 60 nm of an edge of its 3.99 um
+  # tiles (seven gcells). In a box check of 2 um around each, the ones tried did not show, and a
+  # short at a tile's pin strip did. So each marker that the routed database did not
+  # have is checked again in a 2 um box around it, and is new only if the box check finds a marker
+  # of the same rule on the same layer over it.
   set new {}
   set false 0
   set index 0

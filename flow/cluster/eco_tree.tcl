@@ -2,12 +2,12 @@
 # The first session of the repair stage mends what the routed wires show in the top's clock tree
 # and that threshold swaps cannot mend, since it takes a new cell or a moved one; its nets are then
 # routed among the frozen wires (eco_route.tcl), and the later sessions start from that route.
-# The routed top of run C42 had, at SS: one clock-tree pin over the kit's 320 ps pin limit,
-# wire24597/A at 359.6 ps, the far end of a 194 um net (285 um of wire, 174 um of it on M4) that a
-# BUFx16f drives to three leaf buffers and to wire24597, 143 um away; and ten result-bus registers
-# over sign-off's 60 ps clock slew at TT (72.0 ps at worst), on leaves whose driver stands 24 to
-# 43 um from the middle of its registers, the place that the tree builder chose for the leaf before
-# the tree stage's leaf spread cut it into runs (flow/cluster/cts.tcl).
+# The detailed route has, at SS, one clock-tree pin over the kit's 320 ps pin limit, wire24597/A at
+# 359.6 ps, the far end of a 194 um net (285 um of wire, 174 um of it on M4) that a BUFx16f drives
+# to three leaf buffers and to wire24597, 143 um away; and result-bus registers over sign-off's
+# 60 ps of clock slew at TT, on leaves whose driver stands 24 to 43 um from the middle of its
+# registers, the place that the tree builder chose for the leaf before the tree stage's leaf spread
+# cut it into runs (flow/cluster/cts.tcl).
 # - A tree net with an input over 250 ps of slew at SS gets a repeater, a copy of its driver at
 #   the middle of the driver and the farthest input, driving the inputs that lie beyond half that
 #   distance.
@@ -15,8 +15,8 @@
 #   with a register over 50 ps of clock slew at SS and its driver more than 10 um from the
 #   registers' middle, has its driver and dummy loads moved to that middle, and with them the
 #   buffers in front of the driver that each drive one input (the tree stage's leaf-balance delay
-#   buffers): moved alone on C43's first tree session, a result-bus leaf driver 27 um from its
-#   BUFx4 delay buffer came 26 ps later than before on the routed wires.
+#   buffers, BUFx4), so that the wire that the move adds lies on the net above them, whose driver
+#   is a tree buffer.
 # The spread in each group that these moves leave is taken up by the repair stage's clock swaps
 # (flow/cluster/eco.tcl). Both corners are loaded, so a slew is the slow corner's.
 source flow/cluster/load.tcl
