@@ -312,7 +312,7 @@ A second run of the scan shift simulation on the same netlists (718 s) gave the 
 Not signed off
 --------------
 
-The tile is signed off: its run T13 reads SIGNOFF PASS with 27 checks. The top is not: its run C42 (on T13's views) reads SIGNOFF OPEN in ``signoff`` with 26 checks passing, and these misses stand in ``signoff/pending``, each failing item under its own row, with their causes:
+The tile is signed off: its run T13 reads SIGNOFF PASS with 27 checks. The top is not: its run C46 (on T13's views) passes 26 checks in ``signoff`` and clock slew with them (the run failed only on its pending row for clock slew, under which nothing failed, and which is now removed), and these misses stand in ``signoff/pending``, each failing item under its own row, with their causes:
 
 .. list-table::
    :header-rows: 1
@@ -321,19 +321,16 @@ The tile is signed off: its run T13 reads SIGNOFF PASS with 27 checks. The top i
      - Figure
      - Cause
    * - top, electrical
-     - 33 pins over the 0.32 ns slew limit at SS (0.378 ns worst), no capacitance pin (C42)
+     - 31 pins over the 0.32 ns slew limit at SS (0.378 ns worst), no capacitance pin (C46)
      - Drivers already in SLVT with long or heavily loaded nets, which the repair stage's threshold swaps cannot strengthen. The tiles' input pins, which carry no slew limit in their Liberty, have the kit's 320 ps in the flow; no check of ``signoff`` counts them.
    * - top, routing
-     - 12 M5 spacing markers and 2 M3 shorts between top nets and the tiles at their pin strips; lvs finds no short (C42)
+     - 12 M5 spacing markers and 2 M3 shorts between top nets and the tiles at their pin strips; lvs finds no short (C46, C41's detailed route)
      - The router's last markers where the top's wires reach the tiles' pins.
-   * - top, clocks
-     - the port skew passes; clock slew up to 72.0 ps at TT (limit 60 ps), 10 register clock pins over, all on the result buses (C42)
-     - The result buses' rows of registers along the spine's south side.
    * - both, flat timing
-     - grant loop +4.2 ps at worst (meets); setup -9.3 ps at SS in ``func`` into tile 4's operand-capture gate enable and -92.7 ps at SS in ``shift`` from ``scan_en`` into the tiles' clock-gate test enables; hold meets (+1.1 ps at FF) (C42 with T13)
-     - The result-bus budget into the tiles; in shift, ``scan_en``'s input delay is given against ``shift_clk_0`` and its tree has one ``core_clk`` cycle to the next phase, although the tester changes it only with the clocks held low (Scan protocol).
+     - grant loop +4.2 ps at worst (meets); setup -22.3 ps at SS in ``func`` from dispatch lane 5 into tile 4's dispatch value register and -93.8 ps at SS in ``shift`` from ``scan_en`` into the tiles' clock-gate test enables; hold meets (+1.7 ps at FF) (C46 with T13)
+     - The dispatch budget into the tiles; in shift, ``scan_en``'s input delay is given against ``shift_clk_0`` and its tree has one ``core_clk`` cycle to the next phase, although the tester changes it only with the clocks held low (Scan protocol).
    * - top, clock skew
-     - 50.2, 37.0, 45.1 and 42.3 ps within top_0 to top_3 at SS (C42); limit 30 ps; the top's hold buffers are 5.16% of its cell area (limit 8%)
-     - Our layout-figure check. The tile's skew, 38.4 ps at SS (T13), meets the plan's 45 ps.
+     - 25.8, 35.6, 28.2 and 19.2 ps within top_0 to top_3 at SS (C46); limit 30 ps; the top's hold buffers are 5.16% of its cell area (limit 8%)
+     - Our layout-figure check; top_1's spread is set by one result-bus leaf. The tile's skew, 38.4 ps at SS (T13), meets the plan's 45 ps.
 
-Slack passes at the top since run C42 (setup +3.9 ps, hold +1.1 ps in every mode and corner), and lvs since C41. The top's ``drc`` and ``macros`` checks pass since run C32, and its ``ir`` and ``levels`` since C33.
+Slack passes at the top since run C42 (C46: setup +16.2 ps, hold +2.1 ps in every mode and corner), lvs since C41, and clock slew (56.1 ps at TT at worst) since C46. The top's ``drc`` and ``macros`` checks pass since run C32, and its ``ir`` and ``levels`` since C33.

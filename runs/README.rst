@@ -726,5 +726,53 @@ Every run that reached a stage and decided something is listed here, in order. T
      -
      - 3,853.1
      - ``cluster_route.rst``
+   * - C43
+     - cluster: C42's detailed route, a clock-tree session (repeater, leaf drivers to their registers' middle) and swaps within each clock group in the repair stage
+     - c2d1c8f less the moved delay buffers
+     - repair stage, stopped after the setup swaps
+     - -0.2 after the setup swaps (two corners)
+     -
+     -
+     - 162 (C41's)
+     - 0 router markers on 78 nets
+     -
+     -
+     - ``cluster_route.rst``
+   * - C44
+     - cluster: as C43, the delay buffers in front of a moved leaf driver moved along
+     - c2d1c8f
+     - repair stage, stopped by the checker's 16 new markers (all at its tile edges)
+     - +11.1 at SS alone
+     -
+     - +2.0 at FF (func)
+     - 162 (C41's)
+     - 0 router markers; 16 new checker markers
+     -
+     -
+     - ``cluster_route.rst``
+   * - C45
+     - cluster: group swaps may take a cell above a leaf; markers checked again in a box
+     - acff0ca
+     - repair stage, stopped after the FF hold session
+     - +11.1 at SS alone
+     -
+     - +2.0 at FF (func)
+     - 162 (C41's)
+     -
+     -
+     -
+     - ``cluster_route.rst``
+   * - C46
+     - cluster: C42's detailed route, tree session, group swaps tried again after each kept swap
+     - c1b4a23
+     - repair stage to GDS, ``signoff`` (SIGNOFF FAIL only on the now empty clocks pending row; 26 checks passing), layout figures, own checks, flat timing, IR maps, picture
+     - +16.2 in ``signoff``
+     - 0 in ``signoff``
+     - +2.1 at FF in ``signoff``
+     - 162 (C41's)
+     - 14 in ``signoff`` (12 M5 spacing, 2 M3 shorts), none new
+     -
+     - 3,853.4
+     - ``cluster_route.rst``
 
-The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts, ``rs_tile_routed.png`` the routed tile of run T12 after its repair and slew stages, drawn from its final DEF by ``flow/tile/image.py``, and ``rs_cluster_routed.png`` the routed top of run C42 with the tiles' abstracts, drawn by ``make cluster-picture``, and ``rs_cluster_congestion.png`` and ``rs_cluster_density.png`` the global-route usage of runs C41 and C42 (one global route) on M3 to M7 and its placement density, drawn by ``make cluster-congestion-picture``. The IR maps ``ir_*.png`` are described in ``ir_maps.rst``. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.
+The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts, ``rs_tile_routed.png`` the routed tile of run T12 after its repair and slew stages, drawn from its final DEF by ``flow/tile/image.py``, and ``rs_cluster_routed.png`` the routed top of run C46 with the tiles' abstracts, drawn by ``make cluster-picture``, and ``rs_cluster_congestion.png`` and ``rs_cluster_density.png`` the global-route usage of runs C41 to C46 (one global route, drawn with the label C42) on M3 to M7 and its placement density, drawn by ``make cluster-congestion-picture``. The IR maps ``ir_*.png`` are described in ``ir_maps.rst``. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.

@@ -4,19 +4,19 @@ rs_cluster,bench_dispatch_rate,6
 rs_cluster,bench_issue_rate,8
 rs_cluster,bench_power_end_ns,711.25
 rs_cluster,bench_power_start_ns,686.25
-rs_cluster,cell_area_um2,3853.09
+rs_cluster,cell_area_um2,3853.41
 rs_cluster,core_area_um2,78756.5
 rs_cluster,die_area_um2,78756.5
 rs_cluster,excepted_endpoints,7687
 rs_cluster,exceptions,11
-rs_cluster,hold_slack_ns,0.0011
-rs_cluster,max_delays_ns,3.0362
+rs_cluster,hold_slack_ns,0.002054
+rs_cluster,max_delays_ns,3.03808
 rs_cluster,period_ns,1.25
-rs_cluster,power_mw,87.4773
-rs_cluster,setup_slack_ns,0.003938
+rs_cluster,power_mw,87.5275
+rs_cluster,setup_slack_ns,0.016155
 rs_cluster,synth_cells,18880
 rs_cluster,timed_endpoints,14384
-rs_cluster,wire_length_um,958940
+rs_cluster,wire_length_um,959086
 rs_tile,bench_cycles,615
 rs_tile,bench_dispatch_rate,6
 rs_tile,bench_issue_rate,8

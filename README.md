@@ -2,11 +2,11 @@
 
 Nowata-RS is the integer scheduler of one core: a data-capture reservation-station cluster in ASAP7 at 800 MHz. Rename sends up to six operations a cycle, eight scheduler tiles hold them until their operands are present, and each tile issues one operation a cycle to its own execution port. The cluster is built as eight placements of one hardened tile (`rs_tile`, 13 entries) and the cluster top (`rs_cluster`: dispatch router, result-bus stage, grant network, AHB-Lite registers and the staggered scan shift clocks).
 
-![Routed top, run C42, with the tiles' abstracts](runs/rs_cluster_routed.png)
+![Routed top, run C46, with the tiles' abstracts](runs/rs_cluster_routed.png)
 
-**Status: not signed off.** The tile is signed off; the cluster top is open. The tile of record is run T13 (T12's routed tile through the setup stage on its routed database, commits 423a793 and a5f4f3a), rebuilt from the committed files on this machine with the same figures at every stage: `signoff` reads **SIGNOFF PASS rs_tile, 27 checks** (at bab3482; setup at SS +3.9 ps, hold at FF +4.4 ps; `runs/tile_signoff.rst`). The top of record is run C42 (the RTL at 2ed4f99, with the mended register read handshake; flow at 45b1a67; on T13's views): `signoff` on its final layout reads **SIGNOFF OPEN rs_cluster, 26 checks passing** (configuration at 45b1a67, with the pending rows keyed as in this commit, `--record`). Slack passes in every mode and corner (setup +3.9 ps, hold +1.1 ps), and so do lvs, drc, ir, macros, power, levels and the port skew. Open, each failing item under its own row in `signoff/pending`: electrical `slew/*` (33 pins over 0.32 ns at SS, 0.378 ns worst; no capacitance pin), clocks `slew/*` (72.0 ps at TT, 10 result-bus register clock pins over 60 ps) and routing `rules/Metal_Spacing/M5` and `rules/Short/M3` (12 M5 spacing markers and 2 M3 shorts between top nets and the tiles at their pin strips; lvs finds no short) (`runs/cluster_route.rst`). Our flat timing, with scan_en free in shift mode, finds a shift setup miss of -92.7 ps from the scan_en port into the tiles' clock-gate test enables (see Open work). Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 2ed4f99.
+**Status: not signed off.** The tile is signed off; the cluster top is open. The tile of record is run T13 (T12's routed tile through the setup stage on its routed database, commits 423a793 and a5f4f3a), rebuilt from the committed files on this machine with the same figures at every stage: `signoff` reads **SIGNOFF PASS rs_tile, 27 checks** (at bab3482; setup at SS +3.9 ps, hold at FF +4.4 ps; `runs/tile_signoff.rst`). The top of record is run C46 (the RTL at 2ed4f99; flow at c1b4a23: C42's detailed route, then the repair stage with its clock-tree session and the swaps within each clock group; on T13's views): `signoff` on its final layout, with C42's pending rows, read **SIGNOFF FAIL rs_cluster, 26 checks passing**, failing only because the pending row for clock slew had nothing under it any more (clock slew at TT 56.1 ps, no pin over 60 ps); that row is removed in this commit, and `signoff` was then run again only on its clocks group, not in full. Slack passes in every mode and corner (setup +16.2 ps, hold +2.1 ps), and so do lvs, drc, ir, macros, power, levels, clock slew and the port skew. Open, each failing item under its own row in `signoff/pending`: electrical `slew/*` (31 pins over 0.32 ns at SS, 0.378 ns worst; no capacitance pin) and routing `rules/Metal_Spacing/M5` and `rules/Short/M3` (12 M5 spacing markers and 2 M3 shorts between top nets and the tiles at their pin strips; lvs finds no short) (`runs/cluster_route.rst`). Our own checks miss on the skew within top_1 (35.6 ps at SS, limit 30) and in flat timing (func setup -22.3 ps and shift setup -93.8 ps at SS; see Open work). Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 2ed4f99.
 
-RTL is frozen at commit 2ed4f99 (see the interface specification, RTL freeze); the tile's RTL is unchanged since 5b78883. The outlines are 107.568 x 65.610 um for the tile and 460.080 x 171.180 um for the cluster, within the specification's die-area goals. The placed cluster with its chains is in `runs/rs_cluster_placed.png` (run C9), and the global-route congestion by layer and the placement density of run C42 (C41's global route) in `runs/rs_cluster_congestion.png` and `runs/rs_cluster_density.png`.
+RTL is frozen at commit 2ed4f99 (see the interface specification, RTL freeze); the tile's RTL is unchanged since 5b78883. The outlines are 107.568 x 65.610 um for the tile and 460.080 x 171.180 um for the cluster, within the specification's die-area goals. The placed cluster with its chains is in `runs/rs_cluster_placed.png` (run C9), and the global-route congestion by layer and the placement density of C41's global route, which runs C41 to C46 share (drawn with the label C42), in `runs/rs_cluster_congestion.png` and `runs/rs_cluster_density.png`.
 
 ## Targets
 
@@ -14,24 +14,24 @@ RTL is frozen at commit 2ed4f99 (see the interface specification, RTL freeze); t
 |---|---|---|---|
 | Setup, func, SS, tile | 0 ps | +3.9 ps in `signoff` (T12: -12.8 ps at the grant outputs, -5.3 ps at the wake pins) | T13 |
 | Slew, capacitance, tile | Liberty limits | every pin within its limits in `signoff` | T13 |
-| Setup, func, SS, top alone | 0 ps | +3.9 ps in `signoff`, met in every mode and corner (C39: +11.4 ps); -77.4 ps on the routed wires before the repair stage's threshold swaps | C42 |
-| Hold, FF | 0 ps | tile +4.4 ps in `signoff`; top +1.1 ps in `signoff`, met in every mode and corner (C41, before the hold cells: -5.7 ps at FF in func on 9 dispatch inputs; C39: -6.3 ps in func and -16.5 ps in shift) | T13, C42 |
-| Grant loop, flat, SS | 0 ps | +4.2 ps at worst; all 64 pairs meet (C39: +21.3 ps) | C42 with T13 |
-| Issue path, flat, SS | 0 ps | +380.9 ps | C42 with T13 |
-| Whole design, flat | 0 ps | setup -9.3 ps at SS in func (result bus 4's valid register into tile 4's operand-capture gate enable) and -92.7 ps at SS in shift (the scan_en port into the tiles' clock-gate test enables on the next shift phase); hold +10.2 ps at SS and +1.1 ps at FF in func, +18.7 ps at SS and +1.1 ps at FF in shift; shift setup at FF +242.9 ps. The shift session frees scan_en, clocks all 22,826 registers and finds no unconstrained endpoint | C42 with T13 |
-| Slew, capacitance, top | Liberty limits | 33 slew pins at SS (0.378 ns worst; 17 at TT, 21 at FF), no capacitance pin in `signoff` (C39: 28 pins, 0.475 ns) | C42 |
-| Routing overflow and DRC | 0 | tile: clean, `signoff` drc, lvs and routing pass; top: 162 overflows after the global route, 14 router markers; in `signoff` routing 12 M5 spacing markers and 2 M3 shorts between top nets and the tiles at their pin strips, lvs and drc pass (C39: 5 M6 shorts, 10 M5 spacing markers, 5 lvs shorts) | T13, C42 |
-| Static IR drop, func | top 1.9% at the workload's power (3% at 1.25 x peak in all) | tile and top pass `signoff` ir; our IR maps at 1.25 x peak with tile and top added: 2.23% on VDD and 2.23% on VSS (`runs/ir_maps.rst`) | T13, C42 |
-| Static IR drop, shift at 200 MHz | 3% | 0.932% on VDD and 0.957% on VSS, tile and top added (`make check-ir-shift`; the top's part 0.846% and 0.856%); IR maps in `runs/ir_maps.rst` | C42 with T13 |
-| Scan flops on one shift phase | 27% at most | 25.0% on each phase; the scan shift simulation passes on the final netlists | C42 with T13 |
-| Scan chains within 10% | 10% | 712 to 715 flops a chain (0.4% apart), head segments of 61 to 64 flops | C42 with T13 |
-| Hold buffers | under 8% of cell area | tile 3.23%; top 5.16% (C39: 4.90%) | T13, C42 |
-| SLVT share | 35% of instances at most | tile 24.79%; top 2.90% | T13, C42 |
+| Setup, func, SS, top alone | 0 ps | +16.2 ps in `signoff`, met in every mode and corner (C42: +3.9 ps); -77.3 ps on the routed wires before the repair stage's threshold swaps | C46 |
+| Hold, FF | 0 ps | tile +4.4 ps in `signoff`; top +2.1 ps in `signoff`, met in every mode and corner (C42: +1.1 ps) | T13, C46 |
+| Grant loop, flat, SS | 0 ps | +4.2 ps at worst; all 64 pairs meet | C46 with T13 |
+| Issue path, flat, SS | 0 ps | +382.7 ps | C46 with T13 |
+| Whole design, flat | 0 ps | setup -22.3 ps at SS in func (dispatch lane 5's lane_select[4] register into tile 4's dispatch src2_value[12]; C42: -9.3 ps on another path) and -93.8 ps at SS in shift (the scan_en port into the tiles' clock-gate test enables on the next shift phase); hold +14.0 ps at SS and +1.7 ps at FF in func, +21.2 ps at SS and +2.2 ps at FF in shift; shift setup at FF +241.9 ps. The shift session frees scan_en, clocks all 22,826 registers and finds no unconstrained endpoint | C46 with T13 |
+| Slew, capacitance, top | Liberty limits | 31 slew pins at SS (0.378 ns worst; 16 at TT, 20 at FF), no capacitance pin in `signoff` (C42: 33 pins) | C46 |
+| Routing overflow and DRC | 0 | tile: clean, `signoff` drc, lvs and routing pass; top: 162 overflows after the global route, 14 router markers; in `signoff` routing 12 M5 spacing markers and 2 M3 shorts between top nets and the tiles at their pin strips, lvs and drc pass (C39: 5 M6 shorts, 10 M5 spacing markers, 5 lvs shorts) | T13, C46 (C41's detailed route) |
+| Static IR drop, func | top 1.9% at the workload's power (3% at 1.25 x peak in all) | tile and top pass `signoff` ir; our IR maps at 1.25 x peak with tile and top added: 2.23% on VDD and 2.23% on VSS (`runs/ir_maps.rst`) | T13, C46 |
+| Static IR drop, shift at 200 MHz | 3% | 0.932% on VDD and 0.957% on VSS, tile and top added (`make check-ir-shift`; the top's part 0.846% and 0.856%); IR maps in `runs/ir_maps.rst` | C46 with T13 |
+| Scan flops on one shift phase | 27% at most | 25.0% on each phase; the scan shift simulation passes on the final netlists | C46 with T13 |
+| Scan chains within 10% | 10% | 712 to 715 flops a chain (0.4% apart), head segments of 61 to 64 flops | C46 with T13 |
+| Hold buffers | under 8% of cell area | tile 3.23%; top 5.16% (C42: 5.16%) | T13, C46 |
+| SLVT share | 35% of instances at most | tile 24.79%; top 3.21% | T13, C46 |
 | Tile clock trees | skew within 45 ps (the plan's figure, derived from flat timing of the grant loop on C35, +17.3 ps; 30 ps before) | 38.4 ps at SS in func, 33.3 ps on shift_clk_a, 23.4 ps at FF: passes (`make check-metrics-tile` at cee5ab0); the loop meets on C39 (+21.3 ps) | T13 (T12's tree) |
-| Top clock groups | skew within 30 ps in each group | 50.2, 37.0, 45.1 and 42.3 ps in top_0 to top_3 at SS (a miss; C39: 41.6, 34.6, 34.0, 33.0); `signoff` port skew passes and clock slew reaches 72.0 ps at TT, 10 register clock pins over 60 ps, all on the result buses (C39: 63.8 ps, 12 pins); our clock-tree check also finds wire24597/A at 359.6 ps of slew at SS (limit 320) | C42 |
+| Top clock groups | skew within 30 ps in each group | 25.8, 35.6, 28.2 and 19.2 ps in top_0 to top_3 at SS (a miss in top_1 alone; C39: 41.6, 34.6, 34.0, 33.0; C42: 50.2, 37.0, 45.1, 42.3); `signoff` port skew passes and clock slew at TT reaches 56.1 ps, no register clock pin over 60 ps (C42: 72.0 ps, 10 pins); our clock-tree check finds every tree pin within its slew limit (132.2 ps at worst; C42: wire24597/A at 359.6 ps at SS) | C46 |
 | Dispatch rate | 6.0 a cycle | 6.000 | workload run |
 | Issue rate | 8.0 a cycle | 8.000 | workload run |
-| Clock-domain crossings | every crossing listed and of its scheme | tile 2 of 2 and top 8 of 8 in their `signoff` runs | T13, C42 |
+| Clock-domain crossings | every crossing listed and of its scheme | tile 2 of 2 and top 8 of 8 in their `signoff` runs | T13, C46 |
 | Coverage | 90% of lines and branches | 100% and 100% (cluster); mutants pass at both levels | `signoff` runs on the frozen RTL |
 | Die area | goals of 7,058 and 78,757 um2 | 7,057.5 and 78,756.5 um2 | both outlines |
 
@@ -40,19 +40,18 @@ RTL is frozen at commit 2ed4f99 (see the interface specification, RTL freeze); t
 - Specification, plan, integration notes (pins, budgets, supply, clocks, resets, scan protocol, crossings, power), register map with reset values and reads in core reset, design review and verification notes in `doc/`; RTL freeze declared with both outlines.
 - Full-size RTL of both levels, `ENTRIES` = 13; self-checking testbench and reference model (twelve runs pass, mutant bars met, 100% line and branch coverage), part of CI; constraints of both levels in func and shift.
 - Tile: the whole flow to GDS and views, signed off (run T13): the wake compare beside its pins, 20 ps of setup margin ahead of routing, a clean detailed route, threshold swaps on the routed wires, a stage that splits every net over the slew limit on the routed database and routes only the changed nets again, and a stage that repairs the grant loop's and wake inputs' last setup misses by logic changes on the routed database, with its checker in strips; `signoff` reads SIGNOFF PASS.
-- Top: routed to GDS and run through `signoff` in both modes (runs C32 to C34): the spine grid through M5 straps every 5.4 um per net and M6 straps with spread V6 cuts (drc and ir pass), west pins clear of the M6 straps, the synchronizer and detour clock branches from a hub buffer, the branch balance inside each clock group, leaf clusters of ten, the tile master's M6 obstructions back for the detailed route (macros passes), a buffer at every port placed under its pin, 30% slew and capacitance margin at the global route, and shift constraints that cut the scan flops' D pins and the tiles' functional pins with their reasons. The repair stage on the routed database keeps every wire: threshold swaps for setup (again in a session with the slow corner alone, as sign-off times it), for the clock tree towards the mean arrival, for slow drivers of slew misses, and slower swaps for hold; the hold-buffer share is back under 8%. The detailed route on ten threads takes 61 to 77 minutes and up to 37.6 GB. Since run C36 the repair stage also has sessions with one corner loaded each, as sign-off times them, whose changes a shared step legalizes and routes again among the frozen wires: sizing for setup, slew and capacitance at SS, a clock-slew repair at TT that moves leaf drivers and far registers, and hold buffers on failing scan hops at FF in shift. They are off by default: in runs C36 and C37 the route of the changed nets cost more setup than the sizing gained and left new checker markers (`runs/cluster_route.rst`). Since run C38 the flow limits slew to 320 ps at every pin, the tiles' inputs among them, splits each tie cell per load, gives the phase counter's flops a clock buffer of their own, cuts leaves over 45 um among copies of their driver, delays the fabric tree to top_3's depth for the AHB scan hops in shift, and picks the global route's port-budget reference on placement parasitics (setup there -82.0 to -13.4 ps); the detailed route took 42.7 minutes. Since run C39 the leaves under each clock gate are balanced to the gate's latest leaf before the branch balance. Since run C41 the repair stage also repairs hold in one-corner sessions (FF, TT and SS, each in func and shift, as sign-off times them) by slower threshold swaps, and since C42 by replacing a buffer with ample setup slack by the hold cell of its width where no threshold step is left, with its nets routed again among the frozen wires (11 cells, 49 nets, no marker on C42).
+- Top: routed to GDS and run through `signoff` in both modes (runs C32 to C34): the spine grid through M5 straps every 5.4 um per net and M6 straps with spread V6 cuts (drc and ir pass), west pins clear of the M6 straps, the synchronizer and detour clock branches from a hub buffer, the branch balance inside each clock group, leaf clusters of ten, the tile master's M6 obstructions back for the detailed route (macros passes), a buffer at every port placed under its pin, 30% slew and capacitance margin at the global route, and shift constraints that cut the scan flops' D pins and the tiles' functional pins with their reasons. The repair stage on the routed database keeps every wire: threshold swaps for setup (again in a session with the slow corner alone, as sign-off times it), for the clock tree towards the mean arrival, for slow drivers of slew misses, and slower swaps for hold; the hold-buffer share is back under 8%. The detailed route on ten threads takes 61 to 77 minutes and up to 37.6 GB. Since run C36 the repair stage also has sessions with one corner loaded each, as sign-off times them, whose changes a shared step legalizes and routes again among the frozen wires: sizing for setup, slew and capacitance at SS, a clock-slew repair at TT that moves leaf drivers and far registers, and hold buffers on failing scan hops at FF in shift. They are off by default: in runs C36 and C37 the route of the changed nets cost more setup than the sizing gained and left new checker markers (`runs/cluster_route.rst`). Since run C38 the flow limits slew to 320 ps at every pin, the tiles' inputs among them, splits each tie cell per load, gives the phase counter's flops a clock buffer of their own, cuts leaves over 45 um among copies of their driver, delays the fabric tree to top_3's depth for the AHB scan hops in shift, and picks the global route's port-budget reference on placement parasitics (setup there -82.0 to -13.4 ps); the detailed route took 42.7 minutes. Since run C39 the leaves under each clock gate are balanced to the gate's latest leaf before the branch balance. Since run C41 the repair stage also repairs hold in one-corner sessions (FF, TT and SS, each in func and shift, as sign-off times them) by slower threshold swaps, and since C42 by replacing a buffer with ample setup slack by the hold cell of its width where no threshold step is left, with its nets routed again among the frozen wires (11 cells, 49 nets, no marker on C42). Since run C46 the repair stage starts with a clock-tree session on the routed wires (a repeater on a tree net over 250 ps of slew at SS, leaf drivers over 10 um from their registers' middle moved there with the delay buffers in front of them, the changed nets routed among the frozen wires) and swaps tree cells one threshold step within each clock group to narrow its spread; the checker after the ECO checks each marker that the detailed route did not have again in a 2 um box, since its tile edges give false markers, and routes again at any that stays (`make check-eco-markers-bad` is its bad case).
 - Hand-off: `make views` writes GDS, LEF (the cluster's with its M9 straps as supply pins), Liberty at SS, TT and FF (a session each), netlists, SPEF and standalone SDC of both levels, and flat timing reads them; `make scan-chains` writes the 32 chains as DEF SCANCHAINS and a table; `make ir-maps` draws the IR maps of both modes; `make cluster-congestion-picture` draws the top's congestion by layer.
-- Our own checks, each seen failing on its bad case: scan shift simulation through every chain, four-state reset run, layout figures (hold buffers, SLVT, utilization, skew within each clock group, insertion delay, clock slew), shift-mode IR, IR maps, scan chain definitions, views, floorplan targets; flat timing of the final levels in each mode and corner, with scan_en free in shift mode and a failure on any unclocked register or unconstrained endpoint. `make signoff` runs them after the command. On C42 with T13 (the flow at 45b1a67): floorplan (22.5% of the rows), scan shift (RESULT PASS), scan chains, shift IR (0.932% and 0.957%) and the IR maps (2.23% in func at 1.25 x peak on both rails, 1.03% and 1.05% in shift) pass; layout figures pass the hold-buffer and SLVT shares and the tile's skew (38.4 ps against 45) and miss on group skew (top_0 50.2 ps) and on one clock-tree pin's slew; flat timing meets the grant loop (+4.2 ps at worst) and the issue path (+380.9 ps setup, +29.7 ps hold) and clocks all 22,826 registers with no unconstrained endpoint in every mode and corner; it meets hold (+1.1 ps at FF in both modes) and shift setup at FF, and misses func setup at SS (-9.3 ps, result bus 4's valid register into tile 4's operand-capture gate enable) and shift setup at SS (-92.7 ps, the scan_en port into the tiles' clock-gate test enables).
+- Our own checks, each seen failing on its bad case: scan shift simulation through every chain, four-state reset run, layout figures (hold buffers, SLVT, utilization, skew within each clock group, insertion delay, clock slew), shift-mode IR, IR maps, scan chain definitions, views, floorplan targets; flat timing of the final levels in each mode and corner, with scan_en free in shift mode and a failure on any unclocked register or unconstrained endpoint. `make signoff` runs them after the command. On C46 with T13 (the flow at c1b4a23): floorplan, scan shift (RESULT PASS), scan chains, shift IR (0.932% and 0.957%) and the IR maps (2.23% in func at 1.25 x peak on both rails) pass; layout figures pass the hold-buffer (5.16%) and SLVT (3.21%) shares, the tile's skew and every clock-tree pin's slew, and miss on top_1's skew (35.6 ps); flat timing meets the grant loop (+4.2 ps at worst) and the issue path (+382.7 ps setup, +28.2 ps hold) and clocks all 22,826 registers with no unconstrained endpoint in every mode and corner; it meets hold (+1.7 ps at FF in func, +2.2 ps in shift) and shift setup at FF, and misses func setup at SS (-22.3 ps, dispatch lane 5 into tile 4) and shift setup at SS (-93.8 ps, the scan_en port into the tiles' clock-gate test enables).
 
 ## Open work
 
-- Flat timing, shift mode (C42 with T13), the first run with scan_en free: setup -92.7 ps at SS from the scan_en port to the test enables of the tiles' clock gates on the next shift phase. The port's input delay is given against shift_clk_0, so its buffer tree (about 740 ps) has one core_clk cycle to the next phase's edge; the integration notes let the tester change scan_en only with the clocks held low, so the path is timed more tightly than the protocol uses it. Either a constraint with a written reason and a testbench assertion of that protocol, or a faster scan-enable tree, is still to be made. Sign-off holds scan_en high in its shift sessions and times no such path.
-- Electrical: 33 slew pins at SS (0.378 ns worst), crossbar and counter inputs behind drivers already in SLVT, which the repair stage's threshold swaps cannot strengthen; its sizing session routes the changes among the frozen wires and left new markers in C36 and C37. Stronger drivers or split loads belong in the global route's repair, or in a repair stage that routes only the changed cells' own nets, as the hold cells of C42 now do (49 nets, no marker).
-- Clock slew at TT: 10 register clock pins over 60 ps (72.0 ps worst), all on result-bus leaves, whose registers stand in rows of about 220 um along the spine's south side; moving a spread leaf's kept driver to its run's middle gave mixed figures (probe C40p), and without the spread the rows read 109 ps at SS (probe C39p); a tree built per bus row is the next answer.
+- Flat timing, shift mode (C46 with T13; C42: -92.7 ps), with scan_en free: setup -93.8 ps at SS from the scan_en port to the test enables of the tiles' clock gates on the next shift phase. The port's input delay is given against shift_clk_0, so its buffer tree (about 740 ps) has one core_clk cycle to the next phase's edge; the integration notes let the tester change scan_en only with the clocks held low, so the path is timed more tightly than the protocol uses it. Either a constraint with a written reason and a testbench assertion of that protocol, or a faster scan-enable tree, is still to be made. Sign-off holds scan_en high in its shift sessions and times no such path.
+- Electrical: 31 slew pins at SS (C46) (0.378 ns worst), crossbar and counter inputs behind drivers already in SLVT, which the repair stage's threshold swaps cannot strengthen; its sizing session routes the changes among the frozen wires and left new markers in C36 and C37. Stronger drivers or split loads belong in the global route's repair, or in a repair stage that routes only the changed cells' own nets, as the hold cells of C42 now do (49 nets, no marker).
 - Routing: 12 M5 spacing markers and 2 M3 shorts between top nets and the tiles at their pin strips (C39: 5 M6 shorts and 10 M5 spacing markers). Neither blocking the strips for the detailed route (7,088 M5 spacing markers, C36p) nor routing the marker nets again with their track blocked (28 markers) cleared them; the pin rows' access (pins at 0.24 um average pitch) needs another answer, for example the tile pins' order or spacing in a new tile run.
-- Group skew (50.2, 37.0, 45.1 and 42.3 ps at SS; limit 30), wider than C39's after the second global route moved the clock means by up to 14 ps.
-- Grant trunks: the grant stage holds the trunk nets, so a long-routed hop is repaired by nothing (C38: -33.3 ps in one hop; C42: +4.2 ps at worst).
-- Flat func setup -9.3 ps at SS from result bus 4's valid register into tile 4's operand-capture gate enable (the result-bus budget into the tiles).
+- Group skew: top_1 at 35.6 ps at SS (limit 30; C39: 34.6 ps), set by result bus 2's `clkbuf_3_7_0` leaf, whose driver the repair stage's tree session moved along its bus's branch net and whose path is in SLVT up to the bus's split; top_0, top_2 and top_3 meet (25.8, 28.2 and 19.2 ps). At FF top_1 reads 35.8 ps and top_2 30.3 ps (C42: 29.6 and 33.1 ps).
+- Grant trunks: the grant stage holds the trunk nets, so a long-routed hop is repaired by nothing (C38: -33.3 ps in one hop; C46: +4.2 ps at worst).
+- Flat func setup -22.3 ps at SS (C46; C42: -9.3 ps on result bus 4's valid into tile 4's gate enable) from dispatch lane 5's lane_select[4] register into tile 4's dispatch src2_value[12] register (the dispatch budget into the tiles, with the clock groups moved by the repair stage's swaps).
 - Three surviving cluster mutants, listed in `doc/verification.rst`.
 
 ## Layout of the repository
@@ -79,4 +78,4 @@ The flow needs OpenROAD (with its GUI, run on an offscreen display for the heat 
 - `make` rebuilds both levels from the committed files to GDS. Each stage reruns only when the content of its inputs changes.
 - `make signoff` builds both levels to GDS, runs `signoff` on the tile and then on the cluster, builds the hand-off views and the scan chain definitions, and then runs our own checks (flat timing of both levels from the views in each mode and corner, floorplan targets, scan shift simulation at both levels, four-state reset run, layout figures, shift-mode IR, IR maps of both modes), each also on its bad case. Only SIGNOFF PASS counts for the command's steps.
 - `make ci` is the test command. It runs `signoff` on the sources (lock, design, bench, coverage, mutants) at both levels, both levels through global placement and scan stitching with their constraint checks, early sign-off of both levels, and the floorplan target check, and prints a count of passed and failed steps.
-- `.ci/run` installs what CI needs and calls `make ci`. `make ci` has passed from clean clones with an empty HOME at every commit that changed the flow since 0def1c9 (9 steps passed, 0 failed, 21.5 to 34 minutes), and at aaed0d4, d98ab2b, 5bb76af and e5041d1 (9 passed, 0 failed, 21 to 35 minutes; e5041d1 took 29 minutes and holds the one-corner hold sessions, the hold cells and the keyed pending rows, and ran beside the top's sign-off); the later commits change the pending rows, the records and this README.
+- `.ci/run` installs what CI needs and calls `make ci`. `make ci` has passed from clean clones with an empty HOME at every commit that changed the flow since 0def1c9 (9 steps passed, 0 failed, 21.5 to 34 minutes), and at aaed0d4, d98ab2b, 5bb76af and e5041d1 (9 passed, 0 failed, 21 to 35 minutes; e5041d1 took 29 minutes and holds the one-corner hold sessions, the hold cells and the keyed pending rows, and ran beside the top's sign-off); the later commits change the pending rows, the records and this README. The commits after e5041d1 that change the flow (the top's repair stage, c2d1c8f to c1b4a23, and the bad case of its marker check) change only stages and targets that CI does not run; `make ci` has not been run on them.
