@@ -4,7 +4,7 @@ Nowata-RS is the integer scheduler of one core: a data-capture reservation-stati
 
 ![Routed top, run C46, with the tiles' abstracts](runs/rs_cluster_routed.png)
 
-**Status: not signed off.** The tile is signed off; the cluster top is open. The tile of record is run T13 (T12's routed tile through the setup stage on its routed database, commits 423a793 and a5f4f3a), rebuilt from the committed files on this machine with the same figures at every stage: `signoff` reads **SIGNOFF PASS rs_tile, 27 checks** (at bab3482; setup at SS +3.9 ps, hold at FF +4.4 ps; `runs/tile_signoff.rst`). The top of record is run C46 (the RTL at 2ed4f99; flow at c1b4a23: C42's detailed route, then the repair stage with its clock-tree session and the swaps within each clock group; on T13's views): `signoff` on its final layout, with C42's pending rows, read **SIGNOFF FAIL rs_cluster, 26 checks passing**, failing only because the pending row for clock slew had nothing under it any more (clock slew at TT 56.1 ps, no pin over 60 ps); that row is removed in this commit, and `signoff` was then run again only on its clocks group, not in full. Slack passes in every mode and corner (setup +16.2 ps, hold +2.1 ps), and so do lvs, drc, ir, macros, power, levels, clock slew and the port skew. Open, each failing item under its own row in `signoff/pending`: electrical `slew/*` (31 pins over 0.32 ns at SS, 0.378 ns worst; no capacitance pin) and routing `rules/Metal_Spacing/M5` and `rules/Short/M3` (12 M5 spacing markers and 2 M3 shorts between top nets and the tiles at their pin strips; lvs finds no short) (`runs/cluster_route.rst`). Our own checks miss on the skew within top_1 (35.6 ps at SS, limit 30) and in flat timing (func setup -22.3 ps and shift setup -93.8 ps at SS; see Open work). Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 2ed4f99.
+**Status: not signed off.** The tile is signed off; the cluster top is open. The tile of record is run T13 (T12's routed tile through the setup stage on its routed database, commits 423a793 and a5f4f3a), rebuilt from the committed files on this machine with the same figures at every stage: `signoff` reads **SIGNOFF PASS rs_tile, 27 checks** (at bab3482; setup at SS +3.9 ps, hold at FF +4.4 ps; `runs/tile_signoff.rst`). The top of record is run C46 (the RTL at 2ed4f99; flow at c1b4a23: C42's detailed route, then the repair stage with its clock-tree session and the swaps within each clock group; on T13's views): `signoff` on its final layout, with C42's pending rows, read **SIGNOFF FAIL rs_cluster, 26 checks passing**, failing only because the pending row for clock slew had nothing under it any more (clock slew at TT 56.1 ps, no pin over 60 ps); that row is removed, and `signoff --only clocks` then read clocks PASS (22 of 22 items); the full run was not repeated. Slack passes in every mode and corner (setup +16.2 ps, hold +2.1 ps), and so do lvs, drc, ir, macros, power, levels, clock slew and the port skew. Open, each failing item under its own row in `signoff/pending`: electrical `slew/*` (31 pins over 0.32 ns at SS, 0.378 ns worst; no capacitance pin) and routing `rules/Metal_Spacing/M5` and `rules/Short/M3` (12 M5 spacing markers and 2 M3 shorts between top nets and the tiles at their pin strips; lvs finds no short) (`runs/cluster_route.rst`). Our own checks miss on the skew within top_1 (35.6 ps at SS, limit 30) and in flat timing (func setup -22.3 ps and shift setup -93.8 ps at SS; see Open work). Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 2ed4f99.
 
 RTL is frozen at commit 2ed4f99 (see the interface specification, RTL freeze); the tile's RTL is unchanged since 5b78883. The outlines are 107.568 x 65.610 um for the tile and 460.080 x 171.180 um for the cluster, within the specification's die-area goals. The placed cluster with its chains is in `runs/rs_cluster_placed.png` (run C9), and the global-route congestion by layer and the placement density of C41's global route, which runs C41 to C46 share (drawn with the label C42), in `runs/rs_cluster_congestion.png` and `runs/rs_cluster_density.png`.
 
