@@ -107,8 +107,8 @@ $(CLUSTER_STAMPS)/detail_route.stamp: $(CLUSTER_STAMPS)/global_route.stamp FORCE
 	  -- env CLUSTER_ROUTE_END_ITER=$(CLUSTER_ROUTE_END_ITER) $(CLUSTER_OPENROAD) flow/cluster/detail_route.tcl
 
 # ECO
-# The clock tree's repeaters and leaf drivers first (flow/cluster/eco_tree.tcl), routed among the
-# frozen wires in a session of their own, then repair on those routed wires in one session, threshold swaps for setup in a session with the slow
+# The clock tree's repeaters and leaf drivers first, then its late leaves' delay buffers
+# (flow/cluster/eco_tree.tcl), each routed among the frozen wires in a session of its own, then repair on those routed wires in one session, threshold swaps for setup in a session with the slow
 # corner alone (flow/cluster/eco_slow.tcl says why), sizing for setup, slew and capacitance at the
 # slow corner alone (eco_size.tcl), hold by threshold swaps with one corner and mode loaded each
 # (eco_hold.tcl), clock slew at the typical corner alone (eco_clock.tcl), hold
@@ -174,11 +174,13 @@ $(CLUSTER_STAMPS)/eco.stamp: $(CLUSTER_STAMPS)/detail_route.stamp FORCE
 	  -s "CLUSTER_ECO_MARKER_ROUNDS=$(CLUSTER_ECO_MARKER_ROUNDS)" \
 	  -o $(CLUSTER)/eco.odb -o $(CLUSTER)/reports/eco.txt \
 	  -- sh -c "$(CLUSTER_ECO_ENV) CLUSTER_ECO_MARKERS=before $(CLUSTER_OPENROAD) flow/cluster/eco_markers.tcl && \
-	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_tree.tcl && \
-	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_route.tcl && \
-	            mv $(CLUSTER)/eco.odb $(CLUSTER)/eco_tree.odb && \
-	            { test ! -f $(CLUSTER)/reports/eco_route_drc.rpt || \
-	              mv $(CLUSTER)/reports/eco_route_drc.rpt $(CLUSTER)/reports/eco_tree_route_drc.rpt; } && \
+	            for pass in moves delays; do \
+	              $(CLUSTER_ECO_ENV) CLUSTER_ECO_TREE_PASS=\$$pass $(CLUSTER_OPENROAD) flow/cluster/eco_tree.tcl && \
+	              $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_route.tcl && \
+	              mv $(CLUSTER)/eco.odb $(CLUSTER)/eco_tree.odb && \
+	              { test ! -f $(CLUSTER)/reports/eco_route_drc.rpt || \
+	                mv $(CLUSTER)/reports/eco_route_drc.rpt $(CLUSTER)/reports/eco_tree_\$${pass}_route_drc.rpt; } || exit 1; \
+	            done && \
 	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco.tcl && \
 	            $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_slow.tcl && \
 	            for session in $(CLUSTER_ECO_HOLD_SESSIONS); do \

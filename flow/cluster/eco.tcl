@@ -73,7 +73,8 @@ set setup_margin 10
 # early ones, where the cell drives a single input (slowed leaf drivers gave up to 165 ps of
 # clock slew at SS in a first probe on C33's final layout). A cell is swapped when the mean arrival at SS of all the registers below it lies more
 # than 15 ps from the mean of all the top's registers, the lowest such cell on a register's path
-# first and each cell once; up to four rounds, measured again after each.
+# first and each cell once; up to four rounds, measured again after each. A cell above a register
+# held for its launch into the tiles (below) is not made slower.
 # Its variables keep clear of the stage's snapshot.
 source flow/cluster/clock_groups.tcl
 proc vt_step {master direction} {
@@ -129,6 +130,43 @@ foreach inst [$block getInsts] {
 if {![llength $clock_registers]} {
   error "No registers behind the top's clock muxes"
 }
+# LAUNCH INTO THE TILES
+# Flat timing, with the tiles' routed netlists in place of their views, reads paths from the top's
+# registers into the tiles' inputs up to 43 ps worse than the views do: on C46's final layout
+# dispatch lane 5's lane_select[4] into tile 4's disp_src2_tag[1] met by 20.4 ps against the view
+# and missed by 22.3 ps flat, after the swaps within the groups below had made that register's
+# clock 16.4 ps later than on C42 (two cells above it slowed from L to R). A register that starts
+# a path into a tile's input with less than 45 ps of setup slack at SS here is held: no clock swap
+# of this session makes a cell above it slower.
+set tile_inputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}
+        || [string match clk_* [[$iterm getMTerm] getName]]} continue
+    lappend tile_inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  }
+}
+if {![llength $tile_inputs]} {
+  error "No tile inputs found for the launch hold"
+}
+set launch_held [dict create]
+foreach path [find_timing_paths -path_delay max -to $tile_inputs -slack_max 45 -group_path_count 100000 \
+                -endpoint_path_count 20 -unique_paths_to_endpoint] {
+  # The startpoint is the register's output pin
+  dict set launch_held [regsub {/[^/]+$} [get_full_name [get_property $path startpoint]] {}] 1
+}
+set held_cells [dict create]
+set held_registers 0
+foreach register $clock_registers {
+  lassign $register register_inst pin path_cells
+  if {![dict exists $launch_held [regsub {/CLK$} [get_full_name $pin] {}]]} continue
+  incr held_registers
+  foreach cell $path_cells {
+    dict set held_cells [$cell getName] 1
+  }
+}
+report_line "Launch into the tiles: $held_registers of the top's registers start a path into a tile with less than 45 ps of setup slack at SS; [dict size $held_cells] clock cells above them are not made slower"
 set clock_swapped [dict create]
 for {set round 1} {$round <= 4} {incr round} {
   set arrivals [dict create]
@@ -153,6 +191,7 @@ for {set round 1} {$round <= 4} {incr round} {
       set direction [expr {$offset > 0 ? "faster" : "slower"}]
       # A slower cell also gives a slower edge: only cells that drive one input are slowed
       if {$direction eq "slower" && [output_loads $cell] > 1} continue
+      if {$direction eq "slower" && [dict exists $held_cells [$cell getName]]} continue
       set other [vt_step [$cell getMaster] $direction]
       if {$other eq "NULL" || [$cell isDoNotTouch]} continue
       dict set chosen [$cell getName] [list $cell $other]
@@ -180,7 +219,8 @@ figures "after clock threshold swaps ([dict size $clock_swapped] cells)"
 # more where the cell also clocks registers on the other side of the group's mean, and a cell made
 # slower leaves the registers that it drives at 50 ps of clock slew or less at SS and any other
 # input at 150 ps or less (sign-off allows 60 ps at the registers at TT; the kit's pin limit is
-# 320 ps); otherwise it is swapped back, and not tried again until a swap of the group is kept, which
+# 320 ps), and a cell above a register held for its launch into the tiles (above) is not made
+# slower; otherwise it is swapped back, and not tried again until a swap of the group is kept, which
 # may change the extremes. Until neither side of a group finds a swap to keep, at most 40 steps a
 # group. The synchronizer flops (rs_sync's meta and q), on their own direct branches, are left out
 # of the groups, as the layout-figure check leaves them out, but count among the registers below a
@@ -247,6 +287,7 @@ foreach group [lsort [dict keys $group_members]] {
       foreach cell $path_cells {
         set name [$cell getName]
         if {[dict exists $balance_swapped $name] || [dict exists $balance_tried $name] || [$cell isDoNotTouch]} continue
+        if {$direction eq "slower" && [dict exists $held_cells $name]} continue
         set one_side 1
         foreach pin [dict get $registers_below $name] {
           set arrival [get_property $pin arrival_max_rise]
@@ -276,8 +317,10 @@ foreach group [lsort [dict keys $group_members]] {
     if {!$kept} break
   }
   lassign [group_extremes $members] low high
-  report_line [format "Group %s at SS: %.1f ps of skew before, %.1f ps after %d threshold swaps (%.1f to %.1f ps)" \
-    $group $spread_before [expr {[lindex $high 0] - [lindex $low 0]}] $group_swaps [lindex $low 0] [lindex $high 0]]
+  set low_held [dict exists $launch_held [regsub {/CLK$} [get_full_name [lindex $low 1 1]] {}]]
+  report_line [format "Group %s at SS: %.1f ps of skew before, %.1f ps after %d threshold swaps (%.1f to %.1f ps)%s" \
+    $group $spread_before [expr {[lindex $high 0] - [lindex $low 0]}] $group_swaps [lindex $low 0] [lindex $high 0] \
+    [expr {$low_held ? ", the earliest register held for its launch into the tiles" : ""}]]
 }
 figures "after the swaps within the groups ([dict size $balance_swapped] cells)"
 

@@ -17,28 +17,37 @@
 #   buffers in front of the driver that each drive one input (the tree stage's leaf-balance delay
 #   buffers, BUFx4), so that the wire that the move adds lies on the net above them, whose driver
 #   is a tree buffer.
-# The spread in each group that these moves leave is taken up by the repair stage's clock swaps
-# (flow/cluster/eco.tcl). Both corners are loaded, so a slew is the slow corner's.
+# The stage runs this session twice, each time followed by a route of its changes: first
+# (CLUSTER_ECO_TREE_PASS = moves) the repeaters and moves above; then (delays), on the wires that
+# the first route left, the leaf-balance delay buffers that now make a leaf late (below). The spread
+# in each group that is left is taken up by the repair stage's clock swaps (flow/cluster/eco.tcl).
+# Both corners are loaded, so a slew is the slow corner's.
 source flow/cluster/load.tcl
 source flow/cluster/eco_common.tcl
 set_thread_count $::env(CLUSTER_ECO_THREADS)
 set ::clock_tree_built 1
 set build $::env(CLUSTER_BUILD)
-load_stage $build/detail_route.odb
+set pass $::env(CLUSTER_ECO_TREE_PASS)
+if {$pass ni {moves delays}} {
+  error "CLUSTER_ECO_TREE_PASS is $pass, not moves or delays"
+}
+load_stage [expr {$pass eq "moves" ? "$build/detail_route.odb" : "$build/eco_tree.odb"}]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* ICG*}
 # scan_en is held low, as in the repair stage's first session (flow/cluster/eco.tcl says why)
 set_case_analysis 0 [get_ports scan_en]
 set block [ord::get_db_block]
 set reports $build/reports
 set start [clock seconds]
-file delete $reports/eco.txt
-report_line "CLOCK TREE ON THE ROUTED WIRES (flow/cluster/eco_tree.tcl)"
+if {$pass eq "moves"} {
+  file delete $reports/eco.txt
+}
+report_line "CLOCK TREE ON THE ROUTED WIRES (flow/cluster/eco_tree.tcl, $pass)"
 
-set snapshot [extracted_snapshot $build/eco_tree_before.spef]
+set snapshot [extracted_snapshot $build/eco_tree_${pass}_before.spef]
 figures "before"
 source flow/cluster/clock_groups.tcl
 set file [open $reports/eco.txt a]
-report_clock_groups $file "clock before the tree session"
+report_clock_groups $file "clock before the tree session ($pass)"
 close $file
 global_route -start_incremental -allow_congestion
 
@@ -66,100 +75,213 @@ proc manhattan {a_x a_y b_x b_y} {
   expr {abs($a_x - $b_x) + abs($a_y - $b_y)}
 }
 
-# REPEATERS
-set nets [buffered_clock_nets]
-set repeaters 0
-foreach row $nets {
-  lassign $row net driver inputs
-  set worst 0.0
-  foreach iterm $inputs { set worst [expr {max($worst, [input_slew $iterm])}] }
-  if {$worst <= 250.0} continue
-  lassign [$driver getLocation] driver_x driver_y
-  set farthest 0
-  foreach iterm $inputs {
-    lassign [[$iterm getInst] getLocation] x y
-    set distance [manhattan $x $y $driver_x $driver_y]
-    if {$distance > $farthest} {
-      set farthest $distance
-      set far_x $x
-      set far_y $y
+if {$pass eq "moves"} {
+  # REPEATERS
+  set nets [buffered_clock_nets]
+  set repeaters 0
+  foreach row $nets {
+    lassign $row net driver inputs
+    set worst 0.0
+    foreach iterm $inputs { set worst [expr {max($worst, [input_slew $iterm])}] }
+    if {$worst <= 250.0} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set farthest 0
+    foreach iterm $inputs {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [manhattan $x $y $driver_x $driver_y]
+      if {$distance > $farthest} {
+        set farthest $distance
+        set far_x $x
+        set far_y $y
+      }
     }
+    set far_inputs [lmap iterm $inputs {
+      lassign [[$iterm getInst] getLocation] x y
+      expr {[manhattan $x $y $driver_x $driver_y] > $farthest / 2 ? $iterm : [continue]}
+    }]
+    set name [$net getName]
+    insert_buffer -buffer_cell [[$driver getMaster] getName] -net $name \
+      -load_pins [lmap iterm $far_inputs {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+      -buffer_name clock_repeater_ -net_name clock_repeater_net_ \
+      -location [list [ord::dbu_to_microns [expr {($driver_x + $far_x) / 2}]] [ord::dbu_to_microns [expr {($driver_y + $far_y) / 2}]]]
+    set repeater_net [[lindex $far_inputs 0] getNet]
+    $repeater_net setSigType CLOCK
+    report_line [format "Repeater %s on %s (%s): %.1f ps at SS at worst, %d of %d inputs beyond %.1f um" \
+      [[[$repeater_net getFirstOutput] getInst] getName] $name [[$driver getMaster] getName] $worst [llength $far_inputs] [llength $inputs] [ord::dbu_to_microns [expr {$farthest / 2}]]]
+    incr repeaters
   }
-  set far_inputs [lmap iterm $inputs {
-    lassign [[$iterm getInst] getLocation] x y
-    expr {[manhattan $x $y $driver_x $driver_y] > $farthest / 2 ? $iterm : [continue]}
-  }]
-  set name [$net getName]
-  insert_buffer -buffer_cell [[$driver getMaster] getName] -net $name \
-    -load_pins [lmap iterm $far_inputs {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
-    -buffer_name clock_repeater_ -net_name clock_repeater_net_ \
-    -location [list [ord::dbu_to_microns [expr {($driver_x + $far_x) / 2}]] [ord::dbu_to_microns [expr {($driver_y + $far_y) / 2}]]]
-  set repeater_net [[lindex $far_inputs 0] getNet]
-  $repeater_net setSigType CLOCK
-  report_line [format "Repeater %s on %s (%s): %.1f ps at SS at worst, %d of %d inputs beyond %.1f um" \
-    [[[$repeater_net getFirstOutput] getInst] getName] $name [[$driver getMaster] getName] $worst [llength $far_inputs] [llength $inputs] [ord::dbu_to_microns [expr {$farthest / 2}]]]
-  incr repeaters
+
+  # LEAF DRIVERS
+  set moved 0
+  foreach row [buffered_clock_nets] {
+    lassign $row net driver inputs
+    set registers {}
+    set dummies {}
+    set other 0
+    foreach iterm $inputs {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match clkload* [$inst getName]]} {
+        lappend dummies $inst
+      } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        lappend registers $iterm
+      } else {
+        incr other
+      }
+    }
+    if {$other || [llength $registers] < 2} continue
+    set worst 0.0
+    foreach iterm $registers { set worst [expr {max($worst, [input_slew $iterm])}] }
+    if {$worst <= 50.0} continue
+    set x 0
+    set y 0
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set x [expr {$x / [llength $registers]}]
+    set y [expr {$y / [llength $registers]}]
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [manhattan $x $y $driver_x $driver_y]
+    if {$distance <= [ord::microns_to_dbu 10.0]} continue
+    if {[$driver isDoNotTouch]} {
+      report_line "Leaf [$net getName] left: its driver [$driver getName] is held"
+      continue
+    }
+    # The buffers in front of the driver that each drive it alone, or the one above, move with it
+    set chain {}
+    set input [[$driver findITerm A] getNet]
+    while {1} {
+      set output [$input getFirstOutput]
+      if {$output eq "NULL"} break
+      set above [$output getInst]
+      if {![string match BUF* [[$above getMaster] getName]] || [$above isDoNotTouch]
+          || [llength [lmap iterm [$input getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] != 1} break
+      lappend chain $above
+      set input [[$above findITerm A] getNet]
+    }
+    foreach inst [concat [list $driver] $chain $dummies] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    report_line [format "Leaf driver %s (%s) moved %.1f um to the middle of its %d registers, %.1f ps at SS at worst, with %d buffers in front of it" \
+      [$driver getName] [[$driver getMaster] getName] [ord::dbu_to_microns $distance] [llength $registers] $worst [llength $chain]]
+    incr moved
+  }
+  report_line "Tree session: $repeaters repeaters, $moved leaf drivers moved"
 }
 
-# LEAF DRIVERS
-set moved 0
-foreach row [buffered_clock_nets] {
-  lassign $row net driver inputs
-  set registers {}
-  set dummies {}
-  set other 0
-  foreach iterm $inputs {
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[string match clkload* [$inst getName]]} {
-      lappend dummies $inst
-    } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-      lappend registers $iterm
-    } else {
-      incr other
-    }
-  }
-  if {$other || [llength $registers] < 2} continue
-  set worst 0.0
-  foreach iterm $registers { set worst [expr {max($worst, [input_slew $iterm])}] }
-  if {$worst <= 50.0} continue
-  set x 0
-  set y 0
-  foreach iterm $registers {
-    lassign [[$iterm getInst] getLocation] load_x load_y
-    incr x $load_x
-    incr y $load_y
-  }
-  set x [expr {$x / [llength $registers]}]
-  set y [expr {$y / [llength $registers]}]
-  lassign [$driver getLocation] driver_x driver_y
-  set distance [manhattan $x $y $driver_x $driver_y]
-  if {$distance <= [ord::microns_to_dbu 10.0]} continue
-  if {[$driver isDoNotTouch]} {
-    report_line "Leaf [$net getName] left: its driver [$driver getName] is held"
-    continue
-  }
-  # The buffers in front of the driver that each drive it alone, or the one above, move with it
-  set chain {}
-  set input [[$driver findITerm A] getNet]
-  while {1} {
-    set output [$input getFirstOutput]
-    if {$output eq "NULL"} break
-    set above [$output getInst]
-    if {![string match BUF* [[$above getMaster] getName]] || [$above isDoNotTouch]
-        || [llength [lmap iterm [$input getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] != 1} break
-    lappend chain $above
-    set input [[$above findITerm A] getNet]
-  }
-  foreach inst [concat [list $driver] $chain $dummies] {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
-  report_line [format "Leaf driver %s (%s) moved %.1f um to the middle of its %d registers, %.1f ps at SS at worst, with %d buffers in front of it" \
-    [$driver getName] [[$driver getMaster] getName] [ord::dbu_to_microns $distance] [llength $registers] $worst [llength $chain]]
-  incr moved
+# DELAY BUFFERS AFTER THE ROUTE
+# The tree stage balanced its leaves on estimated wires with a delay buffer (a BUFx4) in front of
+# some leaf drivers. On the routed wires, and after the moves above, some of those leaves are late:
+# on C46's first tree route the registers of result bus 2's clkbuf_3_7_0 leaf, behind the delay
+# buffer clock_branch_leaf_top_1_8_24669, came up to 47.3 ps after top_1's mean at SS, and threshold
+# swaps took 25.9 ps off a path then in SLVT up to the bus's split, so that the leaf set top_1's
+# spread (35.6 ps on C46's final layout). A delay buffer that drives one leaf driver alone and stands within 5 um of it (so that
+# the wire above stays as it is) is taken out, its input net joined to the leaf driver, where the
+# leaf's earliest register arrives more than half the buffer's delay after its group's mean at SS.
+# It is left in where the registers' data pins would keep less than 10 ps of setup slack at SS
+# once their clock comes the buffer's delay earlier, or their outputs would miss hold at FF by more
+# than 20 ps; the repair stage's hold sessions mend hold by threshold swaps on the data paths and,
+# where no step is left, by hold cells in place of buffers with ample setup slack (C46: -9.0 ps to
+# +2.1 ps with 23 hold cells), and the result buses' paths into the tiles, whose leaves these are,
+# have 160 ps or more of setup slack. The synchronizers' branches are left alone.
+proc group_of {iterm} {
+  set mux [clock_mux_of $iterm]
+  expr {[string match top_* $mux] ? $mux : ""}
 }
-report_line "Tree session: $repeaters repeaters, $moved leaf drivers moved"
+proc pin_of {iterm} {
+  get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+if {$pass eq "delays"} {
+  # Each group's mean at SS over its registers, the synchronizer flops left out as eco.tcl does
+  set totals [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    if {[regexp {_sync\.(meta|q)(\$|$)} [$inst getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set group [group_of $clock]
+    if {$group eq ""} continue
+    dict lappend totals $group [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  }
+  set means [dict create]
+  dict for {group values} $totals {
+    dict set means $group [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  set removals {}
+  foreach row [buffered_clock_nets] {
+    lassign $row net driver inputs
+    set registers {}
+    set other 0
+    foreach iterm $inputs {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match clkload* [$inst getName]]} continue
+      if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        lappend registers $iterm
+      } else {
+        incr other
+      }
+    }
+    if {$other || ![llength $registers]} continue
+    # The synchronizers' own branches and their delays are left as the tree stage built them
+    if {[llength [lmap iterm $registers {expr {[regexp {_sync\.(meta|q)(\$|$)} [[$iterm getInst] getName]] ? $iterm : [continue]}}]]} continue
+    set group [group_of [lindex $registers 0]]
+    if {$group eq ""} continue
+    set above_net [[$driver findITerm A] getNet]
+    set output [$above_net getFirstOutput]
+    if {$output eq "NULL"} continue
+    set delay_buffer [$output getInst]
+    if {![string match BUF* [[$delay_buffer getMaster] getName]] || [$delay_buffer isDoNotTouch]
+        || [llength [lmap iterm [$above_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] != 1} continue
+    lassign [$delay_buffer getLocation] buffer_x buffer_y
+    lassign [$driver getLocation] driver_x driver_y
+    if {[manhattan $buffer_x $buffer_y $driver_x $driver_y] > [ord::microns_to_dbu 5.0]} continue
+    set buffer_in [pin_of [$delay_buffer findITerm A]]
+    set buffer_out [pin_of $output]
+    set delay [expr {[get_property $buffer_out arrival_max_rise] - [get_property $buffer_in arrival_max_rise]}]
+    set delay_ff [expr {[get_property $buffer_out arrival_min_rise] - [get_property $buffer_in arrival_min_rise]}]
+    set earliest [tcl::mathfunc::min {*}[lmap iterm $registers {get_property [pin_of $iterm] arrival_max_rise}]]
+    set offset [expr {$earliest - [dict get $means $group]}]
+    if {$offset <= $delay / 2} continue
+    set setup 1e9
+    set hold 1e9
+    foreach iterm $registers {
+      set inst [$iterm getInst]
+      foreach data [$inst getITerms] {
+        set pin [pin_of $data]
+        if {$pin eq "" || [$data getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$data isOutputSignal]} {
+          set slack [get_property $pin slack_min]
+          if {[string is double -strict $slack]} { set hold [expr {min($hold, $slack)}] }
+        } elseif {[[$data getMTerm] getName] eq "D"} {
+          set slack [get_property $pin slack_max]
+          if {[string is double -strict $slack]} { set setup [expr {min($setup, $slack)}] }
+        }
+      }
+    }
+    if {$setup - $delay < 10.0 || $hold - $delay_ff < -20.0} {
+      report_line [format "Delay buffer %s left in front of %s (%s, %+.1f ps from its mean at SS): %.1f ps of setup slack at SS, %.1f ps of hold at FF, for %.1f and %.1f ps of buffer delay" \
+        [$delay_buffer getName] [$driver getName] $group $offset $setup $hold $delay $delay_ff]
+      continue
+    }
+    lappend removals [list $delay_buffer $driver $above_net]
+    report_line [format "Delay buffer %s (%s) taken out in front of %s: %d registers of %s from %+.1f ps of their mean at SS, %.1f ps of buffer delay at SS and %.1f ps at FF, setup slack %.1f ps, hold slack %.1f ps" \
+      [$delay_buffer getName] [[$delay_buffer getMaster] getName] [$driver getName] [llength $registers] $group $offset $delay $delay_ff $setup $hold]
+  }
+  foreach removal $removals {
+    lassign $removal delay_buffer driver above_net
+    set input_net [[$delay_buffer findITerm A] getNet]
+    [$driver findITerm A] disconnect
+    odb::dbInst_destroy $delay_buffer
+    odb::dbNet_destroy $above_net
+    [$driver findITerm A] connect $input_net
+  }
+  report_line "Tree session: [llength $removals] delay buffers taken out"
+}
 
 # COMMIT
 # The new and moved cells legalized, their nets listed to route, every other wire put back
