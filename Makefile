@@ -82,7 +82,7 @@ TILE_ABSTRACT := $(TILE)/abstract
 export TILE_ABSTRACT_DB := $(TILE)/$(call stage_db,$(TILE_ABSTRACT_FROM))
 
 $(STAMPS)/abstract.stamp: $(STAMPS)/$(TILE_ABSTRACT_FROM).stamp FORCE
-	@$(STAGE) $@ -i $< -i flow/tile/abstract_lef.tcl -i flow/tile/abstract_lib.tcl -i flow/tile/clock_port.tcl $(TILE_COMMON) \
+	@$(STAGE) $@ -i $< -i flow/tile/abstract_lef.tcl -i flow/tile/abstract_lib.tcl -i flow/common/model_checks.tcl -i flow/tile/clock_port.tcl $(TILE_COMMON) \
 	  -s TILE_ABSTRACT_FROM=$(TILE_ABSTRACT_FROM) \
 	  -o $(TILE_ABSTRACT)/rs_tile.lef -o $(TILE_ABSTRACT)/rs_tile_SS.lib -o $(TILE_ABSTRACT)/rs_tile_TT.lib -o $(TILE_ABSTRACT)/rs_tile_FF.lib \
 	  -o $(TILE_ABSTRACT)/rs_tile_tree_SS.txt -o $(TILE_ABSTRACT)/rs_tile_tree_FF.txt \

@@ -22,6 +22,11 @@ step "cluster flow through global placement" make ci-cluster TILE_ABSTRACT_FROM=
 step "signoff rs_cluster early" \
   signoff run signoff/rs_cluster.toml --early build/rs_cluster/stitch.odb --out build/ci/rs_cluster.early
 
+# TIMING MODELS
+# The tile's and the top's timing models carry the derate of their setup and hold arcs
+step "timing model checks agree with flat timing" make check-model-checks
+step "timing model check test fails on its bad cases" make check-model-checks-bad
+
 # FLOORPLAN AND SCAN TARGETS
 # Cells that global placement buffers may still lie over a tile until legalization,
 # so the cluster is held to its targets after detailed placement

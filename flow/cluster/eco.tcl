@@ -131,13 +131,17 @@ if {![llength $clock_registers]} {
   error "No registers behind the top's clock muxes"
 }
 # LAUNCH INTO THE TILES
-# Flat timing, with the tiles' routed netlists in place of their views, reads paths from the top's
-# registers into the tiles' inputs up to 43 ps worse than the views do: on C46's final layout
+# Flat timing, with the tiles' routed netlists in place of their views, read paths from the top's
+# registers into the tiles' inputs up to 43 ps worse than the views did: on C46's final layout
 # dispatch lane 5's lane_select[4] into tile 4's disp_src2_tag[1] met by 20.4 ps against the view
 # and missed by 22.3 ps flat, after the swaps within the groups below had made that register's
-# clock 16.4 ps later than on C42 (two cells above it slowed from L to R). A register that starts
-# a path into a tile's input with less than 45 ps of setup slack at SS here is held: no clock swap
-# of this session makes a cell above it slower.
+# clock 16.4 ps later than on C42 (two cells above it slowed from L to R). Most of that gap was the
+# derate that write_timing_model leaves out of the views' setup arcs, which the tile's views now
+# carry (flow/common/model_checks.tcl), so the slack here is the flat one but for the input slew. A
+# register that starts a path into a tile's input with less than 20 ps of setup slack at SS, a
+# little more than the 16.4 ps that C46's swaps cost, is held: no clock swap of this session makes
+# a cell above it slower. C47, with 45 ps against the views without their derate, held 14
+# registers, top_2's earliest among them, and top_2 spread over 36.8 ps.
 set tile_inputs {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -151,7 +155,7 @@ if {![llength $tile_inputs]} {
   error "No tile inputs found for the launch hold"
 }
 set launch_held [dict create]
-foreach path [find_timing_paths -path_delay max -to $tile_inputs -slack_max 45 -group_path_count 100000 \
+foreach path [find_timing_paths -path_delay max -to $tile_inputs -slack_max 20 -group_path_count 100000 \
                 -endpoint_path_count 20 -unique_paths_to_endpoint] {
   # The startpoint is the register's output pin
   dict set launch_held [regsub {/[^/]+$} [get_full_name [get_property $path startpoint]] {}] 1
@@ -166,7 +170,7 @@ foreach register $clock_registers {
     dict set held_cells [$cell getName] 1
   }
 }
-report_line "Launch into the tiles: $held_registers of the top's registers start a path into a tile with less than 45 ps of setup slack at SS; [dict size $held_cells] clock cells above them are not made slower"
+report_line "Launch into the tiles: $held_registers of the top's registers start a path into a tile with less than 20 ps of setup slack at SS; [dict size $held_cells] clock cells above them are not made slower"
 set clock_swapped [dict create]
 for {set round 1} {$round <= 4} {incr round} {
   set arrivals [dict create]

@@ -182,11 +182,10 @@ if {$pass eq "moves"} {
 # the wire above stays as it is) is taken out, its input net joined to the leaf driver, where the
 # leaf's earliest register arrives more than half the buffer's delay after its group's mean at SS.
 # It is left in where the registers' data pins would keep less than 10 ps of setup slack at SS
-# once their clock comes the buffer's delay earlier, or their outputs would miss hold at FF by more
-# than 20 ps; the repair stage's hold sessions mend hold by threshold swaps on the data paths and,
-# where no step is left, by hold cells in place of buffers with ample setup slack (C46: -9.0 ps to
-# +2.1 ps with 23 hold cells), and the result buses' paths into the tiles, whose leaves these are,
-# have 160 ps or more of setup slack. The synchronizers' branches are left alone.
+# once their clock comes the buffer's delay earlier, or their outputs would miss hold at FF. In
+# C47 the pass allowed a hold miss of 20 ps, for the repair stage's hold sessions to mend: hold at
+# FF after the group swaps read -18.4 ps (C46: -9.0 ps), and sign-off then read -1.1 ps (C46:
+# +2.1 ps); the pass now makes no hold miss. The synchronizers' branches are left alone.
 proc group_of {iterm} {
   set mux [clock_mux_of $iterm]
   expr {[string match top_* $mux] ? $mux : ""}
@@ -263,7 +262,7 @@ if {$pass eq "delays"} {
         }
       }
     }
-    if {$setup - $delay < 10.0 || $hold - $delay_ff < -20.0} {
+    if {$setup - $delay < 10.0 || $hold - $delay_ff < 0.0} {
       report_line [format "Delay buffer %s left in front of %s (%s, %+.1f ps from its mean at SS): %.1f ps of setup slack at SS, %.1f ps of hold at FF, for %.1f and %.1f ps of buffer delay" \
         [$delay_buffer getName] [$driver getName] $group $offset $setup $hold $delay $delay_ff]
       continue

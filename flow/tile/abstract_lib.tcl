@@ -68,3 +68,9 @@ foreach port {clk_a clk_b} {
     [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
 }
 close $tree
+
+# CHECKS
+# The model's setup and hold arcs get the derate that write_timing_model leaves out of them
+# (flow/common/model_checks.tcl). Last, since it changes the session's constraints.
+source flow/common/model_checks.tcl
+model_apply_offsets $::env(TILE_BUILD)/abstract/rs_tile_$corner.lib [model_check_offsets]

@@ -35,3 +35,8 @@ read_sdc $model_sdc
 
 # TIMING MODEL
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+
+# CHECKS
+# The model's setup and hold arcs get the derate that write_timing_model leaves out of them
+source flow/common/model_checks.tcl
+model_apply_offsets $views/${level}_$corner.lib [model_check_offsets]

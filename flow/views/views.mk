@@ -62,7 +62,7 @@ $(foreach corner,$(VIEWS_CORNERS),\
   $(eval $(call views_run,rs_cluster,rs_cluster_$(corner).spef,spef.tcl,VIEWS_DB=$(VIEWS_CLUSTER)/final.odb VIEWS_CORNER=$(corner),\
     $(VIEWS_CLUSTER)/final.odb)) \
   $(eval $(call views_run,rs_cluster,rs_cluster_$(corner).lib,liberty.tcl,VIEWS_DB=$(VIEWS_CLUSTER)/final.odb VIEWS_CORNER=$(corner),\
-    $(VIEWS_CLUSTER)/final.odb flow/views/load.tcl $(call views_file,rs_cluster,rs_cluster_$(corner).spef) \
+    $(VIEWS_CLUSTER)/final.odb flow/views/load.tcl flow/common/model_checks.tcl $(call views_file,rs_cluster,rs_cluster_$(corner).spef) \
     $(call views_file,rs_cluster,rs_cluster_func.sdc) $(call views_file,rs_tile,rs_tile_$(corner).lib))))
 $(foreach mode,$(VIEWS_MODES),\
   $(eval $(call views_run,rs_cluster,rs_cluster_$(mode).sdc,sdc.tcl,VIEWS_DB=$(VIEWS_CLUSTER)/final.odb VIEWS_MODE=$(mode),\
