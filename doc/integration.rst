@@ -18,7 +18,7 @@ Views
    * - LEF
      - The tile's abstract, exactly as the top was routed on it, and the cluster's abstract with its pins, outline and blockages
    * - Liberty
-     - Timing model of each level's ports at SS, TT and FF, each corner written in a session of its own, without a driver on the clock ports
+     - Timing model of each level's ports at SS, TT and FF, each corner written in a session of its own, without a driver on the clock ports. The delay arcs carry no derate, since the level above derates them as its own cells; the setup and hold arcs carry the 5% derate of the level's own paths and clock tree, measured per input and transition, since no level above derates a check. The checks are written for an input edge of no transition time.
    * - Netlist
      - Verilog netlists of the cluster top and the tile
    * - SPEF

@@ -774,5 +774,17 @@ Every run that reached a stage and decided something is listed here, in order. T
      -
      - 3,853.4
      - ``cluster_route.rst``
+   * - C47
+     - cluster: C42's detailed route, the tree session's second pass (late leaves' delay buffers taken out) and a 45 ps launch hold for the tiles' inputs
+     - aa136dd
+     - repair stage to GDS, ``signoff`` (figures as recorded; the machine was replaced before the logs were read), own checks (results lost), picture
+     - +5.9 in ``signoff``
+     -
+     - -1.1 at FF in ``signoff``
+     - 162 (C41's)
+     - 0 router markers on the tree session's nets
+     -
+     - 3,852.4
+     - ``cluster_route.rst``; not kept
 
 The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts, ``rs_tile_routed.png`` the routed tile of run T12 after its repair and slew stages, drawn from its final DEF by ``flow/tile/image.py``, and ``rs_cluster_routed.png`` the routed top of run C46 with the tiles' abstracts, drawn by ``make cluster-picture``, and ``rs_cluster_congestion.png`` and ``rs_cluster_density.png`` the global-route usage of runs C41 to C46 (one global route, drawn with the label C42) on M3 to M7 and its placement density, drawn by ``make cluster-congestion-picture``. The IR maps ``ir_*.png`` are described in ``ir_maps.rst``. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.
