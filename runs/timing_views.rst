@@ -21,6 +21,20 @@ Mend
 
 ``make check-model-checks`` writes the small block's model so and times the block's input in a top against it and against the block's netlist: the four slacks (setup and hold, rising and falling) agree to 0.01 ps (1023.70, 1024.96, 197.34, 185.38 ps). ``make check-model-checks-bad`` times the model as ``write_timing_model`` leaves it, which differs by 6.4 to 7.0 ps on each, and gives the step a model with an arc on an input that has no offset, which stops it. Both run in ``make ci``.
 
-On the tile, ``flow/tile/abstract_lib.tcl`` at SS on the stitched placement of the rebuild under way (placement parasitics, ideal clocks, so the clock tree's part is not in it; outside make, 105 s): 5,576 setup and hold arcs on 697 pins raised, setup by +1.0 to +45.9 ps and hold by +1.0 to +15.7 ps.
+On the tile, ``flow/tile/abstract_lib.tcl`` at SS on the stitched placement of the rebuild under way (placement parasitics, ideal clocks, so the clock tree's part is not in it; outside make, 105 s): 5,576 setup and hold arcs on 697 pins raised, setup by +1.0 to +45.9 ps and hold by +1.0 to +15.7 ps. By input group (the larger of the rising and falling setup offsets)::
+
+    issue_disable        1 pin    45.9 ps
+    result_tag          54 pins   26.8 to 32.2 ps
+    result_valid         6 pins   24.9 to 26.5 ps
+    wake_tag            72 pins   20.2 to 24.1 ps
+    disp_src1/2_tag     18 pins   20.6 to 23.2 ps
+    rst_n, scan_en       2 pins   19.5, 18.9 ps
+    wake_valid           8 pins   17.4 to 19.3 ps
+    disp_src1/2_ready    2 pins   15.1, 16.4 ps
+    result_value       384 pins   12.3 to 18.1 ps
+    disp_src1/2_value  128 pins    2.2 to 5.7 ps
+    scan_in, disp_valid, disp_opcode, disp_dst_tag   1.1 to 3.7 ps
+
+The routed tile adds 5% of its clock tree's insertion delay below the clock pins, about 13 ps at SS (mean insertion 260.2 and 254.0 ps on clk_a and clk_b in the rebuild's tree stage, as T13's). The dispatch tags' 21 to 23 ps and that 13 ps make up most of the 39 ps by which C46's flat path into ``disp_src2_tag[1]`` asked more than the view's arc.
 
 Left as it is: the model's checks are scalars for an input edge of no transition time, while the top drives the tiles' inputs with real edges (up to the flow's 320 ps limit). With a BUFx2 in front of the small block's input, flat timing read 4.1 ps less setup slack and 2.9 ps more hold slack than the derated model did. This part of any gap between flat and view timing remains, and our flat timing stays the measure of it.
