@@ -82,4 +82,4 @@ The flow needs OpenROAD (with its GUI, run on an offscreen display for the heat 
 - `make` rebuilds both levels from the committed files to GDS. Each stage reruns only when the content of its inputs changes.
 - `make signoff` builds both levels to GDS, runs `signoff` on the tile and then on the cluster, builds the hand-off views and the scan chain definitions, and then runs our own checks (flat timing of both levels from the views in each mode and corner, floorplan targets, scan shift simulation at both levels, four-state reset run, layout figures, shift-mode IR, IR maps of both modes), each also on its bad case. Only SIGNOFF PASS counts for the command's steps.
 - `make ci` is the test command. It runs `signoff` on the sources (lock, design, bench, coverage, mutants) at both levels, both levels through global placement and scan stitching with their constraint checks, early sign-off of both levels, the timing-model check test and its bad cases, and the floorplan target check, and prints a count of passed and failed steps.
-- `.ci/run` installs what CI needs and calls `make ci`. `make ci` has passed from clean clones with an empty HOME at every commit that changed the flow since 0def1c9 (9 steps passed, 0 failed, 21.5 to 34 minutes), and at aaed0d4, d98ab2b, 5bb76af and e5041d1 (9 passed, 0 failed, 21 to 35 minutes; e5041d1 took 29 minutes and holds the one-corner hold sessions, the hold cells and the keyed pending rows, and ran beside the top's sign-off); the later commits change the pending rows, the records and this README. The commits after e5041d1 that change the flow (the top's repair stage, c2d1c8f to c1b4a23, and the bad case of its marker check) change only stages and targets that CI does not run; `make ci` passed from a clean clone with an empty HOME at ea4f841, which holds them (9 passed, 0 failed, about 30 minutes).
+- `.ci/run` installs what CI needs and calls `make ci`. `make ci` has passed from clean clones with an empty HOME at every commit that changed the flow since 0def1c9 (9 steps passed, 0 failed, 21.5 to 34 minutes), and at aaed0d4, d98ab2b, 5bb76af and e5041d1 (9 passed, 0 failed, 21 to 35 minutes; e5041d1 took 29 minutes and holds the one-corner hold sessions, the hold cells and the keyed pending rows, and ran beside the top's sign-off); the later commits change the pending rows, the records and this README. The commits after e5041d1 that change the flow (the top's repair stage, c2d1c8f to c1b4a23, and the bad case of its marker check) change only stages and targets that CI does not run; `make ci` passed from a clean clone with an empty HOME at ea4f841, which holds them (9 passed, 0 failed, about 30 minutes), and at ce3b672, which adds the derated views (the tile's abstract from its stitched placement, and the early `signoff` of the top on it) and the timing-model check test with its bad cases (11 passed, 0 failed, 32 minutes, beside the tile's rebuild).
