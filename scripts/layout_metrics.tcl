@@ -349,7 +349,7 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     if {$group eq ""} {
       dict lappend outside [list $clock_name $kind] $value
     } else {
-      dict lappend group_arrivals [list $group $clock_name] $value
+      dict lappend group_arrivals [list $group $clock_name] [list $value $name]
     }
   }
 }
@@ -381,14 +381,27 @@ if {$level eq "cluster"} {
   if {[lsearch -index 1 [dict keys $outside] "synchronizer flops"] < 0} {
     cannot "no synchronizer flops (*_sync.meta, *_sync.q) found"
   }
+  # The driver of a register's clock pin: the leaf that the earliest and latest register hang from
+  proc leaf_of {name} {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL"} {
+      cannot "the clock pin $name has no driver"
+    }
+    return [[$driver getInst] getName]
+  }
   set worst ""
   foreach key [lsort -dictionary [dict keys $group_arrivals]] {
-    set values [dict get $group_arrivals $key]
-    set low [tcl::mathfunc::min {*}$values]
-    set high [tcl::mathfunc::max {*}$values]
+    set sorted [lsort -real -index 0 [dict get $group_arrivals $key]]
+    set values [lmap pair $sorted { lindex $pair 0 }]
+    lassign [lindex $sorted 0] low low_name
+    lassign [lindex $sorted end] high high_name
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     puts [format "layout_metrics: INFO %s %s group %s on %s: %d flops, arrival min %.1f, max %.1f, mean %.1f, skew %.1f ps" \
       $mode $corner {*}$key [llength $values] $low $high $mean [expr {$high - $low}]]
+    puts [format "layout_metrics: INFO %s %s group %s on %s: earliest %s under %s, latest %s under %s" \
+      $mode $corner {*}$key $low_name [leaf_of $low_name] $high_name [leaf_of $high_name]]
     if {$worst eq "" || $high - $low > [lindex $worst 1]} {
       set worst [list [lindex $key 0] [expr {$high - $low}]]
     }
