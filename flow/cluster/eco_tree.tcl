@@ -180,8 +180,13 @@ if {$pass eq "moves"} {
 # swaps took 25.9 ps off a path then in SLVT up to the bus's split, so that the leaf set top_1's
 # spread (35.6 ps on C46's final layout). A delay buffer that drives one leaf driver alone and stands within 5 um of it (so that
 # the wire above stays as it is) is taken out, its input net joined to the leaf driver, where the
-# leaf's earliest register arrives more than half the buffer's delay after its group's mean at SS.
-# It is left in where the registers' data pins would keep less than 10 ps of setup slack at SS
+# leaf's earliest register arrives more than half the buffer's delay after its group's mean at SS,
+# or where the leaf holds one of its group's latest registers (within half the buffer's delay of
+# the group's latest) and its earliest register would still come no earlier than the group's
+# earliest. The second rule is for a group whose earliest registers the repair stage may not slow
+# (a launch into the tiles): in C47 top_2's earliest register, dispatch lane 4's lane_select[6],
+# was held, and result bus 4's late leaves kept their delay buffers, since their earliest registers
+# lay near the group's mean; top_2 then spread over 36.8 ps. It is left in where the registers' data pins would keep less than 10 ps of setup slack at SS
 # once their clock comes the buffer's delay earlier, or their outputs would miss hold at FF. In
 # C47 the pass allowed a hold miss of 20 ps, for the repair stage's hold sessions to mend: hold at
 # FF after the group swaps read -18.4 ps (C46: -9.0 ps), and sign-off then read -1.1 ps (C46:
@@ -207,8 +212,12 @@ if {$pass eq "delays"} {
     dict lappend totals $group [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
   }
   set means [dict create]
+  set lows [dict create]
+  set highs [dict create]
   dict for {group values} $totals {
     dict set means $group [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set lows $group [tcl::mathfunc::min {*}$values]
+    dict set highs $group [tcl::mathfunc::max {*}$values]
   }
   set removals {}
   foreach row [buffered_clock_nets] {
@@ -243,9 +252,13 @@ if {$pass eq "delays"} {
     set buffer_out [pin_of $output]
     set delay [expr {[get_property $buffer_out arrival_max_rise] - [get_property $buffer_in arrival_max_rise]}]
     set delay_ff [expr {[get_property $buffer_out arrival_min_rise] - [get_property $buffer_in arrival_min_rise]}]
-    set earliest [tcl::mathfunc::min {*}[lmap iterm $registers {get_property [pin_of $iterm] arrival_max_rise}]]
+    set leaf_arrivals [lmap iterm $registers {get_property [pin_of $iterm] arrival_max_rise}]
+    set earliest [tcl::mathfunc::min {*}$leaf_arrivals]
+    set latest [tcl::mathfunc::max {*}$leaf_arrivals]
     set offset [expr {$earliest - [dict get $means $group]}]
-    if {$offset <= $delay / 2} continue
+    set late_tail [expr {$latest > [dict get $highs $group] - $delay / 2 && $earliest - $delay >= [dict get $lows $group]}]
+    if {$offset <= $delay / 2 && !$late_tail} continue
+    set rule [expr {$offset > $delay / 2 ? "late leaf" : "group's latest, earliest kept"}]
     set setup 1e9
     set hold 1e9
     foreach iterm $registers {
@@ -268,8 +281,9 @@ if {$pass eq "delays"} {
       continue
     }
     lappend removals [list $delay_buffer $driver $above_net]
-    report_line [format "Delay buffer %s (%s) taken out in front of %s: %d registers of %s from %+.1f ps of their mean at SS, %.1f ps of buffer delay at SS and %.1f ps at FF, setup slack %.1f ps, hold slack %.1f ps" \
-      [$delay_buffer getName] [[$delay_buffer getMaster] getName] [$driver getName] [llength $registers] $group $offset $delay $delay_ff $setup $hold]
+    report_line [format "Delay buffer %s (%s) taken out in front of %s (%s): %d registers of %s from %+.1f ps of their mean at SS, latest %.1f ps against the group's %.1f ps, %.1f ps of buffer delay at SS and %.1f ps at FF, setup slack %.1f ps, hold slack %.1f ps" \
+      [$delay_buffer getName] [[$delay_buffer getMaster] getName] [$driver getName] $rule [llength $registers] $group $offset \
+      $latest [dict get $highs $group] $delay $delay_ff $setup $hold]
   }
   foreach removal $removals {
     lassign $removal delay_buffer driver above_net
