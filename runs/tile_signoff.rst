@@ -302,3 +302,8 @@ T13 rebuilt from the committed files
 ------------------------------------
 
 On a replaced machine with an empty build folder, ``make build/rs_tile/stamps/abstract.stamp build/rs_tile/stamps/gds.stamp`` at commit b5980ef rebuilt the tile from synthesis. Every stage so far gave T12's and T13's figures exactly: the tree's skew 24.9 ps at SS and 14.1 ps at FF, the detailed route's markers pass by pass (22,138, 7,394, 6,770, 444, 57, 32, 31, 23, 23, 0) and 306,064 um of wire, the repair stage's 143 threshold swaps (setup at SS -55.8 to -14.5 ps, hold at FF +4.2 ps), and the slew stage's five buffers and 36 nets routed again (32 pins over 320 ps to none). The detailed route took 127 minutes and the slew stage 110 minutes with other work beside them (T12's route took 102 minutes). The setup stage (95 minutes at its two pinned threads) ended as T13's did: setup at SS +3.9 ps in func (grant outputs +4.5 ps, wake inputs +4.3 ps), hold at FF +4.3 ps in both modes, shift setup +706.9 ps, no slew or capacitance pin; fill, abstract and GDS followed. ``signoff run signoff/rs_tile.toml -j 4 --record`` on the rebuilt tile (at commit bab3482, beside the top's first stages, 27 minutes) read **SIGNOFF PASS rs_tile, 27 checks**, with T13's figures: setup +3.9 ps, hold +4.4 ps, 7.32 mW, 306,130 um of wire, 4,033.4 um2 of cells; ``runs/signoff.csv`` was rewritten with the same values.
+
+T13 rebuilt again, on the next replaced machine
+-----------------------------------------------
+
+The machine was replaced again after run C47, with an empty build folder. ``make all`` at f545dea and after (the tile's stages are unchanged since T13; the abstract now carries the views' derate, ``runs/timing_views.rst``) rebuilt the tile from synthesis, the machine otherwise running the CI run and short probes. So far every stage gave T13's figures exactly: the tree's skew 24.9 ps at SS (insertion means 260.2 and 254.0 ps), the detailed route's markers 22,138, 7,394 and 6,770 after the first three passes, 23 after the eighth and ninth, and 306,064 um of wire (6,469 s), the repair stage's 143 threshold swaps (setup at SS -55.8 to -14.5 ps, hold at FF +4.2 ps; 83 s), and the slew stage's five buffers and 36 nets routed again (32 pins over 320 ps to none; 5,099 s). A first start with ``make -j2`` failed in synthesis, where the flow's own make then ran two steps that write the same file at once; the build runs without ``-j``.
