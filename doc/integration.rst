@@ -312,7 +312,28 @@ A second run of the scan shift simulation on the same netlists (718 s) gave the 
 Not signed off
 --------------
 
-The tile is signed off: its run T13 reads SIGNOFF PASS with 27 checks. The top is not: its run C46 (on T13's views) passes 26 checks in ``signoff`` and clock slew with them (the run failed only on its pending row for clock slew, under which nothing failed, and which is now removed), and these misses stand in ``signoff/pending``, each failing item under its own row, with their causes:
+The tile is signed off: its run T13 reads SIGNOFF PASS with 27 checks. The top is not. The top that the committed flow builds (run C48, a clean-checkout build of a7d4ce6 made on two other machines, the first on the tile views with their derate) fails these ``signoff`` items besides those of C46 below, each under its own row in ``signoff/pending``; none is mended, and only these items of C48 are known:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, check
+     - Figure (C48)
+     - Cause, as far as known
+   * - top, slack
+     - setup -18.3 ps at SS (2 endpoints, tile 7's ``grant_tag[2]`` into tile 0's ``wake_tag[65]``); hold at FF -10.0 ps in ``func`` (10 endpoints, the ``result_value`` inputs into the result stage) and -5.0 ps in ``shift`` (5 scan hops in the result stage)
+     - The wake_tag setup arcs of the views now carry the tile's derate (20.2 to 24.1 ps); the repair stage left these endpoints. The paths have not been read.
+   * - top, routing and lvs
+     - 2 M6 shorts between top nets (lvs finds both) and 3 M3 spacing markers, at the tiles' pin strips
+     - Markers of C48's route (its detailed route's or its repair stage's); not read.
+   * - top, clocks
+     - clock slew at TT 71.3 ps, 2 of 1,986 register clock pins over 60 ps (dispatch lane 4)
+     - Not read.
+   * - top, record
+     - setup slack -0.018 ns and 7,683 excepted endpoints against C46's recorded +0.016 ns and 7,687
+     - The record is renewed when a top is signed off with ``--record``.
+
+The older top run C46 (on T13's views before their derate) passes 26 checks in ``signoff`` and clock slew with them (the run failed only on its pending row for clock slew, under which nothing failed, and which is now removed), and these misses stand in ``signoff/pending``, each failing item under its own row, with their causes:
 
 .. list-table::
    :header-rows: 1
@@ -333,4 +354,4 @@ The tile is signed off: its run T13 reads SIGNOFF PASS with 27 checks. The top i
      - 25.8, 35.6, 28.2 and 19.2 ps within top_0 to top_3 at SS (C46); limit 30 ps; the top's hold buffers are 5.16% of its cell area (limit 8%)
      - Our layout-figure check; top_1's spread is set by one result-bus leaf. The tile's skew, 38.4 ps at SS (T13), meets the plan's 45 ps.
 
-Slack passes at the top since run C42 (C46: setup +16.2 ps, hold +2.1 ps in every mode and corner), lvs since C41, and clock slew (56.1 ps at TT at worst) since C46. The top's ``drc`` and ``macros`` checks pass since run C32, and its ``ir`` and ``levels`` since C33.
+Slack passed at the top from run C42 to C46 (C46: setup +16.2 ps, hold +2.1 ps in every mode and corner), lvs from C41 and clock slew (56.1 ps at TT at worst) in C46; C48 fails all three, as above. The top's ``drc`` and ``macros`` checks pass since run C32, and its ``ir`` and ``levels`` since C33.

@@ -786,5 +786,17 @@ Every run that reached a stage and decided something is listed here, in order. T
      -
      - 3,852.4
      - ``cluster_route.rst``; not kept
+   * - C48
+     - cluster: synthesis to GDS on T13's derated views, the repair stage with its delay-buffer pass, 20 ps launch hold and no hold miss in that pass; a clean-checkout ``make signoff`` made on two other machines
+     - a7d4ce6
+     - GDS, ``signoff`` (SIGNOFF FAIL; only the items outside the pending rows are known here)
+     - -18.3 in ``signoff``
+     - -32.5 (2 endpoints)
+     - -10.0 at FF (func), -5.0 (shift) in ``signoff``
+     -
+     - 2 M6 shorts, 3 M3 spacing markers beyond the older rows
+     -
+     -
+     - ``cluster_route.rst``
 
-The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts, ``rs_tile_routed.png`` the routed tile of run T12 after its repair and slew stages, drawn from its final DEF by ``flow/tile/image.py``, and ``rs_cluster_routed.png`` the routed top of run C46 with the tiles' abstracts, drawn by ``make cluster-picture``, and ``rs_cluster_congestion.png`` and ``rs_cluster_density.png`` the global-route usage of runs C41 to C46 (one global route, drawn with the label C42) on M3 to M7 and its placement density, drawn by ``make cluster-congestion-picture``. The IR maps ``ir_*.png`` are described in ``ir_maps.rst``. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.
+The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts, ``rs_tile_routed.png`` the routed tile of run T12 after its repair and slew stages, drawn from its final DEF by ``flow/tile/image.py``, and ``rs_cluster_routed.png`` the routed top of run C46 (C48's layout is not on this machine) with the tiles' abstracts, drawn by ``make cluster-picture``, and ``rs_cluster_congestion.png`` and ``rs_cluster_density.png`` the global-route usage of runs C41 to C46 (one global route, drawn with the label C42) on M3 to M7 and its placement density, drawn by ``make cluster-congestion-picture``. The IR maps ``ir_*.png`` are described in ``ir_maps.rst``. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.

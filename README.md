@@ -4,9 +4,13 @@ Nowata-RS is the integer scheduler of one core: a data-capture reservation-stati
 
 ![Routed top, run C46, with the tiles' abstracts](runs/rs_cluster_routed.png)
 
-**Status: not signed off.** The tile is signed off; the cluster top is open. The tile of record is run T13 (T12's routed tile through the setup stage on its routed database, commits 423a793 and a5f4f3a), rebuilt from the committed files on this machine with the same figures at every stage: `signoff` reads **SIGNOFF PASS rs_tile, 27 checks** (at bab3482; setup at SS +3.9 ps, hold at FF +4.4 ps; `runs/tile_signoff.rst`). The top of record is run C46 (the RTL at 2ed4f99; flow at c1b4a23: C42's detailed route, then the repair stage with its clock-tree session and the swaps within each clock group; on T13's views): `signoff` on its final layout, with C42's pending rows, read **SIGNOFF FAIL rs_cluster, 26 checks passing**, failing only because the pending row for clock slew had nothing under it any more (clock slew at TT 56.1 ps, no pin over 60 ps); that row is removed, and `signoff --only clocks` then read clocks PASS (22 of 22 items); the full run was not repeated. Slack passes in every mode and corner (setup +16.2 ps, hold +2.1 ps), and so do lvs, drc, ir, macros, power, levels, clock slew and the port skew. Open, each failing item under its own row in `signoff/pending`: electrical `slew/*` (31 pins over 0.32 ns at SS, 0.378 ns worst; no capacitance pin) and routing `rules/Metal_Spacing/M5` and `rules/Short/M3` (12 M5 spacing markers and 2 M3 shorts between top nets and the tiles at their pin strips; lvs finds no short) (`runs/cluster_route.rst`). Our own checks miss on the skew within top_1 (35.6 ps at SS, limit 30) and in flat timing (func setup -22.3 ps and shift setup -93.8 ps at SS; see Open work). Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 2ed4f99.
+**Status: not signed off.** The tile is signed off; the cluster top is open. The tile of record is run T13 (T12's routed tile through the setup stage on its routed database, commits 423a793 and a5f4f3a), rebuilt from the committed files with the same figures at every stage: `signoff` reads **SIGNOFF PASS rs_tile, 27 checks** (at bab3482; setup at SS +3.9 ps, hold at FF +4.4 ps; `runs/tile_signoff.rst`).
 
-**The flow has changed since C46, and the top has not been laid out with it.** The tile's timing views now carry the derate of their setup and hold arcs, which `write_timing_model` leaves out (5% of the tile's own paths and clock tree; up to +45.9 ps of setup on the tile's stitched placement; `runs/timing_views.rst`): the top was built and signed off against views optimistic at the tiles' inputs, the main cause of the gap between flat timing and `signoff` on C46. The repair stage takes out delay buffers in front of late clock leaves (making no hold miss) and slows no clock cell above a register that launches into a tile with under 20 ps of setup slack. Run C47, on the repair stage's first form (aa136dd), narrowed top_1 to 27.4 ps but widened top_2 to 36.8 ps and read -1.1 ps of hold in `signoff`; it was not kept (`runs/cluster_route.rst`). The machine was replaced after C47: the build folder with every layout was lost, and the tile is being rebuilt from the committed files, after which the top is built from synthesis on the new views. Until then C46's figures stand as the top's, with views that lacked the derate.
+**The top that the committed flow builds fails `signoff` on items that C46 passed.** Run C48 is a clean-checkout `make signoff` of a7d4ce6 (the flow has not changed since), made on two machines other than this one, the first top built from synthesis on the tile views that carry their derate; only its failing `signoff` items are known here, as reported with it. Beyond the items already under rows, it fails: setup at SS in func, -18.3 ps (2 endpoints, tile 7's `grant_tag[2]` into tile 0's `wake_tag[65]`); hold at FF, -10.0 ps in func (10 endpoints, the `result_value` inputs into the result stage's registers) and -5.0 ps in shift (5 scan hops in the result stage); clock slew at TT, 71.3 ps (2 of 1,986 register clock pins over 60 ps, dispatch lane 4); 2 M6 shorts between top nets at the tiles' pin strips, which lvs sees too; 3 M3 spacing markers at tiles 5 and 6; and the record (setup slack -0.018 ns and 7,683 excepted endpoints, against C46's +0.016 ns and 7,687 in `runs/signoff.csv`). None is mended: each stands under its own row in `signoff/pending` with its figure. No top has been built on the project's own machine since C47 (the machine has been replaced twice since, each time with an empty build folder): the tile's rebuild from an empty build folder takes about six hours and the top about three more, longer than one working session here. C48's layout, its other figures and our own checks on it are not known here.
+
+The other top figures below come from run C46 (the RTL at 2ed4f99; flow at c1b4a23: C42's detailed route, then the repair stage with its clock-tree session and the swaps within each clock group), built against T13's views before they carried their derate, so they are not what the committed flow builds. `signoff` on C46's final layout read **SIGNOFF FAIL rs_cluster, 26 checks passing**, failing only because the pending row for clock slew had nothing under it any more (clock slew at TT 56.1 ps, no pin over 60 ps); with that row removed, `signoff --only clocks` read clocks PASS (22 of 22 items). Slack passed in every mode and corner (setup +16.2 ps, hold +2.1 ps), and so did lvs, drc, ir, macros, power, levels, clock slew and the port skew. Open on C46, each failing item under its own row in `signoff/pending`: electrical `slew/*` (31 pins over 0.32 ns at SS, 0.378 ns worst; no capacitance pin) and routing `rules/Metal_Spacing/M5` and `rules/Short/M3` (12 M5 spacing markers and 2 M3 shorts between top nets and the tiles at their pin strips; lvs found no short) (`runs/cluster_route.rst`). Our own checks missed on the skew within top_1 (35.6 ps at SS, limit 30) and in flat timing (func setup -22.3 ps and shift setup -93.8 ps at SS; see Open work). Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 2ed4f99.
+
+Since C46 the tile's timing views carry the derate of their setup and hold arcs, which `write_timing_model` leaves out (5% of the tile's own paths and clock tree; up to +45.9 ps of setup on the tile's stitched placement; `runs/timing_views.rst`), and the repair stage takes out delay buffers in front of late clock leaves (making no hold miss) and slows no clock cell above a register that launches into a tile with under 20 ps of setup slack. Run C47, on the repair stage's first form (aa136dd) and on C46's detailed route, was not kept (`runs/cluster_route.rst`); C48 is the first top on all of these changes.
 
 RTL is frozen at commit 2ed4f99 (see the interface specification, RTL freeze); the tile's RTL is unchanged since 5b78883. The outlines are 107.568 x 65.610 um for the tile and 460.080 x 171.180 um for the cluster, within the specification's die-area goals. The placed cluster with its chains is in `runs/rs_cluster_placed.png` (run C9), and the global-route congestion by layer and the placement density of C41's global route, which runs C41 to C46 share (drawn with the label C42), in `runs/rs_cluster_congestion.png` and `runs/rs_cluster_density.png`.
 
@@ -16,13 +20,13 @@ RTL is frozen at commit 2ed4f99 (see the interface specification, RTL freeze); t
 |---|---|---|---|
 | Setup, func, SS, tile | 0 ps | +3.9 ps in `signoff` (T12: -12.8 ps at the grant outputs, -5.3 ps at the wake pins) | T13 |
 | Slew, capacitance, tile | Liberty limits | every pin within its limits in `signoff` | T13 |
-| Setup, func, SS, top alone | 0 ps | +16.2 ps in `signoff`, met in every mode and corner (C42: +3.9 ps); -77.3 ps on the routed wires before the repair stage's threshold swaps | C46 |
-| Hold, FF | 0 ps | tile +4.4 ps in `signoff`; top +2.1 ps in `signoff`, met in every mode and corner (C42: +1.1 ps) | T13, C46 |
+| Setup, func, SS, top alone | 0 ps | C48: -18.3 ps in `signoff` (2 endpoints, tile 7 into tile 0's wake_tag; a miss). C46: +16.2 ps in `signoff`, met in every mode and corner (C42: +3.9 ps); -77.3 ps on the routed wires before the repair stage's threshold swaps | C48, C46 |
+| Hold, FF | 0 ps | tile +4.4 ps in `signoff`; top in C48 -10.0 ps in func (10 endpoints at the result_value inputs) and -5.0 ps in shift (5 scan hops), misses; C46 +2.1 ps in `signoff`, met in every mode and corner (C42: +1.1 ps) | T13, C48, C46 |
 | Grant loop, flat, SS | 0 ps | +4.2 ps at worst; all 64 pairs meet | C46 with T13 |
 | Issue path, flat, SS | 0 ps | +382.7 ps | C46 with T13 |
 | Whole design, flat | 0 ps | setup -22.3 ps at SS in func (dispatch lane 5's lane_select[4] register into tile 4's dispatch src2_value[12]; C42: -9.3 ps on another path) and -93.8 ps at SS in shift (the scan_en port into the tiles' clock-gate test enables on the next shift phase); hold +14.0 ps at SS and +1.7 ps at FF in func, +21.2 ps at SS and +2.2 ps at FF in shift; shift setup at FF +241.9 ps. The shift session frees scan_en, clocks all 22,826 registers and finds no unconstrained endpoint | C46 with T13 |
 | Slew, capacitance, top | Liberty limits | 31 slew pins at SS (0.378 ns worst; 16 at TT, 20 at FF), no capacitance pin in `signoff` (C42: 33 pins) | C46 |
-| Routing overflow and DRC | 0 | tile: clean, `signoff` drc, lvs and routing pass; top: 162 overflows after the global route, 14 router markers; in `signoff` routing 12 M5 spacing markers and 2 M3 shorts between top nets and the tiles at their pin strips, lvs and drc pass (C39: 5 M6 shorts, 10 M5 spacing markers, 5 lvs shorts) | T13, C46 (C41's detailed route) |
+| Routing overflow and DRC | 0 | tile: clean, `signoff` drc, lvs and routing pass; top in C48: 2 M6 shorts between top nets (lvs sees both) and 3 M3 spacing markers at the tiles' pin strips, besides the items under the older routing rows (their count not known here); top in C46: 162 overflows after the global route, 14 router markers; in `signoff` routing 12 M5 spacing markers and 2 M3 shorts between top nets and the tiles at their pin strips, lvs and drc pass (C39: 5 M6 shorts, 10 M5 spacing markers, 5 lvs shorts) | T13, C48, C46 (C41's detailed route) |
 | Static IR drop, func | top 1.9% at the workload's power (3% at 1.25 x peak in all) | tile and top pass `signoff` ir; our IR maps at 1.25 x peak with tile and top added: 2.23% on VDD and 2.23% on VSS (`runs/ir_maps.rst`) | T13, C46 |
 | Static IR drop, shift at 200 MHz | 3% | 0.932% on VDD and 0.957% on VSS, tile and top added (`make check-ir-shift`; the top's part 0.846% and 0.856%); IR maps in `runs/ir_maps.rst` | C46 with T13 |
 | Scan flops on one shift phase | 27% at most | 25.0% on each phase; the scan shift simulation passes on the final netlists | C46 with T13 |
@@ -30,7 +34,7 @@ RTL is frozen at commit 2ed4f99 (see the interface specification, RTL freeze); t
 | Hold buffers | under 8% of cell area | tile 3.23%; top 5.16% (C42: 5.16%) | T13, C46 |
 | SLVT share | 35% of instances at most | tile 24.79%; top 3.21% | T13, C46 |
 | Tile clock trees | skew within 45 ps (the plan's figure, derived from flat timing of the grant loop on C35, +17.3 ps; 30 ps before) | 38.4 ps at SS in func, 33.3 ps on shift_clk_a, 23.4 ps at FF: passes (`make check-metrics-tile` at cee5ab0); the loop meets on C39 (+21.3 ps) | T13 (T12's tree) |
-| Top clock groups | skew within 30 ps in each group | 25.8, 35.6, 28.2 and 19.2 ps in top_0 to top_3 at SS (a miss in top_1 alone; C39: 41.6, 34.6, 34.0, 33.0; C42: 50.2, 37.0, 45.1, 42.3); `signoff` port skew passes and clock slew at TT reaches 56.1 ps, no register clock pin over 60 ps (C42: 72.0 ps, 10 pins); our clock-tree check finds every tree pin within its slew limit (132.2 ps at worst; C42: wire24597/A at 359.6 ps at SS) | C46 |
+| Top clock groups | skew within 30 ps in each group | C48: clock slew at TT 71.3 ps in `signoff`, 2 of 1,986 register clock pins over 60 ps (dispatch lane 4), a miss; its group skew is not known here. C46: 25.8, 35.6, 28.2 and 19.2 ps in top_0 to top_3 at SS (a miss in top_1 alone; C39: 41.6, 34.6, 34.0, 33.0; C42: 50.2, 37.0, 45.1, 42.3); `signoff` port skew passes and clock slew at TT reaches 56.1 ps, no register clock pin over 60 ps (C42: 72.0 ps, 10 pins); our clock-tree check finds every tree pin within its slew limit (132.2 ps at worst; C42: wire24597/A at 359.6 ps at SS) | C48, C46 |
 | Dispatch rate | 6.0 a cycle | 6.000 | workload run |
 | Issue rate | 8.0 a cycle | 8.000 | workload run |
 | Clock-domain crossings | every crossing listed and of its scheme | tile 2 of 2 and top 8 of 8 in their `signoff` runs | T13, C46 |
@@ -55,7 +59,7 @@ RTL is frozen at commit 2ed4f99 (see the interface specification, RTL freeze); t
 - Group skew: top_1 at 35.6 ps at SS (limit 30; C39: 34.6 ps), set by result bus 2's `clkbuf_3_7_0` leaf, whose driver the repair stage's tree session moved along its bus's branch net and whose path is in SLVT up to the bus's split; top_0, top_2 and top_3 meet (25.8, 28.2 and 19.2 ps). At FF top_1 reads 35.8 ps and top_2 30.3 ps (C42: 29.6 and 33.1 ps). C47 took that leaf's delay buffer out (top_1 27.4 ps) but held top_2's earliest register for its launch into tile 4 (top_2 36.8 ps); the flow now holds only launches under 20 ps of slack against the derated views and makes no hold miss in that pass, not yet laid out.
 - Grant trunks: the grant stage holds the trunk nets, so a long-routed hop is repaired by nothing (C38: -33.3 ps in one hop; C46: +4.2 ps at worst).
 - Flat func setup -22.3 ps at SS (C46; C42: -9.3 ps on result bus 4's valid into tile 4's gate enable) from dispatch lane 5's lane_select[4] register into tile 4's dispatch src2_value[12] register (the dispatch budget into the tiles, with the clock groups moved by the repair stage's swaps). The top's flow and `signoff` met that path by 20.4 ps against views without their derate; with the derated views the top's repair sees it. The views' checks are still written for an input edge of no transition time, which leaves a few ps (4.1 ps on the small test block behind a BUFx2) between them and flat timing.
-- The top is to be built from synthesis on the derated views with the current repair stage, and its figures read against C39's and C46's.
+- Run C48's `signoff` misses, the first top on the derated views with the current repair stage, each under its row in `signoff/pending`: setup -18.3 ps at SS (tile 7's `grant_tag[2]` into tile 0's `wake_tag[65]`, 2 endpoints), hold at FF -10.0 ps in func (the `result_value` inputs into the result stage, 10 endpoints) and -5.0 ps in shift (scan hops in the result stage, 5 endpoints), clock slew at TT 71.3 ps (2 pins of dispatch lane 4), 2 M6 shorts (lvs and routing) and 3 M3 spacing markers at the tiles' pin strips, and the record, which stays at C46's figures until a top is recorded. The top is to be built again here, its database read at these items, and each mended; its group skew, flat timing and own checks are to be read against C39's and C46's.
 - Three surviving cluster mutants, listed in `doc/verification.rst`.
 
 ## Layout of the repository
