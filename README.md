@@ -10,7 +10,7 @@ Nowata-RS is the integer scheduler of one core: a data-capture reservation-stati
 
 The other top figures below come from run C46 (the RTL at 2ed4f99; flow at c1b4a23: C42's detailed route, then the repair stage with its clock-tree session and the swaps within each clock group), built against T13's views before they carried their derate, so they are not what the committed flow builds. `signoff` on C46's final layout read **SIGNOFF FAIL rs_cluster, 26 checks passing**, failing only because the pending row for clock slew had nothing under it any more (clock slew at TT 56.1 ps, no pin over 60 ps); with that row removed, `signoff --only clocks` read clocks PASS (22 of 22 items). Slack passed in every mode and corner (setup +16.2 ps, hold +2.1 ps), and so did lvs, drc, ir, macros, power, levels, clock slew and the port skew. Open on C46, each failing item under its own row in `signoff/pending`: electrical `slew/*` (31 pins over 0.32 ns at SS, 0.378 ns worst; no capacitance pin) and routing `rules/Metal_Spacing/M5` and `rules/Short/M3` (12 M5 spacing markers and 2 M3 shorts between top nets and the tiles at their pin strips; lvs found no short) (`runs/cluster_route.rst`). Our own checks missed on the skew within top_1 (35.6 ps at SS, limit 30) and in flat timing (func setup -22.3 ps and shift setup -93.8 ps at SS; see Open work). Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 2ed4f99.
 
-Since C46 the tile's timing views carry the derate of their setup and hold arcs, which `write_timing_model` leaves out (5% of the tile's own paths and clock tree; up to +45.9 ps of setup on the tile's stitched placement; `runs/timing_views.rst`), and the repair stage takes out delay buffers in front of late clock leaves (making no hold miss) and slows no clock cell above a register that launches into a tile with under 20 ps of setup slack. Run C47, on the repair stage's first form (aa136dd) and on C46's detailed route, was not kept (`runs/cluster_route.rst`); C48 is the first top on all of these changes.
+C48 has a detailed route of its own, where C46 repaired C41's, and its flow has two changes beyond C46's: the tile's timing views carry the derate of their setup and hold arcs, which `write_timing_model` leaves out (5% of the tile's own paths and clock tree; up to +45.9 ps of setup on the tile's stitched placement; `runs/timing_views.rst`), and the repair stage takes out delay buffers in front of late clock leaves (making no hold miss) and slows no clock cell above a register that launches into a tile with under 20 ps of setup slack.
 
 RTL is frozen at commit 2ed4f99 (see the interface specification, RTL freeze); the tile's RTL is unchanged since 5b78883. The outlines are 107.568 x 65.610 um for the tile and 460.080 x 171.180 um for the cluster, within the specification's die-area goals. The placed cluster with its chains is in `runs/rs_cluster_placed.png` (run C9), and the global-route congestion by layer and the placement density of C41's global route, which runs C41 to C46 share (drawn with the label C42), in `runs/rs_cluster_congestion.png` and `runs/rs_cluster_density.png`.
 
