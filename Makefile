@@ -12,6 +12,9 @@ ci:
 signoff:
 	scripts/signoff.sh
 
+# The tile stage whose layout gives the final abstract: the top's flow and the views read it
+TILE_ABSTRACT_FROM ?= fill
+
 -include flow/cluster/cluster.mk
 -include flow/checks/*.mk
 -include flow/views/*.mk
@@ -75,9 +78,8 @@ tile-place: $(STAMPS)/report.stamp
 	@cat $(TILE)/reports/summary.txt
 
 # ABSTRACT
-# From the routed tile by default. CI takes it from the stitched placement, and the first
-# abstract came from the power grid stage.
-TILE_ABSTRACT_FROM ?= fill
+# From the routed tile by default (TILE_ABSTRACT_FROM, set above). CI takes it from the stitched
+# placement, and the first abstract came from the power grid stage.
 TILE_ABSTRACT := $(TILE)/abstract
 export TILE_ABSTRACT_DB := $(TILE)/$(call stage_db,$(TILE_ABSTRACT_FROM))
 
@@ -96,6 +98,27 @@ tile-abstract: $(STAMPS)/abstract.stamp
 
 tile-abstract-early:
 	@$(MAKE) --no-print-directory tile-abstract TILE_ABSTRACT_FROM=grid
+
+# ABSTRACT OF THE FIRST REPAIR STAGE
+# The top's stages up to its detailed route are built on the views of the tile's first repair
+# stage (its routed layout with its threshold swaps), and the top's repair stage, fill, views and
+# sign-off on the final views (flow/cluster/cluster.mk). The top then waits for the tile's routed
+# layout and no longer for its slew and setup stages, about three hours on this project's
+# machines, which change the tile's pins and obstructions in nothing (the LEF is written from the
+# floorplan's pins, straps and reserved bands, and the repair stage checks that both LEFs are the
+# same) and its timing by a few picoseconds. The same scripts write it, into a folder of its own.
+TILE_EARLY_FROM ?= eco
+TILE_EARLY := $(TILE)/early
+$(STAMPS)/abstract_early.stamp: $(STAMPS)/$(TILE_EARLY_FROM).stamp FORCE
+	@mkdir -p $(TILE_EARLY)/reports
+	@$(STAGE) $@ -i $< -i flow/tile/abstract_lef.tcl -i flow/tile/abstract_lib.tcl -i flow/common/model_checks.tcl -i flow/tile/clock_port.tcl $(TILE_COMMON) \
+	  -s TILE_EARLY_FROM=$(TILE_EARLY_FROM) \
+	  -o $(TILE_EARLY)/abstract/rs_tile.lef -o $(TILE_EARLY)/abstract/rs_tile_SS.lib -o $(TILE_EARLY)/abstract/rs_tile_TT.lib -o $(TILE_EARLY)/abstract/rs_tile_FF.lib \
+	  -o $(TILE_EARLY)/abstract/rs_tile_tree_SS.txt -o $(TILE_EARLY)/abstract/rs_tile_tree_FF.txt \
+	  -- env TILE_BUILD=$(TILE_EARLY) TILE_ABSTRACT_DB=$(TILE)/$(call stage_db,$(TILE_EARLY_FROM)) sh -c "$(OPENROAD) flow/tile/abstract_lef.tcl && \
+	            TILE_CORNER=SS $(OPENROAD) flow/tile/abstract_lib.tcl && \
+	            TILE_CORNER=TT $(OPENROAD) flow/tile/abstract_lib.tcl && \
+	            TILE_CORNER=FF $(OPENROAD) flow/tile/abstract_lib.tcl"
 
 # CI
 # Synthesis and the tile flow through global placement and scan stitching, then the setup checks

@@ -5,8 +5,12 @@ CLUSTER_STAGE := scripts/stage.sh
 CLUSTER_OPENROAD := openroad -no_init -exit -threads 4
 export CLUSTER_BUILD := $(CLUSTER)
 
-# Tile views from the tile's own build
-CLUSTER_TILE_VIEWS ?= build/rs_tile/abstract
+# Tile views from the tile's own build: up to the detailed route those of the tile's first repair
+# stage (Makefile, ABSTRACT OF THE FIRST REPAIR STAGE), where the final abstract comes from the
+# routed tile; from the repair stage on the final views (CLUSTER_ECO_TILE_VIEWS). Where the final
+# abstract comes from an earlier stage, as in CI, every stage reads it.
+CLUSTER_TILE_VIEWS ?= $(if $(filter fill,$(TILE_ABSTRACT_FROM)),build/rs_tile/early/abstract,build/rs_tile/abstract)
+CLUSTER_TILE_VIEWS_STAMP := build/rs_tile/stamps/$(if $(filter fill,$(TILE_ABSTRACT_FROM)),abstract_early,abstract).stamp
 export CLUSTER_TILE_ABSTRACT := $(CURDIR)/$(CLUSTER_TILE_VIEWS)/rs_tile.lef
 export CLUSTER_TILE_LIB := $(CURDIR)/$(CLUSTER_TILE_VIEWS)/rs_tile_SS.lib
 export CLUSTER_TILE_LIB_FF := $(CURDIR)/$(CLUSTER_TILE_VIEWS)/rs_tile_FF.lib
@@ -18,7 +22,7 @@ export CLUSTER_TILE_LEF := $(CURDIR)/$(CLUSTER)/views/rs_tile_route.lef
 export CLUSTER_TILE_M6_OBS := $(CURDIR)/$(CLUSTER)/views/rs_tile_m6_obs.txt
 CLUSTER_TILE_INPUTS := -i $(CLUSTER_TILE_LEF) -i $(CLUSTER_TILE_M6_OBS) -i $(CLUSTER_TILE_LIB) -i $(CLUSTER_TILE_LIB_FF)
 
-$(CLUSTER_STAMPS)/route_view.stamp: build/rs_tile/stamps/abstract.stamp FORCE
+$(CLUSTER_STAMPS)/route_view.stamp: $(CLUSTER_TILE_VIEWS_STAMP) FORCE
 	@mkdir -p $(CLUSTER)/views
 	@$(CLUSTER_STAGE) $@ -i $(CLUSTER_TILE_ABSTRACT) -i flow/cluster/route_view.py \
 	  -o $(CLUSTER_TILE_LEF) -o $(CLUSTER_TILE_M6_OBS) \
@@ -35,7 +39,7 @@ CLUSTER_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CUR
                 WORK_HOME=$(CLUSTER_ORFS_WORK) DONT_USE_CELLS='$(CLUSTER_DONT_USE)'
 CLUSTER_RTL := $(sort $(wildcard rtl/top/*.sv rtl/lib/*.sv))
 
-# The tile's abstract is built first, from the stage that TILE_ABSTRACT_FROM names
+# The tile's views are built first (CLUSTER_TILE_VIEWS)
 $(CLUSTER_STAMPS)/synth.stamp: $(CLUSTER_STAMPS)/route_view.stamp FORCE
 	@$(CLUSTER_STAGE) $@ $(addprefix -i ,$(CLUSTER_RTL) flow/cluster/config.mk constraints/rs_cluster_func.sdc) \
 	  $(CLUSTER_TILE_INPUTS) -s "CLUSTER_DONT_USE=$(CLUSTER_DONT_USE)" -o $(CLUSTER)/1_synth.v \
@@ -117,9 +121,9 @@ $(CLUSTER_STAMPS)/detail_route.stamp: $(CLUSTER_STAMPS)/global_route.stamp FORCE
 # time in a session of its own.
 # CLUSTER_ECO_MOVES = swaps repairs setup by threshold swaps, which keep every wire; all adds
 # sizing and buffering and routes the nets that they change (flow/cluster/eco.tcl says why swaps
-# is the default). The stage times the top against the tile views in CLUSTER_ECO_TILE_VIEWS, so
-# newer tile views are repaired against without routing the top again, as long as
-# CLUSTER_TILE_VIEWS still names the views that the earlier stages were built with.
+# is the default). The stage times the top against the tile's final views (CLUSTER_ECO_TILE_VIEWS),
+# newer than the views that the earlier stages were built with (CLUSTER_TILE_VIEWS, which must
+# still name those), and first checks that both abstracts' LEFs are the same file.
 CLUSTER_ECO_THREADS ?= 8
 CLUSTER_ECO_MOVES ?= swaps
 # CLUSTER_ECO_HOLD = 1 adds a hold repair by delay cells, and CLUSTER_ECO_MARKER_NETS = 1 routes again
@@ -153,7 +157,7 @@ CLUSTER_ECO_SHIFT ?= 0
 # (flow/cluster/eco_marker_route.tcl) and the checker runs again, up to this many checks; new
 # markers at the last one stop the stage
 CLUSTER_ECO_MARKER_ROUNDS ?= 3
-CLUSTER_ECO_TILE_VIEWS ?= $(CLUSTER_TILE_VIEWS)
+CLUSTER_ECO_TILE_VIEWS ?= build/rs_tile/abstract
 CLUSTER_ECO_LIBS := $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_SS.lib $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_FF.lib \
                     $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_TT.lib
 CLUSTER_ECO_ENV := env CLUSTER_ECO_THREADS=$(CLUSTER_ECO_THREADS) CLUSTER_ECO_MARKER_ROUNDS=$(CLUSTER_ECO_MARKER_ROUNDS) CLUSTER_ECO_MOVES=$(CLUSTER_ECO_MOVES) CLUSTER_ECO_HOLD=$(CLUSTER_ECO_HOLD) \
@@ -164,8 +168,10 @@ CLUSTER_ECO_ENV := env CLUSTER_ECO_THREADS=$(CLUSTER_ECO_THREADS) CLUSTER_ECO_MA
                    CLUSTER_ECO_SIZE=$(CLUSTER_ECO_SIZE) CLUSTER_ECO_CLOCK=$(CLUSTER_ECO_CLOCK) CLUSTER_ECO_SHIFT=$(CLUSTER_ECO_SHIFT) \
                    CLUSTER_TILE_LIB=$(word 1,$(CLUSTER_ECO_LIBS)) CLUSTER_TILE_LIB_FF=$(word 2,$(CLUSTER_ECO_LIBS)) \
                    CLUSTER_TILE_LIB_TT=$(word 3,$(CLUSTER_ECO_LIBS))
-$(CLUSTER_STAMPS)/eco.stamp: $(CLUSTER_STAMPS)/detail_route.stamp FORCE
-	@$(CLUSTER_STAGE) $@ -i $< -i flow/cluster/eco_tree.tcl -i flow/cluster/eco.tcl -i flow/cluster/eco_route.tcl -i flow/cluster/eco_common.tcl \
+$(CLUSTER_STAMPS)/eco.stamp: $(CLUSTER_STAMPS)/detail_route.stamp build/rs_tile/stamps/abstract.stamp FORCE
+	@cmp $(CLUSTER_TILE_ABSTRACT) $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile.lef || \
+	  { echo "eco: the tile's final LEF differs from the one that the top was built on"; exit 1; }
+	@$(CLUSTER_STAGE) $@ -i $(CLUSTER_STAMPS)/detail_route.stamp -i flow/cluster/eco_tree.tcl -i flow/cluster/eco.tcl -i flow/cluster/eco_route.tcl -i flow/cluster/eco_common.tcl \
 	  -i flow/cluster/eco_frozen_route.tcl -i flow/cluster/eco_markers.tcl -i flow/cluster/eco_marker_route.tcl -i flow/cluster/eco_slow.tcl \
 	  -i flow/cluster/eco_hold.tcl -i flow/cluster/eco_size.tcl -i flow/cluster/eco_clock.tcl -i flow/cluster/eco_shift.tcl \
 	  -i flow/cluster/clock_groups.tcl $(CLUSTER_COMMON) $(addprefix -i ,$(CLUSTER_ECO_LIBS)) \
