@@ -150,6 +150,9 @@ CLUSTER_ECO_HOLD_SESSIONS ?= FF:func FF:shift TT:func SS:func TT:shift SS:shift
 # CLUSTER_ECO_HOLD_CELLS = 1 lets those sessions replace a buffer with ample setup slack on a path
 # that the swaps cannot mend by the hold cell of its width, and route its nets again
 CLUSTER_ECO_HOLD_CELLS ?= 1
+# CLUSTER_ECO_HOLD_INPUTS = 1 lets them give a register input that still misses a hold buffer of
+# its own beside the register (flow/cluster/eco_hold.tcl says where)
+CLUSTER_ECO_HOLD_INPUTS ?= 1
 CLUSTER_ECO_SIZE ?= 0
 CLUSTER_ECO_CLOCK ?= 0
 CLUSTER_ECO_SHIFT ?= 0
@@ -161,7 +164,7 @@ CLUSTER_ECO_TILE_VIEWS ?= build/rs_tile/abstract
 CLUSTER_ECO_LIBS := $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_SS.lib $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_FF.lib \
                     $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile_TT.lib
 CLUSTER_ECO_ENV := env CLUSTER_ECO_THREADS=$(CLUSTER_ECO_THREADS) CLUSTER_ECO_MARKER_ROUNDS=$(CLUSTER_ECO_MARKER_ROUNDS) CLUSTER_ECO_MOVES=$(CLUSTER_ECO_MOVES) CLUSTER_ECO_HOLD=$(CLUSTER_ECO_HOLD) \
-                   CLUSTER_ECO_HOLD_CELLS=$(CLUSTER_ECO_HOLD_CELLS) \
+                   CLUSTER_ECO_HOLD_CELLS=$(CLUSTER_ECO_HOLD_CELLS) CLUSTER_ECO_HOLD_INPUTS=$(CLUSTER_ECO_HOLD_INPUTS) \
                    CLUSTER_ECO_HOLD_SWAPS=$(CLUSTER_ECO_HOLD_SWAPS) \
                    CLUSTER_ECO_MARKER_NETS=$(CLUSTER_ECO_MARKER_NETS) \
                    CLUSTER_ECO_ROUTE_END_ITER=$(CLUSTER_ECO_ROUTE_END_ITER) \
@@ -176,7 +179,7 @@ $(CLUSTER_STAMPS)/eco.stamp: $(CLUSTER_STAMPS)/detail_route.stamp build/rs_tile/
 	  -i flow/cluster/eco_hold.tcl -i flow/cluster/eco_size.tcl -i flow/cluster/eco_clock.tcl -i flow/cluster/eco_shift.tcl \
 	  -i flow/cluster/clock_groups.tcl $(CLUSTER_COMMON) $(addprefix -i ,$(CLUSTER_ECO_LIBS)) \
 	  -s "CLUSTER_ECO_MOVES=$(CLUSTER_ECO_MOVES)" -s "CLUSTER_ECO_HOLD_SWAPS=$(CLUSTER_ECO_HOLD_SWAPS)" -s "CLUSTER_ECO_ROUTE_END_ITER=$(CLUSTER_ECO_ROUTE_END_ITER)" -s "CLUSTER_ECO_SIZE=$(CLUSTER_ECO_SIZE) CLUSTER_ECO_CLOCK=$(CLUSTER_ECO_CLOCK) CLUSTER_ECO_SHIFT=$(CLUSTER_ECO_SHIFT)" \
-	  -s "CLUSTER_ECO_HOLD_SESSIONS=$(CLUSTER_ECO_HOLD_SESSIONS) CLUSTER_ECO_HOLD_CELLS=$(CLUSTER_ECO_HOLD_CELLS)" \
+	  -s "CLUSTER_ECO_HOLD_SESSIONS=$(CLUSTER_ECO_HOLD_SESSIONS) CLUSTER_ECO_HOLD_CELLS=$(CLUSTER_ECO_HOLD_CELLS) CLUSTER_ECO_HOLD_INPUTS=$(CLUSTER_ECO_HOLD_INPUTS)" \
 	  -s "CLUSTER_ECO_MARKER_ROUNDS=$(CLUSTER_ECO_MARKER_ROUNDS)" \
 	  -o $(CLUSTER)/eco.odb -o $(CLUSTER)/reports/eco.txt \
 	  -- sh -c "$(CLUSTER_ECO_ENV) CLUSTER_ECO_MARKERS=before $(CLUSTER_OPENROAD) flow/cluster/eco_markers.tcl && \

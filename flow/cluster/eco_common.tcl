@@ -661,6 +661,84 @@ proc hold_swap_rounds {setup_slack excluded margin} {
   return [list $round $hold_swapped]
 }
 
+# HOLD BUFFERS AT REGISTER INPUTS
+# Rounds in which each register input named in inputs (lib pin names, such as D or SI) that misses
+# hold by more than margin (ps) gets a hold buffer of its own on its branch of the net, placed at
+# the register, so that the delay reaches that input alone. A buffer of these rounds that is not
+# enough is swapped for the next slower one (HB1xp67 to HB4xp67); past HB4xp67, with second = 1,
+# one more goes in front of it. admit is a command that takes the input's timing pin and its
+# library pin name and returns 1 where the input may take the delay (netlist queries only, since
+# it is called while the path ends are read). Returns the dict of the buffers and
+# the list of the other endpoints that still miss.
+proc input_hold_buffers {inputs margin rounds second admit} {
+  set slower {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+  set buffers [dict create]
+  set others [dict create]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+    if {![llength $ends]} break
+    # Endpoints are read first, and changed afterwards (hold_swap_rounds says why)
+    set targets {}
+    foreach end $ends {
+      set pin [get_property $end endpoint]
+      set name [get_full_name $pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      set inst [expr {$cell eq "" ? "NULL" : [sta::sta_to_db_inst $cell]}]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        dict set others $name 1
+        continue
+      }
+      set term [get_property $pin lib_pin_name]
+      if {$term ni $inputs || ![{*}$admit $pin $term]} {
+        dict set others $name 1
+        continue
+      }
+      lappend targets [list $inst $term]
+    }
+    if {![llength $targets]} break
+    set changed 0
+    foreach target $targets {
+      lassign $target inst term
+      # The buffers of these rounds in front of the input, from the register up
+      set load [$inst findITerm $term]
+      set chain {}
+      while {1} {
+        set driver [[$load getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![dict exists $buffers [[$driver getInst] getName]]} break
+        lappend chain [$driver getInst]
+        set load [[$driver getInst] findITerm A]
+      }
+      # The farthest one takes the next slower cell; past HB4xp67 a second goes in front of it
+      if {[llength $chain]} {
+        set buffer [lindex $chain end]
+        set next [lsearch $slower [regsub {_ASAP7_75t_\w+$} [[$buffer getMaster] getName] {}]]
+        if {$next >= 0 && $next + 1 < [llength $slower]} {
+          $buffer swapMaster [[ord::get_db] findMaster [lindex $slower [expr {$next + 1}]]_ASAP7_75t_R]
+          incr changed
+          continue
+        }
+        if {!$second || [llength $chain] > 1} {
+          dict set others [$inst getName]/$term 1
+          continue
+        }
+      }
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [[$load getNet] getName] \
+        -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+        -buffer_name input_hold_ -net_name input_hold_net_ \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set new_driver [[$load getNet] getFirstOutput]
+      if {$new_driver eq "NULL" || ![string match HB1xp67* [[[$new_driver getInst] getMaster] getName]]} {
+        error "No hold buffer drives [[$load getInst] getName]/[[$load getMTerm] getName] after its insertion"
+      }
+      dict set buffers [[$new_driver getInst] getName] 1
+      incr changed
+    }
+    if {!$changed} break
+  }
+  return [list $buffers [lsort [dict keys $others]]]
+}
+
 # WIRES KEPT THROUGH THRESHOLD SWAPS
 # The global router's callbacks drop the wires of every net on a swapped cell (C34's first run of
 # the slow-corner session left the 21 nets of its 7 swaps without wires, which sign-off's

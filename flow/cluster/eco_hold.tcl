@@ -21,6 +21,9 @@ if {![dict exists $tile_libs $corner] || $mode ni {func shift}} {
 if {$::env(CLUSTER_ECO_HOLD_CELLS) ni {0 1}} {
   error "CLUSTER_ECO_HOLD_CELLS is $::env(CLUSTER_ECO_HOLD_CELLS), not 0 or 1"
 }
+if {$::env(CLUSTER_ECO_HOLD_INPUTS) ni {0 1}} {
+  error "CLUSTER_ECO_HOLD_INPUTS is $::env(CLUSTER_ECO_HOLD_INPUTS), not 0 or 1"
+}
 # The libraries, database, extraction and constraints, the state before any change, and the
 # router's incremental mode, open before the first change (eco_session)
 set snapshot [eco_session $corner $::env([dict get $tile_libs $corner]) $mode]
@@ -157,11 +160,38 @@ if {$::env(CLUSTER_ECO_HOLD_CELLS)} {
   hold_figures "After [dict size $hold_cells] buffers replaced by hold cells"
 }
 
-# The cells slowed here join those that later sessions keep
+# HOLD BUFFERS AT REGISTER INPUTS
+# Misses can remain where the path has no cell left to slow: a port, its input buffer already a
+# hold cell and a hold buffer at HB4xp67, into a register whose clock the repair stage's tree
+# sessions made later. With CLUSTER_ECO_HOLD_INPUTS = 1, each register data or scan input that
+# still misses gets a hold buffer of its own beside the register, HB1xp67 and then slower ones up to
+# HB4xp67 (input_hold_buffers), up to four rounds. A data input takes one only where the driver of
+# its net has at least 150 ps of setup slack at SS, since HB4xp67 adds up to about 100 ps there at
+# the loads that it drives here, and one buffer at most; a scan input, timed in shift mode alone
+# (scan_en held low in func mode, and the scan flops' data inputs cut in shift mode, as sign-off
+# times them), may take a second in front of the first. The new cells' nets are routed among the
+# frozen wires, as the hold cells' are.
+proc data_input_with_slack {pin term} {
+  if {$term ne "D"} { return 1 }
+  set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] != 1} { return 0 }
+  set name [get_full_name [lindex $drivers 0]]
+  return [expr {[dict exists $::setup_ss $name] && [dict get $::setup_ss $name] >= 150.0}]
+}
+set input_buffers [dict create]
+if {$::env(CLUSTER_ECO_HOLD_INPUTS)} {
+  lassign [input_hold_buffers {D SI} 2.0 4 [expr {$mode eq "shift"}] data_input_with_slack] input_buffers left
+  hold_figures "After [dict size $input_buffers] hold buffers at register inputs"
+  if {[llength $left]} {
+    report_line "Hold misses left at $corner in $mode mode with no buffer of their own: [llength $left] ([join [lrange $left 0 19] {, }])"
+  }
+}
+
+# The cells slowed or added here join those that later sessions keep
 set file [open $build/eco_hold_swaps.txt a]
-foreach name [lsort [concat [dict keys $swapped] [dict keys $hold_cells]]] { puts $file $name }
+foreach name [lsort [concat [dict keys $swapped] [dict keys $hold_cells] [dict keys $input_buffers]]] { puts $file $name }
 close $file
-if {[dict size $hold_cells]} {
+if {[dict size $hold_cells] || [dict size $input_buffers]} {
   # Their nets to the router, every other wire back
   eco_commit $snapshot {} 0
 } else {

@@ -29,58 +29,12 @@ proc shift_figures {label} {
 }
 shift_figures "before the scan-hop hold buffers"
 
-set margin 5.0
-set slower {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
-set buffers [dict create]
-set others {}
-for {set round 1} {$round <= 4} {incr round} {
-  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
-  if {![llength $ends]} break
-  # Endpoints are read first, and changed afterwards (flow/cluster/eco.tcl says why)
-  set scan_inputs {}
-  foreach end $ends {
-    set pin [get_property $end endpoint]
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set term [get_property $pin lib_pin_name]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || $term ne "SI"} {
-      lappend others [get_full_name $pin]
-      continue
-    }
-    lappend scan_inputs [list $inst [get_property $end slack]]
-  }
-  if {![llength $scan_inputs]} break
-  foreach entry $scan_inputs {
-    lassign $entry inst slack
-    set iterm [$inst findITerm SI]
-    set net [$iterm getNet]
-    set driver [$net getFirstOutput]
-    # A buffer of this stage in front already: a slower one, or a second in front of it
-    if {$driver ne "NULL" && [dict exists $buffers [[$driver getInst] getName]]} {
-      set buffer [$driver getInst]
-      set kind [regsub {_ASAP7_75t_\w+$} [[$buffer getMaster] getName] {}]
-      set next [lsearch $slower $kind]
-      if {$next >= 0 && $next + 1 < [llength $slower]} {
-        $buffer swapMaster [[ord::get_db] findMaster [lindex $slower [expr {$next + 1}]]_ASAP7_75t_R]
-        continue
-      }
-      set iterm [$buffer findITerm A]
-      set net [$iterm getNet]
-    }
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [$net getName] \
-      -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
-      -buffer_name scan_hold_ -net_name scan_hold_net_ \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    set new_driver [[$iterm getNet] getFirstOutput]
-    if {$new_driver eq "NULL" || ![string match HB1xp67* [[[$new_driver getInst] getMaster] getName]]} {
-      error "No hold buffer drives the scan input of [[$iterm getInst] getName] after its insertion"
-    }
-    set buffer_inst [$new_driver getInst]
-    dict set buffers [$buffer_inst getName] 1
-  }
-}
+# Scan inputs, a buffer of their own each, a second in front past HB4xp67; up to four rounds
+# (input_hold_buffers)
+proc any_scan_input {pin term} { return 1 }
+lassign [input_hold_buffers {SI} 5.0 4 1 any_scan_input] buffers others
 shift_figures "after [dict size $buffers] scan-hop hold buffers"
 if {[llength $others]} {
-  report_line "Shift-mode hold misses that are not scan inputs, left: [join [lsort -unique $others] {, }]"
+  report_line "Shift-mode hold misses left that are not scan inputs or have two buffers: [join $others {, }]"
 }
 eco_commit $snapshot {} 0
