@@ -798,5 +798,17 @@ Every run that reached a stage and decided something is listed here, in order. T
      -
      -
      - ``cluster_route.rst``
+   * - C49
+     - cluster: synthesis to detailed route on the views of T13's first repair stage, the repair stage on its final views, hold buffers at register inputs; built on this machine
+     - 9853893
+     - global route (the detailed route and the repair stage not yet run)
+     - -45.5 at the global route
+     - -227.3
+     - -33.3 at FF (two corners)
+     - 170
+     -
+     -
+     -
+     - ``cluster_route.rst``
 
 The pictures ``rs_tile_placed.png`` (run T4) and ``rs_cluster_placed.png`` (run C9) show the placed layouts, ``rs_tile_routed.png`` the routed tile of run T12 after its repair and slew stages, drawn from its final DEF by ``flow/tile/image.py``, and ``rs_cluster_routed.png`` the routed top of run C46 (C48's layout is not on this machine) with the tiles' abstracts, drawn by ``make cluster-picture``, and ``rs_cluster_congestion.png`` and ``rs_cluster_density.png`` the global-route usage of runs C41 to C46 (one global route, drawn with the label C42) on M3 to M7 and its placement density, drawn by ``make cluster-congestion-picture``. The IR maps ``ir_*.png`` are described in ``ir_maps.rst``. The tile picture shows the power grid, the six reserved M6 bands and the grant region under the middle of the north edge. In the cluster picture the M7 to M9 mesh covers the tile rows, and the spine and channels hold the top's cells.
