@@ -801,12 +801,12 @@ Every run that reached a stage and decided something is listed here, in order. T
    * - C49
      - cluster: synthesis to detailed route on the views of T13's first repair stage, the repair stage on its final views, hold buffers at register inputs; built on this machine
      - 9853893
-     - global route (the detailed route and the repair stage not yet run)
+     - detailed route (the repair stage not yet run)
      - -45.5 at the global route
      - -227.3
      - -33.3 at FF (two corners)
      - 170
-     -
+     - 12 router markers after 20 passes (7 shorts, 5 of the markers on M6)
      -
      -
      - ``cluster_route.rst``
