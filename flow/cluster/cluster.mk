@@ -111,7 +111,8 @@ $(CLUSTER_STAMPS)/detail_route.stamp: $(CLUSTER_STAMPS)/global_route.stamp FORCE
 	  -- env CLUSTER_ROUTE_END_ITER=$(CLUSTER_ROUTE_END_ITER) $(CLUSTER_OPENROAD) flow/cluster/detail_route.tcl
 
 # ECO
-# The clock tree's repeaters and leaf drivers first, then its late leaves' delay buffers
+# First a route at the markers that the detailed route left (flow/cluster/eco_start.sh), then the
+# clock tree's repeaters and leaf drivers, then its late leaves' delay buffers
 # (flow/cluster/eco_tree.tcl), each routed among the frozen wires in a session of its own, then repair on those routed wires in one session, threshold swaps for setup in a session with the slow
 # corner alone (flow/cluster/eco_slow.tcl says why), sizing for setup, slew and capacitance at the
 # slow corner alone (eco_size.tcl), hold by threshold swaps with one corner and mode loaded each
@@ -134,6 +135,9 @@ CLUSTER_ECO_HOLD ?= 0
 # CLUSTER_ECO_HOLD_SWAPS = 1 repairs hold at FF by slower threshold swaps, which keep every wire
 CLUSTER_ECO_HOLD_SWAPS ?= 1
 CLUSTER_ECO_MARKER_NETS ?= 0
+# Rounds of the route at the detailed route's last markers and their neighbours, the stage's first
+# step (flow/cluster/eco_start.sh)
+CLUSTER_ROUTE_MARKER_ROUNDS ?= 3
 CLUSTER_ECO_ROUTE_END_ITER ?= 10
 # The later sessions, each on or off, all off by default: sizing for setup, slew and capacitance
 # (eco_size.tcl), the clock-slew repair (eco_clock.tcl) and hold buffers on the scan hops in shift
@@ -175,14 +179,16 @@ $(CLUSTER_STAMPS)/eco.stamp: $(CLUSTER_STAMPS)/detail_route.stamp build/rs_tile/
 	@cmp $(CLUSTER_TILE_ABSTRACT) $(CURDIR)/$(CLUSTER_ECO_TILE_VIEWS)/rs_tile.lef || \
 	  { echo "eco: the tile's final LEF differs from the one that the top was built on"; exit 1; }
 	@$(CLUSTER_STAGE) $@ -i $(CLUSTER_STAMPS)/detail_route.stamp -i flow/cluster/eco_tree.tcl -i flow/cluster/eco.tcl -i flow/cluster/eco_route.tcl -i flow/cluster/eco_common.tcl \
-	  -i flow/cluster/eco_frozen_route.tcl -i flow/cluster/eco_markers.tcl -i flow/cluster/eco_marker_route.tcl -i flow/cluster/eco_slow.tcl \
+	  -i flow/cluster/eco_frozen_route.tcl -i flow/cluster/eco_markers.tcl -i flow/cluster/eco_marker_route.tcl -i flow/cluster/eco_start.sh -i flow/cluster/eco_slow.tcl \
 	  -i flow/cluster/eco_hold.tcl -i flow/cluster/eco_size.tcl -i flow/cluster/eco_clock.tcl -i flow/cluster/eco_shift.tcl \
 	  -i flow/cluster/clock_groups.tcl $(CLUSTER_COMMON) $(addprefix -i ,$(CLUSTER_ECO_LIBS)) \
 	  -s "CLUSTER_ECO_MOVES=$(CLUSTER_ECO_MOVES)" -s "CLUSTER_ECO_HOLD_SWAPS=$(CLUSTER_ECO_HOLD_SWAPS)" -s "CLUSTER_ECO_ROUTE_END_ITER=$(CLUSTER_ECO_ROUTE_END_ITER)" -s "CLUSTER_ECO_SIZE=$(CLUSTER_ECO_SIZE) CLUSTER_ECO_CLOCK=$(CLUSTER_ECO_CLOCK) CLUSTER_ECO_SHIFT=$(CLUSTER_ECO_SHIFT)" \
 	  -s "CLUSTER_ECO_HOLD_SESSIONS=$(CLUSTER_ECO_HOLD_SESSIONS) CLUSTER_ECO_HOLD_CELLS=$(CLUSTER_ECO_HOLD_CELLS) CLUSTER_ECO_HOLD_INPUTS=$(CLUSTER_ECO_HOLD_INPUTS)" \
-	  -s "CLUSTER_ECO_MARKER_ROUNDS=$(CLUSTER_ECO_MARKER_ROUNDS)" \
+	  -s "CLUSTER_ECO_MARKER_ROUNDS=$(CLUSTER_ECO_MARKER_ROUNDS) CLUSTER_ROUTE_MARKER_ROUNDS=$(CLUSTER_ROUTE_MARKER_ROUNDS)" \
 	  -o $(CLUSTER)/eco.odb -o $(CLUSTER)/reports/eco.txt \
-	  -- sh -c "$(CLUSTER_ECO_ENV) CLUSTER_ECO_MARKERS=before $(CLUSTER_OPENROAD) flow/cluster/eco_markers.tcl && \
+	  -- sh -c "rm -f $(CLUSTER)/reports/eco.txt && \
+	            $(CLUSTER_ECO_ENV) CLUSTER_ROUTE_MARKER_ROUNDS=$(CLUSTER_ROUTE_MARKER_ROUNDS) flow/cluster/eco_start.sh $(CLUSTER_OPENROAD) && \
+	            $(CLUSTER_ECO_ENV) CLUSTER_ECO_MARKERS=before $(CLUSTER_OPENROAD) flow/cluster/eco_markers.tcl && \
 	            for pass in moves delays; do \
 	              $(CLUSTER_ECO_ENV) CLUSTER_ECO_TREE_PASS=\$$pass $(CLUSTER_OPENROAD) flow/cluster/eco_tree.tcl && \
 	              $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_route.tcl && \
@@ -204,7 +210,7 @@ $(CLUSTER_STAMPS)/eco.stamp: $(CLUSTER_STAMPS)/detail_route.stamp build/rs_tile/
 	              $(CLUSTER_ECO_ENV) CLUSTER_ECO_MARKERS=after CLUSTER_ECO_MARKER_ROUND=\$$round \
 	                $(CLUSTER_OPENROAD) flow/cluster/eco_markers.tcl || exit 1; \
 	              test -s $(CLUSTER)/eco_new_markers.txt || break; \
-	              $(CLUSTER_ECO_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_marker_route.tcl || exit 1; \
+	              $(CLUSTER_ECO_ENV) CLUSTER_MARKER_FROM=checker $(CLUSTER_OPENROAD) flow/cluster/eco_marker_route.tcl || exit 1; \
 	            done"
 
 # The repair stage's marker check on a bad case: the ECO's database with one M3 wire added across

@@ -7,9 +7,9 @@ if {$when ni {before after}} {
 }
 
 # CHECKER
-# The router's checker over the whole die, on the routed database before the ECO and on the ECO's
-# after it. Each run has a session of its own, since the checker holds about 16 GB.
-read_db [expr {$when eq "before" ? "$build/detail_route.odb" : "$build/eco.odb"}]
+# The router's checker over the whole die, on the routed database before the ECO (after the route
+# at the detailed route's last markers, flow/cluster/eco_start.sh) and on the ECO's after it. Each run has a session of its own, since the checker holds about 16 GB.
+read_db [expr {$when eq "before" ? "$build/eco_start.odb" : "$build/eco.odb"}]
 drt::check_drc -output_file $reports/eco_drc_$when.rpt
 
 # MARKERS

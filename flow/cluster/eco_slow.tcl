@@ -17,6 +17,16 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/cluster/eco_common.tcl
 eco_load_corner SS $::env(CLUSTER_TILE_LIB) func
 set_dont_touch [get_cells hold*]
+# The grant trunks' buffers (flow/cluster/grant.tcl) are held from the top's earlier repairs, which
+# saw the grant pins' arrival only from the tile's early views. Here, on the routed wires and the
+# tile's final views with their derate, they may take a faster threshold like any cell on a failing
+# path: a swap keeps the trunk as built. On C48 the derate's 20 to 24 ps on the wake_tag setup arcs
+# left the grant-to-wake hop from tile 7 to tile 0 at -18.3 ps in sign-off, its trunk in LVT.
+set grant_cells [get_cells grant_*]
+if {![llength $grant_cells]} {
+  error "No grant trunk buffers (grant_*) in the database"
+}
+unset_dont_touch $grant_cells
 # The cells that the repair stage slowed for hold keep their threshold
 set block [ord::get_db_block]
 set kept [keep_hold_swaps]
@@ -60,7 +70,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength [[ord::get_db_block] getInsts]] != [dict size $masters]} {
   error "The setup repair at the slow corner changed the cell count"
 }
-slow_figures "after $swaps threshold swaps ([llength $kept] cells slowed for hold kept)"
+set grant_swaps [llength [lsearch -all [lmap cell $grant_cells {string match *_ASAP7_75t_SL [get_property $cell ref_name]}] 1]]
+slow_figures "after $swaps threshold swaps ([llength $kept] cells slowed for hold kept; $grant_swaps of [llength $grant_cells] grant trunk buffers in SLVT)"
+set_dont_touch $grant_cells
 unset_dont_touch [get_cells hold*]
 release_hold_swaps $kept
 set restored [restore_wires $wires $guides "the setup repair at the slow corner"]

@@ -31,16 +31,13 @@ set pass $::env(CLUSTER_ECO_TREE_PASS)
 if {$pass ni {moves delays}} {
   error "CLUSTER_ECO_TREE_PASS is $pass, not moves or delays"
 }
-load_stage [expr {$pass eq "moves" ? "$build/detail_route.odb" : "$build/eco_tree.odb"}]
+load_stage [expr {$pass eq "moves" ? "$build/eco_start.odb" : "$build/eco_tree.odb"}]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* ICG*}
 # scan_en is held low, as in the repair stage's first session (flow/cluster/eco.tcl says why)
 set_case_analysis 0 [get_ports scan_en]
 set block [ord::get_db_block]
 set reports $build/reports
 set start [clock seconds]
-if {$pass eq "moves"} {
-  file delete $reports/eco.txt
-}
 report_line "CLOCK TREE ON THE ROUTED WIRES (flow/cluster/eco_tree.tcl, $pass)"
 
 set snapshot [extracted_snapshot $build/eco_tree_${pass}_before.spef]
