@@ -16,7 +16,8 @@
 #   registers' middle, has its driver and dummy loads moved to that middle, and with them the
 #   buffers in front of the driver that each drive one input (the tree stage's leaf-balance delay
 #   buffers, BUFx4), so that the wire that the move adds lies on the net above them, whose driver
-#   is a tree buffer.
+#   is a tree buffer. Where the driver stands within 10 um of that middle already, it takes the
+#   next drive strength of its family instead (legalized and routed with the moves).
 # The stage runs this session twice, each time followed by a route of its changes: first
 # (CLUSTER_ECO_TREE_PASS = moves) the repeaters and moves above; then (delays), on the wires that
 # the first route left, the leaf-balance delay buffers that now make a leaf late (below). The spread
@@ -110,6 +111,7 @@ if {$pass eq "moves"} {
 
   # LEAF DRIVERS
   set moved 0
+  set resized 0
   foreach row [buffered_clock_nets] {
     lassign $row net driver inputs
     set registers {}
@@ -141,7 +143,22 @@ if {$pass eq "moves"} {
     set y [expr {$y / [llength $registers]}]
     lassign [$driver getLocation] driver_x driver_y
     set distance [manhattan $x $y $driver_x $driver_y]
-    if {$distance <= [ord::microns_to_dbu 10.0]} continue
+    if {$distance <= [ord::microns_to_dbu 10.0]} {
+      # A driver already at its registers' middle takes the next drive strength of its family
+      # instead, where one is left (C44: dispatch lane 4's leaf at 58.8 ps at SS, its driver
+      # within 10 um; C48: 71.3 ps at TT on that lane's registers in sign-off)
+      set stronger [stronger_master [$driver getMaster]]
+      if {[$driver isDoNotTouch] || $stronger eq "NULL"} {
+        report_line [format "Leaf %s left: its driver %s (%s) stands %.1f um from its registers' middle, %.1f ps at SS at worst, and is held or has no stronger cell" \
+          [$net getName] [$driver getName] [[$driver getMaster] getName] [ord::dbu_to_microns $distance] $worst]
+        continue
+      }
+      report_line [format "Leaf driver %s (%s) made %s, %.1f um from the middle of its %d registers, %.1f ps at SS at worst" \
+        [$driver getName] [[$driver getMaster] getName] [$stronger getName] [ord::dbu_to_microns $distance] [llength $registers] $worst]
+      $driver swapMaster $stronger
+      incr resized
+      continue
+    }
     if {[$driver isDoNotTouch]} {
       report_line "Leaf [$net getName] left: its driver [$driver getName] is held"
       continue
@@ -166,7 +183,7 @@ if {$pass eq "moves"} {
       [$driver getName] [[$driver getMaster] getName] [ord::dbu_to_microns $distance] [llength $registers] $worst [llength $chain]]
     incr moved
   }
-  report_line "Tree session: $repeaters repeaters, $moved leaf drivers moved"
+  report_line "Tree session: $repeaters repeaters, $moved leaf drivers moved, $resized made stronger"
 }
 
 # DELAY BUFFERS AFTER THE ROUTE
