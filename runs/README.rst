@@ -801,7 +801,7 @@ Every run that reached a stage and decided something is listed here, in order. T
    * - C49
      - cluster: synthesis to detailed route on the views of T13's first repair stage, the repair stage on its final views, hold buffers at register inputs; built on this machine
      - 9853893
-     - detailed route (the repair stage not yet run)
+     - detailed route (its repair stage never ran; the build folder was lost)
      - -45.5 at the global route
      - -227.3
      - -33.3 at FF (two corners)

@@ -319,3 +319,8 @@ T13 again on a replaced machine, and the slew stage's memory
 The machine was replaced again, with an empty build folder. ``make all`` at f0694dc rebuilt the tile from synthesis (synthesis 117 s, global placement 162 s, tree 409 s, global route 412 s) and gave T13's figures at every stage reached: the detailed route's markers pass by pass (22,138, 7,394, 6,770, 444, 57, 32, ... 23, 0) and 306,064 um of wire in 6,608 s on its eight pinned threads, and the repair stage's 143 threshold swaps (setup at SS -55.8 to -14.5 ps, hold at FF +4.2 ps, 31 slew pins; 115 s).
 
 The slew stage was then started beside the top's global route in memory groups of its own and was killed twice by the group's limit: at 16 GB after 671 s (15.6 GB resident, in its first route round) and at 26 GB after 3,990 s (25.3 GB resident, in a later round). The stage needs more than 26 GB at its pinned thread count. Started a third time in a 41 GB group with nothing beside it, it gave T13's figures in 5,481 s, its group's memory peaking at 33.3 GB: five buffers, 36 nets routed again (32 pins over 320 ps to none, setup at SS -14.5 ps, hold at FF +4.3 ps), 0 router violations, and the 8 x 18 nm M2 notch on net4296 among the five markers left to sign-off's DRC, as before. The setup stage then gave T13's figures in 4,225 s (setup at SS +3.9 ps in func, grant outputs +4.5 ps and wake inputs +4.3 ps; hold at FF +4.3 ps in both modes; shift setup +706.9 ps; no slew or capacitance pin), followed by fill (42 s), GDS (4 s) and the final abstract (259 s). ``signoff`` was not run on this rebuild.
+
+T13's first stages again, on a slower replaced machine
+------------------------------------------------------
+
+The machine was replaced again, with an empty build folder. ``make build/rs_tile/stamps/abstract_early.stamp`` at ad7a9d9 (the tile's stages unchanged since T13) rebuilt the tile from synthesis, with a CI run at low priority beside it for its first 50 minutes. Every stage reached gave T13's figures: the tree's skew 24.9 ps at SS (insertion means 260.2 and 254.0 ps), and the detailed route's markers 22,138, 7,394, 6,770, 444, 57, 32, 31, 23 and 23 after passes 1 to 9 on its eight pinned threads (13.9 GB at its peak). Stage times were about twice the last machine's: global placement 321 s, tree 847 s, global route 897 s (412 s before), the detailed route's first four passes 32, 52, 48 and 32 minutes, and its stubborn-tile passes 7 to 9 minutes each; over three and a half hours in all, where T13's took 6,608 s. The detailed route's last pass, the repair stage and the early abstract had not ended when this record was written, so the slew and setup stages, the final views and the top's stages after them were not run in this session.
