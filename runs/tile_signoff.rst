@@ -323,4 +323,4 @@ The slew stage was then started beside the top's global route in memory groups o
 T13's first stages again, on a slower replaced machine
 ------------------------------------------------------
 
-The machine was replaced again, with an empty build folder. ``make build/rs_tile/stamps/abstract_early.stamp`` at ad7a9d9 (the tile's stages unchanged since T13) rebuilt the tile from synthesis, with a CI run at low priority beside it for its first 50 minutes. Every stage reached gave T13's figures: the tree's skew 24.9 ps at SS (insertion means 260.2 and 254.0 ps), and the detailed route's markers 22,138, 7,394, 6,770, 444, 57, 32, 31, 23 and 23 after passes 1 to 9 on its eight pinned threads (13.9 GB at its peak). Stage times were about twice the last machine's: global placement 321 s, tree 847 s, global route 897 s (412 s before), the detailed route's first four passes 32, 52, 48 and 32 minutes, and its stubborn-tile passes 7 to 9 minutes each; over three and a half hours in all, where T13's took 6,608 s. The detailed route's last pass, the repair stage and the early abstract had not ended when this record was written, so the slew and setup stages, the final views and the top's stages after them were not run in this session.
+The machine was replaced again, with an empty build folder. ``make build/rs_tile/stamps/abstract_early.stamp`` at ad7a9d9 (the tile's stages unchanged since T13) rebuilt the tile from synthesis, with a CI run at low priority beside it for its first 50 minutes. Every stage reached gave T13's figures: the tree's skew 24.9 ps at SS (insertion means 260.2 and 254.0 ps), and the detailed route's markers pass by pass (22,138, 7,394, 6,770, 444, 57, 32, 31, 23, 23, 0) and 306,064 um of wire on its eight pinned threads (13.9 GB at its peak in the first passes, 18.6 GB in the last), and the repair stage's 143 threshold swaps (setup at SS -55.8 to -14.5 ps, hold at FF +4.2 ps, 31 slew pins; 178 s). Stage times were about twice the last machine's: global placement 321 s, tree 847 s, global route 897 s (412 s before), and the detailed route 15,967 s (6,608 s on the last machine), its first four passes 32, 52, 48 and 32 minutes and its last pass, a stubborn-tile pass, about 45 minutes. The early abstract followed in 629 s, and the top's first stages were started after it and left unfinished; the slew and setup stages, the final views and the top's stages were not run on this machine, since none of them could have ended before the work here had to stop.

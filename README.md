@@ -6,7 +6,7 @@ Nowata-RS is the integer scheduler of one core: a data-capture reservation-stati
 
 **Status: not signed off.** The tile is signed off; the cluster top is open. The tile of record is run T13 (T12's routed tile through the setup stage on its routed database, commits 423a793 and a5f4f3a), rebuilt from the committed files with the same figures at every stage: `signoff` reads **SIGNOFF PASS rs_tile, 27 checks** (at bab3482; setup at SS +3.9 ps, hold at FF +4.4 ps; `runs/tile_signoff.rst`).
 
-**The last top built to GDS fails `signoff` on items that C46 passed.** Run C48 is a clean-checkout `make signoff` of a7d4ce6, made on two machines other than this one, the first top built from synthesis on the tile views that carry their derate; only its failing `signoff` items are known here, as reported with it. Beyond the items already under rows, it fails: setup at SS in func, -18.3 ps (2 endpoints, tile 7's `grant_tag[2]` into tile 0's `wake_tag[65]`); hold at FF, -10.0 ps in func (10 endpoints, the `result_value` inputs into the result stage's registers) and -5.0 ps in shift (5 scan hops in the result stage); clock slew at TT, 71.3 ps (2 of 1,986 register clock pins over 60 ps, dispatch lane 4); 2 M6 shorts between top nets at the tiles' pin strips, which lvs sees too; 3 M3 spacing markers at tiles 5 and 6; and the record (setup slack -0.018 ns and 7,683 excepted endpoints, against C46's +0.016 ns and 7,687 in `runs/signoff.csv`). Each stands under its own row in `signoff/pending` with its figure; none has been read on a layout. The flow has changed since a7d4ce6 in two ways, neither laid out to the end yet: the top's stages up to its detailed route read the views of the tile's first repair stage (its routed layout with its threshold swaps), and its repair stage the final views, so that the top no longer waits for the tile's slew and setup stages; and the repair stage's hold sessions give a register input that still misses hold a hold buffer of its own, for C48's hold misses at the `result_value` inputs and at the scan hops. Run C49, the first top of that flow, reached its detailed route (setup at SS -45.5 ps and hold at FF -33.3 ps at its global route; 12 router markers after 20 passes, 7 of them shorts and 5 on M6), but the machine was replaced before its repair stage ran and its build folder was lost (`runs/cluster_route.rst`). Since C49 the repair stage holds three more mends, none of them laid out yet: it starts by routing again, among the frozen wires, the nets at each marker that the detailed route left and the signal nets near it (219babb; for the M6 shorts and M3 markers at the pin strips); its setup swaps at SS alone may take the grant trunks' buffers to a faster threshold (219babb; for the wake miss); and its tree session gives a leaf driver that already stands at its registers' middle the next drive strength (89910f4; for the clock slew at TT). The tile's rebuild from an empty build folder takes five hours or more (its detailed route alone took 1.8 to 4.2 hours on the machines here, and over 3.5 hours on the latest; `runs/tile_signoff.rst`) and the top about three more; on 47 GB the tile's slew stage (33.3 GB at its peak) and the top's detailed route (about 37 GB) run one after the other. C48's layout, its other figures and our own checks on it are not known here.
+**The last top built to GDS fails `signoff` on items that C46 passed.** Run C48 is a clean-checkout `make signoff` of a7d4ce6, made on two machines other than this one, the first top built from synthesis on the tile views that carry their derate; only its failing `signoff` items are known here, as reported with it. Beyond the items already under rows, it fails: setup at SS in func, -18.3 ps (2 endpoints, tile 7's `grant_tag[2]` into tile 0's `wake_tag[65]`); hold at FF, -10.0 ps in func (10 endpoints, the `result_value` inputs into the result stage's registers) and -5.0 ps in shift (5 scan hops in the result stage); clock slew at TT, 71.3 ps (2 of 1,986 register clock pins over 60 ps, dispatch lane 4); 2 M6 shorts between top nets at the tiles' pin strips, which lvs sees too; 3 M3 spacing markers at tiles 5 and 6; and the record (setup slack -0.018 ns and 7,683 excepted endpoints, against C46's +0.016 ns and 7,687 in `runs/signoff.csv`). Each stands under its own row in `signoff/pending` with its figure; none has been read on a layout. The flow has changed since a7d4ce6 in two ways, neither laid out to the end yet: the top's stages up to its detailed route read the views of the tile's first repair stage (its routed layout with its threshold swaps), and its repair stage the final views, so that the top no longer waits for the tile's slew and setup stages; and the repair stage's hold sessions give a register input that still misses hold a hold buffer of its own, for C48's hold misses at the `result_value` inputs and at the scan hops. Run C49, the first top of that flow, reached its detailed route (setup at SS -45.5 ps and hold at FF -33.3 ps at its global route; 12 router markers after 20 passes, 7 of them shorts and 5 on M6), but the machine was replaced before its repair stage ran and its build folder was lost (`runs/cluster_route.rst`). Since C49 the repair stage holds three more mends, none of them laid out yet: it starts by routing again, among the frozen wires, the nets at each marker that the detailed route left and the signal nets near it (219babb; for the M6 shorts and M3 markers at the pin strips); its setup swaps at SS alone may take the grant trunks' buffers to a faster threshold (219babb; for the wake miss); and its tree session gives a leaf driver that already stands at its registers' middle the next drive strength (89910f4; for the clock slew at TT). The tile's rebuild from an empty build folder takes five hours or more (its detailed route alone took 1.8 to 4.4 hours on the machines here; `runs/tile_signoff.rst`) and the top about three more; on 47 GB the tile's slew stage (33.3 GB at its peak) and the top's detailed route (about 37 GB) run one after the other. C48's layout, its other figures and our own checks on it are not known here.
 
 The other top figures below come from run C46 (the RTL at 2ed4f99; flow at c1b4a23: C42's detailed route, then the repair stage with its clock-tree session and the swaps within each clock group), built against T13's views before they carried their derate, so they are not what the committed flow builds. `signoff` on C46's final layout read **SIGNOFF FAIL rs_cluster, 26 checks passing**, failing only because the pending row for clock slew had nothing under it any more (clock slew at TT 56.1 ps, no pin over 60 ps); with that row removed, `signoff --only clocks` read clocks PASS (22 of 22 items). Slack passed in every mode and corner (setup +16.2 ps, hold +2.1 ps), and so did lvs, drc, ir, macros, power, levels, clock slew and the port skew. Open on C46, each failing item under its own row in `signoff/pending`: electrical `slew/*` (31 pins over 0.32 ns at SS, 0.378 ns worst; no capacitance pin) and routing `rules/Metal_Spacing/M5` and `rules/Short/M3` (12 M5 spacing markers and 2 M3 shorts between top nets and the tiles at their pin strips; lvs found no short) (`runs/cluster_route.rst`). Our own checks missed on the skew within top_1 (35.6 ps at SS, limit 30) and in flat timing (func setup -22.3 ps and shift setup -93.8 ps at SS; see Open work). Other figures come from the runs named beside them in `runs/README.rst`, and the testbench's from commit 2ed4f99.
 
